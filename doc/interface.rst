@@ -1,0 +1,338 @@
+Dalyra-RPC interface
+====================
+
+This note gives what is seen at the ports and registers of ``dalyra_rpc`` and of
+its partition ``dalyra_probe``. It is the reference for the testbench and for
+integration. Timing budgets are in the integration notes.
+
+Conventions
+-----------
+
+* Every handshake is valid/ready. A transfer happens at a rising edge of its
+  clock where valid and ready are both high. A sender holds valid and the data
+  stable until the transfer. A receiver may drive ready without waiting for valid.
+* Pixel value 1 is copper, 0 is space. Bit ``i`` of beat ``k`` of a line is
+  pixel x = 32k + i. Lines are 4,096 pixels, so a line is exactly 128 beats.
+* y is the line number within its frame, counted from 0. Lines run downward,
+  so "south" is line + 1 and "east" is x + 1.
+* Every reset is active low and asynchronous at the pin. Inside, each reset is
+  synchronized to its clock on both edges, so both its assertion and its release
+  reach the registers two clock edges after the pin changes.
+
+Top-level ports
+---------------
+
+Clock and reset (north edge, middle)
+
+================  ====  =====  ===================================================
+port              dir   width  meaning
+================  ====  =====  ===================================================
+``core_clk``      in    1      83.33 MHz core clock (20 MHz in scan shift)
+``core_rst_n``    in    1      core reset, active low
+================  ====  =====  ===================================================
+
+Pixel input (north edge, ``core_clk``)
+
+================  ====  =====  ===================================================
+``pix_valid``     in    1      beat valid
+``pix_ready``     out   1      beat accepted when high with ``pix_valid``
+``pix_data``      in    32     32 pixels, bit i is x = 32k + i
+``pix_sol``       in    1      first beat of a line
+``pix_sof``       in    1      first beat of a frame (also starts a line)
+================  ====  =====  ===================================================
+
+Violation output (south edge, ``core_clk``)
+
+================  ====  =====  ===================================================
+``viol_valid``    out   1      record valid
+``viol_ready``    in    1      record taken when high with ``viol_valid``
+``viol_data``     out   48     violation record
+================  ====  =====  ===================================================
+
+AXI4-Lite slave (south edge, ``axi_clk``)
+
+====================  ====  =====  =============================================
+``axi_clk_phase``     in    1      high in the core cycle that ends at each rising
+                                   edge of the master's ``axi_clk``
+``axi_rst_n``         in    1      AXI reset, active low
+``s_axi_awvalid``     in    1
+``s_axi_awready``     out   1
+``s_axi_awaddr``      in    12     byte address
+``s_axi_wvalid``      in    1
+``s_axi_wready``      out   1
+``s_axi_wdata``       in    32
+``s_axi_wstrb``       in    4      must be 4'hF; any other value answers SLVERR
+``s_axi_bvalid``      out   1
+``s_axi_bready``      in    1
+``s_axi_bresp``       out   2      2'b00 OKAY, 2'b10 SLVERR
+``s_axi_arvalid``     in    1
+``s_axi_arready``     out   1
+``s_axi_araddr``      in    12     byte address
+``s_axi_rvalid``      out   1
+``s_axi_rready``      in    1
+``s_axi_rdata``       out   32
+``s_axi_rresp``       out   2      2'b00 OKAY, 2'b10 SLVERR
+====================  ====  =====  =============================================
+
+Scan (south edge)
+
+================  ====  =====  ===================================================
+``scan_en``       in    1      shift enable
+``scan_mode``     in    1      test mode: clock gates open, SRAM chip selects held
+                               high
+``scan_in``       in    15     chain inputs; bits 3p+2..3p are partition p's,
+                               bits 14..12 the top's own
+``scan_out``      out   15     chain outputs, numbered as ``scan_in``
+================  ====  =====  ===================================================
+
+In functional use ``scan_en`` and ``scan_mode`` are tied low. ``scan_out`` is
+driven low in the RTL and carries the chains after scan insertion.
+
+Violation record
+----------------
+
+``viol_data`` and the partition's ``rpt_data`` carry the same 48-bit record.
+
+=========  =====  =========================================================
+bits       name   meaning
+=========  =====  =========================================================
+47:32      line   y of the probed pixel, within its frame
+31:20      x      x of the probed pixel
+19:16      dir    direction of the measurement (see below)
+15:8       value  measured width or gap, in ray steps
+7:6        type   2'b00 width, 2'b01 gap (2'b10 and 2'b11 are never sent)
+5:0        frame  frame number, modulo 64
+=========  =====  =========================================================
+
+For a width, ``dir`` is the axis d (0 to 7). For a gap, ``dir`` is the direction
+of the ray that measured it (d or d + 8). Directions are defined in the
+specification.
+
+Record order. The records of one probe leave in the order d = 0 to 7, and for
+each d the width first, then the gap on ray d, then the gap on ray d + 8.
+Records of one partition keep the order in which its probes were dealt. The
+order between partitions is free, so the stream as a whole is a set for each
+frame and not a sequence. The testbench compares it as a multiset.
+
+Frame numbers. The first frame after a core reset is frame 0. Each accepted beat
+with ``pix_sof`` starts the next frame number, modulo 64.
+
+Registers
+---------
+
+The register file is on ``core_clk``. Addresses are byte addresses, and every
+register is 32 bits wide. Unused bits read 0 and ignore writes.
+
+==========  ================  ======  ===========  ================================
+address     name              access  reset        fields
+==========  ================  ======  ===========  ================================
+0x000       ``CTRL``          RW      0x0000_0000  [0] ``probe_en``
+0x004       ``STATUS``        RO/W1C  see below    [0] ``idle``, [1] ``mbist_running``,
+                                                   [2] ``line_error`` (W1C),
+                                                   [13:8] ``frame`` (current frame)
+0x008       ``FRAME_HEIGHT``  RW      0x0000_0000  [15:0] lines a frame, 0 for no limit
+0x00C       ``DROP_COUNT``    RO      0x0000_0000  [15:0] lines dropped past the height,
+                                                   saturating at 0xFFFF
+0x010       ``MBIST_CTRL``    WO      --           [0] ``start``, [1] ``abort``; reads 0
+0x014       ``MBIST_STATUS``  RO      0x0000_0000  [0] ``running``, [1] ``done``,
+                                                   [2] ``aborted``, [15:8] ``fail``
+                                                   (bit b for bank b)
+0x100+4i    ``RULE[i]``       WO      0x0000_0000  [7:0] minimum, i = 0 to 15; reads 0
+==========  ================  ======  ===========  ================================
+
+``STATUS`` reads 0x0000_3F01 after a core reset: idle, no error, and frame 63,
+the number before the first frame.
+
+``CTRL.probe_en``
+  While 0 the scanner deals no edge pixel. It pauses at the next edge pixel and
+  resumes there when the bit is set. No record is lost. While probing is paused
+  the line buffer fills, and ``pix_ready`` falls once the writer reaches the
+  slot guard.
+
+``STATUS.idle``
+  1 when no probe is in flight: the scanner holds no undealt edge pixel, every
+  strip buffer is empty, every partition reports ``stat_idle`` and no record
+  waits in the merger.
+
+``STATUS.line_error``
+  Set when a line ends early (``pix_sol`` or ``pix_sof`` before 128 beats) or
+  runs long (a 129th beat without ``pix_sol``). Writing 1 clears it. If a new
+  error and the clearing write meet at one edge, the bit stays set.
+
+``FRAME_HEIGHT``
+  A frame ends after this many lines or at the next ``pix_sof``, whichever comes
+  first. Lines past the height are dropped, with ``pix_ready`` high, until the
+  next ``pix_sof``, and each dropped line adds one to ``DROP_COUNT``. A write
+  takes effect at the next ``pix_sof``.
+
+``RULE[i]``
+  Entry i = 2d is the minimum width on axis d and i = 2d + 1 the minimum gap on
+  axis d. A measurement below its minimum is a violation, so a minimum of 0
+  reports nothing. One write goes to all four partitions. A rule write is
+  accepted only while ``CTRL.probe_en`` is 0 and ``STATUS.idle`` is 1. Otherwise
+  it answers SLVERR and changes nothing.
+
+``MBIST_CTRL``
+  Writing ``start`` = 1 begins a march test, as described under MBIST below. A
+  start written while ``running`` is 1 is ignored (OKAY). Writing ``abort`` = 1
+  while running stops the test and sets ``aborted``. A write with both bits set
+  is taken as an abort.
+
+``MBIST_STATUS``
+  ``running`` is 1 from the accepted start until the pass ends or aborts.
+  ``done`` is set when a full pass ends, and ``fail`` bit b is set when any read
+  of bank b returned other than the expected word. A start clears ``done``,
+  ``aborted`` and ``fail``. Bank b passed when ``done`` is 1 and ``fail[b]`` is 0.
+
+Unmapped addresses answer SLVERR. A read of them returns 0, and a write to
+them changes nothing.
+
+AXI behaviour
+-------------
+
+* ``axi_clk`` is made inside from ``core_clk`` by a clock gate whose enable is
+  ``axi_clk_phase``, so the slave's rising edges fall on exactly those core edges
+  at which the master's ``axi_clk`` rises. If ``axi_clk_phase`` sticks high the
+  slave runs at core speed, and if it sticks low the slave stops. Both are
+  integration errors.
+* One transfer is handled at a time. A write is accepted when ``s_axi_awvalid``
+  and ``s_axi_wvalid`` are both high, and ``s_axi_awready`` and ``s_axi_wready``
+  rise together for that one cycle. If a write and a read are both presented at
+  one edge, the write is taken first.
+* The register access takes place at exactly one core edge, the one at which
+  ``axi_clk_phase`` is high in the cycle after the AXI slave registered the
+  request. A read returns the value held just before that edge, so an update that
+  lands on the same edge is seen by the next read.
+* The response (``bvalid`` or ``rvalid``) rises two ``axi_clk`` cycles after the
+  transfer was accepted, and is held until ``bready`` or ``rready``.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while either
+  reset is active at its synchronizer output.
+
+Resets
+------
+
+Each reset clears only its own domain.
+
+``core_rst_n`` alone
+  Every ``core_clk`` register returns to its reset value: the writer, the
+  scanner, the bank read pipeline, the partitions, the merger, the register file
+  and the MBIST controller. ``pix_ready`` and ``viol_valid`` are low from the
+  second core edge after ``core_rst_n`` falls until the reset is released. A
+  record that was not yet taken is lost, and so are the line buffer and every
+  probe in flight. After release the writer drops beats, with ``pix_ready`` high,
+  until a beat with ``pix_sof``. The AXI slave keeps running. A transfer that it
+  had accepted completes normally at the AXI ports with SLVERR, and changes no
+  register. New AXI transfers wait, since the readies are low.
+
+``axi_rst_n`` alone
+  The AXI slave returns to idle and drops a transfer in progress, without a
+  response. No core register changes, and pixel processing goes on. ``axi_clk``
+  keeps running, since its clock gate has no reset.
+
+The first AXI transfer may be presented in the first ``axi_clk`` cycle after
+both resets are released at their synchronizers, and the first pixel beat in the
+first core cycle after ``core_rst_n`` is released there, two edges after the
+pin.
+
+MBIST
+-----
+
+A start first stops the writer (``pix_ready`` low) and the scanner, waits until
+``STATUS.idle`` is 1, and then switches the collars of all eight banks to the
+controller, with both chip selects of every bank high for one cycle on each
+side of the switch. The controller runs March C- on all banks in parallel:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), where 0 is the
+all-zeros word and 1 the all-ones word. Every read reads the same address on
+both ports in the same cycle and checks both. One pass over 512 words is 5,120
+operations, and ``running`` falls within 6,000 core cycles of the start when
+the design was idle.
+
+The march destroys the line buffer. At the end of a pass or an abort the buffer
+is marked empty, the frame in progress is closed, and the writer drops beats
+with ``pix_ready`` high until the next ``pix_sof``. Records of probes dealt
+before the start are delivered. No further record of that frame is produced.
+
+Where requests meet
+-------------------
+
+=========================================  =====================================
+requests                                   outcome
+=========================================  =====================================
+writer and scanner on port 0 of one bank   the writer wins, the scanner waits one
+                                           cycle; no data is lost
+probes and MBIST                           MBIST waits until every probe dealt
+                                           is finished; the scanner deals nothing
+                                           from the start on
+AXI write and a core-side update of one    ``STATUS.line_error``: a new error
+register at one edge                       wins over the clear. ``MBIST_STATUS``:
+                                           a start at the edge where a pass ends
+                                           is ignored, since ``running`` was
+                                           still 1
+rule write while probing is enabled or     SLVERR, nothing changes
+a probe is in flight
+status read at the edge it changes         returns the value before the change
+records of different partitions            order free (see Record order)
+unmapped address                           SLVERR; reads return 0
+write with ``s_axi_wstrb`` other than 0xF  SLVERR, nothing changes
+AXI write and read presented together      the write first, then the read
+=========================================  =====================================
+
+Partition ports (``dalyra_probe``)
+----------------------------------
+
+Every port is driven by a register and every input goes straight into a
+register, on both sides of the edge. All ports are on ``core_clk``.
+
+=====================  ====  =====  ============================================
+port                   dir   width  meaning
+=====================  ====  =====  ============================================
+``core_clk``           in    1
+``core_rst_n``         in    1      reset, already synchronized by the top
+``lane_req_valid``     out   4      one bit a lane
+``lane_req_ready``     in    4
+``lane_req_slot``      out   20     5 bits a lane, lane l at [5l+4:5l]: row slot
+``lane_req_word``      out   28     7 bits a lane, lane l at [7l+6:7l]: word
+``lane_ret_valid``     in    4      returned word valid
+``lane_ret_data``      in    128    32 bits a lane, lane l at [32l+31:32l]
+``edge_valid``         in    1
+``edge_ready``         out   1
+``edge_x``             in    12     x of the edge pixel
+``edge_y``             in    16     line within frame
+``edge_slot``          in    5      row slot of the pixel's line
+``edge_above``         in    4      rows above inside the frame, min(y, 12)
+``edge_below``         in    4      rows below inside the frame, at most 12
+``edge_frame``         in    6      frame number
+``rpt_valid``          out   1
+``rpt_ready``          in    1
+``rpt_data``           out   48     violation record
+``rule_wr_en``         in    1      one-cycle write strobe
+``rule_wr_addr``       in    4      entry i of ``RULE``
+``rule_wr_data``       in    8
+``stat_done``          out   1      one pulse a probe once its window is
+                                    complete, in dealt order
+``stat_idle``          out   1      no probe anywhere in the partition
+``scan_en``            in    1
+``scan_mode``          in    1
+``scan_in``            in    3
+``scan_out``           out   3      driven low in the RTL
+=====================  ====  =====  ============================================
+
+Read lanes. A request names a row slot s and a word w. It reads bank s mod 8
+at address (s div 8) x 128 + w. Lane l carries only requests whose slot has
+s mod 4 = l, so lane l reaches banks l and l + 4 alone. Returns on a lane come
+back in request order, each exactly once, with ``lane_ret_valid`` high for one
+cycle. Without contention a return arrives five cycles after the request
+transfer. A partition keeps at most eight requests outstanding on a lane and
+always accepts a return.
+
+``lane_req_ready`` and ``edge_ready`` are registered, and so is the top's
+``rpt_ready``. A receiver that shows ready high must take a transfer at that
+edge.
+
+``stat_done`` tells the top that the probe needs no more line-buffer data, so
+the top can release its rows. ``stat_idle`` is 1 when the edge queue, both
+windows, the ray units, the pair unit and the report queue are all empty.
+
+The rule table takes ``rule_wr_data`` into entry ``rule_wr_addr`` at the edge
+where ``rule_wr_en`` is high. The top sends rule writes only while no probe is
+in flight.

@@ -1,0 +1,202 @@
+Dalyra-RPC specification
+========================
+
+Dalyra-RPC checks copper widths and spacings on a binary line-scan image of a
+printed circuit board. Pixels arrive 32 to a beat. They are held in a line
+buffer of 32 rows in eight SRAM banks, and an edge scanner finds every copper
+pixel that has a non-copper 4-neighbor. Each such edge pixel becomes a probe,
+dealt round-robin to four hardened probe partitions. A partition fetches the
+25 x 25 neighborhood of the probe through four read lanes, steps rays outward in
+16 directions to a reach of 12 pixels, pairs opposite rays into a width and a
+gap, and compares them with per-axis minimums. Violations leave as 48-bit
+records. Rules and memory BIST are reached over AXI4-Lite. Ports, registers and
+the record format are in the interface note.
+
+Levels and names
+----------------
+
+==========================================  ==========================================
+item                                        name
+==========================================  ==========================================
+top level                                   ``dalyra_rpc``
+partition, hardened once and placed four    ``dalyra_probe``
+times
+partition instances                         ``u_probe_0`` (north-west), ``u_probe_1``
+                                            (south-west), ``u_probe_2`` (north-east),
+                                            ``u_probe_3`` (south-east)
+bank wrappers                               ``u_bank_0`` to ``u_bank_7``
+SRAM macro                                  ``sky130_sram_2kbyte_1rw1r_32x512_8``,
+                                            683.1 x 416.54 um
+clocks                                      ``core_clk`` (both levels), ``axi_clk``
+                                            (top only)
+modes                                       ``func``, ``mbist``, ``shift`` at the top;
+                                            ``func``, ``shift`` in the partition
+sizing parameter                            ``RAY_UNITS``, 8 to 16
+==========================================  ==========================================
+
+Line buffer
+-----------
+
+Lines are numbered by a free-running line counter L, so a new frame follows
+the old one without a gap. Line L is kept in row slot s = L mod 32, which is
+bank s mod 8 at address (s div 8) x 128 + w for word w. The writer takes one
+beat a cycle and writes it through port 0 of the line's bank. A line is
+complete when its 128th beat is written, or early at the next ``pix_sol``,
+which also sets ``STATUS.line_error``.
+
+The slot guard. The oldest needed line N is the least of
+
+* the scanner's current line less 12, and
+* for every probe that has been dealt and whose partition has not yet
+  reported ``stat_done``, its center line less 12.
+
+Edge pixels that the scanner has marked but not yet dealt belong to its current
+line, so the first term covers them. The writer may start line w only while
+w <= N + 31, and it holds ``pix_ready`` low otherwise. Line w overwrites line
+w - 32, so every line from N upward stays intact until it is released. The
+center less 12 is needed because a probe reads the twelve rows above its center.
+
+Frames
+------
+
+A beat with ``pix_sof`` starts a frame and a line. A frame ends after
+``FRAME_HEIGHT`` lines, or at the next ``pix_sof``, whichever is first. Lines
+past the height are dropped and counted until the next ``pix_sof``. After a core
+reset, and after MBIST, the writer drops beats until ``pix_sof``. A frame that
+has not reached its height waits for the next ``pix_sof`` before its last
+twelve rows are scanned.
+
+A pixel is inside the frame when 0 <= x <= 4095 and its line belongs to the
+frame. Pixels outside are space for the scanner and for the exposure tests
+below. The scanner knows, for each line that it scans, how many lines above and
+below it lie in the same frame, up to 12, and passes both counts with every
+probe. A probe issues no read for a row or word outside the frame, so it never
+reads a slot that the next frame is filling.
+
+Edge scanner
+------------
+
+The scanner takes the lines of a frame in order. It starts line c only when
+lines c + 1 to c + 12 are complete or lie outside the frame. For each word w of
+line c, from 0 to 127, it reads word w of lines c - 1, c and c + 1 through port 0
+of their three banks in one cycle, and keeps the neighboring words of line c.
+A pixel (x, c) is an edge pixel when it is copper and at least one of
+(x - 1, c), (x + 1, c), (x, c - 1) and (x, c + 1) is space or outside.
+
+The writer has priority on port 0. In a cycle where it writes one of the three
+banks, the scanner waits. Edge pixels are dealt in line order and, within a
+line, in order of x. Probe n after reset goes to partition n mod 4, and the
+scanner waits for that partition's strip buffer if it is full.
+
+Probe
+-----
+
+A probe is centered on an edge pixel (x, y). Window offsets are (u, v) with
+u, v in -12..12, for the pixel (x + u, y + v). The partition reads lines y - a
+to y + b, where a and b are ``edge_above`` and ``edge_below``, and in each the
+words that hold columns max(x - 12, 0) to min(x + 12, 4095), one or two words a
+line.
+
+Directions. Direction r (0 to 15) points at r x 22.5 degrees, measured from
+east (+x) toward south (+y). Step k (1 to 12) of ray r is at the offset given
+below, with m(k) = round(k x tan 22.5 degrees), which is 0, 1, 1, 2, 2, 2, 3, 3,
+4, 4, 5, 5 for k = 1 to 12.
+
+===  ===========  ===  ===========  ===  ===========  ===  ===========
+r    offset       r    offset       r    offset       r    offset
+===  ===========  ===  ===========  ===  ===========  ===  ===========
+0    (k, 0)       4    (0, k)       8    (-k, 0)      12   (0, -k)
+1    (k, m(k))    5    (-m(k), k)   9    (-k, -m(k))  13   (m(k), -k)
+2    (k, k)       6    (-k, k)      10   (-k, -k)     14   (k, -k)
+3    (m(k), k)    7    (-k, m(k))   11   (-m(k), -k)  15   (k, -m(k))
+===  ===========  ===  ===========  ===  ===========  ===  ===========
+
+Axis d (0 to 7) is the pair of rays d and d + 8. The four sides of a pixel are
+directions 0 (east), 4 (south), 8 (west) and 12 (north). A pixel is exposed on a
+side when the neighbor on that side is space or outside the frame. A neighbor
+outside the 25 x 25 window counts as copper for this test. Sides s and s + 8
+are opposite.
+
+Axis selection. Let S be the center's exposed sides and n the sum of their unit
+vectors.
+
+* If n is not zero, its direction is one of 0, 2, 4, ..., 14. Axis d is
+  measured when d or d + 8 lies within two steps (45 degrees) of it.
+* If n is zero (two opposite sides exposed, or all four), axis d is measured
+  when d or d + 8 lies within two steps of any side in S.
+
+The rule keeps chords across a convex corner out of the width check, and the
+second case keeps one-pixel lines and isolated pixels, whose normal cancels, in
+it.
+
+Ray walk. A ray steps through k = 1 to 12. It first counts a, the run of copper
+pixels from step 1. The first space pixel ends that run (``found_a``), and the
+ray then counts b, the run of space pixels, until a copper pixel (``found_b``).
+A pixel outside the frame ends the ray, and the run in progress is not found.
+A run still going at step 12 is not found. The near end of the ray is the
+pixel at step a (the center when a = 0), and its far end is the pixel at step
+a + b + 1.
+
+Measurements on a measured axis d, with rays r = d and r' = d + 8:
+
+* Width. When ``found_a`` holds on both rays, W = a(r) + a(r') + 1. It is
+  accepted when the near ends of the two rays have a pair of opposite exposed
+  sides.
+* Gap. On each ray q of r and r', when ``found_a`` holds with a(q) = 0 and
+  ``found_b`` holds, G = b(q). It is accepted when the center and the far end of
+  q have a pair of opposite exposed sides.
+
+The acceptance test keeps out chords that end on an edge of the same copper
+shape running along the ray, as at inside corners and at the pixels next to an
+outside corner. An accepted width below ``RULE[2d]`` gives a width record with
+dir = d. An accepted gap below ``RULE[2d + 1]`` gives a gap record with dir = q.
+
+Pipeline
+--------
+
+Read path, in core edges from the partition's request register:
+
+======  ==========  =========================================================
+edge    where       what
+======  ==========  =========================================================
+0       partition   lane request register drives ``lane_req_*``
+1       top strip   lane request buffer, two entries, registered ready
+1 to 2  top         per-bank round robin over the four lanes that reach the
+                    bank, address mux, collar mux, SRAM ``addr1`` and ``csb1``
+2 to 3  bank        SRAM read; ``dout1`` arrives after the falling edge and is
+                    captured in the bank read register at edge 3
+3 to 4  top         return mux, two banks into each lane, to the lane return
+                    register beside the partition
+5       partition   return register behind ``lane_ret_*``
+======  ==========  =========================================================
+
+A request that loses arbitration waits in its lane buffer, and the partition
+sees a later return, never a lost one.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` has a period of 12.0 ns. ``axi_clk`` is ``core_clk`` gated by a
+clock-gate wrapper whose enable is ``axi_clk_phase``, with no register in
+between, and whose test enable is ``scan_mode``. The gate's latch takes the
+phase while ``core_clk`` is low, so the gated clock rises at exactly the core
+edge at which the master's ``axi_clk`` rises. It is high for 6 ns of every
+24 ns. The AXI slave is the only logic on ``axi_clk``. Core-side registers take
+an AXI request at one core edge only, qualified by ``axi_clk_phase``.
+
+Each reset has a synchronizer wrapper of two stages on its own clock, which
+synchronizes both assertion and release. The synchronized reset drives the
+asynchronous clear of the domain's registers, so that both edges of every
+reset are timed by STA as recovery and removal checks.
+
+==========  =============================  ============================  ==========================
+mode        clocks                         held by case analysis         timed
+==========  =============================  ============================  ==========================
+``func``    core_clk 12.0, axi_clk 24.0    ``scan_en`` 0, ``scan_mode``  every functional path,
+                                           0                             the collar select paths,
+                                                                         every port budget
+``mbist``   core_clk 12.0, axi_clk 24.0    ``scan_en`` 0, ``scan_mode``  MBIST controller through
+                                           0, collar select 1            the collars, AXI status
+``shift``   core_clk 50.0                  ``scan_en`` 1, ``scan_mode``  scan chains and ports
+                                           1
+==========  =============================  ============================  ==========================
