@@ -146,6 +146,23 @@ Measurements on a measured axis d, with rays r = d and r' = d + 8:
   ``found_b`` holds, G = b(q). It is accepted when the center and the far end of
   q have a pair of opposite exposed sides.
 
+Details that follow from these rules:
+
+* Opposite exposed sides means some side s exposed on the first pixel and
+  s + 8 on the second. Both may be the same pixel, such as the center when
+  a = 0 on both rays.
+* b counts from the first space pixel, so a found gap is at least 1.
+* If step 12 is space while a is counting, ``found_a`` holds and ``found_b``
+  does not. If step 12 is copper while b is counting, ``found_b`` holds.
+* An outside pixel met during run b leaves ``found_a`` as it was, so the width
+  can still be measured.
+* The window test comes first: a neighbor beyond the window counts as copper
+  even where it is also outside the frame.
+* Beats before the first ``pix_sof`` are dropped and not counted. Each line
+  start after a frame reached its height adds one to ``DROP_COUNT``, and the
+  ``pix_sof`` that ends the drop adds nothing.
+* A frame that reaches its height ends at the 128th beat of its last line.
+
 The acceptance test keeps out chords that end on an edge of the same copper
 shape running along the ray, as at inside corners and at the pixels next to an
 outside corner. An accepted width below ``RULE[2d]`` gives a width record with

@@ -1,0 +1,202 @@
+import glob
+import os
+import sys
+from collections import Counter
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import dalyra_model as model
+import make_cases
+
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+MINIMUM_4 = [4] * 16
+
+
+# HELPERS
+
+def image(height, *rects):
+    canvas = make_cases.Canvas(height)
+    for rect in rects:
+        canvas.rect(*rect)
+    return canvas.lines
+
+
+def fields(word):
+    return {
+        "line": word >> 32,
+        "x": (word >> 20) & 0xFFF,
+        "dir": (word >> 16) & 0xF,
+        "value": (word >> 8) & 0xFF,
+        "type": (word >> 6) & 0x3,
+        "frame": word & 0x3F,
+    }
+
+
+def measurements(lines, x, y, rules=MINIMUM_4):
+    """(type, dir, value) of every record of one probe, in sent order."""
+    return [(f["type"], f["dir"], f["value"])
+            for f in map(fields, model.probe(lines, x, y, rules, 0))]
+
+
+# HAND-COMPUTED PROBES
+
+def test_minor_steps():
+    assert [model.ray_offset(1, k)[1] for k in range(1, 13)] == [0, 1, 1, 2, 2, 2, 3, 3, 4, 4, 5, 5]
+    assert model.ray_offset(5, 4) == (-2, 4)
+    assert model.ray_offset(11, 12) == (-5, -12)
+
+
+def test_record_layout():
+    word = model.record(0x1234, 0xABC, 13, 0x5A, model.GAP, 37)
+    assert word == 0x1234_ABCD_5A65
+
+
+def test_one_pixel_line_middle():
+    # Exposed north and south, so the normal cancels and axes 2 to 6 are measured
+    lines = image(40, (100, 20, 130, 20))
+    assert measurements(lines, 115, 20) == [(0, d, 1) for d in (2, 3, 4, 5, 6)]
+
+
+def test_isolated_pixel():
+    lines = image(40, (100, 20, 100, 20))
+    assert measurements(lines, 100, 20) == [(0, d, 1) for d in range(8)]
+
+
+def test_trace_width():
+    # West edge of a 6-pixel vertical trace, measured on axes 6, 7, 0, 1 and 2
+    lines = image(40, (100, 0, 105, 39))
+    assert measurements(lines, 100, 20) == []
+    rules = [7] * 16
+    assert measurements(lines, 100, 20, rules) == [(0, d, 6) for d in (0, 1, 2, 6, 7)]
+
+
+def test_two_pixel_gap():
+    lines = image(40, (100, 5, 105, 30), (108, 5, 113, 30))
+    assert measurements(lines, 105, 15) == [(1, 0, 2), (1, 1, 2), (1, 2, 2), (1, 14, 2), (1, 15, 2)]
+
+
+def test_neck():
+    lines = image(40, (100, 5, 105, 34))
+    for y in range(18, 21):
+        lines[y] &= ~((1 << 100) | (3 << 104))
+    assert measurements(lines, 101, 19) == [(0, 0, 3), (0, 1, 3), (0, 7, 3)]
+
+
+def test_inside_corner_no_gap():
+    # Ray 1 from the corner pixel crosses one space pixel to the other arm, but
+    # the far end is exposed only to the north, so the gap is not accepted
+    lines = image(40, (110, 5, 114, 30), (110, 26, 150, 30))
+    window = model.Window(lines, 114, 25)
+    ray = model.walk_ray(window, 1)
+    assert (ray.found_a, ray.a, ray.found_b, ray.b) == (True, 0, True, 1)
+    assert measurements(lines, 114, 25) == []
+    assert measurements(lines, 115, 26) == []
+
+
+def test_outside_ends_ray():
+    # A 3-pixel trace against x = 0 is never measured across, since ray 8 leaves the frame
+    lines = image(40, (0, 0, 2, 39))
+    assert all(dir_ not in (0, 1, 7) for _, dir_, _ in measurements(lines, 2, 20))
+    lines = image(40, (4093, 0, 4095, 39))
+    assert all(dir_ not in (0, 1, 7) for _, dir_, _ in measurements(lines, 4093, 20))
+
+
+def test_legal_geometry_is_clean():
+    frame_height, rules, beats = make_cases.geometry()
+    result = model.check_stream(beats, frame_height, rules)
+    assert all(fields(word)["x"] >= 380 for word in result.records)
+
+
+# FRAMES
+
+def line_beats(first_of_frame):
+    return [model.Beat(int(first_of_frame and k == 0), int(k == 0), 0) for k in range(128)]
+
+
+def test_frame_split():
+    beats = line_beats(False)                                   # before any pix_sof
+    beats += line_beats(True)                                   # short frame 0
+    beats += line_beats(True) + line_beats(False)               # exact frame 1
+    beats += line_beats(True) + line_beats(False) * 4           # long frame 2
+    beats += line_beats(True)                                   # frame 3, not ended
+    frames, drop_count = model.split_frames(beats, 2)
+    assert [(f.number, len(f.lines), f.ended) for f in frames] == [
+        (0, 1, True), (1, 2, True), (2, 2, True), (3, 1, False)]
+    assert drop_count == 3
+
+
+# CASE FILES
+
+def case_names():
+    return sorted(os.path.basename(path)[:-len(".info.hex")]
+                  for path in glob.glob(os.path.join(CASES_DIR, "*.info.hex")))
+
+
+def read_words(path, digits):
+    with open(path) as handle:
+        lines = handle.read().split()
+    assert all(len(text) == digits for text in lines), path
+    return [int(text, 16) for text in lines]
+
+
+def test_cases_present():
+    assert set(case_names()) >= {"workload", "geometry", "frames", "stall", "small"}
+
+
+def test_case_files():
+    total = 0
+    for name in case_names():
+        base = os.path.join(CASES_DIR, name)
+        info = read_words(base + ".info.hex", 8)
+        stimulus = read_words(base + ".stim.hex", 9)
+        expected = read_words(base + ".expect.hex", 12)
+        total += sum(os.path.getsize(base + suffix)
+                     for suffix in (".info.hex", ".stim.hex", ".expect.hex"))
+
+        assert len(info) == 21, name
+        assert info[1] == len(stimulus), name
+        assert info[2] == len(expected), name
+        assert expected == sorted(expected), name
+        assert all(word >> 34 == 0 for word in stimulus), name
+        assert len(stimulus) < 12000 and info[3] < 1500, name
+
+        # Line structure
+        beats = model.read_stimulus(base + ".stim.hex")
+        assert beats[0].sof == 1
+        position = 0
+        for beat in beats:
+            if beat.sol:
+                assert position in (0, 128), name
+                position = 0
+            assert beat.sol == (position == 0), name
+            assert not beat.sof or beat.sol, name
+            position += 1
+
+        # Model agrees with the files
+        result = model.check_stream(beats, info[0], info[5:21])
+        assert Counter(result.records) == Counter(expected), name
+        assert result.probes == info[3], name
+        assert result.drop_count == info[4], name
+        assert all(f["type"] in (0, 1) for f in map(fields, expected)), name
+    assert total < 2 * 1024 * 1024
+
+
+def test_wrong_expectation_fails():
+    frame_height, rules, beats = make_cases.small()
+    expected = Counter(model.check_stream(beats, frame_height, rules).records)
+    rules[0] = 7
+    assert Counter(model.check_stream(beats, frame_height, rules).records) != expected
+
+
+if __name__ == "__main__":
+    failures = 0
+    for test_name, test in sorted(globals().items()):
+        if test_name.startswith("test_") and callable(test):
+            try:
+                test()
+                print(f"PASS {test_name}")
+            except AssertionError as error:
+                failures += 1
+                print(f"FAIL {test_name} {error}")
+    sys.exit(1 if failures else 0)
