@@ -1,0 +1,84 @@
+{
+  "top": "dalyra_probe",
+  "files": [
+    "rtl/dalyra_probe_pkg.sv",
+    "rtl/dalyra_probe.sv",
+    "rtl/dalyra_probe_align.sv",
+    "rtl/dalyra_probe_edge_queue.sv",
+    "rtl/dalyra_probe_fetch.sv",
+    "rtl/dalyra_probe_lane.sv",
+    "rtl/dalyra_probe_pair.sv",
+    "rtl/dalyra_probe_ray.sv",
+    "rtl/dalyra_probe_ray_array.sv",
+    "rtl/dalyra_probe_report_queue.sv",
+    "rtl/dalyra_probe_rules.sv",
+    "rtl/dalyra_probe_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dalyra_rpc_tb",
+    "files": [
+      "rtl/dalyra_axi_slave.sv",
+      "rtl/dalyra_bank.sv",
+      "rtl/dalyra_clock_gate.sv",
+      "rtl/dalyra_mbist.sv",
+      "rtl/dalyra_merger.sv",
+      "rtl/dalyra_read_crossbar.sv",
+      "rtl/dalyra_regfile.sv",
+      "rtl/dalyra_reset_sync.sv",
+      "rtl/dalyra_rpc.sv",
+      "rtl/dalyra_scanner.sv",
+      "rtl/dalyra_skid_buffer.sv",
+      "rtl/dalyra_strip.sv",
+      "rtl/dalyra_writer.sv",
+      "tb/dalyra_rpc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_probe_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=geometry",
+      "+test=frames",
+      "+test=stall +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_axi +seed=3",
+      "+test=mbist",
+      "+test=mbist_abort +seed=4",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dalyra_model.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/dalyra_probe/config.mk",
+    "sdc": [
+      "flow/sdc/dalyra_probe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
