@@ -80,9 +80,9 @@ Scan (south edge)
 ``scan_en``       in    1      shift enable
 ``scan_mode``     in    1      test mode: clock gates open, SRAM chip selects held
                                high
-``scan_in``       in    15     chain inputs; bits 3p+2..3p are partition p's,
-                               bits 14..12 the top's own
-``scan_out``      out   15     chain outputs, numbered as ``scan_in``
+``scan_in``       in    19     chain inputs; bits 2..0 are the top's own chains,
+                               bits 4p+6..4p+3 partition p's
+``scan_out``      out   19     chain outputs, numbered as ``scan_in``
 ================  ====  =====  ===================================================
 
 In functional use ``scan_en`` and ``scan_mode`` are tied low. ``scan_out`` is
@@ -129,6 +129,7 @@ address     name              access  reset        fields
 0x000       ``CTRL``          RW      0x0000_0000  [0] ``probe_en``
 0x004       ``STATUS``        RO/W1C  see below    [0] ``idle``, [1] ``mbist_running``,
                                                    [2] ``line_error`` (W1C),
+                                                   [3] ``scan_pending``,
                                                    [13:8] ``frame`` (current frame)
 0x008       ``FRAME_HEIGHT``  RW      0x0000_0000  [15:0] lines a frame, 0 for no limit
 0x00C       ``DROP_COUNT``    RO      0x0000_0000  [15:0] lines dropped past the height,
@@ -150,9 +151,18 @@ the number before the first frame.
   slot guard.
 
 ``STATUS.idle``
-  1 when no probe is in flight: the scanner holds no undealt edge pixel, every
-  strip buffer is empty, every partition reports ``stat_idle`` and no record
-  waits in the merger.
+  1 when no probe is in flight: no edge pixel has been dealt without finishing,
+  every strip buffer is empty, every partition reports ``stat_idle`` and no
+  record waits in the merger. Edge pixels that the scanner has marked but not
+  dealt do not count, so a scanner paused by ``probe_en`` = 0 lets ``idle`` rise
+  and a rule write through. The bit is registered and follows the design by two
+  cycles.
+
+``STATUS.scan_pending``
+  1 while the scanner holds an edge pixel that it has not dealt, or a complete
+  line that it has not scanned yet. All input so far has been processed when
+  ``idle`` is 1 and ``scan_pending`` is 0. A frame that has not reached its
+  height keeps its last twelve lines pending until the next ``pix_sof``.
 
 ``STATUS.line_error``
   Set when a line ends early (``pix_sol`` or ``pix_sof`` before 128 beats) or
@@ -313,8 +323,8 @@ port                   dir   width  meaning
 ``stat_idle``          out   1      no probe anywhere in the partition
 ``scan_en``            in    1
 ``scan_mode``          in    1
-``scan_in``            in    3
-``scan_out``           out   3      driven low in the RTL
+``scan_in``            in    4
+``scan_out``           out   4      driven low in the RTL
 =====================  ====  =====  ============================================
 
 Read lanes. A request names a row slot s and a word w. It reads bank s mod 8

@@ -2,7 +2,7 @@
 module dalyra_probe
   import dalyra_probe_pkg::*;
 #(
-  parameter int RAY_UNITS = 16     // 8 to 16, and below 16 a probe takes two passes
+  parameter int RAY_UNITS = 8     // 8 to 16, and below 16 a probe takes two passes
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -30,12 +30,12 @@ module dalyra_probe
   output logic         stat_idle,
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [2:0]   scan_in,
-  output logic [2:0]   scan_out
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out
 );
 
   // Scan chains are stitched by the flow.
-  assign scan_out = 3'b000;
+  assign scan_out = 4'b0000;
 
   // EDGE QUEUE
   logic                  head_valid;

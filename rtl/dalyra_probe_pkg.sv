@@ -102,4 +102,25 @@ package dalyra_probe_pkg;
     return (v + REACH) * SPAN + u + REACH;
   endfunction
 
+  // Window pixels that a ray step, or a neighbor of one, reads. Pixels that none reads are never
+  // stored.
+  function automatic logic [PIXELS-1:0] read_mask();
+    logic [PIXELS-1:0] mask;
+    int pixel;
+    mask = '0;
+    for (int direction = 0; direction < DIRECTIONS; direction++) begin
+      for (int step = 1; step <= REACH; step++) begin
+        for (int side = 0; side <= SIDE_NONE; side++) begin
+          pixel = ray_pixel(direction, step, side);
+          if (pixel >= 0) begin
+            mask[pixel] = 1'b1;
+          end
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  localparam logic [PIXELS-1:0] READ_MASK = read_mask();
+
 endpackage

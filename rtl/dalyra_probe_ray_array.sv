@@ -125,9 +125,20 @@ module dalyra_probe_ray_array
   logic [5:0]  walk_frame;
   logic [3:0]  walk_center;
 
+  for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_copy
+    if (READ_MASK[pixel]) begin : g_stored
+      always_ff @(posedge core_clk) begin
+        if (start) begin
+          ray_copper[pixel] <= view_copper[pixel];
+        end
+      end
+    end else begin : g_unread
+      assign ray_copper[pixel] = 1'b0;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (start) begin
-      ray_copper <= view_copper;
       ray_rows <= view_rows;
       ray_columns <= view_columns;
       walk_x <= window_x[12*view +: 12];

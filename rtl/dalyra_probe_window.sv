@@ -128,11 +128,15 @@ module dalyra_probe_window
 
     assign row_write = class_valid[r % LANES] && class_row[r % LANES] == 5'(r);
 
-    always_ff @(posedge core_clk) begin
-      for (int j = 0; j < SPAN; j++) begin
-        if (row_write && class_mask[r % LANES][j]) begin
-          pixels[r*SPAN + j] <= class_data[r % LANES][j];
+    for (genvar j = 0; j < SPAN; j++) begin : g_column
+      if (READ_MASK[r*SPAN + j]) begin : g_stored
+        always_ff @(posedge core_clk) begin
+          if (row_write && class_mask[r % LANES][j]) begin
+            pixels[r*SPAN + j] <= class_data[r % LANES][j];
+          end
         end
+      end else begin : g_unread
+        assign pixels[r*SPAN + j] = 1'b0;
       end
     end
   end

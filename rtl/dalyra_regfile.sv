@@ -18,6 +18,7 @@ module dalyra_regfile (
   output logic        mbist_start,
   output logic        mbist_abort,
   input  logic        idle,
+  input  logic        scan_pending,
   input  logic        line_error_set,
   input  logic [5:0]  frame,
   input  logic [15:0] drop_count,
@@ -78,7 +79,7 @@ module dalyra_regfile (
   always_comb begin
     case (req_addr)
       CtrlAddress:        read_data = {31'b0, probe_en};
-      StatusAddress:      read_data = {18'b0, frame, 5'b0, line_error, mbist_running, idle};
+      StatusAddress:      read_data = {18'b0, frame, 4'b0, scan_pending, line_error, mbist_running, idle};
       FrameHeightAddress: read_data = {16'b0, frame_height};
       DropCountAddress:   read_data = {16'b0, drop_count};
       MbistStatusAddress: read_data = {16'b0, mbist_fail, 5'b0, mbist_aborted, mbist_done, mbist_running};

@@ -35,8 +35,8 @@ module dalyra_rpc (
 
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [14:0] scan_in,
-  output logic [14:0] scan_out
+  input  logic [18:0] scan_in,
+  output logic [18:0] scan_out
 );
 
   // CLOCKS AND RESETS
@@ -63,6 +63,7 @@ module dalyra_rpc (
   logic         mbist_abort;
   logic         idle;
   logic         idle_next;
+  logic         scan_pending;
 
   // MBIST
   logic         hold_traffic;
@@ -223,6 +224,7 @@ module dalyra_rpc (
     .mbist_start    (mbist_start),
     .mbist_abort    (mbist_abort),
     .idle           (idle),
+    .scan_pending   (scan_pending),
     .line_error_set (line_error),
     .frame          (frame),
     .drop_count     (drop_count),
@@ -232,14 +234,18 @@ module dalyra_rpc (
     .mbist_fail     (mbist_fail)
   );
 
-  // STATUS.idle: no probe anywhere, from the scanner to the violation port
-  assign idle_next = scan_empty && &strip_idle && merger_empty;
+  // STATUS.idle: no probe dealt and unfinished, from the deal register to the violation port.
+  // Edges that the scanner has not dealt yet are left out, so a paused scanner never blocks a
+  // rule write; STATUS.scan_pending shows them.
+  assign idle_next = !deal_valid && &strip_idle && merger_empty;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       idle <= 1'b1;
+      scan_pending <= 1'b0;
     end else begin
       idle <= idle_next;
+      scan_pending <= !scan_empty;
     end
   end
 
@@ -752,8 +758,8 @@ module dalyra_rpc (
     .stat_idle      (stat_idle[0]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[2:0]),
-    .scan_out       (scan_out[2:0])
+    .scan_in        (scan_in[6:3]),
+    .scan_out       (scan_out[6:3])
   );
 
   dalyra_probe u_probe_1 (
@@ -783,8 +789,8 @@ module dalyra_rpc (
     .stat_idle      (stat_idle[1]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[5:3]),
-    .scan_out       (scan_out[5:3])
+    .scan_in        (scan_in[10:7]),
+    .scan_out       (scan_out[10:7])
   );
 
   dalyra_probe u_probe_2 (
@@ -814,8 +820,8 @@ module dalyra_rpc (
     .stat_idle      (stat_idle[2]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[8:6]),
-    .scan_out       (scan_out[8:6])
+    .scan_in        (scan_in[14:11]),
+    .scan_out       (scan_out[14:11])
   );
 
   dalyra_probe u_probe_3 (
@@ -845,11 +851,11 @@ module dalyra_rpc (
     .stat_idle      (stat_idle[3]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[11:9]),
-    .scan_out       (scan_out[11:9])
+    .scan_in        (scan_in[18:15]),
+    .scan_out       (scan_out[18:15])
   );
 
   // The top's own chains are stitched after synthesis.
-  assign scan_out[14:12] = 3'b000;
+  assign scan_out[2:0] = 3'b000;
 
 endmodule

@@ -1,0 +1,74 @@
+# PARTITION dalyra_probe
+PROBE_BUILD := $(abspath build/dalyra_probe)
+PROBE_RESULTS := $(PROBE_BUILD)/results
+PROBE_CONFIG := $(abspath flow/dalyra_probe/config.mk)
+PROBE_CORES ?= $(if $(NUM_CORES),$(NUM_CORES),6)
+PROBE_PYTHON ?= python3
+PROBE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+PROBE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROBE_CONFIG) \
+  PROBE_BUILD=$(PROBE_BUILD) NUM_CORES=$(PROBE_CORES)
+
+# ORFS rebuilds a stage when its input database changes, not when one of our
+# hooks does. A stage older than its hooks is removed, so the run restarts there.
+PROBE_FLOORPLAN_HOOKS := flow/dalyra_probe/pins.tcl flow/dalyra_probe/pdn.tcl \
+  flow/common/scan_replace.tcl flow/common/dft_config.tcl $(PROBE_BUILD)/floorplan.mk
+PROBE_PLACE_HOOKS := flow/common/scan_stitch.tcl flow/common/tie_padding.tcl
+probe_restart = for hook in $(2); do \
+  if [ -f $(1) ] && [ $$hook -nt $(1) ]; then echo "$$hook changed, redoing $(notdir $(1))"; rm -f $(1); fi; \
+  done
+
+.PHONY: probe-synth probe-floorplan probe-place probe-report probe-abstract probe-clean
+
+# SYNTHESIS
+probe-synth:
+	$(PROBE_ORFS) synth
+	$(PROBE_MAKE) $(PROBE_BUILD)/floorplan.mk
+	@sed -n 's/^# //p' $(PROBE_BUILD)/floorplan.mk
+
+$(PROBE_BUILD)/floorplan.mk: $(PROBE_RESULTS)/1_2_yosys.v flow/dalyra_probe/floorplan.py
+	$(PROBE_PYTHON) flow/dalyra_probe/floorplan.py --stat $(PROBE_BUILD)/reports/synth_stat.json \
+	  --liberty $(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --output $@
+
+# FLOORPLAN
+probe-floorplan: probe-synth
+	@$(call probe_restart,$(PROBE_RESULTS)/2_1_floorplan.odb,$(PROBE_FLOORPLAN_HOOKS))
+	$(PROBE_ORFS) floorplan
+
+# PLACEMENT
+probe-place: probe-floorplan
+	@$(call probe_restart,$(PROBE_RESULTS)/3_1_place_gp_skip_io.odb,$(PROBE_PLACE_HOOKS))
+	$(PROBE_ORFS) place
+	$(PROBE_MAKE) $(PROBE_BUILD)/reports/3_place_timing.txt
+
+# Slack of the placed block, one corner a session as sign-off reads it.
+probe-report:
+	rm -f $(PROBE_BUILD)/reports/3_place_timing.txt
+	$(PROBE_MAKE) $(PROBE_BUILD)/reports/3_place_timing.txt
+
+$(PROBE_BUILD)/reports/3_place_timing.txt: $(PROBE_RESULTS)/3_place.odb flow/dalyra_probe/report.tcl
+	for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+	  PROBE_CORNER=$${corner%%:*} PROBE_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$${corner#*:}.lib \
+	  PROBE_ODB=$(PROBE_RESULTS)/3_place.odb PROBE_SDC=$(PROBE_RESULTS)/3_place.sdc \
+	  PROBE_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	  openroad -no_init -threads $(PROBE_CORES) -exit flow/dalyra_probe/report.tcl \
+	  > $(PROBE_BUILD)/reports/3_place_timing_$${corner%%:*}.txt 2>&1 || exit 1; \
+	done
+	grep -h "^CORNER\|^worst slack\|^tns" $(PROBE_BUILD)/reports/3_place_timing_slow.txt \
+	  $(PROBE_BUILD)/reports/3_place_timing_fast.txt | tee $@
+
+# ABSTRACT
+# One corner a session: with both loaded, the fast view would get the slow
+# clock-to-output and hide hold misses at the top. The typical view, which
+# sign-off needs for every macro, comes from the platform's Liberty.
+# Each view gets a library name of its own, since the timer keeps one library
+# of a name when the top loads several.
+probe-abstract: probe-place
+	for corner in fast slow typ; do \
+	  $(PROBE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=$$(test $$corner = typ || echo $$corner) do-generate_abstract && \
+	  sed -i "1s/^library (dalyra_probe)/library (dalyra_probe_$$corner)/" $(PROBE_RESULTS)/dalyra_probe_$$corner.lib \
+	  || exit 1; \
+	done
+
+probe-clean:
+	rm -rf $(PROBE_BUILD)
