@@ -55,6 +55,7 @@
       "+test=workload",
       "+test=geometry",
       "+test=frames",
+      "+test=wrap",
       "+test=stall +seed=1",
       "+test=reset_core +seed=2",
       "+test=reset_axi +seed=3",

@@ -55,6 +55,9 @@ line, so the first term covers them. The writer may start line w only while
 w <= N + 31, and it holds ``pix_ready`` low otherwise. Line w overwrites line
 w - 32, so every line from N upward stays intact until it is released. The
 center less 12 is needed because a probe reads the twelve rows above its center.
+``pix_ready`` is registered, and any beat may start a line, so the writer drops
+``pix_ready`` as soon as line N + 31 has been started. It may therefore stop
+with line N + 31 begun but not filled, and it never starts line N + 32.
 
 Frames
 ------
@@ -217,3 +220,90 @@ mode        clocks                         held by case analysis         timed
 ``shift``   core_clk 50.0                  ``scan_en`` 1, ``scan_mode``  scan chains and ports
                                            1
 ==========  =============================  ============================  ==========================
+
+Memories
+--------
+
+Each bank wrapper holds one ``sky130_sram_2kbyte_1rw1r_32x512_8``, its MBIST
+collar and the read capture registers of both ports. Port 0 (read-write) serves
+the writer, the scanner and MBIST, and port 1 (read) serves the crossbar and
+MBIST. The collar muxes sit on address, write data, chip selects, write enable
+and mask only. Read data of each port goes straight into its capture register,
+which loads only at the edge after a read on that port, so it never takes the
+undefined output of a cycle without a read. The MBIST comparator reads the
+capture registers. In ``scan_mode`` the collar holds both chip selects high, so
+shifting never writes a bank. No cycle reads one port and writes the other at
+the same address, and an assertion in the bank wrapper checks it.
+
+The kit ships typical timing only. We plan with clock-to-``dout`` at ss of
+1.1 ns (0.53 ns typical times 2.1, the ratio of the kit's cells between ss and
+typical). Read data then arrives 7.1 ns after the rising edge and leaves about
+4.5 ns to the capture register, less setup and uncertainty. Every SRAM figure
+is an estimate, and sign-off derates the macro by 10%.
+
+Test
+----
+
+Every flip-flop is a scan flop. Clock gates are ``sky130_fd_sc_hd__sdlclkp_4``
+cells whose test enable is ``scan_en`` or ``scan_mode``. A chain holds at most
+1,400 flops, the tester's channel depth, and chains stay inside each partition
+instance. A partition has 4,330 flops after synthesis, so it needs four chains
+of about 1,080. The top's own logic has about 3,900 flops in three chains of
+about 1,300. With four partitions that is 19 chains at the top.
+
+MBIST is one controller at the top with a collar on every bank. All banks run
+in parallel, and every read operation reads the same address on both ports in
+the same cycle. March C- over 512 words is 10 x 512 = 5,120 operations. With
+four cycles to settle, one cycle of chip selects high on each side of the
+switch, and the read pipeline, a pass from an idle design takes 5,136 cycles
+in the testbench, under the limit of 6,000. A separate pass for port 1 would
+take 15N = 7,680 cycles, which is why both ports read together.
+
+Sizes and margins
+-----------------
+
+Throughput. A probe reads at most 25 rows of two words, 50 reads. The eight
+read ports give 8 words a cycle, so the line buffer bounds the design at about
+6.3 cycles a probe. Each partition has four lanes, and lane l takes the rows
+whose slot is l mod 4, at most 7 rows or 14 reads, so a partition needs at least
+14 cycles a probe for its fetch. The target of 16 cycles a probe for the four
+partitions together gives each partition 64 cycles. With ``RAY_UNITS`` = 8 a
+probe takes two passes of 12 steps, and the next probe is fetched while the
+rays walk the current one.
+
+Line buffer. The scanner needs lines c - 12 to c + 12, and the writer may run
+to N + 31, which is c + 19 when no probe is waiting. The writer can therefore
+be seven lines ahead of what the scanner needs before it stalls, which covers
+the loss on port 0 when writer and scanner meet.
+
+``RAY_UNITS``. The first synthesis gave 19,394 cells a partition with 16 ray
+units and 18,772 with 8. The plan's estimate is 18,000, so ``RAY_UNITS`` is 8.
+
+Floorplan
+---------
+
+Partition. A rectangle 1.5 tall by 1 wide at 50% starting utilization, routed
+on met1 to met4 with its grid on met4 and its supply pins on met4. The
+synthesized area of 172,991 um2 grows to about 200,100 um2 with scan flops, so
+the core is 517 x 781 um. Every signal port is on the east edge on met3, in the
+order that the top's strip meets them: lanes 0 to 3, then edges, reports,
+rules, status and scan, with ``core_clk`` and ``core_rst_n`` at the middle of
+the edge.
+
+Top. The banks stand in a central column two wide and four tall. The west
+column is R0 and the east column MY, so the port-1 address pins on the SRAM's
+east edge face the centre gap. Rows alternate R0 and MX from the south, so the
+``dout1`` edges of rows 0 and 1 face one read channel and those of rows 2 and
+3 another. Port 0 of rows 1 and 2 shares the middle channel. The partitions
+stand in two stacks beside the column, 30 um apart and centered on its height,
+the west pair R0 and the east pair MY, so that every partition's port edge
+faces the column. The strip of top logic beside each port edge holds its lane
+buffers and port registers. Pixel input, writer and scanner are north of the
+column, and merger, AXI slave and MBIST controller south of it. The top routes
+met1 to met5, with its grid on met4 and met5 and macro grids joining the SRAM
+and partition supply pins.
+
+Top utilization counts standard cells, taps, banks and partitions by their
+outlines over the core, as the flow's ``CORE_UTILIZATION`` does. The floorplan
+script derives the core from the synthesized top and the macro outlines for
+45%, and prints the derivation.

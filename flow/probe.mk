@@ -18,7 +18,7 @@ probe_restart = for hook in $(2); do \
   if [ -f $(1) ] && [ $$hook -nt $(1) ]; then echo "$$hook changed, redoing $(notdir $(1))"; rm -f $(1); fi; \
   done
 
-.PHONY: probe-synth probe-floorplan probe-place probe-report probe-abstract probe-clean
+.PHONY: probe-synth probe-floorplan probe-place probe-report probe-cts probe-abstract probe-clean
 
 # SYNTHESIS
 probe-synth:
@@ -57,15 +57,21 @@ $(PROBE_BUILD)/reports/3_place_timing.txt: $(PROBE_RESULTS)/3_place.odb flow/dal
 	grep -h "^CORNER\|^worst slack\|^tns" $(PROBE_BUILD)/reports/3_place_timing_slow.txt \
 	  $(PROBE_BUILD)/reports/3_place_timing_fast.txt | tee $@
 
+# CLOCK TREE
+probe-cts: probe-place
+	$(PROBE_ORFS) cts
+
 # ABSTRACT
+# The views come from the clock tree on. Before it the clock is one unbuffered
+# net to every flop, and the view would carry 12 to 18 ns of clock latency.
 # One corner a session: with both loaded, the fast view would get the slow
 # clock-to-output and hide hold misses at the top. The typical view, which
 # sign-off needs for every macro, comes from the platform's Liberty.
 # Each view gets a library name of its own, since the timer keeps one library
 # of a name when the top loads several.
-probe-abstract: probe-place
+probe-abstract: probe-cts
 	for corner in fast slow typ; do \
-	  $(PROBE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=$$(test $$corner = typ || echo $$corner) do-generate_abstract && \
+	  $(PROBE_ORFS) ABSTRACT_SOURCE=4_cts CORNERS=$$(test $$corner = typ || echo $$corner) do-generate_abstract && \
 	  sed -i "1s/^library (dalyra_probe)/library (dalyra_probe_$$corner)/" $(PROBE_RESULTS)/dalyra_probe_$$corner.lib \
 	  || exit 1; \
 	done

@@ -77,7 +77,7 @@ module dalyra_bank (
 
   // PORT CONFLICT CHECK
   always @(posedge core_clk) begin
-    assert (!(!sram_csb0 && !sram_web0 && !sram_csb1 && sram_addr0 == sram_addr1))
+    assert (!core_rst_n || !(!sram_csb0 && !sram_web0 && !sram_csb1 && sram_addr0 == sram_addr1))
       else $error("%m: port 0 writes and port 1 reads address %0d in one cycle", sram_addr0);
   end
 

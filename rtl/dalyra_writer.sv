@@ -244,7 +244,7 @@ module dalyra_writer (
   // SLOT GUARD CHECK
   // Checked against the live guard terms, not the registered copies.
   always @(posedge core_clk) begin
-    if (write_start) begin
+    if (core_rst_n && write_start) begin
       assert (7'(line_count - scan_line) <= GuardReach)
         else $error("writer: line %0d starts while the scanner is at line %0d", line_count, scan_line);
       for (int p = 0; p < 4; p++) begin

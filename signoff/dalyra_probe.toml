@@ -15,6 +15,13 @@ sdc = ["flow/sdc/dalyra_probe_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/dalyra_probe_shift.sdc"]
 
+# MACROS
+# The partition holds no SRAM. Its bench runs inside the top, whose banks take
+# the project's SRAM model.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,1669 @@
+`timescale 1ns/1ps
+
+module dalyra_rpc_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] CTRL_ADDRESS = 12'h000;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h004;
+  localparam logic [11:0] FRAME_HEIGHT_ADDRESS = 12'h008;
+  localparam logic [11:0] DROP_COUNT_ADDRESS = 12'h00C;
+  localparam logic [11:0] MBIST_CTRL_ADDRESS = 12'h010;
+  localparam logic [11:0] MBIST_STATUS_ADDRESS = 12'h014;
+  localparam logic [11:0] RULE_ADDRESS = 12'h100;
+
+  localparam logic [31:0] STATUS_RESET = 32'h0000_3F01;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] NO_RESPONSE = 2'b11;
+
+  // LIMITS
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_RECORDS = 8192;
+  localparam int INFO_WORDS = 21;
+  localparam int AXI_WAIT_LIMIT = 4000;      // axi cycles for a handshake
+  localparam longint RECORD_STALL_LIMIT = 40000; // core cycles without a new record
+  localparam int DRAIN_CYCLES = 600;
+  localparam longint MBIST_LIMIT = 6000;
+  localparam int ERROR_LIMIT = 40;
+
+  // Inputs change this long after the edge that launches them, and outputs are sampled at the
+  // falling edge of core_clk, so no bench process races a design edge in RTL or in a netlist.
+  localparam real DRIVE_NS = 1.0;
+
+  // PORTS
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic pix_valid = 1'b0;
+  wire pix_ready;
+  logic [31:0] pix_data = '0;
+  logic pix_sol = 1'b0;
+  logic pix_sof = 1'b0;
+  wire viol_valid;
+  logic viol_ready = 1'b0;
+  wire [47:0] viol_data;
+  logic axi_clk_phase = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [14:0] scan_in = '0;
+  wire [14:0] scan_out;
+
+  dalyra_rpc dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .pix_valid     (pix_valid),
+    .pix_ready     (pix_ready),
+    .pix_data      (pix_data),
+    .pix_sol       (pix_sol),
+    .pix_sof       (pix_sof),
+    .viol_valid    (viol_valid),
+    .viol_ready    (viol_ready),
+    .viol_data     (viol_data),
+    .axi_clk_phase (axi_clk_phase),
+    .axi_rst_n     (axi_rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ERRORS
+  int errors = 0;
+  string test_name = "";
+
+  function automatic void fail(input string message);
+    errors = errors + 1;
+    $display("ERROR at %0.1f ns (core edge %0d): %s", $realtime, core_edges, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors in test %s, stopped", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  // CLOCKS
+  // axi_clk_tb rises at every even core edge, and axi_clk_phase is high in the core cycle that
+  // ends there. The edge counters are updated ahead of the edge itself.
+  real period_ns = 12.0;
+  longint core_edges = 0;
+  longint axi_edges = 0;
+  logic axi_clk_tb = 1'b0;
+  realtime axi_rise_time = 0.0;
+
+  initial begin : clock_generator
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 12.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      core_edges = core_edges + 1;
+      if (core_edges % 2 == 0) begin
+        axi_edges = axi_edges + 1;
+        axi_rise_time = $realtime;
+        axi_clk_tb = 1'b1;
+      end else begin
+        axi_clk_tb = 1'b0;
+      end
+      core_clk = 1'b1;
+      #(DRIVE_NS);
+      axi_clk_phase = (core_edges % 2 == 1);
+      #(period_ns / 2.0 - DRIVE_NS);
+      core_clk = 1'b0;
+    end
+  end
+
+  task automatic drive_point();
+    @(posedge core_clk);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic sample_point();
+    @(negedge core_clk);
+  endtask
+
+  task automatic axi_drive_point();
+    @(posedge axi_clk_tb);
+    #(DRIVE_NS);
+  endtask
+
+  // The falling core edge just ahead of the next rising edge of axi_clk_tb
+  task automatic axi_sample_point();
+    @(negedge core_clk);
+    while (!axi_clk_phase) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      drive_point();
+    end
+  endtask
+
+  // RANDOM NUMBERS
+  // Own generators, seeded from +seed, so that a netlist run that reseeds $urandom sees the same stimulus.
+  int seed = 1;
+  logic [31:0] pixel_random = 32'h1234_5678;
+  logic [31:0] record_random = 32'h8765_4321;
+  logic [31:0] axi_random = 32'h2545_F491;
+  logic [31:0] test_random = 32'h9E37_79B9;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // WATCHDOG
+  longint watchdog_limit = 200000;
+
+  initial begin : watchdog
+    forever begin
+      @(posedge core_clk);
+      if (core_edges > watchdog_limit) begin
+        $display("ERROR at %0.1f ns: watchdog, test %s still running after %0d core cycles", $realtime, test_name, core_edges);
+        $display("BENCH FAIL: watchdog time-out in test %s", test_name);
+        $finish;
+      end
+    end
+  end
+
+  // CASE FILES
+  string case_dir = "tests/cases";
+  string case_name = "";
+  logic [35:0] stim [0:MAX_BEATS-1];
+  logic [47:0] expected [0:MAX_RECORDS-1];
+  logic [31:0] info [0:INFO_WORDS-1];
+  int case_height = 0;
+  int case_beats = 0;
+  int case_records = 0;
+  int case_probes = 0;
+  int case_drops = 0;
+  bit case_line_error = 1'b0;
+  int case_frames = 0;
+
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 1'b0;
+    end
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  // Whether the beats of the case contain a line that ends early or runs long
+  function automatic bit stim_has_line_error();
+    int length;
+    bit started;
+    length = 0;
+    started = 1'b0;
+    for (int i = 0; i < case_beats; i++) begin
+      if (stim[i][33] || stim[i][32]) begin
+        if (started && length != 128) begin
+          return 1'b1;
+        end
+        started = 1'b1;
+        length = 1;
+      end else if (started) begin
+        length = length + 1;
+        if (length > 128) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic load_case(input string name);
+    string base;
+    base = {case_dir, "/", name};
+    case_name = name;
+    if (!file_exists({base, ".info.hex"}) || !file_exists({base, ".stim.hex"}) || !file_exists({base, ".expect.hex"})) begin
+      $display("ERROR: case %s is missing one of %s.info.hex, .stim.hex or .expect.hex", name, base);
+      $display("BENCH FAIL: case files of %s not found", name);
+      $finish;
+    end
+    for (int i = 0; i < INFO_WORDS; i++) begin
+      info[i] = '0;
+    end
+    $readmemh({base, ".info.hex"}, info);
+    case_height = int'(info[0]);
+    case_beats = int'(info[1]);
+    case_records = int'(info[2]);
+    case_probes = int'(info[3]);
+    case_drops = int'(info[4]);
+    if (case_beats < 1 || case_beats > MAX_BEATS || case_records < 0 || case_records > MAX_RECORDS) begin
+      $display("BENCH FAIL: case %s gives %0d beats and %0d records, outside the bench's arrays", name, case_beats, case_records);
+      $finish;
+    end
+    $readmemh({base, ".stim.hex"}, stim, 0, case_beats - 1);
+    if (case_records > 0) begin
+      $readmemh({base, ".expect.hex"}, expected, 0, case_records - 1);
+    end
+    case_line_error = stim_has_line_error();
+    case_frames = 0;
+    for (int i = 0; i < case_beats; i++) begin
+      case_frames = case_frames + int'(stim[i][33]);
+    end
+    $display("case %s: height %0d, %0d beats, %0d records, %0d probes, %0d drops", name, case_height, case_beats,
+             case_records, case_probes, case_drops);
+  endtask
+
+  // RESET CONTROL
+  // Edges are those after which a pin changed: a core edge index for core_rst_n, an axi edge
+  // index for axi_rst_n. Both pins are low from time 0.
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+  longint core_reset_fall = 0;
+  longint core_reset_rise = NEVER;
+  longint axi_reset_fall = 0;
+  longint axi_reset_rise = NEVER;
+  bit axi_output_check = 1'b0;
+  bit record_hold_check = 1'b0;
+  int sof_count = 0;   // beats with pix_sof accepted since the last core reset
+
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    core_reset_fall = core_edges;
+    core_reset_rise = NEVER;
+    record_hold_check = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n = 1'b1;
+    core_reset_rise = core_edges;
+    sof_count = 0;
+    record_hold_check = 1'b1;
+  endtask
+
+  task automatic axi_reset_assert();
+    axi_rst_n = 1'b0;
+    axi_reset_fall = axi_edges;
+    axi_reset_rise = NEVER;
+  endtask
+
+  task automatic axi_reset_release();
+    axi_rst_n = 1'b1;
+    axi_reset_rise = axi_edges;
+  endtask
+
+  // Returns ahead of the first axi edge at which both resets are released at their synchronizers,
+  // so that a transfer started next is presented in the first axi cycle after the release.
+  function automatic longint next_axi_core_edge();
+    return core_edges + ((core_edges % 2 == 0) ? 2 : 1);
+  endfunction
+
+  task automatic wait_reset_release();
+    while (next_axi_core_edge() < core_reset_rise + 2 || axi_edges + 1 < axi_reset_rise + 2) begin
+      axi_drive_point();
+    end
+  endtask
+
+  task automatic reset_both();
+    axi_drive_point();
+    if (core_rst_n) begin
+      core_reset_assert();
+    end
+    if (axi_rst_n) begin
+      axi_reset_assert();
+    end
+    repeat (6) begin
+      axi_drive_point();
+    end
+    axi_output_check = 1'b1;
+    core_reset_release();
+    axi_reset_release();
+    wait_reset_release();
+  endtask
+
+  // PORT MONITOR
+  // R1: the AXI outputs change only at a rising edge of axi_clk_tb, or at the drive point just
+  // after it, where a ready may follow the master's valid. A gated edge one core cycle late
+  // would show up 12 ns after the rise and fail here.
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp or s_axi_arready or s_axi_rvalid or
+           s_axi_rdata or s_axi_rresp) begin
+    if (axi_output_check && ($realtime < axi_rise_time || $realtime > axi_rise_time + DRIVE_NS)) begin
+      fail($sformatf("R1: an AXI output changed at %0.3f ns, which is no rising edge of axi_clk_tb (last at %0.3f ns)",
+                     $realtime, axi_rise_time));
+    end
+  end
+
+  initial begin : port_monitor
+    longint axi_edge_core;
+    forever begin
+      sample_point();
+      if (core_edges >= core_reset_fall + 2 && core_edges < core_reset_rise + 2) begin
+        if (pix_ready) begin
+          fail("pix_ready is high while the core reset is active");
+        end
+        if (viol_valid) begin
+          fail("viol_valid is high while the core reset is active");
+        end
+      end
+      if (axi_clk_phase) begin
+        // one axi cycle of slack at each end, since the core reset crosses into the axi domain
+        axi_edge_core = core_edges - 1;
+        if (axi_edge_core > core_reset_fall + 2 && axi_edge_core < core_reset_rise + 2) begin
+          if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+            fail("an AXI ready is high while the core reset is active");
+          end
+        end
+        if (axi_edges >= axi_reset_fall + 2 && axi_edges < axi_reset_rise + 2) begin
+          if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+            fail("an AXI ready is high while the AXI reset is active");
+          end
+          if (s_axi_bvalid || s_axi_rvalid) begin
+            fail("an AXI response is valid while the AXI reset is active");
+          end
+        end
+        if (axi_output_check && s_axi_awready != s_axi_wready) begin
+          fail($sformatf("s_axi_awready %b and s_axi_wready %b differ", s_axi_awready, s_axi_wready));
+        end
+      end
+    end
+  end
+
+  // AXI-LITE MASTER
+  int response_delay_max = 0;         // axi cycles before bready or rready rises
+  bit core_reset_on_accept = 1'b0;    // drop core_rst_n just ahead of the accepting edge
+  bit axi_reset_on_accept = 1'b0;     // drop axi_rst_n there, and give up the response
+  longint write_response_axi = -1;    // axi edge of the last bvalid handshake
+  longint read_accept_axi = -1;       // axi edge of the last read acceptance
+
+  function automatic int axi_response_delay();
+    axi_random = next_random(axi_random);
+    if (response_delay_max == 0) begin
+      return 0;
+    end
+    return int'(axi_random % (response_delay_max + 1));
+  endfunction
+
+  // Acceptance is judged at the sample point ahead of an axi edge, and the reset hooks fire there.
+  task automatic axi_accepted(output longint accept_axi, output longint accept_core, output bit abandon);
+    accept_axi = axi_edges + 1;
+    accept_core = core_edges + 1;
+    abandon = 1'b0;
+    if (core_reset_on_accept) begin
+      core_reset_on_accept = 1'b0;
+      core_reset_assert();
+    end
+    if (axi_reset_on_accept) begin
+      axi_reset_on_accept = 1'b0;
+      axi_reset_assert();
+      abandon = 1'b1;
+    end
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output longint access_edge);
+    longint accept_axi;
+    longint accept_core;
+    bit abandon;
+    bit seen;
+    int countdown;
+    int waited;
+    logic [1:0] held;
+    response = NO_RESPONSE;
+    access_edge = -1;
+    axi_drive_point();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    waited = 0;
+    forever begin
+      axi_sample_point();
+      if (s_axi_awready && s_axi_wready) begin
+        break;
+      end
+      waited = waited + 1;
+      if (waited > AXI_WAIT_LIMIT) begin
+        fail($sformatf("write to 0x%03h not accepted in %0d axi cycles", address, AXI_WAIT_LIMIT));
+        axi_drive_point();
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+    end
+    axi_accepted(accept_axi, accept_core, abandon);
+    access_edge = accept_core + 2;
+    countdown = axi_response_delay();
+    axi_drive_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    axi_random = next_random(axi_random);
+    s_axi_awaddr = axi_random[11:0];
+    s_axi_wdata = next_random(axi_random);
+    s_axi_wstrb = axi_random[7:4];
+    if (abandon) begin
+      return;
+    end
+    s_axi_bready = (countdown == 0);
+    seen = 1'b0;
+    held = 2'b00;
+    waited = 0;
+    forever begin
+      axi_sample_point();
+      if (s_axi_bvalid) begin
+        if (!seen) begin
+          if (axi_edges + 1 != accept_axi + 3) begin
+            fail($sformatf("write to 0x%03h: bvalid rose %0d axi cycles after acceptance, not 2", address,
+                           axi_edges - accept_axi));
+          end
+          seen = 1'b1;
+          held = s_axi_bresp;
+        end else if (s_axi_bresp != held) begin
+          fail($sformatf("write to 0x%03h: bresp changed while bvalid waited for bready", address));
+        end
+        if (s_axi_bready) begin
+          response = s_axi_bresp;
+          write_response_axi = axi_edges + 1;
+          break;
+        end
+      end else if (seen) begin
+        fail($sformatf("write to 0x%03h: bvalid fell before bready", address));
+      end
+      waited = waited + 1;
+      if (waited > AXI_WAIT_LIMIT) begin
+        fail($sformatf("write to 0x%03h: no response in %0d axi cycles", address, AXI_WAIT_LIMIT));
+        break;
+      end
+      axi_drive_point();
+      if (seen && !s_axi_bready) begin
+        if (countdown <= 1) begin
+          s_axi_bready = 1'b1;
+        end
+        countdown = countdown - 1;
+      end
+    end
+    axi_drive_point();
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output longint access_edge);
+    longint accept_axi;
+    longint accept_core;
+    bit abandon;
+    bit seen;
+    int countdown;
+    int waited;
+    logic [33:0] held;
+    response = NO_RESPONSE;
+    data = '0;
+    access_edge = -1;
+    axi_drive_point();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    waited = 0;
+    forever begin
+      axi_sample_point();
+      if (s_axi_arready) begin
+        break;
+      end
+      waited = waited + 1;
+      if (waited > AXI_WAIT_LIMIT) begin
+        fail($sformatf("read of 0x%03h not accepted in %0d axi cycles", address, AXI_WAIT_LIMIT));
+        axi_drive_point();
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    axi_accepted(accept_axi, accept_core, abandon);
+    access_edge = accept_core + 2;
+    read_accept_axi = accept_axi;
+    countdown = axi_response_delay();
+    axi_drive_point();
+    s_axi_arvalid = 1'b0;
+    axi_random = next_random(axi_random);
+    s_axi_araddr = axi_random[11:0];
+    if (abandon) begin
+      return;
+    end
+    s_axi_rready = (countdown == 0);
+    seen = 1'b0;
+    held = '0;
+    waited = 0;
+    forever begin
+      axi_sample_point();
+      if (s_axi_rvalid) begin
+        if (!seen) begin
+          if (axi_edges + 1 != accept_axi + 3) begin
+            fail($sformatf("read of 0x%03h: rvalid rose %0d axi cycles after acceptance, not 2", address,
+                           axi_edges - accept_axi));
+          end
+          seen = 1'b1;
+          held = {s_axi_rresp, s_axi_rdata};
+        end else if ({s_axi_rresp, s_axi_rdata} != held) begin
+          fail($sformatf("read of 0x%03h: rdata or rresp changed while rvalid waited for rready", address));
+        end
+        if (s_axi_rready) begin
+          response = s_axi_rresp;
+          data = s_axi_rdata;
+          break;
+        end
+      end else if (seen) begin
+        fail($sformatf("read of 0x%03h: rvalid fell before rready", address));
+      end
+      waited = waited + 1;
+      if (waited > AXI_WAIT_LIMIT) begin
+        fail($sformatf("read of 0x%03h: no response in %0d axi cycles", address, AXI_WAIT_LIMIT));
+        break;
+      end
+      axi_drive_point();
+      if (seen && !s_axi_rready) begin
+        if (countdown <= 1) begin
+          s_axi_rready = 1'b1;
+        end
+        countdown = countdown - 1;
+      end
+    end
+    axi_drive_point();
+    s_axi_rready = 1'b0;
+  endtask
+
+  function automatic string response_name(input logic [1:0] response);
+    case (response)
+      OKAY: return "OKAY";
+      SLVERR: return "SLVERR";
+      2'b01: return "EXOKAY";
+      default: return "no response";
+    endcase
+  endfunction
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [1:0] want,
+                                input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    longint access_edge;
+    axi_write(address, data, strobe, response, access_edge);
+    if (response != want) begin
+      fail($sformatf("write of 0x%08h to 0x%03h (wstrb %h) answered %s, expected %s", data, address, strobe,
+                     response_name(response), response_name(want)));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data, input logic [1:0] want = OKAY);
+    logic [1:0] response;
+    longint access_edge;
+    axi_read(address, data, response, access_edge);
+    if (response != want) begin
+      fail($sformatf("read of 0x%03h answered %s, expected %s", address, response_name(response), response_name(want)));
+    end
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] want, input string what,
+                                input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data, OKAY);
+    if ((data & mask) != (want & mask)) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, address, data, want, mask));
+    end
+  endtask
+
+  task automatic check_unmapped_read(input logic [11:0] address);
+    logic [31:0] data;
+    read_register(address, data, SLVERR);
+    if (data != 32'h0) begin
+      fail($sformatf("read of unmapped 0x%03h returned 0x%08h, not 0", address, data));
+    end
+  endtask
+
+  // PIXEL SOURCE
+  int gap_percent = 0;            // chance of a short pause ahead of a beat
+  int long_gap_percent = 0;       // chance of a long pause
+  bit stream_stop = 1'b0;         // ends send_case at its next beat
+  int beats_accepted = 0;
+  longint first_accept_edge = -1;
+  longint last_accept_edge = -1;
+  bit log_accepts = 1'b0;
+  longint accept_log [$];
+
+  function automatic int random_between(input int low, input int high);
+    test_random = next_random(test_random);
+    return low + int'(test_random % (high - low + 1));
+  endfunction
+
+  function automatic int pixel_pause();
+    int roll;
+    pixel_random = next_random(pixel_random);
+    roll = int'(pixel_random % 1000);
+    if (roll < long_gap_percent * 10) begin
+      return 20 + int'((pixel_random >> 10) % 150);
+    end
+    if (roll < (long_gap_percent + gap_percent) * 10) begin
+      return 1 + int'((pixel_random >> 10) % 6);
+    end
+    return 0;
+  endfunction
+
+  // Presents one beat at the current drive point and returns at the drive point after its transfer.
+  task automatic send_beat(input logic [33:0] beat, output bit sent);
+    sent = 1'b0;
+    pix_valid = 1'b1;
+    pix_sof = beat[33];
+    pix_sol = beat[32];
+    pix_data = beat[31:0];
+    forever begin
+      sample_point();
+      if (pix_ready) begin
+        sent = 1'b1;
+        last_accept_edge = core_edges + 1;
+        if (first_accept_edge < 0) begin
+          first_accept_edge = last_accept_edge;
+        end
+        if (log_accepts) begin
+          accept_log.push_back(last_accept_edge);
+        end
+        if (beat[33]) begin
+          sof_count = sof_count + 1;
+        end
+        beats_accepted = beats_accepted + 1;
+      end
+      drive_point();
+      if (sent || stream_stop) begin
+        break;
+      end
+    end
+    pix_valid = 1'b0;
+    pixel_random = next_random(pixel_random);
+    pix_data = pixel_random;
+    pix_sof = 1'b0;
+    pix_sol = 1'b0;
+  endtask
+
+  task automatic send_word(input logic [33:0] beat);
+    bit sent;
+    drive_point();
+    send_beat(beat, sent);
+  endtask
+
+  // Streams beats first .. first + count - 1 of the loaded case, with pauses as set above.
+  task automatic send_case(input int first = 0, input int count = -1);
+    int last;
+    int pause;
+    bit sent;
+    last = (count < 0) ? case_beats : first + count;
+    beats_accepted = 0;
+    first_accept_edge = -1;
+    drive_point();
+    for (int i = first; i < last && !stream_stop; i++) begin
+      pause = pixel_pause();
+      while (pause > 0 && !stream_stop) begin
+        drive_point();
+        pause = pause - 1;
+      end
+      send_beat(stim[i][33:0], sent);
+    end
+  endtask
+
+  // Waits until records flow, for at most the record stall limit.
+  task automatic wait_traffic(input int records, input string label);
+    longint start;
+    start = core_edges;
+    while (received.size() < records && core_edges - start < RECORD_STALL_LIMIT) begin
+      drive_point();
+    end
+    if (received.size() < records) begin
+      fail($sformatf("%s: no records flow ahead of the planned event", label));
+    end
+  endtask
+
+  // Beats back to back, all alike, from the next drive point
+  task automatic send_repeated(input logic [33:0] beat, input int count);
+    bit sent;
+    drive_point();
+    for (int i = 0; i < count; i++) begin
+      send_beat(beat, sent);
+    end
+  endtask
+
+  // A frame of full lines of space
+  task automatic send_blank_frame(input int lines = 1);
+    send_word({2'b11, 32'h0});
+    send_repeated({2'b00, 32'h0}, 127);
+    for (int i = 1; i < lines; i++) begin
+      send_repeated({2'b01, 32'h0}, 1);
+      send_repeated({2'b00, 32'h0}, 127);
+    end
+  endtask
+
+  // RECORD SINK
+  localparam int SINK_READY = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_HOLD = 2;
+  int sink_mode = SINK_READY;
+  logic [47:0] received [$];
+  longint last_record_edge = -1;
+
+  initial begin : record_sink
+    int run;
+    bit level;
+    bit pending;
+    logic [47:0] pending_data;
+    run = 0;
+    level = 1'b1;
+    pending = 1'b0;
+    pending_data = '0;
+    forever begin
+      drive_point();
+      case (sink_mode)
+        SINK_READY: viol_ready = 1'b1;
+        SINK_HOLD: viol_ready = 1'b0;
+        default: begin
+          if (run <= 0) begin
+            record_random = next_random(record_random);
+            level = !level;
+            if (level) begin
+              run = 1 + int'(record_random % 12);
+            end else if (record_random[31:30] == 2'b00) begin
+              run = 60 + int'((record_random >> 8) % 400);
+            end else begin
+              run = 1 + int'((record_random >> 8) % 10);
+            end
+          end
+          run = run - 1;
+          viol_ready = level;
+        end
+      endcase
+      sample_point();
+      if (record_hold_check && pending) begin
+        if (!viol_valid) begin
+          fail("viol_valid fell before viol_ready took the record");
+        end else if (viol_data != pending_data) begin
+          fail($sformatf("viol_data changed from %012h to %012h while waiting for viol_ready", pending_data, viol_data));
+        end
+      end
+      pending = viol_valid && !viol_ready;
+      pending_data = viol_data;
+      if (viol_valid && viol_ready) begin
+        received.push_back(viol_data);
+        last_record_edge = core_edges + 1;
+        if (record_hold_check && viol_data[7]) begin
+          fail($sformatf("record %012h has type %b, which is never sent", viol_data, viol_data[7:6]));
+        end
+      end
+    end
+  end
+
+  // RECORD CHECKS
+  function automatic string record_text(input logic [47:0] record);
+    return $sformatf("%012h (line %0d, x %0d, dir %0d, value %0d, %s, frame %0d)", record, record[47:32], record[31:20],
+                     record[19:16], record[15:8], record[7:6] == 2'b00 ? "width" : record[7:6] == 2'b01 ? "gap" : "bad type",
+                     record[5:0]);
+  endfunction
+
+  // The records of one probe leave in the order d = 0 to 7, each as width, gap d, gap d + 8.
+  task automatic check_probe_order(input string label);
+    int last_key [logic [33:0]];
+    logic [33:0] probe;
+    int key;
+    int faults;
+    faults = 0;
+    foreach (received[k]) begin
+      probe = {received[k][5:0], received[k][47:20]};
+      key = 3 * int'(received[k][18:16]) + (received[k][7:6] == 2'b00 ? 0 : received[k][19] ? 2 : 1);
+      if (last_key.exists(probe) && key <= last_key[probe]) begin
+        faults = faults + 1;
+        if (faults <= 4) begin
+          $display("  out of order %s", record_text(received[k]));
+        end
+      end
+      last_key[probe] = key;
+    end
+    if (faults != 0) begin
+      fail($sformatf("%s: %0d records arrive out of order within their probe", label, faults));
+    end
+  endtask
+
+  // Compares the records received with those of the loaded case, sent passes times from the
+  // frame number frame_base on. With subset set, every record received must be expected, but
+  // not all need come.
+  task automatic compare_records(input string label, input int frame_base, input bit subset = 1'b0,
+                                 input int passes = 1);
+    logic [47:0] want [$];
+    logic [47:0] got [$];
+    logic [47:0] record;
+    int i;
+    int j;
+    int missing;
+    int extra;
+    for (int pass = 0; pass < passes; pass++) begin
+      for (int k = 0; k < case_records; k++) begin
+        record = expected[k];
+        record[5:0] = record[5:0] + 6'(frame_base + pass * case_frames);
+        want.push_back(record);
+      end
+    end
+    check_probe_order(label);
+    got = received;
+    want.sort();
+    got.sort();
+    i = 0;
+    j = 0;
+    missing = 0;
+    extra = 0;
+    while (i < want.size() || j < got.size()) begin
+      if (j >= got.size() || (i < want.size() && want[i] < got[j])) begin
+        missing = missing + 1;
+        if (!subset && missing <= 8) begin
+          $display("  missing    %s", record_text(want[i]));
+        end
+        i = i + 1;
+      end else if (i >= want.size() || got[j] < want[i]) begin
+        extra = extra + 1;
+        if (extra <= 8) begin
+          $display("  unexpected %s", record_text(got[j]));
+        end
+        j = j + 1;
+      end else begin
+        i = i + 1;
+        j = j + 1;
+      end
+    end
+    if (subset) begin
+      $display("%s: %0d records received, %0d of them not among the %0d expected", label, got.size(), extra, want.size());
+      if (extra != 0) begin
+        fail($sformatf("%s: %0d records received that the case does not contain", label, extra));
+      end
+    end else begin
+      $display("%s: %0d records received, %0d expected, %0d missing, %0d unexpected", label, got.size(), want.size(),
+               missing, extra);
+      if (missing != 0 || extra != 0) begin
+        fail($sformatf("%s: records differ from %s.expect.hex (%0d missing, %0d unexpected)", label, case_name, missing,
+                       extra));
+      end
+    end
+  endtask
+
+  // Waits until count records have arrived, then a little longer for any extra one.
+  longint count_reached_edge = -1;
+
+  task automatic wait_records(input int count, input string label);
+    longint progress_edge;
+    int seen;
+    progress_edge = core_edges;
+    seen = received.size();
+    while (received.size() < count) begin
+      drive_point();
+      if (received.size() != seen) begin
+        seen = received.size();
+        progress_edge = core_edges;
+      end
+      if (core_edges - progress_edge > RECORD_STALL_LIMIT) begin
+        fail($sformatf("%s: %0d of %0d records after %0d cycles without a new one", label, received.size(), count,
+                       RECORD_STALL_LIMIT));
+        break;
+      end
+    end
+    count_reached_edge = last_record_edge;
+    wait_cycles(DRAIN_CYCLES);
+  endtask
+
+  // Polls STATUS until idle, for at most limit core cycles.
+  task automatic wait_idle(input longint limit, input string label);
+    logic [31:0] status;
+    longint start;
+    start = core_edges;
+    forever begin
+      read_register(STATUS_ADDRESS, status);
+      if (status[0]) begin
+        break;
+      end
+      if (core_edges - start > limit) begin
+        fail($sformatf("%s: STATUS.idle still 0 after %0d cycles", label, limit));
+        break;
+      end
+    end
+  endtask
+
+  // Polls STATUS until idle is 1 and scan_pending 0, when all input so far has been processed.
+  task automatic wait_processed(input longint limit, input string label);
+    logic [31:0] status;
+    longint start;
+    start = core_edges;
+    forever begin
+      read_register(STATUS_ADDRESS, status);
+      if (status[0] && !status[3]) begin
+        break;
+      end
+      if (core_edges - start > limit) begin
+        fail($sformatf("%s: input not processed after %0d cycles, STATUS 0x%08h", label, limit, status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_frame_number(input string label);
+    logic [31:0] want;
+    want = STATUS_RESET;
+    want[13:8] = 6'(sof_count - 1);
+    want[2] = 1'b0;
+    check_register(STATUS_ADDRESS, want, {label, ": STATUS after the case"}, case_line_error ? 32'h0000_3F0B : 32'h0000_3F0F);
+  endtask
+
+  // CONFIGURATION
+  task automatic program_rules(input logic [1:0] want = OKAY);
+    for (int i = 0; i < 16; i++) begin
+      write_register(RULE_ADDRESS + 12'(4 * i), info[5 + i], want);
+    end
+  endtask
+
+  task automatic configure_case();
+    program_rules();
+    write_register(FRAME_HEIGHT_ADDRESS, info[0], OKAY);
+    write_register(CTRL_ADDRESS, 32'h1, OKAY);
+  endtask
+
+  // Streams the loaded case and checks its records exactly.
+  task automatic run_case(input string label);
+    int base;
+    base = sof_count;
+    received.delete();
+    send_case();
+    wait_records(case_records, label);
+    wait_processed(100000, label);
+    compare_records(label, base);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint cycles;
+    real per_probe;
+    watchdog_limit = 60000;
+    load_case("workload");
+    configure_case();
+    received.delete();
+    send_case();
+    wait_records(case_records, "workload");
+    compare_records("workload", 0);
+    cycles = count_reached_edge - first_accept_edge;
+    if (case_probes > 0 && case_records > 0) begin
+      per_probe = real'(cycles) / real'(case_probes);
+      $display("workload: %0d probes, first beat taken at core edge %0d, last record at %0d", case_probes,
+               first_accept_edge, count_reached_edge);
+      $display("FIGURE cycles %0d", cycles);
+      $display("FIGURE cycles_per_probe %0.3f", per_probe);
+      $display("FIGURE workload_start_ns %0.1f", real'(first_accept_edge) * period_ns - period_ns / 2.0);
+      $display("FIGURE workload_end_ns %0.1f", real'(count_reached_edge) * period_ns - period_ns / 2.0);
+    end else begin
+      fail("workload: the case has no probes or no records, so cycles_per_probe cannot be measured");
+    end
+    wait_processed(100000, "workload");
+    check_register(DROP_COUNT_ADDRESS, case_drops, "workload: DROP_COUNT");
+    check_frame_number("workload");
+  endtask
+
+  task automatic test_geometry();
+    watchdog_limit = 50000;
+    load_case("geometry");
+    configure_case();
+    run_case("geometry");
+    check_register(DROP_COUNT_ADDRESS, case_drops, "geometry: DROP_COUNT");
+  endtask
+
+  task automatic test_frames();
+    longint start_edge;
+    watchdog_limit = 240000;
+    load_case("frames");
+    configure_case();
+    run_case("frames");
+    check_register(DROP_COUNT_ADDRESS, case_drops, "frames: DROP_COUNT");
+    check_frame_number("frames");
+
+    // DROP_COUNT saturates, counted here with lines of one beat past a height of one line
+    write_register(CTRL_ADDRESS, 32'h0, OKAY);
+    write_register(FRAME_HEIGHT_ADDRESS, 32'h1, OKAY);
+    send_blank_frame();
+    send_repeated({2'b01, 32'hFFFF_FFFF}, 10);
+    wait_cycles(8);
+    check_register(DROP_COUNT_ADDRESS, case_drops + 10, "frames: DROP_COUNT after ten short lines past the height");
+    start_edge = core_edges;
+    send_repeated({2'b01, 32'hFFFF_FFFF}, 65535 - case_drops);
+    if (core_edges - start_edge > 65535 - case_drops + 4) begin
+      fail($sformatf("frames: %0d beats past the height took %0d cycles, though pix_ready stays high while dropping",
+                     65535 - case_drops, core_edges - start_edge));
+    end
+    wait_cycles(8);
+    check_register(DROP_COUNT_ADDRESS, 32'h0000_FFFF, "frames: DROP_COUNT saturated");
+  endtask
+
+  task automatic test_wrap();
+    watchdog_limit = 60000;
+    load_case("wrap");
+    configure_case();
+    run_case("wrap");
+    check_register(DROP_COUNT_ADDRESS, case_drops, "wrap: DROP_COUNT");
+    check_frame_number("wrap");
+  endtask
+
+  task automatic test_stall();
+    watchdog_limit = 250000;
+    load_case("stall");
+    configure_case();
+    sink_mode = SINK_RANDOM;
+    gap_percent = 25;
+    long_gap_percent = 2;
+    run_case("stall");
+    sink_mode = SINK_READY;
+    gap_percent = 0;
+    long_gap_percent = 0;
+    check_register(DROP_COUNT_ADDRESS, case_drops, "stall: DROP_COUNT");
+  endtask
+
+  task automatic test_reset_core();
+    logic [1:0] response;
+    longint access_edge;
+    int records_before;
+    bit sent;
+    watchdog_limit = 60000;
+    load_case("small");
+    configure_case();
+
+    // traffic and a short line ahead of the reset
+    received.delete();
+    send_word({2'b11, 32'hFFFF_FFFF});
+    send_word({2'b00, 32'h0F0F_0F0F});
+    fork
+      begin
+        send_case();
+        send_case();
+      end
+      begin
+        wait_traffic(random_between(2, 40), "reset_core");
+        records_before = received.size();
+        core_reset_on_accept = 1'b1;
+        axi_write(FRAME_HEIGHT_ADDRESS, 32'h0000_00AB, 4'hF, response, access_edge);
+        if (core_reset_on_accept) begin
+          core_reset_on_accept = 1'b0;
+          fail("reset_core: the write ahead of the reset was never accepted");
+        end
+        if (response != SLVERR) begin
+          fail($sformatf("reset_core: write accepted as the core reset fell answered %s, expected SLVERR",
+                         response_name(response)));
+        end
+        $display("reset_core: core reset in mid-traffic after core edge %0d, %0d beats into a pass and %0d records in",
+                 core_reset_fall, beats_accepted, records_before);
+        wait_cycles(random_between(12, 60));
+        stream_stop = 1'b1;
+      end
+    join
+    stream_stop = 1'b0;
+
+    // release, then a beat and a register access at the first chance
+    drive_point();
+    core_reset_release();
+    received.delete();
+    fork
+      begin
+        wait_cycles(2);
+        send_beat({2'b01, 32'hFFFF_FFFF}, sent);
+        if (!sent) begin
+          fail("reset_core: the first beat after release was not taken");
+        end
+      end
+      begin
+        wait_reset_release();
+        check_register(STATUS_ADDRESS, STATUS_RESET, "reset_core: STATUS in the first axi cycle after release");
+      end
+    join
+    check_register(CTRL_ADDRESS, 32'h0, "reset_core: CTRL after reset");
+    check_register(FRAME_HEIGHT_ADDRESS, 32'h0, "reset_core: FRAME_HEIGHT after reset");
+    check_register(DROP_COUNT_ADDRESS, 32'h0, "reset_core: DROP_COUNT after reset");
+    check_register(MBIST_STATUS_ADDRESS, 32'h0, "reset_core: MBIST_STATUS after reset");
+    check_register(STATUS_ADDRESS, STATUS_RESET, "reset_core: STATUS after reset");
+
+    // The rule table is back at zero, so nothing is reported. A beat taken ahead of pix_sof
+    // would have started a line that the case's first beat ends early.
+    write_register(FRAME_HEIGHT_ADDRESS, info[0], OKAY);
+    write_register(CTRL_ADDRESS, 32'h1, OKAY);
+    send_case();
+    wait_processed(100000, "reset_core, rules at zero");
+    wait_cycles(DRAIN_CYCLES);
+    if (received.size() != 0) begin
+      fail($sformatf("reset_core: %0d records with the rule table at its reset value, first %s", received.size(),
+                     record_text(received[0])));
+    end
+    check_frame_number("reset_core, rules at zero");
+
+    // full check
+    write_register(CTRL_ADDRESS, 32'h0, OKAY);
+    program_rules();
+    write_register(CTRL_ADDRESS, 32'h1, OKAY);
+    run_case("reset_core");
+    check_frame_number("reset_core");
+  endtask
+
+  task automatic test_reset_axi();
+    logic [1:0] response;
+    longint access_edge;
+    logic [31:0] data;
+    int base;
+    watchdog_limit = 40000;
+    response_delay_max = 2;
+    load_case("small");
+    configure_case();
+    base = sof_count;
+    received.delete();
+    fork
+      begin
+        send_case();
+        send_case();
+      end
+      begin
+        wait_traffic(random_between(2, 40), "reset_axi");
+        // a read accepted at the edge ahead of the reset gets no response
+        axi_reset_on_accept = 1'b1;
+        axi_read(STATUS_ADDRESS, data, response, access_edge);
+        if (axi_reset_on_accept) begin
+          fail("reset_axi: the read ahead of the reset was never accepted");
+        end
+        $display("reset_axi: AXI reset in mid-traffic at axi edge %0d, %0d beats into a pass and %0d records in",
+                 axi_reset_fall, beats_accepted, received.size());
+        repeat (random_between(6, 30)) begin
+          axi_drive_point();
+        end
+        axi_reset_release();
+        wait_reset_release();
+        check_register(CTRL_ADDRESS, 32'h1, "reset_axi: CTRL in the first axi cycle after release");
+        check_register(FRAME_HEIGHT_ADDRESS, info[0], "reset_axi: FRAME_HEIGHT after the AXI reset");
+      end
+    join
+    wait_records(2 * case_records, "reset_axi");
+    wait_processed(100000, "reset_axi");
+    compare_records("reset_axi", base, 1'b0, 2);
+    check_register(CTRL_ADDRESS, 32'h1, "reset_axi: CTRL at the end");
+    check_register(DROP_COUNT_ADDRESS, case_drops, "reset_axi: DROP_COUNT");
+    check_frame_number("reset_axi");
+  endtask
+
+  // Polls MBIST_STATUS back to back until running is 0. Returns the register access edges of the
+  // last read that showed running and of the first that did not.
+  task automatic mbist_wait(input longint start_edge, input longint limit, input string label, output logic [31:0] status,
+                            output longint last_running_edge, output longint end_edge);
+    logic [1:0] response;
+    longint access_edge;
+    last_running_edge = start_edge;
+    end_edge = -1;
+    status = '0;
+    forever begin
+      axi_read(MBIST_STATUS_ADDRESS, status, response, access_edge);
+      if (response != OKAY) begin
+        fail($sformatf("%s: MBIST_STATUS read answered %s", label, response_name(response)));
+      end
+      if (!status[0]) begin
+        end_edge = access_edge;
+        break;
+      end
+      last_running_edge = access_edge;
+      if (access_edge - start_edge > limit) begin
+        fail($sformatf("%s: MBIST still running %0d core cycles after the start", label, access_edge - start_edge));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_no_beats_between(input longint first, input longint last, input string label);
+    foreach (accept_log[k]) begin
+      if (accept_log[k] > first && accept_log[k] <= last) begin
+        fail($sformatf("%s: a pixel beat was taken at core edge %0d while MBIST was running (edges %0d to %0d)", label,
+                       accept_log[k], first, last));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_mbist();
+    logic [1:0] response;
+    longint start_edge;
+    longint last_running_edge;
+    longint end_edge;
+    logic [31:0] status;
+    watchdog_limit = 40000;
+    load_case("small");
+    program_rules();
+    write_register(FRAME_HEIGHT_ADDRESS, info[0], OKAY);
+
+    // space beats, dropped since no frame has started, make pix_ready visible
+    accept_log.delete();
+    log_accepts = 1'b1;
+    fork
+      begin
+        while (!stream_stop) begin
+          send_word({2'b00, 32'h0});
+        end
+      end
+      begin
+        wait_cycles(20);
+        axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
+        if (response != OKAY) begin
+          fail($sformatf("mbist: start answered %s", response_name(response)));
+        end
+        check_register(STATUS_ADDRESS, 32'h2, "mbist: STATUS.mbist_running", 32'h2);
+        mbist_wait(start_edge, MBIST_LIMIT, "mbist", status, last_running_edge, end_edge);
+        wait_cycles(24);
+        stream_stop = 1'b1;
+      end
+    join
+    stream_stop = 1'b0;
+    log_accepts = 1'b0;
+
+    // mbist_cycles counts core edges from the register access of the start write to the register
+    // access of the first MBIST_STATUS read that shows running at 0. Reads follow back to back,
+    // so the figure is high by at most one read (about eight cycles).
+    $display("FIGURE mbist_cycles %0d", end_edge - start_edge);
+    if (end_edge - start_edge > MBIST_LIMIT) begin
+      fail($sformatf("mbist: running fell %0d core cycles after the start, over %0d", end_edge - start_edge, MBIST_LIMIT));
+    end
+    if (status != 32'h0000_0002) begin
+      fail($sformatf("mbist: MBIST_STATUS 0x%08h at the end, expected done and no bank failed", status));
+    end
+    check_no_beats_between(start_edge + 2, last_running_edge, "mbist");
+    if (accept_log.size() == 0 || accept_log[0] > start_edge) begin
+      fail("mbist: no beat was taken ahead of the start, so pix_ready was never seen high");
+    end
+    if (accept_log.size() == 0 || accept_log[accept_log.size() - 1] <= end_edge) begin
+      fail("mbist: no beat was taken after the pass, where the writer drops beats with pix_ready high");
+    end
+    check_register(STATUS_ADDRESS, 32'h0, "mbist: STATUS.mbist_running after the pass", 32'h2);
+
+    write_register(CTRL_ADDRESS, 32'h1, OKAY);
+    run_case("mbist");
+    check_register(MBIST_STATUS_ADDRESS, 32'h0000_0002, "mbist: MBIST_STATUS after the case");
+  endtask
+
+  task automatic test_mbist_abort();
+    logic [1:0] response;
+    longint start_edge;
+    longint access_edge;
+    longint last_running_edge;
+    longint end_edge;
+    logic [31:0] status;
+    int base;
+    int records_at_start;
+    watchdog_limit = 100000;
+    response_delay_max = 2;
+    load_case("small");
+    configure_case();
+
+    // a full pass started in mid-frame
+    received.delete();
+    base = sof_count;
+    fork
+      begin
+        send_case();
+        send_case();
+      end
+      begin
+        // Records are held back across the start, so some wait in the design. They belong to
+        // probes dealt before the start and must still come out.
+        wait_traffic(random_between(20, 80), "mbist_abort");
+        sink_mode = SINK_HOLD;
+        wait_cycles(random_between(40, 160));
+        if (!viol_valid) begin
+          fail("mbist_abort: no record waits while viol_ready is held low");
+        end
+        axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
+        if (response != OKAY) begin
+          fail($sformatf("mbist_abort: start in mid-frame answered %s", response_name(response)));
+        end
+        records_at_start = received.size();
+        $display("mbist_abort: start in mid-frame at core edge %0d, %0d beats into a pass and %0d records in",
+                 start_edge, beats_accepted, records_at_start);
+        wait_cycles(200);
+        sink_mode = SINK_READY;
+        mbist_wait(start_edge, 40000, "mbist_abort, mid-frame", status, last_running_edge, end_edge);
+        if (status != 32'h0000_0002) begin
+          fail($sformatf("mbist_abort: MBIST_STATUS 0x%08h after the mid-frame pass, expected done and no failure", status));
+        end
+      end
+    join
+    wait_processed(100000, "mbist_abort");
+    wait_cycles(DRAIN_CYCLES);
+    compare_records("mbist_abort, interrupted frames", base, 1'b1, 2);
+    if (received.size() <= records_at_start) begin
+      fail($sformatf("mbist_abort: no record came out after the start, though one waited at viol_valid (%0d records)",
+                     records_at_start));
+    end
+
+    // start, then abort with both bits set
+    axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
+    check_register(MBIST_STATUS_ADDRESS, 32'h0000_0001, "mbist_abort: MBIST_STATUS after the second start");
+    wait_cycles(1000);
+    axi_write(MBIST_CTRL_ADDRESS, 32'h3, 4'hF, response, access_edge);
+    if (response != OKAY) begin
+      fail($sformatf("mbist_abort: abort answered %s", response_name(response)));
+    end
+    mbist_wait(access_edge, 32, "mbist_abort, abort", status, last_running_edge, end_edge);
+    if (status != 32'h0000_0004) begin
+      fail($sformatf("mbist_abort: MBIST_STATUS 0x%08h after the abort, expected aborted alone", status));
+    end
+
+    // a start while running is ignored, so the pass ends on time
+    axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
+    check_register(MBIST_STATUS_ADDRESS, 32'h0000_0001, "mbist_abort: MBIST_STATUS after the third start");
+    wait_cycles(2500);
+    axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, access_edge);
+    if (response != OKAY) begin
+      fail($sformatf("mbist_abort: start while running answered %s, expected OKAY", response_name(response)));
+    end
+    check_register(MBIST_STATUS_ADDRESS, 32'h0000_0001, "mbist_abort: MBIST_STATUS after a start while running");
+    mbist_wait(start_edge, MBIST_LIMIT, "mbist_abort, repeated start", status, last_running_edge, end_edge);
+    if (status != 32'h0000_0002) begin
+      fail($sformatf("mbist_abort: MBIST_STATUS 0x%08h after the pass with a repeated start", status));
+    end
+
+    run_case("mbist_abort");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] height;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    longint write_edge;
+    longint read_edge;
+    logic [31:0] status;
+    int base;
+    longint start_edge;
+    int stalled;
+    watchdog_limit = 80000;
+    response_delay_max = 3;
+
+    // reset values
+    check_register(CTRL_ADDRESS, 32'h0, "registers: CTRL reset value");
+    check_register(STATUS_ADDRESS, STATUS_RESET, "registers: STATUS reset value");
+    check_register(FRAME_HEIGHT_ADDRESS, 32'h0, "registers: FRAME_HEIGHT reset value");
+    check_register(DROP_COUNT_ADDRESS, 32'h0, "registers: DROP_COUNT reset value");
+    check_register(MBIST_CTRL_ADDRESS, 32'h0, "registers: MBIST_CTRL reads 0");
+    check_register(MBIST_STATUS_ADDRESS, 32'h0, "registers: MBIST_STATUS reset value");
+    for (int i = 0; i < 16; i++) begin
+      check_register(RULE_ADDRESS + 12'(4 * i), 32'h0, $sformatf("registers: RULE[%0d] reads 0", i));
+    end
+
+    // read and write
+    write_register(CTRL_ADDRESS, 32'hFFFF_FFFF, OKAY);
+    check_register(CTRL_ADDRESS, 32'h1, "registers: CTRL after writing all ones");
+    write_register(CTRL_ADDRESS, 32'hFFFF_FFFE, OKAY);
+    check_register(CTRL_ADDRESS, 32'h0, "registers: CTRL after clearing probe_en");
+    write_register(FRAME_HEIGHT_ADDRESS, 32'hFFFF_FFFF, OKAY);
+    check_register(FRAME_HEIGHT_ADDRESS, 32'h0000_FFFF, "registers: FRAME_HEIGHT after writing all ones");
+    for (int i = 0; i < 4; i++) begin
+      test_random = next_random(test_random);
+      write_register(FRAME_HEIGHT_ADDRESS, test_random, OKAY);
+      check_register(FRAME_HEIGHT_ADDRESS, {16'h0, test_random[15:0]}, "registers: FRAME_HEIGHT pattern");
+    end
+    write_register(FRAME_HEIGHT_ADDRESS, 32'h0000_5AA5, OKAY);
+    height = 32'h0000_5AA5;
+    write_register(STATUS_ADDRESS, 32'hFFFF_FFFF, OKAY);
+    check_register(STATUS_ADDRESS, STATUS_RESET, "registers: STATUS after writing all ones");
+    write_register(MBIST_CTRL_ADDRESS, 32'h0, OKAY);
+    check_register(MBIST_STATUS_ADDRESS, 32'h0, "registers: MBIST_STATUS after writing 0 to MBIST_CTRL");
+
+    // The specification gives no response for a write to a read-only register, so only the value is checked.
+    axi_write(DROP_COUNT_ADDRESS, 32'hFFFF_FFFF, 4'hF, write_response, write_edge);
+    check_register(DROP_COUNT_ADDRESS, 32'h0, "registers: DROP_COUNT after a write");
+    axi_write(MBIST_STATUS_ADDRESS, 32'hFFFF_FFFF, 4'hF, write_response, write_edge);
+    check_register(MBIST_STATUS_ADDRESS, 32'h0, "registers: MBIST_STATUS after a write");
+
+    // unmapped addresses
+    check_unmapped_read(12'h018);
+    check_unmapped_read(12'h01C);
+    check_unmapped_read(12'h0FC);
+    check_unmapped_read(12'h140);
+    check_unmapped_read(12'h200);
+    check_unmapped_read(12'h404);
+    check_unmapped_read(12'h808);
+    check_unmapped_read(12'hFFC);
+    write_register(12'h808, 32'h0000_1111, SLVERR);
+    write_register(12'h408, 32'h0000_2222, SLVERR);
+    write_register(12'h048, 32'h0000_3333, SLVERR);
+    write_register(12'h018, 32'h0000_4444, SLVERR);
+    write_register(12'h800, 32'h0000_0001, SLVERR);
+    write_register(12'h020, 32'h0000_0001, SLVERR);
+    check_register(FRAME_HEIGHT_ADDRESS, height, "registers: FRAME_HEIGHT after unmapped writes");
+    check_register(CTRL_ADDRESS, 32'h0, "registers: CTRL after unmapped writes");
+
+    // byte strobes other than 4'hF
+    write_register(FRAME_HEIGHT_ADDRESS, 32'h0000_0F0F, SLVERR, 4'h0);
+    write_register(FRAME_HEIGHT_ADDRESS, 32'h0000_0F0F, SLVERR, 4'h1);
+    write_register(FRAME_HEIGHT_ADDRESS, 32'h0000_0F0F, SLVERR, 4'h3);
+    write_register(FRAME_HEIGHT_ADDRESS, 32'h0000_0F0F, SLVERR, 4'h7);
+    write_register(FRAME_HEIGHT_ADDRESS, 32'h0000_0F0F, SLVERR, 4'hE);
+    write_register(FRAME_HEIGHT_ADDRESS, 32'h0000_0F0F, SLVERR, 4'h8);
+    check_register(FRAME_HEIGHT_ADDRESS, height, "registers: FRAME_HEIGHT after writes with a partial wstrb");
+    write_register(CTRL_ADDRESS, 32'h1, SLVERR, 4'h1);
+    check_register(CTRL_ADDRESS, 32'h0, "registers: CTRL after a write with a partial wstrb");
+
+    // a write and a read presented together: the write goes first
+    fork
+      axi_write(FRAME_HEIGHT_ADDRESS, 32'h0000_0321, 4'hF, write_response, write_edge);
+      axi_read(FRAME_HEIGHT_ADDRESS, data, read_response, read_edge);
+    join
+    if (write_response != OKAY || read_response != OKAY) begin
+      fail($sformatf("registers: write and read together answered %s and %s", response_name(write_response),
+                     response_name(read_response)));
+    end
+    if (read_edge <= write_edge) begin
+      fail($sformatf("registers: with a write and a read together the read took place first (edges %0d, %0d)", read_edge,
+                     write_edge));
+    end
+    if (read_accept_axi < write_response_axi) begin
+      fail($sformatf("registers: the read was accepted at axi edge %0d, before the write's response at %0d", read_accept_axi,
+                     write_response_axi));
+    end
+    if (data != 32'h0000_0321) begin
+      fail($sformatf("registers: the read presented with a write returned 0x%08h, expected 0x00000321", data));
+    end
+
+    // rule writes refused while probing is enabled, and with a partial wstrb or an alias address
+    load_case("small");
+    program_rules();
+    write_register(RULE_ADDRESS, 32'hFF, SLVERR, 4'h1);
+    write_register(RULE_ADDRESS + 12'h004, 32'hFF, SLVERR, 4'h7);
+    write_register(12'h140, 32'hFF, SLVERR);
+    write_register(12'h500, 32'hFF, SLVERR);
+    write_register(12'h904, 32'hFF, SLVERR);
+    write_register(FRAME_HEIGHT_ADDRESS, info[0], OKAY);
+    write_register(CTRL_ADDRESS, 32'h1, OKAY);
+    for (int i = 0; i < 16; i++) begin
+      write_register(RULE_ADDRESS + 12'(4 * i), 32'hFF, SLVERR);
+    end
+
+    // and while a record waits for viol_ready
+    start_edge = core_edges;
+    base = sof_count;
+    received.delete();
+    sink_mode = SINK_HOLD;
+    fork
+      send_case();
+      begin
+        while (!viol_valid && core_edges - start_edge < RECORD_STALL_LIMIT) begin
+          drive_point();
+        end
+        if (!viol_valid) begin
+          fail("registers: no record offered while viol_ready is held low");
+        end
+        wait_cycles(50);
+        write_register(CTRL_ADDRESS, 32'h0, OKAY);
+        read_register(STATUS_ADDRESS, status);
+        if (status[0]) begin
+          fail("registers: STATUS.idle is 1 while a record waits for viol_ready");
+        end
+        for (int i = 0; i < 16; i++) begin
+          write_register(RULE_ADDRESS + 12'(4 * i), 32'hFF, SLVERR);
+        end
+        // a height written now waits for the next pix_sof
+        write_register(FRAME_HEIGHT_ADDRESS, 32'h1, OKAY);
+        sink_mode = SINK_READY;
+        wait_cycles(200);
+        write_register(CTRL_ADDRESS, 32'h1, OKAY);
+      end
+    join
+    wait_records(case_records, "registers");
+    wait_processed(100000, "registers");
+    compare_records("registers", base);
+    check_frame_number("registers");
+
+    // With probing paused at the first edge pixel, on line 0 of the frame, the slot guard lets
+    // the writer start lines up to 0 - 12 + 31 alone. Since pix_ready is registered, it stops
+    // with that line begun, somewhere in its 128 beats. Resuming loses no record.
+    load_case("workload");
+    write_register(CTRL_ADDRESS, 32'h0, OKAY);
+    program_rules();
+    write_register(FRAME_HEIGHT_ADDRESS, info[0], OKAY);
+    base = sof_count;
+    received.delete();
+    fork
+      send_case();
+      begin
+        stalled = 0;
+        while (stalled < 3000 && beats_accepted < case_beats) begin
+          value = beats_accepted;
+          drive_point();
+          stalled = (beats_accepted == value) ? stalled + 1 : 0;
+        end
+        $display("registers: with probe_en at 0 the writer stops after %0d beats", beats_accepted);
+        read_register(STATUS_ADDRESS, status);
+        if (status[0] != 1'b1 || status[3] != 1'b1) begin
+          fail($sformatf("registers: STATUS 0x%08h with probing paused at an edge pixel, expected idle and scan_pending", status));
+        end
+        if (beats_accepted > 20 * 128) begin
+          fail($sformatf("registers: with probing paused at line 0 the writer took %0d beats, so it started line 20, past line 0 - 12 + 31",
+                         beats_accepted));
+        end
+        if (beats_accepted <= 19 * 128) begin
+          fail($sformatf("registers: with probing paused at line 0 the writer took %0d beats, stopping short of line 0 - 12 + 31",
+                         beats_accepted));
+        end
+        if (received.size() != 0) begin
+          fail($sformatf("registers: %0d records while probe_en is 0", received.size()));
+        end
+        write_register(CTRL_ADDRESS, 32'h1, OKAY);
+      end
+    join
+    wait_records(case_records, "registers, resumed");
+    wait_processed(100000, "registers, resumed");
+    compare_records("registers, resumed", base);
+
+    // line_error from a short line, then from a long one, with no height limit. Every slot is
+    // written with space first, since the words that a short line leaves out keep the slot's
+    // old content.
+    write_register(FRAME_HEIGHT_ADDRESS, 32'h0, OKAY);
+    received.delete();
+    send_blank_frame(32);
+    send_word({2'b11, 32'h0});
+    for (int i = 0; i < 3; i++) begin
+      send_word({2'b00, 32'h0});
+    end
+    send_word({2'b11, 32'h0});
+    wait_cycles(8);
+
+    // The closed frame holds space alone, so no probe is in flight while it is scanned.
+    check_register(STATUS_ADDRESS, 32'h1, "registers: STATUS.idle while a frame of space is scanned", 32'h1);
+    value = STATUS_RESET;
+    value[13:8] = 6'(sof_count - 1);
+    value[2] = 1'b1;
+    check_register(STATUS_ADDRESS, value, "registers: STATUS after a short line", 32'hFFFF_FFF6);
+    write_register(STATUS_ADDRESS, 32'h0, OKAY);
+    check_register(STATUS_ADDRESS, value, "registers: STATUS after writing 0", 32'hFFFF_FFF6);
+    write_register(STATUS_ADDRESS, 32'hFFFF_FFFB, OKAY);
+    check_register(STATUS_ADDRESS, value, "registers: STATUS after writing ones except line_error", 32'hFFFF_FFF6);
+    write_register(STATUS_ADDRESS, 32'h4, OKAY);
+    value[2] = 1'b0;
+    check_register(STATUS_ADDRESS, value, "registers: STATUS after clearing line_error", 32'hFFFF_FFF6);
+    for (int i = 1; i < 129; i++) begin
+      send_word({2'b00, 32'h0});
+    end
+    wait_cycles(8);
+    value[2] = 1'b1;
+    check_register(STATUS_ADDRESS, value, "registers: STATUS after a long line", 32'h0000_0004);
+    write_register(STATUS_ADDRESS, 32'h4, OKAY);
+    check_register(STATUS_ADDRESS, 32'h0, "registers: STATUS.line_error after the second clear", 32'h0000_0004);
+    wait_idle(20000, "registers");
+    if (received.size() != 0) begin
+      fail($sformatf("registers: %0d records came from frames of space", received.size()));
+    end
+
+    response_delay_max = 0;
+  endtask
+
+  // MAIN
+  initial begin : main
+    int seed_value;
+    if ($value$plusargs("seed=%d", seed_value)) begin
+      seed = seed_value;
+    end
+    if (!$value$plusargs("case_dir=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    pixel_random = next_random(32'h1234_5678 ^ (seed * 32'h9E37_79B9));
+    record_random = next_random(32'h8765_4321 ^ (seed * 32'h85EB_CA6B));
+    axi_random = next_random(32'h2545_F491 ^ (seed * 32'hC2B2_AE35));
+    test_random = next_random(32'h9E37_79B9 ^ (seed * 32'h27D4_EB2F));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    reset_both();
+    case (test_name)
+      "workload": test_workload();
+      "geometry": test_geometry();
+      "frames": test_frames();
+      "wrap": test_wrap();
+      "stall": test_stall();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "mbist": test_mbist();
+      "mbist_abort": test_mbist_abort();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(4);
+    $display("test %s ends at core edge %0d with %0d errors", test_name, core_edges, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  end
+
+endmodule
