@@ -26,7 +26,9 @@ bench-probe:
 early-probe: probe-place
 	$(SIGNOFF) run signoff/dalyra_probe.toml --early build/dalyra_probe/results/3_place.odb
 
-early-rpc: rpc-synth
+# The top's early run reads the partition's views, so the partition goes
+# through its clock tree first.
+early-rpc: probe-abstract rpc-synth
 	$(SIGNOFF) run signoff/dalyra_rpc.toml --early build/dalyra_rpc/results/1_synth.v
 
 check-floorplan: probe-place

@@ -58,6 +58,9 @@ module dalyra_scanner (
   logic [7:0]  bank_mask;
   logic [15:0] bank_high;
   logic [7:0]  mask_next;
+  logic [7:0]  mask_center;
+  logic [7:0]  mask_above;
+  logic [7:0]  mask_below;
   logic [15:0] high_next;
   logic [4:0]  line_above;
   logic [4:0]  line_below;
@@ -170,17 +173,23 @@ module dalyra_scanner (
   assign line_above = candidate[4:0] - 5'd1;
   assign line_below = candidate[4:0] + 5'd1;
 
+  // Written bank by bank with constant indices: a part-select written at a
+  // variable offset was read differently by synthesis and by simulation.
   always_comb begin
-    mask_next = 8'(1 << candidate[2:0]);
-    high_next = 16'b0;
-    high_next[2*candidate[2:0] +: 2] = candidate[4:3];
-    if (!check_first) begin
-      mask_next[line_above[2:0]] = 1'b1;
-      high_next[2*line_above[2:0] +: 2] = line_above[4:3];
-    end
-    if (check_below != 4'd0) begin
-      mask_next[line_below[2:0]] = 1'b1;
-      high_next[2*line_below[2:0] +: 2] = line_below[4:3];
+    for (int b = 0; b < 8; b++) begin
+      mask_center[b] = candidate[2:0] == 3'(b);
+      mask_above[b] = !check_first && line_above[2:0] == 3'(b);
+      mask_below[b] = check_below != 4'd0 && line_below[2:0] == 3'(b);
+      mask_next[b] = mask_center[b] || mask_above[b] || mask_below[b];
+      if (mask_below[b]) begin
+        high_next[2*b +: 2] = line_below[4:3];
+      end else if (mask_above[b]) begin
+        high_next[2*b +: 2] = line_above[4:3];
+      end else if (mask_center[b]) begin
+        high_next[2*b +: 2] = candidate[4:3];
+      end else begin
+        high_next[2*b +: 2] = 2'b00;
+      end
     end
   end
 

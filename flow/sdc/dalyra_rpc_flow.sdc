@@ -98,6 +98,16 @@ if {$sdc_mode ne "shift"} {
   set timed_outputs [ports_except $timed_outputs [concat $core_outputs $axi_outputs]]
 }
 
+# In the flow alone scan_en and scan_mode are free, so that shift paths get hold
+# repair. They are static in functional use and shift at 50 ns, where the
+# shift mode holds them to 20 ns, so the flow gives them no outside delay.
+if {$sdc_mode eq "flow"} {
+  set scan_controls [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core_outside -max 0.0 $scan_controls
+  set_input_delay {*}$core_outside -min 0.0 $scan_controls
+  set timed_inputs [ports_except $timed_inputs $scan_controls]
+}
+
 # Every other port, and in shift every port: 40% of the core period outside.
 set budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $budget $timed_inputs

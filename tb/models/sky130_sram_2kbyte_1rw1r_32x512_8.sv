@@ -1,8 +1,5 @@
 // Simulation model of the kit's 512 x 32 SRAM with one read-write and one read-only port.
-module sky130_sram_2kbyte_1rw1r_32x512_8 #(
-  parameter realtime OUTPUT_HOLD = 200ps,
-  parameter realtime READ_DELAY = 1100ps
-) (
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic        clk0,
   input  logic        csb0,
   input  logic        web0,
@@ -27,9 +24,9 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 #(
   logic [8:0]  addr1_sampled;
 
   // PORT 0
-  // Inputs are sampled at the rising edge, and dout goes unknown shortly
+  // Inputs are sampled at the rising edge, and dout goes unknown 200 ps
   // after it. A write lands at the falling edge, and read data appears
-  // READ_DELAY after the falling edge.
+  // 1.1 ns after the falling edge, the planned clock-to-dout at ss.
   initial begin
     forever begin
       @(posedge clk0);
@@ -38,7 +35,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 #(
       wmask0_sampled = wmask0;
       addr0_sampled = addr0;
       din0_sampled = din0;
-      #(OUTPUT_HOLD);
+      #200ps;
       dout0 = 'x;
       @(negedge clk0);
       if (!csb0_sampled && !web0_sampled) begin
@@ -49,7 +46,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 #(
         end
       end
       if (!csb0_sampled && web0_sampled) begin
-        #(READ_DELAY);
+        #1100ps;
         dout0 = memory[addr0_sampled];
       end
     end
@@ -61,11 +58,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 #(
       @(posedge clk1);
       csb1_sampled = csb1;
       addr1_sampled = addr1;
-      #(OUTPUT_HOLD);
+      #200ps;
       dout1 = 'x;
       @(negedge clk1);
       if (!csb1_sampled) begin
-        #(READ_DELAY);
+        #1100ps;
         dout1 = memory[addr1_sampled];
       end
     end

@@ -1,0 +1,90 @@
+Runs
+====
+
+Every flow run that decided something, failed ones too. Slack is at the slow
+corner (ss, 1.60 V, 100 C) with 5% OCV and 0.36 ns setup uncertainty, in ns,
+after detailed placement with estimated parasitics and ideal clocks. Hold
+before the clock tree is not yet repaired and is shown only for reference.
+Overflow and DRC count are given once a run reaches global or detailed
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - ``probe-1``
+     - partition
+     - 464da03, 16 ray units, 3 chains
+     - detailed placement
+     - +2.419
+     - 0
+     - -0.214
+     - not routed
+     - not routed
+     - die 562.1 x 843.2 um, 20,475 cells synthesized
+   * - ``probe-2``
+     - partition
+     - 16 ray units, 4 chains
+     - detailed placement
+     - +2.737
+     - 0
+     - -0.234
+     - not routed
+     - not routed
+     - 19,394 cells synthesized
+   * - ``probe-3``
+     - partition
+     - 78802e4, 8 ray units
+     - detailed placement
+     - +2.303
+     - 0
+     - -0.212
+     - not routed
+     - not routed
+     - die 526.2 x 791.5 um, 18,772 cells synthesized, 53.1% placed
+   * - ``probe-4``
+     - partition
+     - as ``probe-3``
+     - clock tree, for the views only
+     - see record
+     -
+     -
+     -
+     -
+     -
+   * - ``rpc-2``
+     - top
+     - 78802e4, views from ``probe-3`` placement
+     - detailed placement
+     - -11.904
+     - -1,759.5
+     - -10.475
+     - not routed
+     - not routed
+     - die 2,759.1 x 3,402.7 um
+   * - ``rpc-3``
+     - top
+     - 78802e4, views from ``probe-4``
+     - detailed placement
+     - -1.705 (top logic +0.467)
+     - -5.166
+     - +0.037
+     - not routed
+     - not routed
+     - die 2,759.1 x 3,402.7 um, 14,343 cells synthesized
+
+Records
+-------
+
+- `Partition size and RAY_UNITS <probe_size.rst>`_ (``probe-1`` to ``probe-3``)
+- `Partition views and the top's placement <rpc_views.rst>`_ (``probe-4``, ``rpc-2``, ``rpc-3``)
+- `Scanner: synthesis and simulation disagreed <scanner_part_select.rst>`_
