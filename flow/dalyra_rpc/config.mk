@@ -1,0 +1,77 @@
+RPC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RPC_FLOW_DIR := $(RPC_ROOT)/flow/dalyra_rpc
+export RPC_COMMON_DIR := $(RPC_ROOT)/flow/common
+RPC_BUILD ?= $(RPC_ROOT)/build/dalyra_rpc
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+
+# DESIGN
+export DESIGN_NAME = dalyra_rpc
+export DESIGN_NICKNAME = dalyra_rpc
+export PLATFORM = sky130hd
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(RPC_ROOT)/flow/sdc/dalyra_rpc_flow.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# MACRO VIEWS
+# flow/rpc.mk names the partition's views: a copy of its abstract, or
+# provisional views before the abstract exists.
+RPC_PROBE_VIEWS ?= $(RPC_BUILD)/probe
+export ADDITIONAL_LEFS = $(RPC_BUILD)/views/$(SRAM).lef $(RPC_PROBE_VIEWS)/dalyra_probe.lef
+export ADDITIONAL_LIBS = $(RPC_BUILD)/views/$(SRAM)_slow.lib $(RPC_PROBE_VIEWS)/dalyra_probe_slow.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(RPC_BUILD)/views/$(SRAM)_slow.lib \
+  $(RPC_PROBE_VIEWS)/dalyra_probe_slow.lib
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(RPC_BUILD)/views/$(SRAM)_fast.lib \
+  $(RPC_PROBE_VIEWS)/dalyra_probe_fast.lib
+
+# SYNTHESIS
+# The partition is a black box known from its Liberty view alone. Its RTL
+# stays out, since a black box taken from the RTL keeps the module's
+# parameters on the instance, which the timer's netlist reader rejects.
+export VERILOG_FILES = $(filter-out $(RPC_ROOT)/rtl/dalyra_probe%,$(sort $(wildcard $(RPC_ROOT)/rtl/*.sv)))
+export SYNTH_SCRIPT = $(RPC_COMMON_DIR)/synth.tcl
+export SYNTH_TIMING_LIB = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4 GATE:CLK:GCLK
+export CLOCK_GATE_TEST_PIN = SCE
+export CLOCK_GATE_MIN_REGISTERS = 8
+# Each strip keeps its own registers. Flattened, the four strips' copies of
+# the rule write registers merge into one set that drives every partition.
+# The AXI clock gate keeps its instance path, which the SDC names.
+export SYNTH_KEEP_MODULES = dalyra_strip dalyra_clock_gate
+
+# SCAN
+# Flops become scan flops in the floorplan. The top's own chains are not
+# stitched yet.
+export SCAN_MAX_LENGTH = 1400
+export SCAN_MAX_CHAINS = 3
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_MODE_PORT = scan_mode
+export SCAN_IN_PATTERN = scan_in[{}]
+export SCAN_OUT_PATTERN = scan_out[{}]
+export CLOCK_GATE_TEST_OR_CELL = sky130_fd_sc_hd__or2_2
+
+# FLOORPLAN
+# Die, core and macro places come from floorplan.py.
+-include $(RPC_BUILD)/floorplan.mk
+export RPC_FLOORPLAN_JSON = $(RPC_BUILD)/floorplan.json
+export RPC_POWER_SOURCES = $(RPC_BUILD)/power_sources.toml
+export MACRO_PLACEMENT_TCL = $(RPC_FLOW_DIR)/macro_place.tcl
+export IO_CONSTRAINTS = $(RPC_FLOW_DIR)/io.tcl
+export POST_FLOORPLAN_TCL = $(RPC_COMMON_DIR)/scan_replace.tcl
+export PDN_TCL = $(RPC_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(RPC_FLOW_DIR)/power_pins.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.05
+export PRE_DETAIL_PLACE_TCL = $(RPC_FLOW_DIR)/detail_place.tcl

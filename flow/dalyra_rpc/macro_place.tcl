@@ -1,0 +1,109 @@
+package require json
+
+set channel [open $::env(RPC_FLOORPLAN_JSON)]
+set plan [json::json2dict [read $channel]]
+close $channel
+set block [ord::get_db_block]
+
+proc place_planned {inst entry} {
+  lassign [dict get $entry box] x y
+  place_macro -macro_name [$inst getName] -location [list $x $y] \
+    -orientation [dict get $entry orient] -exact
+  puts "placed [$inst getName] ([[$inst getMaster] getName]) at $x $y [dict get $entry orient]"
+}
+
+# BANKS
+set banks {}
+foreach entry [dict get $plan banks] {
+  dict set banks [dict get $entry bank] $entry
+}
+set placed_banks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+    continue
+  }
+  if {![regexp {u_bank_(\d+)\W+u_sram$} [$inst getName] -> bank] || ![dict exists $banks $bank]} {
+    error "SRAM [$inst getName] has no place in the floorplan"
+  }
+  place_planned $inst [dict get $banks $bank]
+  incr placed_banks
+}
+
+# PARTITIONS
+set probes {}
+foreach entry [dict get $plan probes] {
+  dict set probes [dict get $entry index] $entry
+}
+set placed_probes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dalyra_probe"} {
+    continue
+  }
+  if {![regexp {^u_probe_(\d+)$} [$inst getName] -> index] || ![dict exists $probes $index]} {
+    error "partition [$inst getName] has no place in the floorplan"
+  }
+  place_planned $inst [dict get $probes $index]
+  incr placed_probes
+}
+
+if {$placed_banks != [dict size $banks] || $placed_probes != [dict size $probes]} {
+  error "placed $placed_banks of [dict size $banks] banks and $placed_probes of [dict size $probes] partitions"
+}
+
+# PLACEMENT REGIONS
+# Each strip registers every port of its partition on the top side, and the
+# partition's port budgets count on those registers sitting beside its port
+# edge. Left free, the placer drew the strips towards the middle of the column.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry [dict get $plan regions] {
+  set name [dict get $entry name]
+  set members {}
+  foreach inst [$block getInsts] {
+    foreach prefix [dict get $entry instances] {
+      if {[string match "$prefix/*" [$inst getName]]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    error "region $name: no cells of [dict get $entry instances]"
+  }
+  if {[dict exists $entry beside]} {
+    set linked 0
+    foreach iterm [[$block findInst [dict get $entry beside]] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[lsearch -exact $members [$other getInst]] >= 0} {
+          incr linked
+          break
+        }
+      }
+    }
+    if {$linked == 0} {
+      error "region $name: [dict get $entry instances] does not connect to [dict get $entry beside]"
+    }
+  }
+  lassign [lmap value [dict get $entry box] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "region $name: [llength $members] cells of [dict get $entry instances]"
+}
+
+# CHANNEL MOUTHS
+# Soft blockages keep the placer's logic out of the ends of the bank channels,
+# where the channel's wires turn into the strips.
+foreach box [dict get $plan mouths] {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+}
+puts "soft blockages at [llength [dict get $plan mouths]] channel mouths"

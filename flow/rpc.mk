@@ -1,0 +1,77 @@
+# TOP LEVEL dalyra_rpc
+RPC_BUILD := $(abspath build/dalyra_rpc)
+RPC_CONFIG := $(abspath flow/dalyra_rpc/config.mk)
+RPC_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+
+# The partition's abstract is copied in once all its views are there, so that
+# a partition run in progress does not change the views under a top run.
+# Before that, provisional views stand in.
+RPC_PROBE_ABSTRACT ?= $(abspath build/dalyra_probe/results)
+RPC_PROBE_FILES := dalyra_probe.lef dalyra_probe_slow.lib dalyra_probe_fast.lib
+RPC_PROBE_READY := $(filter 3,$(words $(wildcard $(addprefix $(RPC_PROBE_ABSTRACT)/,$(RPC_PROBE_FILES)))))
+RPC_PROBE_VIEWS := $(if $(RPC_PROBE_READY),$(RPC_BUILD)/probe,$(RPC_BUILD)/provisional)
+
+RPC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(RPC_CONFIG) \
+  WORK_HOME=$(RPC_BUILD) RESULTS_DIR=$(RPC_BUILD)/results LOG_DIR=$(RPC_BUILD)/logs \
+  REPORTS_DIR=$(RPC_BUILD)/reports OBJECTS_DIR=$(RPC_BUILD)/objects \
+  RPC_BUILD=$(RPC_BUILD) RPC_PROBE_VIEWS=$(RPC_PROBE_VIEWS) NUM_CORES=$(NUM_CORES)
+
+.PHONY: rpc-views rpc-synth rpc-floorplan rpc-place rpc-report rpc-clean
+
+# VIEWS
+$(RPC_BUILD)/views/$(RPC_SRAM).lef $(RPC_BUILD)/views/$(RPC_SRAM)_slow.lib $(RPC_BUILD)/views/$(RPC_SRAM)_fast.lib &: flow/dalyra_rpc/views.py
+	$(PYTHON) flow/dalyra_rpc/views.py --kit $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros --out $(RPC_BUILD)/views
+
+$(RPC_BUILD)/provisional/dalyra_probe.lef: flow/dalyra_rpc/provisional_probe.py $(wildcard rtl/dalyra_probe*.sv)
+	$(PYTHON) flow/dalyra_rpc/provisional_probe.py --rtl $(sort $(wildcard rtl/*.sv)) --out $(RPC_BUILD)/provisional
+
+$(RPC_BUILD)/probe/dalyra_probe.lef: $(addprefix $(RPC_PROBE_ABSTRACT)/,$(RPC_PROBE_FILES))
+	mkdir -p $(dir $@)
+	cp -p $^ $(dir $@)
+
+rpc-views: $(RPC_BUILD)/views/$(RPC_SRAM).lef $(RPC_PROBE_VIEWS)/dalyra_probe.lef
+
+# ORFS rebuilds a stage when its input database changes, not when the
+# configuration or a hook does. A stage older than those is removed, so the run
+# restarts there.
+RPC_SYNTH_HOOKS := $(RPC_CONFIG) flow/common/synth.tcl
+RPC_FLOORPLAN_HOOKS := $(RPC_CONFIG) $(RPC_BUILD)/floorplan.json \
+  $(addprefix flow/dalyra_rpc/,macro_place.tcl io.tcl pdn.tcl power_pins.tcl) \
+  flow/common/scan_replace.tcl flow/common/dft_config.tcl
+RPC_PLACE_HOOKS := $(RPC_CONFIG) flow/dalyra_rpc/detail_place.tcl flow/common/tie_padding.tcl
+rpc_restart = for hook in $(2); do \
+  if [ -f $(1) ] && [ $$hook -nt $(1) ]; then echo "$$hook changed, redoing $(notdir $(1))"; rm -f $(1); fi; \
+  done
+
+# SYNTHESIS
+rpc-synth: rpc-views
+	@$(call rpc_restart,$(RPC_BUILD)/results/1_1_yosys_canonicalize.rtlil,$(RPC_SYNTH_HOOKS))
+	$(RPC_ORFS) synth
+	cp -p $(RPC_BUILD)/results/1_2_yosys.v $(RPC_BUILD)/results/1_synth.v
+
+# FLOORPLAN
+$(RPC_BUILD)/floorplan.json: $(RPC_BUILD)/results/1_2_yosys.v $(RPC_PROBE_VIEWS)/dalyra_probe.lef flow/dalyra_rpc/floorplan.py
+	$(PYTHON) flow/dalyra_rpc/floorplan.py --netlist $(RPC_BUILD)/results/1_2_yosys.v \
+	  --cell-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --sram-lef $(RPC_BUILD)/views/$(RPC_SRAM).lef --probe-lef $(RPC_PROBE_VIEWS)/dalyra_probe.lef \
+	  --json $@ --mk $(RPC_BUILD)/floorplan.mk | tee $(RPC_BUILD)/floorplan.txt
+
+rpc-floorplan: rpc-synth
+	$(MAKE) --no-print-directory $(RPC_BUILD)/floorplan.json
+	@$(call rpc_restart,$(RPC_BUILD)/results/2_1_floorplan.odb,$(RPC_FLOORPLAN_HOOKS))
+	$(RPC_ORFS) floorplan
+
+# PLACEMENT
+rpc-place: rpc-floorplan
+	@$(call rpc_restart,$(RPC_BUILD)/results/3_1_place_gp_skip_io.odb,$(RPC_PLACE_HOOKS))
+	$(RPC_ORFS) place
+	$(MAKE) --no-print-directory rpc-report
+
+rpc-report:
+	QT_QPA_PLATFORM=offscreen $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/report.tcl) RUN_LOG_NAME_STEM=3_place_report_slow \
+	  CORNERS=slow RPC_STAGE=3_place RPC_IMAGE=$(RPC_BUILD)/reports/3_place.png | grep "WNS"
+	$(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/report.tcl) RUN_LOG_NAME_STEM=3_place_report_fast \
+	  CORNERS=fast RPC_STAGE=3_place | grep "WNS"
+
+rpc-clean:
+	rm -rf $(RPC_BUILD)
