@@ -81,6 +81,16 @@ routing.
      - not routed
      - not routed
      - die 2,759.1 x 3,402.7 um, 14,343 cells synthesized
+   * - ``rpc-4``
+     - top
+     - 5c8ae1e, views from ``probe-4``, scan controls free in the flow SDC
+     - detailed placement
+     - +1.477
+     - 0
+     - -0.012
+     - not routed
+     - not routed
+     - die 3,301.9 x 2,847.8 um, 14,449 cells synthesized, 47.2% placed
 
 Records
 -------

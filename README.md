@@ -1,0 +1,73 @@
+# Dalyra-RPC
+
+Dalyra-RPC is a width and gap checker for binary line-scan images of printed
+circuit boards, on sky130hd at 83.33 MHz. Pixels stream in 32 to a beat into a
+32-row line buffer of eight SRAM banks. An edge scanner deals every copper
+pixel with a space neighbor to one of four hardened probe partitions, which
+walk rays in 16 directions to a reach of 12 pixels and report widths and gaps
+below per-axis minimums as 48-bit records. Rules and memory BIST are reached
+over AXI4-Lite. The design is not signed off.
+
+![Top level after detailed placement](runs/dalyra_rpc_place.png)
+
+The picture is the top level after detailed placement (run `rpc-4` in
+[runs](runs/README.rst)): the bank column in the middle, the four partitions
+beside it, the east pair mirrored.
+
+## Targets and results
+
+| target | specification | measured | from |
+|---|---|---|---|
+| clock | 12.0 ns at ss, 1.60 V, 100 C | placed: partition +2.303 ns, top +1.477 ns setup slack at ss (estimated parasitics, ideal clocks) | `probe-3`, `rpc-4` |
+| throughput | at most 16 cycles a probe | 9.295 cycles a probe | bench `test=workload` |
+| MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist` |
+| partition size | about 18,000 cells | 18,772 cells at `RAY_UNITS` = 8 (19,394 at 16) | `probe-3` synthesis |
+| top logic size | about 16,000 cells | 14,449 cells | `rpc-4` synthesis |
+| scan chain length | at most 1,400 flops | 4 chains of about 1,083 in each partition | `probe-3`, floorplan check |
+| insertion delay | at most 5.5 ns | not measured: no top clock tree yet | |
+| static IR drop | 1.0% partition, 2.0% top | not measured: not routed yet | |
+| coverage | 90% of lines and branches | top 99.7% lines, 99.8% branches; partition 100% and 100% | `signoff --only coverage` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 21 of 30 (open), 16 of 20 | `signoff --only mutants` |
+| sign-off | SIGNOFF PASS at both levels | not run in full; lock, design, bench and early checks pass | CI |
+
+Figures come from commit `e50b9d0` and the runs named in the table. SRAM
+timing rests on the kit's typical-only model, so every figure that involves an
+SRAM is an estimate.
+
+## Status
+
+Closed: the specification and interface notes, the reference model and its
+cases, the RTL of both levels at full size, the testbench (ten runs, all
+passing on the RTL), the constraints of every mode, and both levels through
+detailed placement at 12.0 ns. The open items, each with its figure, are in
+[signoff/pending](signoff/pending). Clock trees, routing, GDS and the full
+sign-off runs are not done yet, nor the flat timing, insertion-delay, scan
+shift and four-state scripts.
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which is the
+project's sign-off, and OpenROAD-flow-scripts with yosys, openroad and OpenSTA,
+Verilator, Python 3 and pytest. The sky130A kit with its SRAM macros comes from
+`$PDK_ROOT`, and the flow from `$FLOW_HOME`.
+
+## Use
+
+    make check            # the test command: what CI runs
+    make probe-place      # partition through detailed placement
+    make probe-abstract   # partition views for the top
+    make rpc-place        # top level through detailed placement
+    make cases            # regenerate tests/cases from the reference model
+
+Results go under `build/`, which may be a link to a cache folder.
+
+## Documents
+
+- [Specification](doc/specification.rst): the design, its pipeline, clocks,
+  floorplan and the sizes derived from them.
+- [Interface](doc/interface.rst): ports, registers, records and the outcome
+  where requests meet.
+- [Integration notes](doc/integration.rst): clocks, resets, memories and the
+  partition's port budgets.
+- [Design review](doc/design_review.rst): the findings and what covers them.
+- [Runs](runs/README.rst): every flow run that decided something.
