@@ -69,6 +69,18 @@ def utilization(layout):
     return 100.0 * (layout["cell_area"] + layout["tap_area"] + macro_area) / area(layout["core"])
 
 
+def check_cells(layout, faults):
+    if layout["unplaced"]:
+        faults.append(f"{layout['unplaced']} instances are not placed")
+    if layout["open_supplies"]:
+        faults.append(f"{layout['open_supplies']} supply pins are on no net")
+    for macro in layout["macros"]:
+        box, core = macro["box"], layout["core"]
+        if macro["status"] not in ("FIRM", "LOCKED", "PLACED") or box[0] < core[0] or box[1] < core[1] \
+                or box[2] > core[2] or box[3] > core[3]:
+            faults.append(f"macro {macro['name']} is {macro['status']} at {box}, not placed inside the core")
+
+
 def check_scan(layout, faults):
     if not layout["chains"]:
         faults.append("no scan chain is stitched")
@@ -189,6 +201,7 @@ CHECKS = {"dalyra_probe": check_probe, "dalyra_rpc": check_rpc}
 
 def run(level, layout, settings):
     faults = []
+    check_cells(layout, faults)
     CHECKS[level](layout, settings, faults)
     return faults
 
@@ -205,6 +218,9 @@ def self_test(level, layout, settings):
     long_chain = copy.deepcopy(layout)
     long_chain["chains"] = [{"name": "chain_0", "flops": CHAIN_LIMIT + 1}]
     bad_inputs.append(("a chain one flop too long", long_chain, settings))
+    open_supply = copy.deepcopy(layout)
+    open_supply["open_supplies"] = 1
+    bad_inputs.append(("a supply pin on no net", open_supply, settings))
     bad_inputs.append(("one more routing layer", layout, dict(settings, MAX_ROUTING_LAYER="met5" if level == "dalyra_probe" else "met4")))
     missed = [name for name, bad, bad_settings in bad_inputs if not run(level, bad, bad_settings)]
     for name in missed:

@@ -29,6 +29,7 @@ set tap_area 0.0
 set flops 0
 set scan_flops 0
 set placed 0
+set open_supplies 0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -51,6 +52,11 @@ foreach inst [$block getInsts] {
         incr flops
     }
     if {[$inst isPlaced]} { incr placed } else { incr unplaced }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
 }
 lappend out "\"macros\": \[[join $macros {, }]\]"
 lappend out "\"cell_area\": [format %.1f $cell_area]"
@@ -59,6 +65,7 @@ lappend out "\"flops\": $flops"
 lappend out "\"scan_flops\": $scan_flops"
 lappend out "\"placed\": $placed"
 lappend out "\"unplaced\": $unplaced"
+lappend out "\"open_supplies\": $open_supplies"
 
 # PINS
 set pins {}

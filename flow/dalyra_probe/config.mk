@@ -64,16 +64,16 @@ export MAX_ROUTING_LAYER = met4
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROBE_COMMON_DIR)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROBE_COMMON_DIR)/tie_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROBE_COMMON_DIR)/legalize.tcl
 
 # CLOCK TREE
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read again with
 # the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(PROBE_COMMON_DIR)/tie_padding.tcl
+export PRE_CTS_TCL = $(PROBE_COMMON_DIR)/legalize.tcl
 export POST_CTS_TCL = $(PROBE_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(PROBE_COMMON_DIR)/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROBE_COMMON_DIR)/legalize.tcl

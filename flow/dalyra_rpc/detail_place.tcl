@@ -9,4 +9,4 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-source $::env(RPC_COMMON_DIR)/tie_padding.tcl
+source $::env(RPC_COMMON_DIR)/legalize.tcl
