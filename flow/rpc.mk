@@ -16,7 +16,7 @@ RPC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(RPC_CONF
   REPORTS_DIR=$(RPC_BUILD)/reports OBJECTS_DIR=$(RPC_BUILD)/objects \
   RPC_BUILD=$(RPC_BUILD) RPC_PROBE_VIEWS=$(RPC_PROBE_VIEWS) NUM_CORES=$(NUM_CORES)
 
-.PHONY: rpc-views rpc-synth rpc-floorplan rpc-place rpc-report rpc-clean
+.PHONY: rpc-views rpc-synth rpc-floorplan rpc-place rpc-report rpc-congestion rpc-clean
 
 # VIEWS
 $(RPC_BUILD)/views/$(RPC_SRAM).lef $(RPC_BUILD)/views/$(RPC_SRAM)_slow.lib $(RPC_BUILD)/views/$(RPC_SRAM)_fast.lib &: flow/dalyra_rpc/views.py
@@ -72,6 +72,10 @@ rpc-report:
 	  CORNERS=slow RPC_STAGE=3_place RPC_IMAGE=$(RPC_BUILD)/reports/3_place.png | grep "WNS"
 	$(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/report.tcl) RUN_LOG_NAME_STEM=3_place_report_fast \
 	  CORNERS=fast RPC_STAGE=3_place | grep "WNS"
+
+rpc-congestion:
+	$(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/congestion.tcl) RUN_LOG_NAME_STEM=3_place_congestion \
+	  CORNERS=slow RPC_STAGE=3_place | grep -A9 "Final congestion report"
 
 rpc-clean:
 	rm -rf $(RPC_BUILD)

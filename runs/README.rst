@@ -91,6 +91,16 @@ routing.
      - not routed
      - not routed
      - die 3,301.9 x 2,847.8 um, 14,449 cells synthesized, 47.2% placed
+   * - ``rpc-5``
+     - top
+     - 5c8ae1e, port-0 channel 121.7 um, strips 306 um, centre gap 248 um
+     - global route (trial, 15 rounds)
+     - +1.727
+     - 0
+     - -0.036
+     - 16,295
+     - not routed
+     - die 3,301.9 x 2,847.8 um, 47.2% placed
 
 Records
 -------
@@ -98,3 +108,4 @@ Records
 - `Partition size and RAY_UNITS <probe_size.rst>`_ (``probe-1`` to ``probe-3``)
 - `Partition views and the top's placement <rpc_views.rst>`_ (``probe-4``, ``rpc-2``, ``rpc-3``)
 - `Scanner: synthesis and simulation disagreed <scanner_part_select.rst>`_
+- `Top floorplan and congestion <rpc_congestion.rst>`_ (``rpc-4``, ``rpc-5``)

@@ -19,7 +19,11 @@ MARGIN = (10.12, 10.88)         # least die to core, x and y
 # and met5 runs level. About 1,300 nets cross the column's middle.
 STRIP = 300.0                   # top logic between a partition and the column
 CENTRE_GAP = 36 * GCELL         # between the bank columns, port 1 address logic
-CHANNEL = 80.0                  # between bank rows
+READ_CHANNEL = 80.0             # between bank rows 0 and 1, and 2 and 3
+# The port 0 channel between rows 1 and 2 also carries the partitions' wires
+# to the centre gap at the junction of the stacks. At 80 um its mouths and the
+# banks beside it overflowed in global routing; at 120 um the overflow halved.
+PORT0_CHANNEL = 120.0
 STACK_GAP = 30.0                # between the two partitions of a stack
 MOUTH = 40.0                    # soft blockage depth at each channel mouth
 MIN_REGION = 150.0              # least logic region north and south of the column
@@ -123,8 +127,10 @@ def main():
     strips = (west_x - core_x0 - probe_w, east_probe_x - column_x1)
 
     # HEIGHT FROM THE AREA
-    pitch_y = math.ceil((sram_h + CHANNEL) / GCELL) * GCELL
-    column_h = 3 * pitch_y + sram_h
+    read_pitch = math.ceil((sram_h + READ_CHANNEL) / GCELL) * GCELL
+    port0_pitch = math.ceil((sram_h + PORT0_CHANNEL) / GCELL) * GCELL
+    row_y = [0.0, read_pitch, read_pitch + port0_pitch, 2 * read_pitch + port0_pitch]
+    column_h = row_y[3] + sram_h
     core_h = snap(core_area / core_w, ROW_HEIGHT, math.ceil)
     if core_h < column_h + 2 * MIN_REGION:
         core_h = snap(column_h + 2 * MIN_REGION, ROW_HEIGHT, math.ceil)
@@ -142,7 +148,7 @@ def main():
     bank_list = []
     for bank, (side, row) in sorted(BANK_PLACES.items()):
         x = west_x if side == "west" else east_x
-        y = column_bottom + row * pitch_y
+        y = column_bottom + row_y[row]
         bank_list.append({"bank": bank, "side": side, "row": row, "orient": BANK_ORIENT[(side, row % 2)],
                           "box": [round(x, 3), round(y, 3), round(x + sram_w, 3), round(y + sram_h, 3)]})
 
@@ -163,8 +169,8 @@ def main():
     channels = []
     mouths = []
     for row in range(3):
-        bottom = column_bottom + row * pitch_y + sram_h
-        top = column_bottom + (row + 1) * pitch_y
+        bottom = column_bottom + row_y[row] + sram_h
+        top = column_bottom + row_y[row + 1]
         kind = "port 0" if row == 1 else "read"
         channels.append({"rows": [row, row + 1], "kind": kind, "y": [round(bottom, 3), round(top, 3)]})
         for left in (west_x, east_x + sram_w - MOUTH):
@@ -193,7 +199,7 @@ def main():
     print(f"  core width       2 x {probe_w:.2f} + {strips[0]:.2f} + {strips[1]:.2f} + 2 x {sram_w:.2f}"
           f" + {CENTRE_GAP:.2f} = {core_w:.2f} um (strips and gap from routing, edges on route tiles)")
     print(f"  core height      {core_area:.0f} / {core_w:.2f}, to whole rows = {core_h:.2f} um"
-          f" (column {column_h:.2f}, bank pitch {pitch_y:.2f})")
+          f" (column {column_h:.2f}, bank pitches {read_pitch:.2f} and {port0_pitch:.2f})")
     print(f"  core             {core_w:.2f} x {core_h:.2f} = {core_real:.0f} um2,"
           f" utilization {100 * used / core_real:.1f}%")
     print(f"  die              {die[2]:.2f} x {die[3]:.2f} um")

@@ -15,6 +15,10 @@ puts $channel $summary
 close $channel
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+if {$setup < -0.6} {
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 3 >> $report
+}
 
 # TOP LOGIC ONLY
 # The same figures with the paths into and out of the partitions left out,
