@@ -298,7 +298,14 @@ east edge face the centre gap. Rows alternate R0 and MX from the south, so the
 stand in two stacks beside the column, 30 um apart and centered on its height,
 the west pair R0 and the east pair MY, so that every partition's port edge
 faces the column. The strip of top logic beside each port edge holds its lane
-buffers and port registers. Pixel input, writer and scanner are north of the
+buffers and port registers. The read channels between bank rows 0 and 1 and
+rows 2 and 3 are 80 um wide, with soft blockages at their mouths. The middle
+channel, which carries port 0 of rows 1 and 2, is 122 um, and the strips are
+306 um and the centre gap 248 um wide, because about 1,300 nets cross the
+column's middle and only those corridors carry vertical wires there. Bank l
+and bank l + 4, the two banks of lane l, face each other across one read
+channel in one column, so the lane's return mux sits between their ``dout1``
+edges. Pixel input, writer and scanner are north of the
 column, and merger, AXI slave and MBIST controller south of it. The top routes
 met1 to met5, with its grid on met4 and met5 and macro grids joining the SRAM
 and partition supply pins.

@@ -10,7 +10,7 @@ over AXI4-Lite. The design is not signed off.
 
 ![Top level after detailed placement](runs/dalyra_rpc_place.png)
 
-The picture is the top level after detailed placement (run `rpc-4` in
+The picture is the top level after detailed placement (run `rpc-5` in
 [runs](runs/README.rst)): the bank column in the middle, the four partitions
 beside it, the east pair mirrored.
 
@@ -18,12 +18,13 @@ beside it, the east pair mirrored.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | placed: partition +2.303 ns, top +1.477 ns setup slack at ss (estimated parasitics, ideal clocks) | `probe-3`, `rpc-4` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | placed: partition +2.303 ns, top +1.727 ns setup slack at ss (estimated parasitics, ideal clocks) | `probe-3`, `rpc-5` |
 | throughput | at most 16 cycles a probe | 9.295 cycles a probe | bench `test=workload` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist` |
 | partition size | about 18,000 cells | 18,772 cells at `RAY_UNITS` = 8 (19,394 at 16) | `probe-3` synthesis |
-| top logic size | about 16,000 cells | 14,449 cells | `rpc-4` synthesis |
+| top logic size | about 16,000 cells | 14,449 cells | `rpc-5` synthesis |
 | scan chain length | at most 1,400 flops | 4 chains of about 1,083 in each partition | `probe-3`, floorplan check |
+| global routing | no overflow | top: 16,295 after 15 rounds (trial); partition not tried | `rpc-5` |
 | insertion delay | at most 5.5 ns | not measured: no top clock tree yet | |
 | static IR drop | 1.0% partition, 2.0% top | not measured: not routed yet | |
 | coverage | 90% of lines and branches | top 99.7% lines, 99.8% branches; partition 100% and 100% | `signoff --only coverage` |
