@@ -17,11 +17,12 @@ test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 # SIGN-OFF GROUPS RUN IN CI
+# Mutants join the bench now that every run passes on the RTL.
 bench-rpc:
-	$(SIGNOFF) run signoff/dalyra_rpc.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/dalyra_rpc.toml --only lock,design,bench,mutants -j $(NUM_CORES)
 
 bench-probe:
-	$(SIGNOFF) run signoff/dalyra_probe.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/dalyra_probe.toml --only lock,design,bench,mutants -j $(NUM_CORES)
 
 early-probe: probe-place
 	$(SIGNOFF) run signoff/dalyra_probe.toml --early build/dalyra_probe/results/3_place.odb

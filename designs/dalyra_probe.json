@@ -57,9 +57,10 @@
       "+test=frames",
       "+test=wrap",
       "+test=stall +seed=1",
+      "+test=random +seed=5",
       "+test=reset_core +seed=2",
       "+test=reset_axi +seed=3",
-      "+test=mbist",
+      "+test=mbist +sram_fault=3,17,5 +sram_coupling=6,300,100,9",
       "+test=mbist_abort +seed=4",
       "+test=registers"
     ]

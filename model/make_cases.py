@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -39,6 +40,36 @@ class Canvas:
         for y in range(y0, y1 + 1):
             start = x0 + y - y0
             self.rect(start, y, start + width - 1, y)
+
+    def put(self, x, y, value=1):
+        """One pixel, ignored outside the canvas."""
+        if 0 <= y < len(self.lines) and 0 <= x < model.LINE_PIXELS:
+            if value:
+                self.lines[y] |= 1 << x
+            else:
+                self.lines[y] &= ~(1 << x)
+
+    def segment(self, x0, y0, x1, y1, width, value=1):
+        """A straight trace of any slope, width pixels across its axis."""
+        dx = x1 - x0
+        dy = y1 - y0
+        length_squared = float(dx * dx + dy * dy) or 1.0
+        reach = width / 2.0
+        for y in range(min(y0, y1) - width, max(y0, y1) + width + 1):
+            for x in range(min(x0, x1) - width, max(x0, x1) + width + 1):
+                # Nearest point of the segment to the pixel center
+                t = min(max(((x - x0) * dx + (y - y0) * dy) / length_squared, 0.0), 1.0)
+                ex = x0 + t * dx - x
+                ey = y0 + t * dy - y
+                if ex * ex + ey * ey <= reach * reach:
+                    self.put(x, y, value)
+
+    def blob(self, cx, cy, rx, ry, value=1):
+        """A filled ellipse."""
+        for y in range(cy - ry, cy + ry + 1):
+            for x in range(cx - rx, cx + rx + 1):
+                if ((x - cx) / (rx + 0.5)) ** 2 + ((y - cy) / (ry + 0.5)) ** 2 <= 1.0:
+                    self.put(x, y, value)
 
 
 # STIMULUS
@@ -196,6 +227,135 @@ def wrap():
     return 0, rules, beats + [next_frame_beat()]
 
 
+def scatter(canvas, rng, x0, x1, y0, y1, count):
+    """Random copper of widths and gaps from 1 to 14 pixels in every orientation."""
+    before = list(canvas.lines)
+    for _ in range(count):
+        kind = rng.randrange(7)
+        x = rng.randrange(x0, x1)
+        y = rng.randrange(y0, y1)
+        width = rng.randint(1, 14)
+        if kind == 0:
+            canvas.rect(x, y, min(x + width - 1, x1 - 1), min(y + rng.randint(1, 14) - 1, y1 - 1))
+        elif kind == 1:
+            length = rng.randint(8, 40)
+            if rng.random() < 0.5:
+                canvas.rect(x, y, min(x + length, x1 - 1), min(y + width - 1, y1 - 1))
+            else:
+                canvas.rect(x, y, min(x + width - 1, x1 - 1), min(y + length, y1 - 1))
+        elif kind == 2:
+            # 45 degree staircase running south-east or south-west
+            step = rng.choice((1, -1))
+            for line in range(y, min(y + rng.randint(4, 20), y1)):
+                start = x + step * (line - y)
+                if x0 <= start and start + width <= x1:
+                    canvas.rect(start, line, start + width - 1, line)
+        elif kind == 3:
+            angle_x = rng.randint(-12, 12)
+            angle_y = rng.randint(-12, 12)
+            canvas.segment(x, y, x + angle_x, y + angle_y, rng.randint(1, 8))
+        elif kind == 4:
+            canvas.blob(x, y, rng.randint(1, 7), rng.randint(1, 7))
+        elif kind == 5:
+            canvas.clear(x, y, min(x + width - 1, x1 - 1), min(y + rng.randint(1, 14) - 1, y1 - 1))
+        else:
+            canvas.segment(x, y, x + rng.randint(-10, 10), y + rng.randint(-10, 10), rng.randint(1, 4), 0)
+    # Shapes stay inside their band
+    band = ((1 << (x1 - x0)) - 1) << x0
+    for line, old in enumerate(before):
+        canvas.lines[line] = (old & ~band) | (canvas.lines[line] & band)
+
+
+def random_copper():
+    """Irregular copper at both image borders and across word boundaries."""
+    rng = random.Random(2024)
+    height = 30
+    beats = []
+
+    # Ended by pix_sof
+    canvas = Canvas(26)
+    scatter(canvas, rng, 0, 160, 0, 26, 40)
+    scatter(canvas, rng, 1000, 1070, 0, 26, 16)
+
+    # Blocks whose width on axis 3 is accepted only if the near end's south side
+    # is read right. Each block and dot adds five probes to the top line, so the
+    # probe at x + 1 lands three times on every partition and window.
+    for block in range(24):
+        x = 560 + 16 * block
+        canvas.rect(x, 6, x + 3, 13)
+        canvas.dot(x + 10, 6)
+    beats += frame_beats(canvas)
+
+    # Ended by its height
+    canvas = Canvas(height)
+    scatter(canvas, rng, 3936, 4096, 0, height, 40)
+    scatter(canvas, rng, 2030, 2100, 0, height, 16)
+    beats += frame_beats(canvas)
+
+    rules = [24, 12, 24, 12, 24, 12, 24, 12, 24, 12, 24, 12, 24, 12, 24, 12]
+    return height, rules, beats
+
+
+def heights():
+    """Frames of 1 to 14 lines, ended by pix_sof or by their height, copper to the last line."""
+    rng = random.Random(7)
+    height = 14
+    beats = []
+    for lines in (16, 1, 13, 2, 12, 3, 11, 4, 10, 5, 9, 6, 8, 7, 14):
+        canvas = Canvas(lines)
+        kept = min(lines, height)
+        scatter(canvas, rng, 0, 60, 0, kept, kept // 2 + 2)
+        scatter(canvas, rng, 4060, 4096, 0, kept, kept // 3 + 1)
+        offset = rng.randrange(32)
+        canvas.rect(10 + offset, kept - 1, 24 + offset, kept - 1)
+        canvas.rect(4050 + offset, 0, 4060 + offset, 0)
+        # Lines past the height hold copper that must never be seen
+        for line in range(kept, lines):
+            canvas.rect(0, line, 4095, line)
+        beats += frame_beats(canvas)
+    rules = [24, 12] * 8
+    return height, rules, beats
+
+
+# The guard case runs after the stall case in the same run, so its probe and
+# line numbers continue from there.
+GUARD_HELD_LINE = 25
+GUARD_LENGTH = 88
+
+
+def guard_case():
+    """Probes of one partition held on a line while the writer fills the blank band below."""
+    stall_height, stall_rules, stall_beats = stall()
+    stall_result = model.check_stream(stall_beats, stall_height, stall_rules)
+    first_probe = stall_result.probes
+    held = GUARD_HELD_LINE
+    height = held + 36
+    canvas = Canvas(height)
+
+    # A line of GUARD_LENGTH edge pixels, with a tooth 12 lines above every probe
+    # that goes to partition 1. Only those probes measure a gap below the rule, so
+    # partition 1 alone backs up while the output is held.
+    left = 100
+    teeth = GUARD_LENGTH // 4
+    canvas.rect(left, held, left + GUARD_LENGTH - 1, held)
+    for i in range(GUARD_LENGTH):
+        if (first_probe + teeth + i) % 4 == 1:
+            canvas.dot(left + i, held - 12)
+
+    # Four dots dealt a little later, one of them to partition 1
+    for i in range(4):
+        canvas.dot(400 + 20 * i, held + 3)
+
+    # Copper after the blank band
+    canvas.rect(60, held + 22, 300, held + 24)
+    canvas.rect(80, held + 28, 90, height - 1)
+    canvas.staircase(150, held + 26, height - 1, 5)
+
+    rules = [0] * 16
+    rules[9] = 12
+    return height, rules, frame_beats(canvas)
+
+
 CASES = {
     "workload": workload,
     "geometry": geometry,
@@ -203,6 +363,9 @@ CASES = {
     "stall": stall,
     "small": small,
     "wrap": wrap,
+    "random": random_copper,
+    "heights": heights,
+    "guard": guard_case,
 }
 
 

@@ -17,13 +17,14 @@ module dalyra_rpc_tb;
   localparam logic [1:0] NO_RESPONSE = 2'b11;
 
   // LIMITS
-  localparam int MAX_BEATS = 16384;
-  localparam int MAX_RECORDS = 8192;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_RECORDS = 16384;
   localparam int INFO_WORDS = 21;
   localparam int AXI_WAIT_LIMIT = 4000;      // axi cycles for a handshake
   localparam longint RECORD_STALL_LIMIT = 40000; // core cycles without a new record
   localparam int DRAIN_CYCLES = 600;
   localparam longint MBIST_LIMIT = 6000;
+  localparam longint MBIST_OPERATIONS = 10 * 512;
   localparam int ERROR_LIMIT = 40;
 
   // Inputs change this long after the edge that launches them, and outputs are sampled at the
@@ -1065,16 +1066,35 @@ module dalyra_rpc_tb;
   endtask
 
   task automatic test_wrap();
-    watchdog_limit = 60000;
+    int drops;
+    watchdog_limit = 100000;
+
+    // Frames of 1 to 14 lines meet their end at every distance below the scanned line, by
+    // pix_sof and by FRAME_HEIGHT. The last one ends at its height, so the next case starts clean.
+    load_case("heights");
+    configure_case();
+    run_case("wrap, heights");
+    check_register(DROP_COUNT_ADDRESS, case_drops, "wrap, heights: DROP_COUNT");
+    check_frame_number("wrap, heights");
+    drops = case_drops;
+
     load_case("wrap");
+    write_register(CTRL_ADDRESS, 32'h0, OKAY);
     configure_case();
     run_case("wrap");
-    check_register(DROP_COUNT_ADDRESS, case_drops, "wrap: DROP_COUNT");
+    check_register(DROP_COUNT_ADDRESS, drops + case_drops, "wrap: DROP_COUNT");
     check_frame_number("wrap");
   endtask
 
+  // Line of the held probes in the guard case, as model/make_cases.py draws it
+  localparam int GUARD_HELD_LINE = 25;
+
   task automatic test_stall();
-    watchdog_limit = 250000;
+    int base;
+    int stalled;
+    int value;
+    int stop_line;
+    watchdog_limit = 300000;
     load_case("stall");
     configure_case();
     sink_mode = SINK_RANDOM;
@@ -1085,6 +1105,106 @@ module dalyra_rpc_tb;
     gap_percent = 0;
     long_gap_percent = 0;
     check_register(DROP_COUNT_ADDRESS, case_drops, "stall: DROP_COUNT");
+
+    // Records are held back while the probes of the held line wait in partition 1 and the
+    // scanner runs on through blank lines. The oldest needed line is then the held line less
+    // 12, so the writer must stop with line held + 19 begun.
+    load_case("guard");
+    write_register(CTRL_ADDRESS, 32'h0, OKAY);
+    configure_case();
+    base = sof_count;
+    received.delete();
+    fork
+      send_case();
+      begin
+        while (beats_accepted < (GUARD_HELD_LINE + 6) * 128) begin
+          drive_point();
+        end
+        sink_mode = SINK_HOLD;
+        stalled = 0;
+        while (stalled < 3000 && beats_accepted < case_beats) begin
+          value = beats_accepted;
+          drive_point();
+          stalled = (beats_accepted == value) ? stalled + 1 : 0;
+        end
+        stop_line = (beats_accepted - 1) / 128;
+        $display("stall, guard: with records held the writer stops in line %0d after %0d beats", stop_line,
+                 beats_accepted);
+        if (stop_line != GUARD_HELD_LINE + 19) begin
+          fail($sformatf("stall, guard: the writer stopped in line %0d, but probes of line %0d wait, so it must stop in line %0d",
+                         stop_line, GUARD_HELD_LINE, GUARD_HELD_LINE + 19));
+        end
+        sink_mode = SINK_READY;
+      end
+    join
+    wait_records(case_records, "stall, guard");
+    wait_processed(100000, "stall, guard");
+    compare_records("stall, guard", base);
+  endtask
+
+  // Irregular copper with every measurement reported, under back-pressure and pixel gaps
+  task automatic test_random_case();
+    watchdog_limit = 150000;
+    load_case("random");
+    configure_case();
+    sink_mode = SINK_RANDOM;
+    gap_percent = 20;
+    long_gap_percent = 1;
+    run_case("random");
+    sink_mode = SINK_READY;
+    gap_percent = 0;
+    long_gap_percent = 0;
+    check_register(DROP_COUNT_ADDRESS, case_drops, "random: DROP_COUNT");
+    check_frame_number("random");
+  endtask
+
+  // A core reset in dense traffic after a long hold of the records has filled every queue,
+  // either while the hold lasts or just after its release has set all four partitions fetching
+  // at once. Reports wait in the partitions and lane requests in the top's buffers, and none may
+  // survive the reset. The pin is low for three to eight cycles, three being the shortest that
+  // the reset synchronizer takes.
+  task automatic reset_in_burst(input string label, input bit during_hold);
+    int base;
+    int low_cycles;
+    load_case("random");
+    write_register(CTRL_ADDRESS, 32'h0, OKAY);
+    configure_case();
+    received.delete();
+    low_cycles = during_hold ? 3 : random_between(3, 8);
+    fork
+      send_case();
+      begin
+        wait_traffic(random_between(20, 200), label);
+        sink_mode = SINK_HOLD;
+        wait_cycles(400);
+        if (!viol_valid) begin
+          fail($sformatf("%s: no record waits while viol_ready is held low", label));
+        end
+        if (!during_hold) begin
+          sink_mode = SINK_READY;
+          wait_cycles(random_between(10, 34));
+        end
+        core_reset_assert();
+        stream_stop = 1'b1;
+        $display("%s: core reset in dense traffic after core edge %0d for %0d cycles, %0d beats in and %0d records out",
+                 label, core_reset_fall, low_cycles, beats_accepted, received.size());
+        wait_cycles(low_cycles);
+      end
+    join
+    stream_stop = 1'b0;
+    sink_mode = SINK_READY;
+
+    // Anything that comes out from here on is compared, a stale record included.
+    core_reset_release();
+    received.delete();
+    wait_reset_release();
+    load_case("small");
+    configure_case();
+    base = sof_count;
+    send_case();
+    wait_records(case_records, label);
+    wait_processed(100000, label);
+    compare_records(label, base);
   endtask
 
   task automatic test_reset_core();
@@ -1092,8 +1212,11 @@ module dalyra_rpc_tb;
     longint access_edge;
     int records_before;
     bit sent;
-    watchdog_limit = 60000;
-    load_case("small");
+    watchdog_limit = 120000;
+    for (int round = 0; round < 4; round++) begin
+      reset_in_burst($sformatf("reset_core, burst %0d", round), round % 2 == 0);
+    end
+    write_register(CTRL_ADDRESS, 32'h0, OKAY);
     configure_case();
 
     // traffic and a short line ahead of the reset
@@ -1249,16 +1372,74 @@ module dalyra_rpc_tb;
     end
   endtask
 
+  // MBIST FAULTS
+  // The SRAM model reads the same plusargs and makes the named banks faulty.
+  logic [7:0] faulty_banks = 8'h00;
+
+  task automatic read_fault_plusargs();
+    string text;
+    int bank;
+    int first;
+    int second;
+    int third;
+    if ($value$plusargs("sram_fault=%s", text)) begin
+      if ($sscanf(text, "%d,%d,%d", bank, first, second) == 3 && bank >= 0 && bank < 8) begin
+        faulty_banks[bank] = 1'b1;
+      end else begin
+        fail($sformatf("+sram_fault=%s does not name a bank, an address and a bit", text));
+      end
+    end
+    if ($value$plusargs("sram_coupling=%s", text)) begin
+      if ($sscanf(text, "%d,%d,%d,%d", bank, first, second, third) == 4 && bank >= 0 && bank < 8) begin
+        faulty_banks[bank] = 1'b1;
+      end else begin
+        fail($sformatf("+sram_coupling=%s does not name a bank, two addresses and a bit", text));
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] mbist_passed();
+    return {16'h0, faulty_banks, 8'h02};
+  endfunction
+
+  // A pass from an idle design: start, check that the start cleared the old result, wait for
+  // the end and check its length and result.
+  task automatic mbist_pass(input string label, output longint start_edge, output longint last_running_edge,
+                            output longint end_edge);
+    logic [1:0] response;
+    logic [31:0] status;
+    axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
+    if (response != OKAY) begin
+      fail($sformatf("%s: start answered %s", label, response_name(response)));
+    end
+    check_register(MBIST_STATUS_ADDRESS, 32'h0000_0001, {label, ": MBIST_STATUS just after the start"});
+    check_register(STATUS_ADDRESS, 32'h2, {label, ": STATUS.mbist_running"}, 32'h2);
+    mbist_wait(start_edge, MBIST_LIMIT, label, status, last_running_edge, end_edge);
+    if (end_edge - start_edge > MBIST_LIMIT) begin
+      fail($sformatf("%s: running fell %0d core cycles after the start, over %0d", label, end_edge - start_edge,
+                     MBIST_LIMIT));
+    end
+    if (end_edge - start_edge < MBIST_OPERATIONS) begin
+      fail($sformatf("%s: running fell %0d core cycles after the start, too soon for %0d operations", label,
+                     end_edge - start_edge, MBIST_OPERATIONS));
+    end
+    if (status != mbist_passed()) begin
+      fail($sformatf("%s: MBIST_STATUS 0x%08h at the end, expected 0x%08h (done, fail 0x%02h)", label, status,
+                     mbist_passed(), faulty_banks));
+    end
+  endtask
+
   task automatic test_mbist();
     logic [1:0] response;
     longint start_edge;
     longint last_running_edge;
     longint end_edge;
     logic [31:0] status;
-    watchdog_limit = 40000;
+    watchdog_limit = 60000;
     load_case("small");
     program_rules();
     write_register(FRAME_HEIGHT_ADDRESS, info[0], OKAY);
+    $display("mbist: banks 0x%02h are faulty", faulty_banks);
 
     // space beats, dropped since no frame has started, make pix_ready visible
     accept_log.delete();
@@ -1271,12 +1452,7 @@ module dalyra_rpc_tb;
       end
       begin
         wait_cycles(20);
-        axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
-        if (response != OKAY) begin
-          fail($sformatf("mbist: start answered %s", response_name(response)));
-        end
-        check_register(STATUS_ADDRESS, 32'h2, "mbist: STATUS.mbist_running", 32'h2);
-        mbist_wait(start_edge, MBIST_LIMIT, "mbist", status, last_running_edge, end_edge);
+        mbist_pass("mbist", start_edge, last_running_edge, end_edge);
         wait_cycles(24);
         stream_stop = 1'b1;
       end
@@ -1288,12 +1464,6 @@ module dalyra_rpc_tb;
     // access of the first MBIST_STATUS read that shows running at 0. Reads follow back to back,
     // so the figure is high by at most one read (about eight cycles).
     $display("FIGURE mbist_cycles %0d", end_edge - start_edge);
-    if (end_edge - start_edge > MBIST_LIMIT) begin
-      fail($sformatf("mbist: running fell %0d core cycles after the start, over %0d", end_edge - start_edge, MBIST_LIMIT));
-    end
-    if (status != 32'h0000_0002) begin
-      fail($sformatf("mbist: MBIST_STATUS 0x%08h at the end, expected done and no bank failed", status));
-    end
     check_no_beats_between(start_edge + 2, last_running_edge, "mbist");
     if (accept_log.size() == 0 || accept_log[0] > start_edge) begin
       fail("mbist: no beat was taken ahead of the start, so pix_ready was never seen high");
@@ -1303,9 +1473,45 @@ module dalyra_rpc_tb;
     end
     check_register(STATUS_ADDRESS, 32'h0, "mbist: STATUS.mbist_running after the pass", 32'h2);
 
+    // The faults sit in words that the case leaves as space, so it runs as on good banks.
     write_register(CTRL_ADDRESS, 32'h1, OKAY);
     run_case("mbist");
-    check_register(MBIST_STATUS_ADDRESS, 32'h0000_0002, "mbist: MBIST_STATUS after the case");
+    check_register(MBIST_STATUS_ADDRESS, mbist_passed(), "mbist: MBIST_STATUS after the case");
+
+    // a second pass after traffic, and the case once more
+    mbist_pass("mbist, second pass", start_edge, last_running_edge, end_edge);
+    run_case("mbist, after the second pass");
+  endtask
+
+  // Starts a pass from an idle design and aborts it about delay cycles after the start, which
+  // must still be inside the march. Returns the start's access edge.
+  task automatic mbist_abort_at(input longint delay, input string label, output longint start_edge);
+    logic [1:0] response;
+    longint access_edge;
+    longint last_running_edge;
+    longint end_edge;
+    logic [31:0] status;
+    axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
+    if (response != OKAY) begin
+      fail($sformatf("%s: start answered %s", label, response_name(response)));
+    end
+    // an axi write reaches the registers about eight core cycles after it is issued
+    while (core_edges < start_edge + delay - 8) begin
+      drive_point();
+    end
+    axi_write(MBIST_CTRL_ADDRESS, 32'h2, 4'hF, response, access_edge);
+    if (response != OKAY) begin
+      fail($sformatf("%s: abort answered %s", label, response_name(response)));
+    end
+    $display("%s: abort reached the registers %0d cycles after the start", label, access_edge - start_edge);
+    if (access_edge - start_edge >= MBIST_OPERATIONS) begin
+      fail($sformatf("%s: the abort came %0d cycles after the start, too late to stop the march", label,
+                     access_edge - start_edge));
+    end
+    mbist_wait(access_edge, 32, label, status, last_running_edge, end_edge);
+    if (status != 32'h0000_0004) begin
+      fail($sformatf("%s: MBIST_STATUS 0x%08h after the abort, expected aborted alone", label, status));
+    end
   endtask
 
   task automatic test_mbist_abort();
@@ -1317,7 +1523,7 @@ module dalyra_rpc_tb;
     logic [31:0] status;
     int base;
     int records_at_start;
-    watchdog_limit = 100000;
+    watchdog_limit = 150000;
     response_delay_max = 2;
     load_case("small");
     configure_case();
@@ -1349,8 +1555,9 @@ module dalyra_rpc_tb;
         wait_cycles(200);
         sink_mode = SINK_READY;
         mbist_wait(start_edge, 40000, "mbist_abort, mid-frame", status, last_running_edge, end_edge);
-        if (status != 32'h0000_0002) begin
-          fail($sformatf("mbist_abort: MBIST_STATUS 0x%08h after the mid-frame pass, expected done and no failure", status));
+        if (status != mbist_passed()) begin
+          fail($sformatf("mbist_abort: MBIST_STATUS 0x%08h after the mid-frame pass, expected 0x%08h", status,
+                         mbist_passed()));
         end
       end
     join
@@ -1361,6 +1568,47 @@ module dalyra_rpc_tb;
       fail($sformatf("mbist_abort: no record came out after the start, though one waited at viol_valid (%0d records)",
                      records_at_start));
     end
+
+    // an abort while the start waits for probes in flight, before the collars switch
+    received.delete();
+    base = sof_count;
+    fork
+      send_case();
+      begin
+        wait_traffic(random_between(10, 40), "mbist_abort, waiting");
+        sink_mode = SINK_HOLD;
+        wait_cycles(random_between(40, 120));
+        axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
+        if (response != OKAY) begin
+          fail($sformatf("mbist_abort: start with records waiting answered %s", response_name(response)));
+        end
+        wait_cycles(random_between(0, 40));
+        check_register(STATUS_ADDRESS, 32'h0, "mbist_abort: STATUS.idle while records wait", 32'h1);
+        axi_write(MBIST_CTRL_ADDRESS, 32'h2, 4'hF, response, access_edge);
+        if (response != OKAY) begin
+          fail($sformatf("mbist_abort: abort ahead of the switch answered %s", response_name(response)));
+        end
+        mbist_wait(access_edge, 32, "mbist_abort, waiting", status, last_running_edge, end_edge);
+        if (status != 32'h0000_0004) begin
+          fail($sformatf("mbist_abort: MBIST_STATUS 0x%08h after an abort ahead of the switch, expected aborted alone",
+                         status));
+        end
+        sink_mode = SINK_READY;
+      end
+    join
+    wait_processed(100000, "mbist_abort, waiting");
+    wait_cycles(DRAIN_CYCLES);
+    compare_records("mbist_abort, abort ahead of the switch", base, 1'b1);
+    run_case("mbist_abort, after an abort ahead of the switch");
+
+    // Aborts early in the march, in its middle, and in its last element. The line buffer must
+    // come back to the writer every time, so a case follows each abort.
+    mbist_abort_at(random_between(12, 40), "mbist_abort, early", start_edge);
+    run_case("mbist_abort, after the early abort");
+    mbist_abort_at(random_between(1000, 4000), "mbist_abort, middle", start_edge);
+    run_case("mbist_abort, after the middle abort");
+    mbist_abort_at(MBIST_OPERATIONS - random_between(20, 60), "mbist_abort, late", start_edge);
+    run_case("mbist_abort, after the late abort");
 
     // start, then abort with both bits set
     axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
@@ -1385,7 +1633,7 @@ module dalyra_rpc_tb;
     end
     check_register(MBIST_STATUS_ADDRESS, 32'h0000_0001, "mbist_abort: MBIST_STATUS after a start while running");
     mbist_wait(start_edge, MBIST_LIMIT, "mbist_abort, repeated start", status, last_running_edge, end_edge);
-    if (status != 32'h0000_0002) begin
+    if (status != mbist_passed()) begin
       fail($sformatf("mbist_abort: MBIST_STATUS 0x%08h after the pass with a repeated start", status));
     end
 
@@ -1642,6 +1890,7 @@ module dalyra_rpc_tb;
       test_name = "workload";
     end
     $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    read_fault_plusargs();
     reset_both();
     case (test_name)
       "workload": test_workload();
@@ -1649,6 +1898,7 @@ module dalyra_rpc_tb;
       "frames": test_frames();
       "wrap": test_wrap();
       "stall": test_stall();
+      "random": test_random_case();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "mbist": test_mbist();

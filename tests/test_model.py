@@ -141,7 +141,73 @@ def read_words(path, digits):
 
 
 def test_cases_present():
-    assert set(case_names()) >= {"workload", "geometry", "frames", "stall", "small"}
+    assert set(case_names()) >= {"workload", "geometry", "frames", "stall", "small", "wrap", "random", "heights",
+                                 "guard"}
+
+
+def test_cases_match_generator():
+    # The files are what the generator writes today
+    for name, generate in make_cases.CASES.items():
+        frame_height, rules, beats = generate()
+        info = read_words(os.path.join(CASES_DIR, name + ".info.hex"), 8)
+        assert info[0] == frame_height and info[5:21] == rules, name
+        assert info[1] == len(beats), name
+
+
+def test_random_case():
+    frame_height, rules, beats = make_cases.random_copper()
+    result = model.check_stream(beats, frame_height, rules)
+    frames = result.frames
+    assert len(frames) == 2 and all(f.ended for f in frames)
+    assert 500 <= result.probes <= 2000
+    words = [fields(word) for word in result.records]
+
+    # Runs of 10 to 12 pixels are measured, as widths and as gaps
+    assert {10, 11, 12} <= {f["value"] for f in words if f["type"] == 0}
+    assert {10, 11} <= {f["value"] for f in words if f["type"] == 1}
+    assert {f["dir"] for f in words} == set(range(16))
+
+    # Edge pixels at every alignment within a word, and at both image borders
+    edges = [x for f in frames for x, _ in model.edge_pixels(f.lines)]
+    assert {x % 32 for x in edges} == set(range(32))
+    assert min(edges) < 12 and max(edges) > 4083
+
+    # Window rows differ, so a stale row cannot pass for a fresh one
+    for frame in frames:
+        rows = [line for line in frame.lines if line]
+        assert len(set(rows)) == len(rows), frame.number
+
+
+def test_heights_case():
+    frame_height, rules, beats = make_cases.heights()
+    assert frame_height == 14
+    frames, drop_count = model.split_frames(beats, frame_height)
+    heights = [len(f.lines) for f in frames]
+    assert sorted(set(heights)) == list(range(1, 15))
+    assert all(f.ended for f in frames)
+    assert drop_count == 2
+    # Copper on the last line of every frame
+    assert all(f.lines[-1] for f in frames)
+
+
+def test_guard_case():
+    frame_height, rules, beats = make_cases.guard_case()
+    result = model.check_stream(beats, frame_height, rules)
+    held = make_cases.GUARD_HELD_LINE
+    stall_height, stall_rules, stall_beats = make_cases.stall()
+    first_probe = model.check_stream(stall_beats, stall_height, stall_rules).probes
+    lines = result.frames[0].lines
+
+    # Only the probes of partition 1 on the held line measure a gap below the rule
+    edges = model.edge_pixels(lines)
+    reported = {(f["x"], f["line"]) for f in map(fields, result.records) if f["line"] == held}
+    for number, (x, y) in enumerate(edges, first_probe):
+        if y == held and (x, y) in reported:
+            assert number % 4 == 1
+
+    # A blank band of at least twenty lines below the held line, but for four dots
+    for y in range(held + 1, held + 21):
+        assert bin(lines[y]).count("1") == (4 if y == held + 3 else 0)
 
 
 def test_case_files():
@@ -159,7 +225,7 @@ def test_case_files():
         assert info[2] == len(expected), name
         assert expected == sorted(expected), name
         assert all(word >> 34 == 0 for word in stimulus), name
-        assert len(stimulus) < 12000 and info[3] < 1500, name
+        assert len(stimulus) < 16384 and info[3] < 2000 and info[2] < 8192, name
 
         # Line structure
         beats = model.read_stimulus(base + ".stim.hex")
@@ -179,7 +245,7 @@ def test_case_files():
         assert result.probes == info[3], name
         assert result.drop_count == info[4], name
         assert all(f["type"] in (0, 1) for f in map(fields, expected)), name
-    assert total < 2 * 1024 * 1024
+    assert total < 2.5 * 1024 * 1024
 
 
 def test_wrong_expectation_fails():

@@ -15,6 +15,61 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   logic [31:0] memory [512];
 
+  // FAULTS
+  // A faulty macro for the MBIST test, chosen by plusargs in the instance whose name ends in
+  // u_bank_B.u_sram. +sram_fault=B,ADDRESS,BIT makes that bit read 0 on both ports (stuck-at-0).
+  // +sram_coupling=B,AGGRESSOR,VICTIM,BIT clears that bit of the victim word whenever a write
+  // takes the same bit of the aggressor from 0 to 1 (an idempotent coupling fault).
+  logic [31:0] read_mask = '1;
+  int          stuck_address = -1;
+  int          aggressor = -1;
+  int          victim = -1;
+  int          coupled_bit = 0;
+
+  // The name of the initial block below may follow the instance name, and a netlist may print
+  // the instance as an escaped name, so the bank is searched for anywhere in the path.
+  function automatic bit names_bank(input string path, input int bank);
+    string wanted;
+    byte after;
+    wanted = $sformatf("u_bank_%0d.u_sram", bank);
+    for (int start = 0; start + wanted.len() <= path.len(); start++) begin
+      if (path.substr(start, start + wanted.len() - 1) == wanted) begin
+        after = (start + wanted.len() < path.len()) ? path.getc(start + wanted.len()) : ".";
+        if (after == "." || after == " ") begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string path;
+    string text;
+    int bank;
+    int address;
+    int bit_index;
+    int other;
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", text)) begin
+      if ($sscanf(text, "%d,%d,%d", bank, address, bit_index) == 3 && names_bank(path, bank)) begin
+        stuck_address = address;
+        read_mask[bit_index] = 1'b0;
+      end
+    end
+    if ($value$plusargs("sram_coupling=%s", text)) begin
+      if ($sscanf(text, "%d,%d,%d,%d", bank, address, other, bit_index) == 4 && names_bank(path, bank)) begin
+        aggressor = address;
+        victim = other;
+        coupled_bit = bit_index;
+      end
+    end
+  end
+
+  function automatic logic [31:0] read_word(input logic [8:0] address);
+    return (int'(address) == stuck_address) ? memory[address] & read_mask : memory[address];
+  endfunction
+
   logic        csb0_sampled;
   logic        web0_sampled;
   logic [3:0]  wmask0_sampled;
@@ -39,6 +94,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       dout0 = 'x;
       @(negedge clk0);
       if (!csb0_sampled && !web0_sampled) begin
+        if (int'(addr0_sampled) == aggressor && memory[addr0_sampled][coupled_bit] === 1'b0
+            && wmask0_sampled[coupled_bit / 8] && din0_sampled[coupled_bit] === 1'b1) begin
+          memory[victim][coupled_bit] = 1'b0;
+        end
         for (int lane = 0; lane < 4; lane++) begin
           if (wmask0_sampled[lane]) begin
             memory[addr0_sampled][8*lane +: 8] = din0_sampled[8*lane +: 8];
@@ -47,7 +106,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       end
       if (!csb0_sampled && web0_sampled) begin
         #1100ps;
-        dout0 = memory[addr0_sampled];
+        dout0 = read_word(addr0_sampled);
       end
     end
   end
@@ -63,7 +122,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       @(negedge clk1);
       if (!csb1_sampled) begin
         #1100ps;
-        dout1 = memory[addr1_sampled];
+        dout1 = read_word(addr1_sampled);
       end
     end
   end
