@@ -28,10 +28,12 @@ beside it, the east pair mirrored.
 | insertion delay | at most 5.5 ns | not measured: no top clock tree yet | |
 | static IR drop | 1.0% partition, 2.0% top | not measured: not routed yet | |
 | coverage | 90% of lines and branches | top 99.7% lines, 99.8% branches; partition 100% and 100% | `signoff --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 21 of 30 (open), 16 of 20 | `signoff --only mutants` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 17 of 20 at both levels | `signoff --only mutants` |
 | sign-off | SIGNOFF PASS at both levels | not run in full; lock, design, bench and early checks pass | CI |
 
-Figures come from commit `e50b9d0` and the runs named in the table. SRAM
+Bench, coverage and mutant figures come from commit `6ce61a7`, and layout
+figures from the runs named in the table, whose commits
+[runs](runs/README.rst) gives. SRAM
 timing rests on the kit's typical-only model, so every figure that involves an
 SRAM is an estimate.
 
