@@ -186,7 +186,8 @@ the number before the first frame.
   Writing ``start`` = 1 begins a march test, as described under MBIST below. A
   start written while ``running`` is 1 is ignored (OKAY). Writing ``abort`` = 1
   while running stops the test and sets ``aborted``. A write with both bits set
-  is taken as an abort.
+  is taken as an abort. An abort that arrives after the last operation of the
+  pass has been issued is ignored, and the pass ends with ``done`` set.
 
 ``MBIST_STATUS``
   ``running`` is 1 from the accepted start until the pass ends or aborts.
@@ -221,7 +222,9 @@ AXI behaviour
 Resets
 ------
 
-Each reset clears only its own domain.
+Each reset clears only its own domain. A reset must stay low for at least
+three cycles of its own clock while that clock runs (six core cycles for
+``axi_rst_n``), since its synchronizer samples it.
 
 ``core_rst_n`` alone
   Every ``core_clk`` register returns to its reset value: the writer, the

@@ -40,12 +40,13 @@ SRAM is an estimate.
 ## Status
 
 Closed: the specification and interface notes, the reference model and its
-cases, the RTL of both levels at full size, the testbench (ten runs, all
-passing on the RTL), the constraints of every mode, and both levels through
-detailed placement at 12.0 ns. The open items, each with its figure, are in
-[signoff/pending](signoff/pending). Clock trees, routing, GDS and the full
-sign-off runs are not done yet, nor the flat timing, insertion-delay, scan
-shift and four-state scripts.
+cases, the RTL of both levels at full size, the testbench (eleven runs, all
+passing on the RTL, with coverage and mutant scores above their bars), the
+constraints of every mode, and both levels through detailed placement at
+12.0 ns. The open items, each with its figure, are in
+[signoff/pending](signoff/pending). Clock trees, the top's own scan chains,
+routing, GDS and the whole sign-off runs are not done yet, nor the flat timing,
+insertion-delay, scan shift and four-state scripts.
 
 ## Tools
 
