@@ -13,7 +13,7 @@ CASES_DIR = os.path.join(ROOT, "tests", "cases")
 MINIMUM_4 = [4] * 16
 
 
-# HELPERS
+# COMMON STEPS
 
 def image(height, *rects):
     canvas = make_cases.Canvas(height)
