@@ -1,12 +1,12 @@
 Runs
 ====
 
-Every flow run that decided something, failed ones too. Slack is at the slow
-corner (ss, 1.60 V, 100 C) with 5% OCV and 0.36 ns setup uncertainty, in ns,
-after detailed placement with estimated parasitics and ideal clocks. Hold
-before the clock tree is not yet repaired and is shown only for reference.
-Overflow and DRC count are given once a run reaches global or detailed
-routing.
+Every flow run that decided something, failed ones too. Slack is setup slack
+at the slow corner (ss, 1.60 V, 100 C) and hold slack at the fast one, with
+5% OCV and 0.36 ns setup uncertainty, in ns. It comes from sign-off's own
+extraction where a run reached a whole sign-off run, and otherwise from
+estimated parasitics at the stage named, one corner a session. Before the
+clock tree, hold is not yet repaired and is shown only for reference.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +101,46 @@ routing.
      - 16,295
      - not routed
      - die 3,301.9 x 2,847.8 um, 47.2% placed
+   * - ``probe-5``
+     - partition
+     - RTL of 78802e4, flow of db31ace
+     - GDS, whole sign-off run
+     - +2.235
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 21,423 cells placed, 59.6%; slew and capacitance misses after routing
+   * - ``rpc-6``
+     - top
+     - db31ace, rows cut out of the bank channels
+     - detailed placement
+     - -7.156
+     - -767.1
+     - +0.097
+     - not routed
+     - not routed
+     - die 3,495.1 x 2,690.1 um; reset and ``scan_en`` strung as buffer chains
+   * - ``rpc-7``
+     - top
+     - bd95f5a, fanout limit 32
+     - clock tree, stock
+     - -1.472 placed
+     - -20.5
+     - -10.98 after the tree
+     - not routed
+     - not routed
+     - registers at 7.68 ns mean latency; AXI registers at 14.71 ns
+   * - ``rpc-8``
+     - top
+     - de2f143, partition trunks
+     - global route, stopped
+     - -0.08 after the tree
+     - -0.17
+     - +0.10
+     - about 25,000 after 12 rounds
+     - not routed
+     - registers 6.65 ns, partition registers 6.69 ns mean latency
 
 Records
 -------
@@ -109,3 +149,5 @@ Records
 - `Partition views and the top's placement <rpc_views.rst>`_ (``probe-4``, ``rpc-2``, ``rpc-3``)
 - `Scanner: synthesis and simulation disagreed <scanner_part_select.rst>`_
 - `Top floorplan and congestion <rpc_congestion.rst>`_ (``rpc-4``, ``rpc-5``)
+- `Partition clock tree, routing and first sign-off <probe_route.rst>`_ (``probe-5``, ``probe-6``)
+- `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)

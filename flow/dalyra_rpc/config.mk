@@ -96,6 +96,11 @@ export POST_CTS_TCL = $(RPC_FLOW_DIR)/post_cts.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(RPC_FLOW_DIR)/global_route.tcl
+# Global routing of the top still overflowed by about 5,400 after 15 extra
+# rounds, nearly all in and beside the centre gap. The detailed router takes
+# the rest, within a bounded number of rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 24
 export POST_GLOBAL_ROUTE_TCL = $(RPC_COMMON_DIR)/antenna.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(RPC_COMMON_DIR)/legalize.tcl

@@ -18,18 +18,18 @@ beside it, the east pair mirrored.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | placed: partition +2.303 ns, top +1.727 ns setup slack at ss (estimated parasitics, ideal clocks) | `probe-3`, `rpc-5` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition routed: +2.612 ns setup at ss, +0.099 ns hold at ff (sign-off extraction); top after its clock tree: -0.00 ns setup, +0.10 ns hold at ss (estimated) | `signoff-probe-3`, `rpc-9` |
 | throughput | at most 16 cycles a probe | 9.295 cycles a probe | bench `test=workload` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist` |
 | partition size | about 18,000 cells | 18,772 cells at `RAY_UNITS` = 8 (19,394 at 16) | `probe-3` synthesis |
 | top logic size | about 16,000 cells | 14,449 cells | `rpc-5` synthesis |
 | scan chain length | at most 1,400 flops | 4 chains of about 1,083 in each partition | `probe-3`, floorplan check |
-| global routing | no overflow | top: 16,295 after 15 rounds (trial); partition not tried | `rpc-5` |
-| insertion delay | at most 5.5 ns | not measured: no top clock tree yet | |
-| static IR drop | 1.0% partition, 2.0% top | not measured: not routed yet | |
+| global routing | no overflow | partition: 0; top: about 5,400 overflowing tiles, not converged | `probe-6`, `rpc-9` |
+| insertion delay | at most 5.5 ns | about 6.6 ns at ss from the top's estimated tree; not yet measured flat | `rpc-9` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.0096% (VSS); top not routed | `signoff-probe-3` |
 | coverage | 90% of lines and branches | top 99.7% lines, 99.8% branches; partition 100% and 100% | `signoff --only coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 17 of 20 at both levels | `signoff --only mutants` |
-| sign-off | SIGNOFF PASS at both levels | not run in full; lock, design, bench and early checks pass | CI |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, open: electrical (8 slew and 3 capacitance pins at ss); top: not routed, early checks only | `signoff-probe-3`, CI |
 
 Bench, coverage and mutant figures come from commit `6ce61a7`, and layout
 figures from the runs named in the table, whose commits
@@ -39,14 +39,19 @@ SRAM is an estimate.
 
 ## Status
 
-Closed: the specification and interface notes, the reference model and its
-cases, the RTL of both levels at full size, the testbench (eleven runs, all
-passing on the RTL, with coverage and mutant scores above their bars), the
-constraints of every mode, and both levels through detailed placement at
-12.0 ns. The open items, each with its figure, are in
-[signoff/pending](signoff/pending). Clock trees, the top's own scan chains,
-routing, GDS and the whole sign-off runs are not done yet, nor the flat timing,
-insertion-delay, scan shift and four-state scripts.
+The partition is routed to GDS (run `probe-6`) and its whole sign-off run
+(`signoff-probe-3`, figures in [runs/signoff.csv](runs/signoff.csv)) ends
+SIGNOFF OPEN: 26 checks pass and the electrical check is open, with 8 pins over
+the slew limit and 3 over the capacitance limit at ss. Its chain flush, floorplan
+check and four-state run pass. The top is placed and has its clock tree
+(`rpc-9`), but global routing does not converge: the overflow lies in and beside
+the centre gap, where the capture registers, the return crossbar and about
+6,400 repair buffers sit since the bank channels lost their rows. The top has
+no GDS and no whole sign-off run, so flat timing and the flat insertion-delay
+measurement have not run on final netlists. The RTL is not frozen, because the
+top's routing may call for moving the capture registers and the crossbar back
+into the read channels. Every open item, with its figure, is in
+[signoff/pending](signoff/pending).
 
 ## Tools
 
