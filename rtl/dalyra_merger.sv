@@ -22,22 +22,49 @@ module dalyra_merger (
   logic        take;
   logic        store_pop;
 
-  // INPUT ARBITRATION
+  // INPUT SLOTS
+  // Each partition's stream lands in a slot of its own, and report_ready is
+  // that slot's empty flag, a register. The strips sit at both sides of the
+  // die, and a ready drawn from the arbitration made every strip's ready
+  // depend on the other strips' valid, a path across the die twice.
+  logic [3:0]  slot_valid;
+  logic [47:0] slot_data [4];
+
+  assign report_ready = ~slot_valid;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_valid <= 4'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (report_valid[p] && !slot_valid[p]) begin
+          slot_valid[p] <= 1'b1;
+        end else if (take && winner == 2'(p)) begin
+          slot_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (report_valid[p] && !slot_valid[p]) begin
+        slot_data[p] <= report_data[48*p +: 48];
+      end
+    end
+  end
+
+  // ARBITRATION
   always_comb begin
     winner = 2'd0;
     for (int k = 3; k >= 0; k--) begin
-      if (report_valid[2'(pointer + 2'(k))]) begin
+      if (slot_valid[2'(pointer + 2'(k))]) begin
         winner = 2'(pointer + 2'(k));
       end
     end
   end
 
-  assign take = |report_valid && store_count != 3'(Depth);
-
-  always_comb begin
-    report_ready = 4'b0;
-    report_ready[winner] = take;
-  end
+  assign take = |slot_valid && store_count != 3'(Depth);
 
   // QUEUE
   // viol_data and viol_valid come from the output register, which reloads
@@ -70,13 +97,13 @@ module dalyra_merger (
 
   always_ff @(posedge core_clk) begin
     if (take) begin
-      store[store_write] <= report_data[48*winner +: 48];
+      store[store_write] <= slot_data[winner];
     end
     if (store_pop) begin
       viol_data <= store[store_read];
     end
   end
 
-  assign empty = store_count == 3'd0 && !viol_valid;
+  assign empty = !(|slot_valid) && store_count == 3'd0 && !viol_valid;
 
 endmodule

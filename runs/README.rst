@@ -141,6 +141,36 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - about 25,000 after 12 rounds
      - not routed
      - registers 6.65 ns, partition registers 6.69 ns mean latency
+   * - ``probe-6``
+     - partition
+     - RTL of bd95f5a (packed pair arrays), flow of 94315f4
+     - GDS, whole sign-off run ``signoff-probe-3``
+     - +2.612
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 18,795 cells synthesized; die 416,530 um2; 8 slew and 3 capacitance pins over at ss
+   * - ``rpc-9``
+     - top
+     - views from ``probe-6``'s clock tree, centre gap 414 um
+     - global route, stopped after 4 h 25 min
+     - -0.00 after the tree
+     - 
+     - +0.10
+     - about 5,400, not converged
+     - not routed
+     - die 3,577.88 x 2,627.52 um; registers 6.56 ns, partition registers 6.48 ns mean latency
+   * - ``rpc-10``
+     - top
+     - floorplan of ``rpc-9``, views from ``probe-7``'s clock tree
+     - congestion look after placement (15 rounds, 0.2 on every layer)
+     - -3.674
+     - -14.279
+     - +0.343 before the tree
+     - 1,502
+     - not routed
+     - 16,721 repair buffers; die 3,577.88 x 2,627.52 um
 
 Records
 -------
@@ -151,3 +181,4 @@ Records
 - `Top floorplan and congestion <rpc_congestion.rst>`_ (``rpc-4``, ``rpc-5``)
 - `Partition clock tree, routing and first sign-off <probe_route.rst>`_ (``probe-5``, ``probe-6``)
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
+- `Top global routing <rpc_route.rst>`_ (``rpc-9`` to ``rpc-11``)

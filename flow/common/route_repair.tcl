@@ -5,69 +5,93 @@
 # that the repair touched are routed again. The extractor does not annotate
 # the timer, so each SPEF is read back. The route stage clears the flow's own
 # settings, such as HOLD_SLACK_MARGIN, so this step has settings of its own.
+# Routing the touched nets again moves their neighbours' wires too, and in
+# probe-6 eleven pins that one round had left within limits ended over them
+# at sign-off. The block is extracted again after each round, and a further
+# round runs while pins stay over a limit, at most ROUTE_REPAIR_ROUNDS.
 set block [ord::get_db_block]
 
 # The routed database is saved first, so a fault below costs no routing.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
+proc route_repair_round {round} {
+  set block [ord::get_db_block]
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(RESULTS_DIR)/5_2_route_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
+  }
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+
+  # Only new and resized cells may move in legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source [file join [file dirname [info script]] tie_padding.tcl]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # CHANGED NETS
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+
+  return [dict size $changed]
+}
+
+set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {[route_repair_round $round] == 0} {
+    break
+  }
+}
+# The last round's wires are extracted once more, for the figures only.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 foreach {corner rules} {slow max fast min} {
   extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
   write_spef $::env(RESULTS_DIR)/5_2_route_$corner.spef
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
 }
-
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
-
-# Only new and resized cells may move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-source [file join [file dirname [info script]] tie_padding.tcl]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# CHANGED NETS
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "routed repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
-global_route -end_incremental
-detailed_route {*}$::all_args
+puts "routed repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits after the last round"
 
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas

@@ -18,12 +18,17 @@ MARGIN = (10.12, 10.88)         # least die to core, x and y
 # beside it and in the gap, since the SRAMs and partitions block met1 to met4
 # and met5 runs level. About 1,300 nets cross the column's middle.
 STRIP = 360.0                   # top logic between a partition and the column
-CENTRE_GAP = 60 * GCELL         # between the bank columns, port 1 address logic
+# rpc-10's global routing overflowed in the gap at the height of the port 0
+# channel, vertically as much as horizontally: the gap went from 60 to 70
+# tiles, and the lower core keeps 45% utilization.
+CENTRE_GAP = 70 * GCELL         # between the bank columns, port 1 address logic
 READ_CHANNEL = 100.0            # between bank rows 0 and 1, and 2 and 3
 # The port 0 channel between rows 1 and 2 also carries the partitions' wires
 # to the centre gap at the junction of the stacks. At 80 um its mouths and the
 # banks beside it overflowed in global routing; at 120 um the overflow halved.
-PORT0_CHANNEL = 120.0
+# rpc-10 still overflowed there most (1,000 of 1,502 after 15 rounds, in the
+# rows of tiles from 1,200 to 1,400 um), so it is 180 um now.
+PORT0_CHANNEL = 180.0
 STACK_GAP = 30.0                # between the two partitions of a stack
 MIN_REGION = 150.0              # least logic region north and south of the column
 

@@ -1,8 +1,11 @@
 source $::env(RPC_COMMON_DIR)/legalize.tcl
 
 # Lower layers keep room for the detailed router's pin access. Set here and
-# not in placement, whose cell inflation reads the same adjustments.
-set_global_routing_layer_adjustment met1 0.45
+# not in placement, whose cell inflation reads the same adjustments. met1
+# kept 0.45 until rpc-9, whose global routing did not converge; the partition
+# routes clean with 0.25, and rpc-10 overflowed only 1,502 after 15 rounds
+# with 0.2 on every layer.
+set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.1

@@ -1,0 +1,71 @@
+Top global routing
+==================
+
+``rpc-9`` took the top of ``rpc-8`` through its clock tree and into global
+routing, ``rpc-10`` placed the same floorplan again on a new machine for a
+measurement of its congestion, and ``rpc-11`` is the run that followed from
+it. Slack is at the slow corner with estimated parasitics, one corner a
+session.
+
+``rpc-9``: global routing that did not converge
+-----------------------------------------------
+
+Global routing with met1 to met5 adjusted by 0.45, 0.25, 0.15, 0.1 and 0.1,
+30 rounds and ``-allow_congestion`` ran for 4 h 25 min and had not finished,
+so it was stopped at about 5,400 overflowing tiles. The congestion report of
+an earlier round summed 20,647 of overflow, between x 1,400 and 2,200 um (the
+centre gap at 1,583 to 1,997 um and the bank edges facing it) and y 800 to
+1,800 um. Placement's repair had added 17,851 buffers on 5,636 nets, 6,400 of
+them wire buffers in the gap. After the clock tree: setup -0.00 ns and hold
++0.10 ns at ss; top registers 6.56 ns and partition registers 6.48 ns mean
+latency.
+
+``rpc-10``: the same floorplan, measured
+----------------------------------------
+
+``make rpc-place`` and then ``make rpc-congestion`` (``flow/dalyra_rpc/
+congestion.tcl``: 15 rounds, the platform's adjustment of 0.2 on every layer)
+on the placed top, views from the partition's clock tree (``probe-7``)::
+
+    [INFO RSZ-0034] Found 5037 slew violations.
+    [INFO RSZ-0036] Found 1429 capacitance violations.
+    [INFO RSZ-0038] Inserted 16721 buffers in 4394 nets.
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1           1380200        277354           20.10%             4 /  1 / 408
+    met2           1135304        253288           22.31%             1 /  5 / 540
+    met3            852218        114199           13.40%             4 /  1 / 380
+    met4            523983         51096            9.75%             0 /  3 / 148
+    met5            114932         10901            9.48%             2 /  0 / 26
+    Total          4006637        706838           17.64%            11 / 10 / 1502
+    [INFO GRT-0303] Global routing runtime = 00:03:57
+
+With 0.2 on met1 the same placement overflowed 1,502 after 15 rounds in
+4 minutes, where ``rpc-9`` with 0.45 on met1 did not converge in four hours.
+``scripts/congestion_map.py`` sums the report over 200 um bins. Two thirds of
+the overflow lies in the row of bins from 1,200 to 1,400 um, the height of
+the port 0 channel (1,249 to 1,371 um) and of the 30 um gap between the
+partitions of each stack::
+
+    overflow by 200 um bin (x across, y up):
+      1400      0     0     0     0     1     0     0    53    12     4    28     0     0     2
+      1200      0     0     0     0    84     0     0   177   227   277    92     0     0   214
+      1000      0     0     0     0    42     0     0    53     8     1     8     0     0   159
+            0   200   400   600   800  1000  1200  1400  1600  1800  2000  2200  2400  2600
+
+Horizontal and vertical overflow were about even (813 and 689). Slack at
+placement, slow corner: setup -3.674 ns (TNS -14.279 ns), the worst path
+from strip 2's ``report_valid`` through the merger's arbitration to strip 0's
+``rpt_ready``, 26 wire buffers long.
+
+Fixes for ``rpc-11``
+--------------------
+
+* met1 is adjusted by 0.25 in the flow's global routing, as in the
+  partition, which routed clean with it.
+* The port 0 channel is 180 um (from 120 um) and the centre gap 70 tiles,
+  483 um (from 414 um). The core is lower, 2,559.52 um, and keeps 45%
+  utilization.
+* The merger holds each partition's report in a slot of its own, and a
+  strip's ready is that slot's empty flag, a register. No path runs from one
+  strip through the merger to another.
