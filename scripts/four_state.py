@@ -131,13 +131,13 @@ def mutate_netlist(files, folder):
 def mutate_rtl(files, folder):
     merger = next(path for path in files if path.name == "dalyra_merger.sv")
     lines = merger.read_text().splitlines(keepends=True)
-    reset_line = next(index for index, line in enumerate(lines) if "if (!core_rst_n)" in line)
     target = None
-    for index in range(reset_line + 1, len(lines)):
-        if "end else" in lines[index]:
-            break
-        if re.match(r"\s*viol_valid <= 1'b0;", lines[index]):
-            target = index
+    for reset_line in (index for index, line in enumerate(lines) if "if (!core_rst_n)" in line):
+        for index in range(reset_line + 1, len(lines)):
+            if "end else" in lines[index]:
+                break
+            if re.match(r"\s*viol_valid <= 1'b0;", lines[index]):
+                target = index
     if target is None:
         raise CheckError("self-test cannot find the reset of viol_valid in rtl/dalyra_merger.sv")
     del lines[target]

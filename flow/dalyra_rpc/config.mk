@@ -43,8 +43,9 @@ export CLOCK_GATE_TEST_PIN = SCE
 export CLOCK_GATE_MIN_REGISTERS = 8
 # Each strip keeps its own registers. Flattened, the four strips' copies of
 # the rule write registers merge into one set that drives every partition.
-# The AXI clock gate keeps its instance path, which the SDC names.
-export SYNTH_KEEP_MODULES = dalyra_strip dalyra_clock_gate
+# The AXI clock gate keeps its instance path, which the SDC names. The merger
+# keeps its own, so that the floorplan can hold it to a region near its pins.
+export SYNTH_KEEP_MODULES = dalyra_strip dalyra_clock_gate dalyra_merger
 
 # SCAN
 # Flops become scan flops in the floorplan and are stitched after a first

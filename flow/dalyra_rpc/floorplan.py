@@ -31,6 +31,7 @@ READ_CHANNEL = 100.0            # between bank rows 0 and 1, and 2 and 3
 PORT0_CHANNEL = 180.0
 STACK_GAP = 30.0                # between the two partitions of a stack
 MIN_REGION = 150.0              # least logic region north and south of the column
+MERGER_HALF_WIDTH = 300.0       # merger region, each side of the gap's centre line
 
 # Edges with pins sit where their global-route tile lies mostly outside the
 # macro: a top or east edge just above a tile boundary, a bottom or west edge
@@ -168,6 +169,15 @@ def main():
         strip_x = (x + probe_w, west_x) if side == "west" else (column_x1, x)
         strip_list.append({"name": f"strip_{index}", "instances": [f"u_strip_{index}"], "beside": f"u_probe_{index}",
                            "box": [round(strip_x[0], 3), y, round(strip_x[1], 3), round(y + probe_h, 3)]})
+
+    # MERGER
+    # The merger's slots, arbitration and queue sit south of the column, where
+    # its viol pins are. In rpc-11 the placer drew each slot towards its strip,
+    # and the arbitration's select and data crossed the die twice (-6.48 ns).
+    gap_centre = west_x + sram_w + CENTRE_GAP / 2
+    strip_list.append({"name": "merger", "instances": ["u_merger"],
+                       "box": [round(gap_centre - MERGER_HALF_WIDTH, 3), round(core[1], 3),
+                               round(gap_centre + MERGER_HALF_WIDTH, 3), round(column_bottom, 3)]})
 
     # CHANNELS
     # Cells placed in the channels between banks were joined by repair buffers
