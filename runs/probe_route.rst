@@ -4,6 +4,8 @@ Partition clock tree, routing and first sign-off
 ``probe-5`` took the placed partition of ``probe-3`` through its clock tree,
 routing and GDS, and ``signoff run signoff/dalyra_probe.toml`` judged it whole.
 ``probe-6`` is the same flow after two fixes that this run called for.
+``probe-7`` and ``probe-8`` rebuilt it on a new machine with the routed
+repair in rounds.
 
 Clock tree
 ----------
@@ -70,3 +72,37 @@ The partition's timing views were first written without their wire
 parasitics, because the extractor does not annotate the timer. They are now
 read back from a SPEF, which moved the slow view's clock tree latency from
 1.57 to 2.09 ns up to 2.07 to 3.05 ns.
+
+Routed repair in rounds (``probe-7``, ``probe-8``)
+--------------------------------------------------
+
+``probe-6``'s whole sign-off run (``signoff-probe-3``) was open on electrical
+only: 8 pins over the slew limit at ss (worst ``_2283_/Y``, 1.873 ns against
+1.491 ns) and 3 over the capacitance limit. One round of the routed repair had
+left them within limits, and routing the touched nets again moved them over.
+``probe-7`` repeats the repair, with a fresh extraction, up to three rounds::
+
+    routed repair round 1: 25 cells added, 188 nets to route again
+    routed repair round 2: 0 cells added, 16 nets to route again
+    routed repair round 3: 11 cells added, 22 nets to route again
+    routed repair: 9 slew and 3 capacitance pins over their limits after the last round
+
+The rounds did not converge. ``signoff-probe-4`` on ``probe-7`` passed 26
+checks and left electrical open with 9 slew pins at ss (worst
+``ANTENNA_118/DIODE`` and ``u_ray_array/_1450_/A0``, 2.893 ns against 1.5 ns)
+and 3 capacitance pins (worst ``wire3162/X``, 158.7 fF against 81.49 fF). Setup
+slack +2.6145 ns at ss, hold slack +0.0986 ns at ff, 21.967 mW. Two causes
+show in the names:
+
+* ``wire3162`` is a buffer that the repair itself added. Nets that the repair
+  creates have no extracted wires, and with no estimate to fall back on they
+  counted none. Each round now starts with placement estimates, which the
+  extracted wires then replace where they exist.
+* The antenna diodes went in after the repair, and a diode loads its net. The
+  antenna repair now runs before the rounds and once more after them.
+
+Applying the repair to a routed database read back from disk stopped, as the
+routed ECO of ``probe-6`` had, with DRT-1010 (non-orthogonal wires on nets
+that the repair had not touched). The detailed router accepts the repair only
+in the process that routed the block, so ``probe-8`` routes the partition
+again from global routing.

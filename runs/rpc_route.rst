@@ -3,8 +3,8 @@ Top global routing
 
 ``rpc-9`` took the top of ``rpc-8`` through its clock tree and into global
 routing, ``rpc-10`` placed the same floorplan again on a new machine for a
-measurement of its congestion, and ``rpc-11`` is the run that followed from
-it. Slack is at the slow corner with estimated parasitics, one corner a
+measurement of its congestion, and ``rpc-11`` to ``rpc-14`` are the runs that
+followed from it. Slack is at the slow corner with estimated parasitics, one corner a
 session.
 
 ``rpc-9``: global routing that did not converge
@@ -69,3 +69,38 @@ Fixes for ``rpc-11``
 * The merger holds each partition's report in a slot of its own, and a
   strip's ready is that slot's empty flag, a register. No path runs from one
   strip through the merger to another.
+
+``rpc-11`` to ``rpc-13``
+------------------------
+
+Each was judged after placement, by its slack and by the same congestion
+look (15 rounds, 0.2 on every layer), and the cause of each miss went into
+the next run.
+
+==========  =================================  ===========  ==========  ==========
+run         change                             setup (ss)   overflow    wire
+==========  =================================  ===========  ==========  ==========
+``rpc-10``  as ``rpc-9``                       -3.674 ns    1,502       5.61 m
+``rpc-11``  port 0 channel 180 um, gap 483 um  -6.477 ns    734         5.30 m
+            merger slots
+``rpc-12``  merger region                      -0.069 ns    1,172       5.81 m
+``rpc-13``  gap 690 um                         -14.012 ns   647         7.00 m
+==========  =================================  ===========  ==========  ==========
+
+* ``rpc-11``: the merger's new slots followed their strips, and its
+  arbitration crossed the die twice (``u_merger.store[3][22]``, -6.477 ns).
+  The merger keeps its hierarchy now and is held to a region 600 um wide south
+  of the gap, near its pins.
+* ``rpc-12``: timing met but for one endpoint. The flow's own global routing
+  (adjustments 0.25, 0.25, 0.15, 0.1, 0.1; after the clock tree and 708 hold
+  buffers) stood at 5,104, 4,549 and 3,914 after 5, 10 and 15 rounds, all in
+  the gap and at its bank edges between 1,000 and 1,400 um. About 990 nets
+  cross the gap's middle there, against about 1,260 vertical tracks on met2
+  and met4. It was stopped, and the gap went to 100 tiles, 690 um, with the
+  core 2,420.80 um high to keep 45%.
+* ``rpc-13``: the overflow halved, nearly all vertical in the gap at the port
+  0 channel's height, but the scanner's three 8:1 multiplexers over the banks'
+  port 0 registers were strung from bank to bank along the column
+  (``u_scanner.held_vertical[11]``, -14.012 ns, five gates 2 to 3 mm apart).
+  The scanner keeps its hierarchy now and is held to a region of 480 x 600 um
+  in the gap at the port 0 channel (``rpc-14``).

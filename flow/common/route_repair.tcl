@@ -16,6 +16,11 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
 proc route_repair_round {round} {
   set block [ord::get_db_block]
+  # Nets that the repair creates or splits have no extracted wires. With
+  # placement estimates as the fallback they get Steiner wires; without them
+  # they counted none, and in probe-7 a buffer that the repair had added
+  # drove 158.7 fF against a limit of 81.5 fF once routed.
+  estimate_parasitics -placement
   set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
   foreach {corner rules} {slow max fast min} {
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
@@ -78,6 +83,17 @@ proc route_repair_round {round} {
   return [dict size $changed]
 }
 
+# Antenna diodes load their nets, so they go in before the repair sees the
+# nets (probe-7's worst slew, 2.893 ns, was on a net with a diode added after
+# the repair), and the repair's own routes are checked again afterwards.
+proc route_repair_antennas {} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$::all_args
+  }
+}
+route_repair_antennas
+
 set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 3}]
 for {set round 1} {$round <= $rounds} {incr round} {
   if {[route_repair_round $round] == 0} {
@@ -93,7 +109,4 @@ foreach {corner rules} {slow max fast min} {
 }
 puts "routed repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits after the last round"
 
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$::all_args
-}
+route_repair_antennas

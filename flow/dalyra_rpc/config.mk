@@ -44,8 +44,9 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 # Each strip keeps its own registers. Flattened, the four strips' copies of
 # the rule write registers merge into one set that drives every partition.
 # The AXI clock gate keeps its instance path, which the SDC names. The merger
-# keeps its own, so that the floorplan can hold it to a region near its pins.
-export SYNTH_KEEP_MODULES = dalyra_strip dalyra_clock_gate dalyra_merger
+# keeps its own, so that the floorplan can hold it to a region near its pins,
+# and the scanner, so that it can be held to the middle of the bank column.
+export SYNTH_KEEP_MODULES = dalyra_strip dalyra_clock_gate dalyra_merger dalyra_scanner
 
 # SCAN
 # Flops become scan flops in the floorplan and are stitched after a first

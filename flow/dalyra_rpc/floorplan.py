@@ -19,9 +19,12 @@ MARGIN = (10.12, 10.88)         # least die to core, x and y
 # and met5 runs level. About 1,300 nets cross the column's middle.
 STRIP = 360.0                   # top logic between a partition and the column
 # rpc-10's global routing overflowed in the gap at the height of the port 0
-# channel, vertically as much as horizontally: the gap went from 60 to 70
-# tiles, and the lower core keeps 45% utilization.
-CENTRE_GAP = 70 * GCELL         # between the bank columns, port 1 address logic
+# channel, vertically as much as horizontally, and the gap went from 60 to 70
+# tiles. rpc-12 still overflowed 3,914 after 15 rounds, in the gap and at its
+# bank edges between 1,000 and 1,400 um, where about 990 nets cross the gap's
+# middle against about 1,260 vertical tracks. The gap is 100 tiles, and the
+# lower core keeps 45% utilization.
+CENTRE_GAP = 100 * GCELL        # between the bank columns, port 1 address logic
 READ_CHANNEL = 100.0            # between bank rows 0 and 1, and 2 and 3
 # The port 0 channel between rows 1 and 2 also carries the partitions' wires
 # to the centre gap at the junction of the stacks. At 80 um its mouths and the
@@ -32,6 +35,7 @@ PORT0_CHANNEL = 180.0
 STACK_GAP = 30.0                # between the two partitions of a stack
 MIN_REGION = 150.0              # least logic region north and south of the column
 MERGER_HALF_WIDTH = 300.0       # merger region, each side of the gap's centre line
+SCANNER_HALF = (240.0, 300.0)   # scanner region, each side of its centre, x and y
 
 # Edges with pins sit where their global-route tile lies mostly outside the
 # macro: a top or east edge just above a tile boundary, a bottom or west edge
@@ -178,6 +182,17 @@ def main():
     strip_list.append({"name": "merger", "instances": ["u_merger"],
                        "box": [round(gap_centre - MERGER_HALF_WIDTH, 3), round(core[1], 3),
                                round(gap_centre + MERGER_HALF_WIDTH, 3), round(column_bottom, 3)]})
+
+    # SCANNER
+    # The scanner picks three words a cycle from the eight banks' port 0
+    # registers, which lie in the south region, the port 0 channel and the
+    # north region. Left free, the placer strung each bit's 8:1 multiplexer
+    # from bank to bank along the column (rpc-13: -14.01 ns at
+    # u_scanner.held_vertical[11]). It sits in the gap at the port 0 channel.
+    port0_mid = column_bottom + row_y[1] + sram_h + (PORT0_CHANNEL / 2)
+    strip_list.append({"name": "scanner", "instances": ["u_scanner"],
+                       "box": [round(gap_centre - SCANNER_HALF[0], 3), round(port0_mid - SCANNER_HALF[1], 3),
+                               round(gap_centre + SCANNER_HALF[0], 3), round(port0_mid + SCANNER_HALF[1], 3)]})
 
     # CHANNELS
     # Cells placed in the channels between banks were joined by repair buffers
