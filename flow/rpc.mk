@@ -40,7 +40,7 @@ RPC_FLOORPLAN_HOOKS := $(RPC_BUILD)/floorplan.json \
 RPC_PLACE_HOOKS := flow/dalyra_rpc/detail_place.tcl flow/dalyra_rpc/scan_stitch.tcl \
   flow/common/scan_stitch.tcl flow/common/tie_padding.tcl
 RPC_CTS_HOOKS := flow/dalyra_rpc/cts.tcl flow/dalyra_rpc/post_cts.tcl flow/common/post_cts.tcl flow/common/legalize.tcl
-RPC_GRT_HOOKS := flow/dalyra_rpc/global_route.tcl flow/common/antenna.tcl
+RPC_GRT_HOOKS := flow/dalyra_rpc/global_route.tcl flow/dalyra_rpc/grt_stage.tcl
 rpc_restart = for hook in $(2); do \
   if [ -f $(1) ] && [ $$hook -nt $(1) ]; then echo "$$hook changed, redoing $(notdir $(1))"; rm -f $(1); fi; \
   done
@@ -87,9 +87,13 @@ rpc-cts: rpc-place
 	$(RPC_ORFS) cts
 
 # ROUTING
+# flow/dalyra_rpc/grt_stage.tcl stands in for the stock stage, whose
+# incremental routing after its repairs stops on any overflow left.
 rpc-grt: rpc-cts
 	@$(call rpc_restart,$(RPC_BUILD)/results/5_1_grt.odb,$(RPC_GRT_HOOKS))
-	$(RPC_ORFS) grt
+	if [ ! -f $(RPC_BUILD)/results/5_1_grt.odb ] || [ $(RPC_BUILD)/results/4_cts.odb -nt $(RPC_BUILD)/results/5_1_grt.odb ]; then \
+	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/grt_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt || exit 1; \
+	fi
 
 rpc-final: rpc-grt
 	$(RPC_ORFS) finish

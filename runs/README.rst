@@ -171,6 +171,66 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 1,502
      - not routed
      - 16,721 repair buffers; die 3,577.88 x 2,627.52 um
+   * - ``probe-8``
+     - partition
+     - 01ca83e, routed repair in rounds with estimates for its own nets
+     - GDS, whole sign-off run ``signoff-probe-5``
+     - +2.610
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 18,795 cells synthesized; 4 slew and 1 capacitance pin over at ss
+   * - ``rpc-11``
+     - top
+     - 01ca83e, port 0 channel 180 um, gap 483 um, merger slots
+     - congestion look after placement
+     - -6.477
+     - -693.7
+     - +0.294 before the tree
+     - 734
+     - not routed
+     - die 3,646.88 x 2,581.28 um
+   * - ``rpc-12``
+     - top
+     - be30ff9, merger region
+     - global route, stopped after 15 rounds
+     - -0.069 placed
+     - -0.069
+     - +0.320 before the tree
+     - 3,914 after 15 rounds
+     - not routed
+     - 708 hold buffers after the tree
+   * - ``rpc-13``
+     - top
+     - gap 690 um
+     - congestion look after placement
+     - -14.012
+     - -223.9
+     - +0.462 before the tree
+     - 647
+     - not routed
+     - die 3,853.88 x 2,442.56 um
+   * - ``rpc-14``
+     - top
+     - aeceb13, scanner region
+     - global route, stopped when it restarted its rounds
+     - -1.014 after the tree
+     - -1.0
+     - +0.021
+     - 2,630 after 25 rounds
+     - not routed
+     - 1,284 hold buffers; registers 6.51 ns mean latency
+   * - ``rpc-15``
+     - top
+     - clock nets without spacing rule
+     - global route, 30 rounds
+     - -1.014 after the tree
+     - -1.0
+     - +0.021
+     - 1,824
+     - not routed
+     - stock repair after routing stopped at 4 minutes a thousand nets
 
 Records
 -------
@@ -179,6 +239,6 @@ Records
 - `Partition views and the top's placement <rpc_views.rst>`_ (``probe-4``, ``rpc-2``, ``rpc-3``)
 - `Scanner: synthesis and simulation disagreed <scanner_part_select.rst>`_
 - `Top floorplan and congestion <rpc_congestion.rst>`_ (``rpc-4``, ``rpc-5``)
-- `Partition clock tree, routing and first sign-off <probe_route.rst>`_ (``probe-5``, ``probe-6``)
+- `Partition clock tree, routing and first sign-off <probe_route.rst>`_ (``probe-5`` to ``probe-8``)
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
-- `Top global routing <rpc_route.rst>`_ (``rpc-9`` to ``rpc-11``)
+- `Top global routing <rpc_route.rst>`_ (``rpc-9`` to ``rpc-18``)

@@ -106,3 +106,19 @@ routed ECO of ``probe-6`` had, with DRT-1010 (non-orthogonal wires on nets
 that the repair had not touched). The detailed router accepts the repair only
 in the process that routed the block, so ``probe-8`` routes the partition
 again from global routing.
+
+``probe-8``, routed again with the two fixes::
+
+    routed repair round 1: 22 cells added, 185 nets to route again
+    routed repair round 2: 0 cells added, 16 nets to route again
+    routed repair round 3: 1 cells added, 2 nets to route again
+    routed repair: 4 slew and 1 capacitance pins over their limits after the last round
+
+``signoff-probe-5`` (``runs/probe-8_signoff.txt``): SIGNOFF OPEN, 26 checks
+pass, electrical open with 4 slew pins at ss (worst ``u_ray_array/_1992_/A0``,
+1.609 ns against 1.5 ns) and 1 capacitance pin (``g_window[0].u_window/
+pixels[207]`` Q, 210.4 fF against 194.1 fF), nothing over at tt. All of them
+sit on the net of ``pixels[207]``, which no round sized up or buffered; why the
+repair leaves that net alone is not yet known. Setup slack +2.610 ns at ss,
+hold slack +0.100 ns at ff, 21.966 mW, IR drop 0.0096%, clock latency
+2.936 ns, port skew 0.233 ns, 0 DRC violations, LVS clean.

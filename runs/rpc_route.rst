@@ -104,3 +104,38 @@ run         change                             setup (ss)   overflow    wire
   (``u_scanner.held_vertical[11]``, -14.012 ns, five gates 2 to 3 mm apart).
   The scanner keeps its hierarchy now and is held to a region of 480 x 600 um
   in the gap at the port 0 channel (``rpc-14``).
+
+``rpc-14`` and ``rpc-15``: the clock nets' spacing rule
+-------------------------------------------------------
+
+``rpc-14`` placed at -4.281 ns (strip 0's lane 1 request buffer, behind the
+crossbar's grant); the repair after the clock tree left -1.014 ns at
+``u_probe_2/scan_en`` alone, and hold at +0.021 ns after 1,284 hold buffers.
+Its global routing stood at 3,062, 2,744, 2,220, 1,286 and 2,630 after 5, 10,
+15, 20 and 25 rounds. After the 30th it wrote::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__3524_
+    [INFO GRT-0102] Start extra iteration 1/30
+
+and began its 30 rounds again. The tree builder had given the root nets of
+the gated trees a double-spacing rule, and the router drops it one net at a
+time, each followed by a new series of rounds. With about seventy gated
+trees this is how ``rpc-9`` spent four hours without finishing. ``rpc-15``
+builds the same tree with ``-apply_ndr none``.
+
+``rpc-16`` to ``rpc-18``: the stock global routing stage
+--------------------------------------------------------
+
+After ``rpc-15``'s routing the stock stage began its repair with global-route
+parasitics, at four minutes a thousand nets of 37,362; it was stopped and
+skipped. With 20 rounds instead of 30 (``rpc-16``) the final overflow was
+8,917, so the rounds stay at 30. With the repair skipped (``rpc-17``), the
+stage still routes the nets of its power recovery with ``global_route
+-end_incremental``, which stops on any overflow left::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+``rpc-18`` runs ``flow/dalyra_rpc/grt_stage.tcl``, which writes the same
+database and guides without the stock stage's repairs; the routed repair
+after detailed routing does that work against extracted wires.

@@ -87,7 +87,13 @@ export PRE_DETAIL_PLACE_TCL = $(RPC_FLOW_DIR)/detail_place.tcl
 # The partitions' clock pins carry their own tree's latency in the views, which
 # the tree builder balances against. Timing is repaired in POST_CTS_TCL, once
 # the SDC has been read again with the tree built.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 300
+# The tree builder gives the root nets of the gated trees double spacing. When
+# global routing keeps overflow, it drops that rule from one net and starts
+# its 30 rounds again (rpc-14: GRT-0273 on clknet_0__3524_ after 30 rounds),
+# once for each such net, which is where rpc-9's four hours went. The clock
+# nets get the default rule.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 300 \
+  -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RPC_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(RPC_FLOW_DIR)/post_cts.tcl
@@ -101,7 +107,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(RPC_FLOW_DIR)/global_route.tcl
 # Global routing of the top still overflowed by about 5,400 after 15 extra
 # rounds, nearly all in and beside the centre gap. The detailed router takes
 # the rest, within a bounded number of rounds.
+# rpc-15 ended 30 rounds at 1,824. With 20 rounds (rpc-16) the final
+# overflow was 8,917 and the router stopped with GRT-0116.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The stock repair after global routing took 4 minutes a thousand nets on
+# the top's 37,362 (rpc-15), two and a half hours, and its incremental routing
+# stops on any overflow left (GRT-0116, rpc-16 and rpc-17). flow/rpc.mk runs
+# flow/dalyra_rpc/grt_stage.tcl instead, without POST_GLOBAL_ROUTE_TCL; the
+# routed repair after detailed routing repairs against extracted wires and
+# repairs antennas.
+export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 24
 export POST_GLOBAL_ROUTE_TCL = $(RPC_COMMON_DIR)/antenna.tcl
 export SKIP_ANTENNA_REPAIR = 1

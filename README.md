@@ -8,49 +8,52 @@ walk rays in 16 directions to a reach of 12 pixels and report widths and gaps
 below per-axis minimums as 48-bit records. Rules and memory BIST are reached
 over AXI4-Lite. The design is not signed off.
 
-![Top level after detailed placement](runs/dalyra_rpc_place.png)
+![Top level after its clock tree](runs/dalyra_rpc_cts.png)
 
-The picture is the top level after detailed placement (run `rpc-5` in
-[runs](runs/README.rst)): the bank column in the middle, the four partitions
-beside it, the east pair mirrored.
+The picture is the top level after its clock tree (run `rpc-15` in
+[runs](runs/README.rst)): the bank column in the middle with the 690 um centre
+gap, the four partitions beside it, the east pair mirrored.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | partition routed: +2.612 ns setup at ss, +0.099 ns hold at ff (sign-off extraction); top after its clock tree: -0.00 ns setup, +0.10 ns hold at ss (estimated) | `signoff-probe-3`, `rpc-9` |
-| throughput | at most 16 cycles a probe | 9.295 cycles a probe | bench `test=workload` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition routed: +2.610 ns setup at ss, +0.100 ns hold at ff (sign-off extraction); top after its clock tree: -1.014 ns setup (one endpoint, `u_probe_2/scan_en`), +0.021 ns hold at ss (estimated) | `signoff-probe-5`, `rpc-15` |
+| throughput | at most 16 cycles a probe | 9.294 cycles a probe | bench `test=workload` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist` |
-| partition size | about 18,000 cells | 18,772 cells at `RAY_UNITS` = 8 (19,394 at 16) | `probe-3` synthesis |
-| top logic size | about 16,000 cells | 14,449 cells | `rpc-5` synthesis |
-| scan chain length | at most 1,400 flops | 4 chains of about 1,083 in each partition | `probe-3`, floorplan check |
-| global routing | no overflow | partition: 0; top: about 5,400 overflowing tiles, not converged | `probe-6`, `rpc-9` |
-| insertion delay | at most 5.5 ns | about 6.6 ns at ss from the top's estimated tree; not yet measured flat | `rpc-9` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.0096% (VSS); top not routed | `signoff-probe-3` |
+| partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-5` |
+| top logic size | about 16,000 cells | 14,545 cells synthesized, about 31,000 placed with repair buffers | `rpc-14` |
+| scan chain length | at most 1,400 flops | 4 chains of about 1,083 in each partition | floorplan check |
+| global routing | no overflow | partition: 0; top: 1,824 after 30 rounds | `probe-8`, `rpc-15` |
+| insertion delay | at most 5.5 ns | partition tree 2.936 ns (budget 1.8 ns); top about 6.5 ns at ss from its estimated tree; not yet measured flat | `signoff-probe-5`, `rpc-15` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.0096%; top not routed | `signoff-probe-5` |
 | coverage | 90% of lines and branches | top 99.7% lines, 99.8% branches; partition 100% and 100% | `signoff --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 17 of 20 at both levels | `signoff --only mutants` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, open: electrical (8 slew and 3 capacitance pins at ss); top: not routed, early checks only | `signoff-probe-3`, CI |
+| mutants | 26 of 30, and 14 of 20 in control logic | pass at both levels, survivors listed in the sign-off logs | `signoff --only mutants` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, open: electrical (4 slew and 1 capacitance pin at ss); top: not routed, early checks only | `signoff-probe-5`, CI |
 
-Bench, coverage and mutant figures come from commit `6ce61a7`, and layout
-figures from the runs named in the table, whose commits
-[runs](runs/README.rst) gives. SRAM
+Bench, coverage, mutant and layout figures come from commit `aeceb13` and the
+runs named in the table, whose records are in [runs](runs/README.rst). SRAM
 timing rests on the kit's typical-only model, so every figure that involves an
 SRAM is an estimate.
 
 ## Status
 
-The partition is routed to GDS (run `probe-6`) and its whole sign-off run
-(`signoff-probe-3`, figures in [runs/signoff.csv](runs/signoff.csv)) ends
-SIGNOFF OPEN: 26 checks pass and the electrical check is open, with 8 pins over
-the slew limit and 3 over the capacitance limit at ss. Its chain flush, floorplan
-check and four-state run pass. The top is placed and has its clock tree
-(`rpc-9`), but global routing does not converge: the overflow lies in and beside
-the centre gap, where the capture registers, the return crossbar and about
-6,400 repair buffers sit since the bank channels lost their rows. The top has
-no GDS and no whole sign-off run, so flat timing and the flat insertion-delay
-measurement have not run on final netlists. The RTL is not frozen, because the
-top's routing may call for moving the capture registers and the crossbar back
-into the read channels. Every open item, with its figure, is in
+The partition is routed to GDS (run `probe-8`) and its whole sign-off run
+(`signoff-probe-5`, figures in [runs/signoff.csv](runs/signoff.csv)) ends
+SIGNOFF OPEN: 26 checks pass and the electrical check is open, with 4 pins
+over the slew limit and 1 over the capacitance limit at ss, all on or behind
+`g_window[0].u_window/pixels[207]`, which the routed repair does not size up.
+Its chain flush, floorplan check and four-state run pass.
+
+The top has a new floorplan (centre gap 690 um, port-0 channel 180 um, the
+merger and the scanner held to regions) and its clock tree (`rpc-15`). Its
+global routing now ends, with 1,824 overflowing tiles after 30 rounds, where
+`rpc-9` ran four hours without an end: the tree builder's spacing rule on the
+gated trees' root nets made the router restart its rounds once for each such
+net. The top has no GDS and no whole sign-off run, so flat timing and the flat
+insertion-delay measurement have not run on final netlists. The RTL is not
+frozen: the top's lane grant and its scan-enable fanout still need a look, and
+the merger changed in this pass. Every open item, with its figure, is in
 [signoff/pending](signoff/pending).
 
 ## Tools
