@@ -231,6 +231,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 1,824
      - not routed
      - stock repair after routing stopped at 4 minutes a thousand nets
+   * - ``rpc-18``
+     - top
+     - 0bf116d, global routing by ``grt_stage.tcl``
+     - detailed route, round 8 of 24, stopped by the end of the session
+     - -1.014 after the tree
+     - -1.0
+     - +0.021
+     - 1,824
+     - 9,559 after round 8
+     - violations in the band 1,000 to 1,200 um at the row 1 banks' corners
 
 Records
 -------

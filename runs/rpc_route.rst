@@ -139,3 +139,22 @@ stage still routes the nets of its power recovery with ``global_route
 ``rpc-18`` runs ``flow/dalyra_rpc/grt_stage.tcl``, which writes the same
 database and guides without the stock stage's repairs; the routed repair
 after detailed routing does that work against extracted wires.
+
+``rpc-18``: detailed routing, not finished
+------------------------------------------
+
+Global routing by ``grt_stage.tcl`` ended as ``rpc-15``'s had, 1,824
+overflowing tiles after 30 rounds in 18 minutes. Detailed routing then ran on
+10 threads, about four minutes a round. Violations after each round::
+
+    40596 27066 25741 15527 13177 11655 10727 9559
+
+The report after round 5 (11,655: 9,231 shorts and 2,394 spacing, 6,553 of
+them on met1 and 3,507 on met2) puts them where global routing overflowed,
+in the band from 1,000 to 1,200 um: the gap's west half beside bank 4
+(5,271 in the 200 um square from x 1,600 um), the west edge of bank 5 (1,334)
+and the outer edges of banks 4 and 5 (1,859 and 405). That band holds the
+top corners of the row 1 banks, which are mirrored, so that their port 1
+address pins (gap side), port 0 address and control pins (outer side) and
+port 0 data (top edge) all meet the port 0 channel there. The session ended
+with detailed routing still running, so the top has no routed database yet.

@@ -24,15 +24,15 @@ gap, the four partitions beside it, the east pair mirrored.
 | partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-5` |
 | top logic size | about 16,000 cells | 14,545 cells synthesized, about 31,000 placed with repair buffers | `rpc-14` |
 | scan chain length | at most 1,400 flops | 4 chains of about 1,083 in each partition | floorplan check |
-| global routing | no overflow | partition: 0; top: 1,824 after 30 rounds | `probe-8`, `rpc-15` |
+| global routing | no overflow | partition: 0; top: 1,824 after 30 rounds, and 9,559 detailed-routing violations after round 8 of 24 | `probe-8`, `rpc-15`, `rpc-18` |
 | insertion delay | at most 5.5 ns | partition tree 2.936 ns (budget 1.8 ns); top about 6.5 ns at ss from its estimated tree; not yet measured flat | `signoff-probe-5`, `rpc-15` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0096%; top not routed | `signoff-probe-5` |
 | coverage | 90% of lines and branches | top 99.7% lines, 99.8% branches; partition 100% and 100% | `signoff --only coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | pass at both levels, survivors listed in the sign-off logs | `signoff --only mutants` |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, open: electrical (4 slew and 1 capacitance pin at ss); top: not routed, early checks only | `signoff-probe-5`, CI |
 
-Bench, coverage, mutant and layout figures come from commit `aeceb13` and the
-runs named in the table, whose records are in [runs](runs/README.rst). SRAM
+Bench, coverage and mutant figures come from commit `aeceb13`, layout
+figures from commits `aeceb13` and `0bf116d` and the runs named in the table, whose records are in [runs](runs/README.rst). SRAM
 timing rests on the kit's typical-only model, so every figure that involves an
 SRAM is an estimate.
 
@@ -50,7 +50,10 @@ merger and the scanner held to regions) and its clock tree (`rpc-15`). Its
 global routing now ends, with 1,824 overflowing tiles after 30 rounds, where
 `rpc-9` ran four hours without an end: the tree builder's spacing rule on the
 gated trees' root nets made the router restart its rounds once for each such
-net. The top has no GDS and no whole sign-off run, so flat timing and the flat
+net. Detailed routing (`rpc-18`) went from 40,596 violations to 9,559 in
+eight rounds, nearly all at the corners of the mirrored row 1 banks where
+their address and port 0 pins meet the port-0 channel, and had not finished
+when the session ended. The top has no GDS and no whole sign-off run, so flat timing and the flat
 insertion-delay measurement have not run on final netlists. The RTL is not
 frozen: the top's lane grant and its scan-enable fanout still need a look, and
 the merger changed in this pass. Every open item, with its figure, is in
