@@ -10,6 +10,7 @@
 # at sign-off. The block is extracted again after each round, and a further
 # round runs while pins stay over a limit, at most ROUTE_REPAIR_ROUNDS.
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] detoured_nets.tcl]
 
 # The routed database is saved first, so a fault below costs no routing.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
@@ -36,6 +37,7 @@ proc route_repair_round {round} {
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
+  detoured_net_buffers
   repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
 

@@ -122,6 +122,13 @@ export POST_GLOBAL_ROUTE_TCL = $(RPC_COMMON_DIR)/antenna.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(RPC_COMMON_DIR)/legalize.tcl
 export POST_DETAIL_ROUTE_TCL = $(RPC_COMMON_DIR)/route_repair.tcl
+# Each round of the routed repair and each antenna repair ends in a detailed
+# routing of the whole top, which reruns the router's search rounds on any
+# violations left; the top gets one repair round, and the stock antenna
+# repair after routing is left to the routed repair, which repairs antennas
+# before and after its round.
+export ROUTE_REPAIR_ROUNDS = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ROUTE_REPAIR_MARGIN = 10
 export ROUTE_REPAIR_HOLD_MARGIN = 0.1
 
