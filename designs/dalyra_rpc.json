@@ -64,6 +64,7 @@
       "+test=wrap",
       "+test=stall +seed=1",
       "+test=random +seed=5",
+      "+test=rays",
       "+test=reset_core +seed=2",
       "+test=reset_axi +seed=3",
       "+test=mbist +sram_fault=3,17,5 +sram_coupling=6,300,100,9",

@@ -317,6 +317,67 @@ def heights():
     return height, rules, beats
 
 
+def notch(canvas, x, y, block_height):
+    """A block west of (x, y) with a notch at (x - 1, y), and a one-pixel line east from (x, y).
+
+    The center's west, north and south sides are exposed. Ray 9 meets the block at
+    its second step, on a pixel whose east and south neighbors are copper.
+    """
+    canvas.rect(x - 6, y - block_height + 1, x - 1, y)
+    canvas.put(x - 1, y, 0)
+    canvas.rect(x, y, x + 8, y)
+
+
+def well(canvas, x, y):
+    """A one-pixel spike at (x, y) in a well of a copper plane, with two holes below.
+
+    The spike's east, north and west sides are exposed. Ray 3 runs through copper for
+    ten steps, and the west side of its near end at (x + 4, y + 10) is the only one
+    that pairs with a side of the center, so the width of 11 on axis 3 stands on it.
+    """
+    canvas.clear(x - 1, y - 3, x + 1, y)
+    canvas.dot(x, y)
+    canvas.put(x + 3, y + 10, 0)
+    canvas.put(x + 5, y + 11, 0)
+
+
+def sides():
+    """Measurements that a single exposed side of a ray's end decides."""
+    height = 40
+    canvas = Canvas(height)
+
+    # The plane fills the window rows with copper, so a hole reads differently from
+    # what another row holds in its place. Each well adds three probes to its line,
+    # so the 24 spikes meet every partition and window three times.
+    canvas.rect(96, 2, 587, 26)
+    for i in range(24):
+        well(canvas, 120 + 20 * i, 14)
+
+    # The far end's north side decides the gap of 1 on ray 9: exposed in the lower
+    # band, covered in the upper one. Each copy adds an odd number of probes.
+    for i in range(8):
+        x = 700 + 40 * i
+        notch(canvas, x, 32, 4)
+        notch(canvas, x, 36, 2)
+        canvas.dot(x + 20, 32)
+        canvas.dot(x + 20, 36)
+
+    rules = [0] * 16
+    rules[3] = 4
+    rules[6] = 12
+    return height, rules, frame_beats(canvas)
+
+
+def pace():
+    """One line of isolated pixels four columns apart, each a width of 1 on axis 0."""
+    canvas = Canvas(1)
+    for x in range(0, model.LINE_PIXELS, 4):
+        canvas.dot(x, 0)
+    rules = [0] * 16
+    rules[0] = 2
+    return 1, rules, frame_beats(canvas)
+
+
 # The guard case runs after the stall case in the same run, so its probe and
 # line numbers continue from there.
 GUARD_HELD_LINE = 25
@@ -365,6 +426,8 @@ CASES = {
     "wrap": wrap,
     "random": random_copper,
     "heights": heights,
+    "sides": sides,
+    "pace": pace,
     "guard": guard_case,
 }
 

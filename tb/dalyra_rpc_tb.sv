@@ -1158,6 +1158,45 @@ module dalyra_rpc_tb;
     check_frame_number("random");
   endtask
 
+  // Each partition walks a probe in two passes of 12 steps, so probes dealt in turn to all four
+  // leave every 6 cycles once fetching is short, as it is for windows one row tall. Dealt to
+  // fewer partitions, they would take 12 cycles or more.
+  localparam real PACE_LIMIT = 8.0;
+
+  // Measurements that one exposed side decides, then a line of probes at the rays' pace
+  task automatic test_rays();
+    longint cycles;
+    real per_probe;
+    int base;
+    watchdog_limit = 60000;
+
+    // single exposed sides
+    load_case("sides");
+    configure_case();
+    run_case("rays, sides");
+    check_frame_number("rays, sides");
+
+    // pace over four partitions
+    load_case("pace");
+    write_register(CTRL_ADDRESS, 32'h0, OKAY);
+    configure_case();
+    base = sof_count;
+    received.delete();
+    send_case();
+    wait_records(case_records, "rays, pace");
+    compare_records("rays, pace", base);
+    cycles = count_reached_edge - first_accept_edge;
+    per_probe = real'(cycles) / real'(case_probes);
+    $display("rays, pace: %0d probes from one line in %0d cycles, %0.3f cycles a probe", case_probes, cycles,
+             per_probe);
+    if (per_probe > PACE_LIMIT) begin
+      fail($sformatf("rays, pace: %0.3f cycles a probe, above %0.1f, so the probes are not shared by all four partitions",
+                     per_probe, PACE_LIMIT));
+    end
+    wait_processed(100000, "rays, pace");
+    check_frame_number("rays, pace");
+  endtask
+
   // A core reset in dense traffic after a long hold of the records has filled every queue,
   // either while the hold lasts or just after its release has set all four partitions fetching
   // at once. Reports wait in the partitions and lane requests in the top's buffers, and none may
@@ -1899,6 +1938,7 @@ module dalyra_rpc_tb;
       "wrap": test_wrap();
       "stall": test_stall();
       "random": test_random_case();
+      "rays": test_rays();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "mbist": test_mbist();

@@ -142,7 +142,7 @@ def read_words(path, digits):
 
 def test_cases_present():
     assert set(case_names()) >= {"workload", "geometry", "frames", "stall", "small", "wrap", "random", "heights",
-                                 "guard"}
+                                 "sides", "pace", "guard"}
 
 
 def test_cases_match_generator():
@@ -208,6 +208,48 @@ def test_guard_case():
     # A blank band of at least twenty lines below the held line, but for four dots
     for y in range(held + 1, held + 21):
         assert bin(lines[y]).count("1") == (4 if y == held + 3 else 0)
+
+
+def test_sides_case():
+    frame_height, rules, beats = make_cases.sides()
+    result = model.check_stream(beats, frame_height, rules)
+    lines = result.frames[0].lines
+    edges = model.edge_pixels(lines)
+    words = [fields(word) for word in result.records]
+
+    def centers(y, first, step):
+        return [number for number, (x, line) in enumerate(edges) if line == y and x >= first and (x - first) % step == 0]
+
+    # Each spike measures a width of 11 on axis 3, accepted by the west side of the near end alone
+    spikes = centers(14, 120, 20)
+    assert len(spikes) == 24
+    assert Counter(number % 8 for number in spikes) == Counter({residue: 3 for residue in range(8)})
+    for number in spikes:
+        x = edges[number][0]
+        assert model.Window(lines, x, 14).exposed_sides(0, 0) == {0, 8, 12}
+        assert model.Window(lines, x, 14).exposed_sides(4, 10) == {8}
+        widths = [(f["type"], f["value"]) for f in words if (f["x"], f["line"], f["dir"]) == (x, 14, 3)]
+        assert widths == [(0, 11)], x
+
+    # The gap of 1 into each notch counts only where the far end's north side is exposed
+    for y, accepted in ((32, False), (36, True)):
+        notches = centers(y, 700, 40)
+        assert sorted(number % 8 for number in notches) == list(range(8)), y
+        for number in notches:
+            x = edges[number][0]
+            assert model.Window(lines, x, y).exposed_sides(0, 0) == {4, 8, 12}, (x, y)
+            gaps = [(f["type"], f["value"]) for f in words if (f["x"], f["line"], f["dir"]) == (x, y, 9)]
+            assert gaps == ([(1, 1)] if accepted else []), (x, y)
+
+
+def test_pace_case():
+    frame_height, rules, beats = make_cases.pace()
+    result = model.check_stream(beats, frame_height, rules)
+    assert frame_height == 1 and len(beats) == model.LINE_BEATS
+    assert result.probes == 1024
+    # A width of 1 on axis 0 from every probe but the one at x = 0, whose west ray leaves the frame
+    assert sorted(fields(word)["x"] for word in result.records) == list(range(4, 4096, 4))
+    assert {(fields(word)["dir"], fields(word)["value"]) for word in result.records} == {(0, 1)}
 
 
 def test_case_files():

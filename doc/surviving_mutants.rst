@@ -1,0 +1,65 @@
+Surviving mutants
+=================
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic at each level. With the ``rays`` test (single exposed sides and the
+probe pace over four partitions) the bench catches 28 of 30 and 18 of 20 at
+the top, and 28 of 30 and 18 of 20 in the partition (runs of
+``signoff run ... --only lock,design,bench,mutants`` on the working tree of
+commit ``bb40693`` with the test added). The eight mutants that survive change
+nothing at the ports in any legal use, for the reasons below, so no test can
+catch them.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port sees it
+   * - ``dalyra_probe_fetch.sv:136``, bit 0 of ``{1'b0, first_offset} + 6'(j)``
+       inverted in the compare against 31
+     - The compare is ``first_offset + j <= 31`` with ``j`` up to 5. Inverting
+       bit 0 only swaps 30 with 31 or 32 with 33, and no pair straddles the
+       limit.
+   * - ``dalyra_skid_buffer.sv:24``, ``out_valid`` of a strip's lane 2
+       request buffer never reset
+     - While reset is held the crossbar still grants the stale request, since
+       nothing else asks, so it leaves at the first clock edge in reset. Reset
+       is held for at least 3 cycles.
+   * - ``dalyra_probe_ray_array.sv:132``, ``start`` stuck at 1 as the
+       condition of the copper reload
+     - The pixel that keeps reloading, (-11, -1), is read only as the north
+       side of ray 8's step 11. On axis 0 the east and west pairing always
+       holds for both width and gap, so that side never decides a result.
+   * - ``dalyra_probe_window.sv:116``, the value after
+       ``if (class_lane[c][l])`` stuck at 0
+     - ``class_lane[c]`` is one-hot after every load, so the forced input is
+       already 0. Before the first load anything written is overwritten or
+       masked as outside the frame.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port sees it
+   * - ``dalyra_probe_ray.sv:114``, ``copper_run_now[0]`` inverted when the
+       phase goes to ``STOPPED``
+     - It changes ``copper_run`` only when a ray leaves the frame during its
+       copper run. ``found_copper`` is then 0, and no width or gap uses a run
+       without it.
+   * - ``dalyra_probe_ray.sv:146``, ``phase`` never reset
+     - The first update after any reset has ``update_first``, which sets the
+       phase, so its reset value is never read.
+   * - ``dalyra_probe_ray.sv:159``, ``update_active`` stuck at 1
+     - ``far_take`` needs the phase to be ``RUN_SPACE``, which happens only
+       while ``update_active`` is high, because every pass ends stopped and
+       the steps of a walk are never interrupted.
+   * - ``dalyra_probe_ray.sv:101``, ``update_first`` stuck at 0 in the space
+       run's restart
+     - A space run that is not cleared differs only until ``found_copper``
+       sets it. Gaps need ``found_copper``, so the difference is never used.

@@ -28,7 +28,7 @@ gap, the four partitions beside it, the east pair mirrored.
 | insertion delay | at most 5.5 ns | partition tree 2.936 ns (budget 1.8 ns); top about 6.5 ns at ss from its estimated tree; not yet measured flat | `signoff-probe-5`, `rpc-15` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0096%; top not routed | `signoff-probe-5` |
 | coverage | 90% of lines and branches | top 99.7% lines, 99.8% branches; partition 100% and 100% | `signoff --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control logic | pass at both levels, survivors listed in the sign-off logs | `signoff --only mutants` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 18 of 20, partition 28 of 30 and 18 of 20; the 8 survivors are equivalent, see [Surviving mutants](doc/surviving_mutants.rst) | `signoff --only mutants` |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, open: electrical (4 slew and 1 capacitance pin at ss); top: not routed, early checks only | `signoff-probe-5`, CI |
 
 Bench, coverage and mutant figures come from commit `aeceb13`, layout
@@ -85,4 +85,6 @@ Results go under `build/`, which may be a link to a cache folder.
 - [Integration notes](doc/integration.rst): clocks, resets, memories and the
   partition's port budgets.
 - [Design review](doc/design_review.rst): the findings and what covers them.
+- [Surviving mutants](doc/surviving_mutants.rst): why the mutants that
+  survive change nothing at the ports.
 - [Runs](runs/README.rst): every flow run that decided something.
