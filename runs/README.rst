@@ -241,6 +241,46 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 1,824
      - 9,559 after round 8
      - violations in the band 1,000 to 1,200 um at the row 1 banks' corners
+   * - ``rpc-19``
+     - top
+     - ``rpc-18``'s global routing, 12 rounds, no routed repair
+     - GDS, whole sign-off runs ``signoff-rpc-1`` and ``-2``
+     - -10.568
+     - -1287
+     - -0.968 (-2.821 at ss)
+     - 1,824
+     - 5,452
+     - 1,235 antenna nets; flat insertion delay 11.153 ns at most at ss
+   * - ``rpc-20``
+     - top
+     - repeaters placed again by an incremental global placement
+     - placement
+     - -12.294
+     - -755.2
+     - +0.302 before the tree
+     - not run
+     - not routed
+     - 11,994 more repair buffers; taken out
+   * - ``rpc-21``
+     - top
+     - ef6f4e1, four sites of padding on each repeater
+     - congestion look after placement
+     - -4.139
+     - -11.57
+     - +0.324 before the tree
+     - 517 (``rpc-18``'s placement: 336)
+     - not routed
+     - taken out (bb40693)
+   * - ``probe-9``
+     - partition
+     - ef6f4e1, a buffer for each detoured net in the routed repair
+     - GDS, whole sign-off runs ``signoff-probe-6`` and ``-7``
+     - +2.612
+     - 0
+     - +0.0996
+     - 0
+     - 0
+     - SIGNOFF PASS (``signoff-probe-7``)
 
 Records
 -------
@@ -249,6 +289,6 @@ Records
 - `Partition views and the top's placement <rpc_views.rst>`_ (``probe-4``, ``rpc-2``, ``rpc-3``)
 - `Scanner: synthesis and simulation disagreed <scanner_part_select.rst>`_
 - `Top floorplan and congestion <rpc_congestion.rst>`_ (``rpc-4``, ``rpc-5``)
-- `Partition clock tree, routing and first sign-off <probe_route.rst>`_ (``probe-5`` to ``probe-8``)
+- `Partition clock tree, routing and sign-off <probe_route.rst>`_ (``probe-5`` to ``probe-9``)
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
-- `Top global routing <rpc_route.rst>`_ (``rpc-9`` to ``rpc-18``)
+- `Top global routing <rpc_route.rst>`_ (``rpc-9`` to ``rpc-21``)

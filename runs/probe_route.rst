@@ -122,3 +122,68 @@ sit on the net of ``pixels[207]``, which no round sized up or buffered; why the
 repair leaves that net alone is not yet known. Setup slack +2.610 ns at ss,
 hold slack +0.100 ns at ff, 21.966 mW, IR drop 0.0096%, clock latency
 2.936 ns, port skew 0.233 ns, 0 DRC violations, LVS clean.
+
+``probe-9``: a buffer for the detoured net
+------------------------------------------
+
+The net of ``pixels[207]`` runs from its flop at (18.9, 772.5) um to
+``u_ray_array/_1992_`` at (74.1, 386.2) um, 428 um apart, with 897 um of
+routed wire. repair_design sizes and buffers by Steiner estimates, on which
+the net is well within its limits, so each round reported the violation and
+changed nothing::
+
+    [INFO RSZ-0034] Found 12 slew violations.
+    [INFO RSZ-0036] Found 8 capacitance violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 12 nets.
+
+The routed repair now reads the timer's slew and capacitance violators after
+repair_design and gives each driver still over a limit a buffer halfway to
+its farthest load, driving every load at least half that distance away
+(``flow/common/detoured_nets.tcl``). ``probe-9`` routes ``probe-8``'s global
+routing again on 6 threads; the rounds repeat ``probe-8``'s counts up to the
+repair, which then wrote::
+
+    detoured nets: g_window[0].u_window/pixels[207]$_DFFE_PP_/Q drives 2 pins, the farthest 428.4 um away; a buffer at (53.9, 580.6) takes 1
+    routed repair round 1: 23 cells added, 187 nets to route again
+    routed repair round 2: 0 cells added, 12 nets to route again
+    routed repair round 3: 1 cells added, 2 nets to route again
+    routed repair: 0 slew and 0 capacitance pins over their limits after the last round
+
+A first try did the same as a script on the routed database, in a process of
+its own. It stopped again on DRT-1010, on the same nets as before. Those nets'
+wires have end points that the router wrote with an extension (POINT_EXT, 345
+nets), and a new process reads them back as diagonal segments. With those
+nets' wires destroyed as well, the router reported 321,595 violations after
+its second round and did not fall, so that approach was dropped.
+
+``signoff-probe-6`` failed only because the pending row for the electrical
+check no longer matched a failure. With the row removed, ``signoff-probe-7``
+(``runs/probe-9_signoff.txt``) gives SIGNOFF PASS, 27 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``probe-8`` (``signoff-probe-5``)
+     - ``probe-9`` (``signoff-probe-7``)
+   * - slew and capacitance pins over at ss
+     - 4 and 1
+     - 0 and 0
+   * - setup slack at ss
+     - +2.610 ns
+     - +2.612 ns
+   * - hold slack at ff
+     - +0.100 ns
+     - +0.0996 ns
+   * - power
+     - 21.966 mW
+     - 21.966 mW
+   * - IR drop
+     - 0.0096%
+     - 0.0096%
+   * - clock latency and port skew at ss
+     - 2.936 and 0.233 ns
+     - 2.935 and 0.233 ns
+   * - DRC and LVS
+     - 0, clean
+     - 0, clean

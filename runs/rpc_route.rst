@@ -158,3 +158,154 @@ top corners of the row 1 banks, which are mirrored, so that their port 1
 address pins (gap side), port 0 address and control pins (outer side) and
 port 0 data (top edge) all meet the port 0 channel there. The session ended
 with detailed routing still running, so the top has no routed database yet.
+
+``rpc-20`` and ``rpc-21``: the repeaters at the channel mouths
+--------------------------------------------------------------
+
+Detailed routing's worst band lies in the 75 um of the gap beside bank 4.
+Cell area there, in 25 um bins from the placed database of ``rpc-18``, covers
+85 to 105% of each bin from y 950 to 1,325 um, against 20 to 40% in the
+gap's middle. Most of those cells are repeaters (``wire*``, 16,180 in the
+design): repair_design puts one on a long net at each side of a bank that the
+net crosses, and the channels between banks have no rows, so every repeater
+of a net through the port 0 channel is legalized at one of its two mouths.
+The same piles stand beside bank 5 and at the outer edges of both banks.
+
+Two cures were tried on ``rpc-18``'s global placement, each judged by the
+congestion look (``flow/dalyra_rpc/congestion.tcl``, 15 rounds) on the placed
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed setup WNS (ns)
+     - Overflow, congestion look
+   * - ``rpc-18``
+     - none
+     - -4.281
+     - 336
+   * - ``rpc-20``
+     - repeaters taken up and placed again by an incremental global placement
+     - -12.294
+     - not run
+   * - ``rpc-21``
+     - four sites of padding on each repeater for the placement's legalization
+     - -4.139
+     - 517
+   * - ``rpc-22``
+     - rows kept in the channels between banks
+     - -3.166
+     - 1,741
+
+``rpc-20`` spread the repeaters evenly over the die, far from their nets; a
+second repair_design then added 11,994 more (first try: with every cell
+placed, the incremental placement did nothing, GPL-0156). ``rpc-21`` brought
+the mouth bins to 50 to 88% of their area, but the overflow beside bank 4 rose
+from 95 to 333 in the 200 um square from x 1,500 um, y 1,000 um. The
+wires, not the cells, fill the mouth, and spreading the repeaters draws the
+wires through more of it. Both changes were taken out again. ``rpc-22`` was
+tried after ``rpc-19``'s sign-off run (below) showed SRAM output pins with no
+buffer near them. With rows in the channels the mouths held 30 to 80% cell
+area and the repair needed 15,942 buffers instead of 17,491, but the cells in
+the channels took the tracks that the channel's own wires need: 1,741 tiles
+overflowed, most inside the port 0 channel beside both west banks. The rows
+stay cut.
+
+The pins explain the band. In the SRAM's own frame, port 1's address bits 2
+to 6 lie on the right edge 68 to 97 um above the bottom, bits 7 and 8 on the
+bottom edge 616 um from the left corner, and port 0's address and control on
+the left edge 40 to 185 um up. Row 1 is mirrored about x (bank 4) or turned
+(bank 5), which puts both sets at the top corners of the row 1 banks, where
+the port 0 channel opens into the gap and to the strips. Row 2's port 1
+address pins stand at the channel's other side. Every read address, every
+port 0 address, the port 0 data of four banks and the strips' traffic to the
+crossbar thus meet at four corners. A floorplan that keeps those pins away
+from the channel mouths, or gives the mouths more room, is the next step.
+
+``rpc-19``: detailed routing of ``rpc-18``'s global routing, 12 rounds
+----------------------------------------------------------------------
+
+To give every check of the top a figure, ``rpc-19`` routes ``rpc-18``'s
+database again on 8 threads, stops after 12 rounds and skips the routed
+repair and the antenna repair after routing. These settings were given on the
+command line of the route stage (``DETAILED_ROUTE_END_ITERATION=12
+SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_DETAIL_ROUTE_TCL=``) and are not in the
+committed configuration, which routes 24 rounds with one routed repair round. The rounds repeat ``rpc-18``'s
+counts exactly, and then fall slowly, each taking longer as the violations
+gather in one place (16 minutes for round 9)::
+
+    40596 27066 25741 15527 13177 11655 10727 9559 8445 8077 6742 6214 5452
+
+The final report has 5,452 violations (4,400 shorts, 1,040 spacing; 2,890 on
+met1, 1,601 on met2). 3,708 of them lie in the 200 um square from x 1,600 um,
+y 1,000 um, the mouth of the port 0 channel beside bank 4; the next squares
+are bank 4's outer corner (542) and the channel beside it (498). The check
+after routing finds 1,235 nets over the antenna rule, which no repair
+touched. The database is carried to GDS and a whole sign-off run for its
+figures only.
+
+``signoff-rpc-1`` and ``signoff-rpc-2``: the top's first whole sign-off runs
+----------------------------------------------------------------------------
+
+``signoff run signoff/dalyra_rpc.toml --record -j 8`` on ``rpc-19``, with
+``probe-9``'s GDS and views, took 34 minutes and gave SIGNOFF FAIL. Fourteen
+checks failed only because their pending rows, written before the top was
+routed, no longer matched a failure (gatesim, equiv, rtl, crossings,
+placement, grid, power, ir, corners, parasitics, sdc, constrained,
+exceptions, record); those rows are gone. The structure check listed the
+AXI data bits 31:16 and the responses' bit 0, which the register map leaves
+constant or unread; they are now under ``[[allow]]`` with that reason. The
+SRAMs' address and mask pins are listed under ``[[timing.macro_pin]]``, since
+the kit's view gives them a 0.04 ns transition limit that no cell meets.
+The lvs check also wanted the partition's own passing run on its GDS, which
+came after the top's run had started. ``signoff-rpc-2`` on the same layout
+(``runs/rpc-19_signoff.txt``) ends SIGNOFF OPEN with 22 checks passed and
+macros, routing, antenna, drc, lvs, slack, clocks and electrical open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``signoff-rpc-2``
+   * - slack
+     - setup -10.568 ns at ss (``u_strip_1`` lane 0 request buffer to
+       ``u_bank_0.u_sram/addr1[2]``, 594 of 10,008 endpoints), -0.636 ns at ff;
+       hold -2.821 ns at ss, -0.968 ns at ff
+   * - clocks
+     - mean latency 7.478 ns at ss, skew 4.946 ns, port skew 2.655 ns, clock
+       slew 456.5 ps at tt
+   * - electrical
+     - 3,947 slew and 613 capacitance pins over at ss (4,085 slew pins in
+       ``signoff-rpc-1``, before the SRAM pins were held to 0.5 ns); worst
+       ``u_bank_4.u_sram/dout0[26]`` at 804.5 fF against 27.56 fF
+   * - routing, drc, lvs
+     - 5,067 rule violations and 1,388 shorted net pairs, 858 deck
+       violations, 74 shorts at LVS
+   * - macros
+     - the partition's LEF differs from probe-7's, which the top was laid
+       out with
+   * - antenna
+     - 1,235 nets
+   * - power, ir
+     - 138.74 mW (86.50 mW in the macros), IR drop 0.452% on VSS and 0.374% on
+       VDD
+   * - area
+     - die 3,853.88 x 2,445.28 um (9,423,816 um2), core 3,830.88 x
+       2,423.52 um (9,284,214 um2), 35,273 cells placed, 47.9% utilization
+
+Two of these findings decide the next floorplan. The port 0 and read
+channels have no rows, so the SRAM pins that face them (port 0 data and
+address of rows 1 and 2, port 1 data of every row) have no buffer within
+reach, and a 27.56 fF output limit cannot be met across a channel. And the
+top's clock tree, unrepaired after routing, reaches its registers between
+5.96 and 11.15 ns at ss (``make insertion-delay``), against the 5.5 ns cap.
+
+The chain flush on the final netlists (``make scan-shift-rpc``) passes: 19
+chains, 21,442 flops, 1,756 shift cycles, 208.6 s in Icarus. Flat timing
+(``make flat-timing``) first failed on 868 partly annotated nets: the flow's
+final netlists leave out the antenna diodes, whose pins the extracted SPEF
+names. It now writes each level's netlist from the same database as its
+SPEF, and gives the same slack as sign-off: setup -10.568 ns at ss and
+-0.636 ns at ff, hold -2.821 ns at ss and -0.968 ns at ff in func mode.

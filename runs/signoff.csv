@@ -4,15 +4,33 @@ dalyra_probe,bench_cycles_per_probe,9.294
 dalyra_probe,bench_mbist_cycles,5136
 dalyra_probe,bench_workload_end_ns,152478
 dalyra_probe,bench_workload_start_ns,2802
-dalyra_probe,cell_area_um2,235541
+dalyra_probe,cell_area_um2,235545
 dalyra_probe,core_area_um2,403622
 dalyra_probe,die_area_um2,416529
 dalyra_probe,excepted_endpoints,0
 dalyra_probe,exceptions,2
-dalyra_probe,hold_slack_ns,0.09957
+dalyra_probe,hold_slack_ns,0.099574
 dalyra_probe,period_ns,12
-dalyra_probe,power_mw,21.9662
-dalyra_probe,setup_slack_ns,2.61042
+dalyra_probe,power_mw,21.966
+dalyra_probe,setup_slack_ns,2.61161
 dalyra_probe,synth_cells,18795
 dalyra_probe,timed_endpoints,20700
-dalyra_probe,wire_length_um,1.22983e+06
+dalyra_probe,wire_length_um,1.22926e+06
+dalyra_rpc,bench_cycles,12473
+dalyra_rpc,bench_cycles_per_probe,9.294
+dalyra_rpc,bench_mbist_cycles,5136
+dalyra_rpc,bench_workload_end_ns,152478
+dalyra_rpc,bench_workload_start_ns,2802
+dalyra_rpc,cell_area_um2,425519
+dalyra_rpc,core_area_um2,9.28421e+06
+dalyra_rpc,die_area_um2,9.42382e+06
+dalyra_rpc,excepted_endpoints,1194
+dalyra_rpc,exceptions,5
+dalyra_rpc,hold_slack_ns,-2.82076
+dalyra_rpc,max_delays_ns,12
+dalyra_rpc,period_ns,12
+dalyra_rpc,power_mw,226.608
+dalyra_rpc,setup_slack_ns,-10.5684
+dalyra_rpc,synth_cells,15220
+dalyra_rpc,timed_endpoints,32001
+dalyra_rpc,wire_length_um,5.7987e+06

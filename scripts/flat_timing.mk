@@ -1,6 +1,7 @@
 # FLAT TIMING
-# Both levels flat in sta, at ss and ff in every mode. The SPEF files are
-# extracted from the final databases unless a FLAT_*_SPEF_* names another.
+# Both levels flat in sta, at ss and ff in every mode. The SPEF files and
+# netlists are written from the final databases unless a FLAT_*_SPEF_* names
+# another SPEF.
 # FLAT_DEV=1 times the placed databases with estimated parasitics instead,
 # under build/flat_timing/dev, for trying the scripts out only.
 PYTHON ?= python3
@@ -9,8 +10,6 @@ FLAT_TIMING_JOBS ?= 4
 FLAT_TIMING_TIMEOUT ?= 3600
 FLAT_TOP_ODB ?= build/dalyra_rpc/results/6_final.odb
 FLAT_PROBE_ODB ?= build/dalyra_probe/results/6_final.odb
-FLAT_TOP_NETLIST ?= build/dalyra_rpc/results/6_final.v
-FLAT_PROBE_NETLIST ?= build/dalyra_probe/results/6_final.v
 FLAT_TOP_SPEF_SS ?=
 FLAT_TOP_SPEF_FF ?=
 FLAT_PROBE_SPEF_SS ?=
@@ -20,7 +19,6 @@ FLAT_DEV ?=
 
 FLAT_TIMING_OPTIONS = --out $(FLAT_TIMING_DIR) --jobs $(FLAT_TIMING_JOBS) --timeout $(FLAT_TIMING_TIMEOUT) \
   --top-odb $(FLAT_TOP_ODB) --probe-odb $(FLAT_PROBE_ODB) \
-  --top-netlist $(FLAT_TOP_NETLIST) --probe-netlist $(FLAT_PROBE_NETLIST) \
   --parasitics $(FLAT_TIMING_DIR)/parasitics --extract \
   $(if $(FLAT_TOP_SPEF_SS),--top-spef-ss $(FLAT_TOP_SPEF_SS)) \
   $(if $(FLAT_TOP_SPEF_FF),--top-spef-ff $(FLAT_TOP_SPEF_FF)) \

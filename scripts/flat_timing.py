@@ -299,7 +299,8 @@ def extract_session(odb, level, corner, out, timeout):
     spef = out / f"{level}_{corner}.spef"
     if not odb.is_file():
         return [f"{level} {corner}: missing database {shown(odb)}"]
-    if spef.is_file() and spef.stat().st_mtime > odb.stat().st_mtime:
+    netlist = out / f"{level}.v"
+    if spef.is_file() and netlist.is_file() and min(spef.stat().st_mtime, netlist.stat().st_mtime) > odb.stat().st_mtime:
         return []
     folder = out / "work" / f"{level}_{corner}"
     environment = {"FLAT_STEP": "extract", "FLAT_ODB": str(odb), "FLAT_OUT": str(folder),
@@ -314,6 +315,7 @@ def extract_session(odb, level, corner, out, timeout):
     if reasons:
         return [f"{level} {corner}: {reason} (see {folder / 'tool.log'})" for reason in reasons]
     produced.replace(spef)
+    (folder / "netlist.v").replace(netlist)
     return []
 
 
@@ -358,9 +360,14 @@ def prepare_inputs(args):
         for corner in CORNERS:
             given = getattr(args, f"{'top' if level == TOP else 'probe'}_spef_{corner}")
             args.spef[(level, corner)] = pathlib.Path(given) if given else args.parasitics / f"{level}_{corner}.spef"
-    reasons = missing([args.top_netlist, args.probe_netlist])
     if not args.extract:
-        return reasons
+        return missing([args.top_netlist, args.probe_netlist])
+    # The flow's final netlists leave out physical-only cells, the antenna
+    # diodes among them, whose pins the extracted SPEF still names (868 nets
+    # of the partition were left partly annotated). Each level's netlist is
+    # written from the same database as its SPEF instead.
+    args.top_netlist, args.probe_netlist = args.parasitics / f"{TOP}.v", args.parasitics / f"{PARTITION}.v"
+    reasons = []
     calls = [(extract_session, odb, level, corner, args.parasitics, args.timeout)
              for level, odb in ((TOP, args.top_odb), (PARTITION, args.probe_odb)) for corner in CORNERS
              if args.spef[(level, corner)] == args.parasitics / f"{level}_{corner}.spef"]
@@ -501,7 +508,15 @@ def main():
     args = parser.parse_args()
 
     args.sdc = {}
-    args.out = pathlib.Path(os.path.abspath(args.out))
+    # Tool sessions run in folders of their own, so every path is made absolute.
+    for name in ("out", "top_netlist", "probe_netlist", "top_odb", "probe_odb", "parasitics", "views",
+                 "dev_top_odb", "dev_probe_odb"):
+        setattr(args, name, pathlib.Path(os.path.abspath(getattr(args, name))))
+    for level in ("top", "probe"):
+        for corner in CORNERS:
+            key = f"{level}_spef_{corner}"
+            if getattr(args, key, None):
+                setattr(args, key, os.path.abspath(getattr(args, key)))
     if args.dev:
         args.dev_inputs = args.out / "dev" / "inputs"
         args.out = args.out / "dev"

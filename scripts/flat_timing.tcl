@@ -37,6 +37,7 @@ if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLAT_RULES)
   write_spef $out/parasitics.spef
+  write_verilog $out/netlist.v
   figure done 1
   exit
 }

@@ -19,7 +19,8 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 RPC_PROBE_VIEWS ?= $(RPC_BUILD)/probe
 export ADDITIONAL_LEFS = $(RPC_BUILD)/views/$(SRAM).lef $(RPC_PROBE_VIEWS)/dalyra_probe.lef
 export ADDITIONAL_LIBS = $(RPC_BUILD)/views/$(SRAM)_slow.lib $(RPC_PROBE_VIEWS)/dalyra_probe_slow.lib
-export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+RPC_PROBE_GDS ?= $(RPC_ROOT)/build/dalyra_probe/results/6_final.gds
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(RPC_PROBE_GDS)
 
 # CORNERS
 export CORNERS = slow fast

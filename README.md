@@ -8,56 +8,67 @@ walk rays in 16 directions to a reach of 12 pixels and report widths and gaps
 below per-axis minimums as 48-bit records. Rules and memory BIST are reached
 over AXI4-Lite. The design is not signed off.
 
-![Top level after its clock tree](runs/dalyra_rpc_cts.png)
+![Top level, routed](runs/dalyra_rpc_final.png)
 
-The picture is the top level after its clock tree (run `rpc-15` in
-[runs](runs/README.rst)): the bank column in the middle with the 690 um centre
-gap, the four partitions beside it, the east pair mirrored.
+The picture is the routed top level (run `rpc-19` in [runs](runs/README.rst)),
+without its supply grid: the bank column in the middle with the 690 um centre
+gap, the four partitions beside it, the east pair mirrored. The routing is not
+clean.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | partition routed: +2.610 ns setup at ss, +0.100 ns hold at ff (sign-off extraction); top after its clock tree: -1.014 ns setup (one endpoint, `u_probe_2/scan_en`), +0.021 ns hold at ss (estimated) | `signoff-probe-5`, `rpc-15` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.612 ns setup at ss, +0.0996 ns hold at ff; top and flat: -10.568 ns setup at ss, -0.968 ns hold at ff (-2.821 ns at ss), routed without repair | `signoff-probe-7`, `signoff-rpc-2`, flat timing on `rpc-19` |
 | throughput | at most 16 cycles a probe | 9.294 cycles a probe | bench `test=workload` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist` |
-| partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-5` |
+| partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-7` |
 | top logic size | about 16,000 cells | 14,545 cells synthesized, about 31,000 placed with repair buffers | `rpc-14` |
-| scan chain length | at most 1,400 flops | 4 chains of about 1,083 in each partition | floorplan check |
-| global routing | no overflow | partition: 0; top: 1,824 after 30 rounds, and 9,559 detailed-routing violations after round 8 of 24 | `probe-8`, `rpc-15`, `rpc-18` |
-| insertion delay | at most 5.5 ns | partition tree 2.936 ns (budget 1.8 ns); top about 6.5 ns at ss from its estimated tree; not yet measured flat | `signoff-probe-5`, `rpc-15` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.0096%; top not routed | `signoff-probe-5` |
+| scan chain length | at most 1,400 flops | 3 top chains of 1,374 and 4 chains of about 1,083 in each partition, 21,442 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-19` |
+| global routing | no overflow | partition: 0; top: 1,824 after 30 rounds | `probe-9`, `rpc-18` |
+| detailed routing | no violation | partition: 0; top: 5,452 after 12 rounds, 3,708 of them at one mouth of the port-0 channel | `probe-9`, `rpc-19` |
+| insertion delay | at most 5.5 ns | flat at ss: 11.153 ns at most, 6.729 ns mean (top 7.836, partition 6.465, SRAM 7.184); partition tree alone 2.935 ns (budget 1.8 ns) | flat timing on `rpc-19`, `signoff-probe-7` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.0096%; top 0.452% (VSS) and 0.374% (VDD), estimated | `signoff-probe-7`, `signoff-rpc-2` |
 | coverage | 90% of lines and branches | top 99.7% lines, 99.8% branches; partition 100% and 100% | `signoff --only coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 18 of 20, partition 28 of 30 and 18 of 20; the 8 survivors are equivalent, see [Surviving mutants](doc/surviving_mutants.rst) | `signoff --only mutants` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, open: electrical (4 slew and 1 capacitance pin at ss); top: not routed, early checks only | `signoff-probe-5`, CI |
+| utilization | as the floorplan plans it | partition 60.0%, top 47.9%, both within the floorplan targets | `make floorplan-final` on `probe-9` and `rpc-19` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, 22 checks pass, 8 open | `signoff-probe-7`, `signoff-rpc-2` |
 
-Bench, coverage and mutant figures come from commit `aeceb13`, layout
-figures from commits `aeceb13` and `0bf116d` and the runs named in the table, whose records are in [runs](runs/README.rst). SRAM
+Bench, coverage and mutant figures come from commit `45e521e`. Layout
+figures come from the runs named in the table: `probe-9` ran the flow of
+commit `ef6f4e1`, and `rpc-19` routed the global routing of `rpc-18` (commit
+`0bf116d`). Their records are in [runs](runs/README.rst). SRAM
 timing rests on the kit's typical-only model, so every figure that involves an
 SRAM is an estimate.
 
 ## Status
 
-The partition is routed to GDS (run `probe-8`) and its whole sign-off run
-(`signoff-probe-5`, figures in [runs/signoff.csv](runs/signoff.csv)) ends
-SIGNOFF OPEN: 26 checks pass and the electrical check is open, with 4 pins
-over the slew limit and 1 over the capacitance limit at ss, all on or behind
-`g_window[0].u_window/pixels[207]`, which the routed repair does not size up.
-Its chain flush, floorplan check and four-state run pass.
+The partition is signed off: its whole sign-off run (`signoff-probe-7` on run
+`probe-9`, figures in [runs/signoff.csv](runs/signoff.csv)) gives SIGNOFF PASS
+with 27 checks passed. Its chain flush, floorplan check and four-state run
+pass.
 
-The top has a new floorplan (centre gap 690 um, port-0 channel 180 um, the
-merger and the scanner held to regions) and its clock tree (`rpc-15`). Its
-global routing now ends, with 1,824 overflowing tiles after 30 rounds, where
-`rpc-9` ran four hours without an end: the tree builder's spacing rule on the
-gated trees' root nets made the router restart its rounds once for each such
-net. Detailed routing (`rpc-18`) went from 40,596 violations to 9,559 in
-eight rounds, nearly all at the corners of the mirrored row 1 banks where
-their address and port 0 pins meet the port-0 channel, and had not finished
-when the session ended. The top has no GDS and no whole sign-off run, so flat timing and the flat
-insertion-delay measurement have not run on final netlists. The RTL is not
-frozen: the top's lane grant and its scan-enable fanout still need a look, and
-the merger changed in this pass. Every open item, with its figure, is in
-[signoff/pending](signoff/pending).
+The top is routed to GDS and has had its first whole sign-off run, which
+fails. Run `rpc-19` stopped detailed routing after 12 rounds with 5,452
+violations and skipped the routed repair, so that every check could give a
+figure. Its whole sign-off run `signoff-rpc-2` ends SIGNOFF OPEN: 22 checks
+pass, and macros, routing, antenna, drc, lvs, slack, clocks and electrical
+are open, with setup -10.568 ns at ss, hold -0.968 ns at ff (-2.821 ns at
+ss), 858 DRC violations, 74 shorts, 1,235 antenna nets, and SRAM pins over
+their slew and capacitance limits. Flat
+timing across both levels gives the same slack, and the flat insertion delay
+reaches 11.153 ns at ss against the 5.5 ns cap. The chains flush on both
+final netlists. The violations gather where the port 0 channel meets the
+centre gap and the strips, at the corners of the row 1 banks, and the SRAM
+pins that face the row-less channels have no buffer within reach. Three
+placement experiments (`rpc-20` to `rpc-22`) did not cure it, and the next
+step is a floorplan that keeps those pins away from the channel mouths. Every
+open item, with its figure, is in [signoff/pending](signoff/pending).
+
+The RTL is frozen at commit `01ca83e`, the last commit that changed `rtl/`.
+No run since has called for an RTL change: the top's misses come from its
+floorplan, clock tree and unrepaired routing. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Tools
 
@@ -73,6 +84,11 @@ Verilator, Python 3 and pytest. The sky130A kit with its SRAM macros comes from
     make probe-abstract   # partition views for the top
     make rpc-place        # top level through detailed placement
     make cases            # regenerate tests/cases from the reference model
+    make signoff          # both levels to GDS, sign-off and the project's own checks
+    make flat-timing      # both levels flat in sta, every mode at ss and ff
+    make insertion-delay  # flat clock latency from core_clk against the 5.5 ns cap
+    make scan-shift-rpc   # chain flush on the top's and the partition's final netlists
+    make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 
 Results go under `build/`, which may be a link to a cache folder.
 
