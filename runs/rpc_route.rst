@@ -308,4 +308,12 @@ chains, 21,442 flops, 1,756 shift cycles, 208.6 s in Icarus. Flat timing
 final netlists leave out the antenna diodes, whose pins the extracted SPEF
 names. It now writes each level's netlist from the same database as its
 SPEF, and gives the same slack as sign-off: setup -10.568 ns at ss and
--0.636 ns at ff, hold -2.821 ns at ss and -0.968 ns at ff in func mode.
+-0.636 ns at ff, hold -2.821 ns at ss and -0.968 ns at ff in func mode
+(``runs/rpc-19_flat_timing.txt``). The worst setup path
+(``runs/rpc-19_worst_paths.txt``) runs from strip 1's lane 0 request buffer
+through the crossbar's arbitration to bank 0's port 1 address, and loses
+most of its time on three wires that no repair has buffered since routing
+(0.638, 0.807 and 0.166 pF, 1.961, 2.985 and 1.881 ns). Registering the grant
+would take that path out of one cycle, but at placement it stood at
+-4.281 ns and the repair after the tree met it, so the RTL stays as it is
+until a repaired route shows it short.
