@@ -271,6 +271,26 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 517 (``rpc-18``'s placement: 336)
      - not routed
      - taken out (bb40693)
+   * - ``rpc-22``
+     - top
+     - rows kept in the bank channels
+     - congestion look after placement
+     - -3.166
+     - -6.782
+     - +0.378 before the tree
+     - 1,741
+     - not routed
+     - 15,942 repair buffers; not kept
+   * - ``rpc-23``
+     - top
+     - rows kept in 20 um bands along the bank edges
+     - global placement; legalization failed
+     - 
+     - 
+     - 
+     - not run
+     - not routed
+     - DPL-0036 on 70 repeaters; not kept
    * - ``probe-9``
      - partition
      - ef6f4e1, a buffer for each detoured net in the routed repair
@@ -291,4 +311,4 @@ Records
 - `Top floorplan and congestion <rpc_congestion.rst>`_ (``rpc-4``, ``rpc-5``)
 - `Partition clock tree, routing and sign-off <probe_route.rst>`_ (``probe-5`` to ``probe-9``)
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
-- `Top global routing <rpc_route.rst>`_ (``rpc-9`` to ``rpc-21``)
+- `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)

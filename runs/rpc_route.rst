@@ -198,6 +198,10 @@ database:
      - rows kept in the channels between banks
      - -3.166
      - 1,741
+   * - ``rpc-23``
+     - rows kept in 20 um bands along the banks' edges in each channel
+     - not placed
+     - not run
 
 ``rpc-20`` spread the repeaters evenly over the die, far from their nets; a
 second repair_design then added 11,994 more (first try: with every cell
@@ -210,8 +214,11 @@ tried after ``rpc-19``'s sign-off run (below) showed SRAM output pins with no
 buffer near them. With rows in the channels the mouths held 30 to 80% cell
 area and the repair needed 15,942 buffers instead of 17,491, but the cells in
 the channels took the tracks that the channel's own wires need: 1,741 tiles
-overflowed, most inside the port 0 channel beside both west banks. The rows
-stay cut.
+overflowed, most inside the port 0 channel beside both west banks. In
+``rpc-23`` only bands of about seven rows along each bank edge kept their
+rows, for the SRAM pins' buffers; the repair put 16,047 buffers in, and the
+legalizer then found no site for 70 repeaters within its displacement limit
+(DPL-0036). The rows stay cut.
 
 The pins explain the band. In the SRAM's own frame, port 1's address bits 2
 to 6 lie on the right edge 68 to 97 um above the bottom, bits 7 and 8 on the

@@ -60,8 +60,8 @@ timing across both levels gives the same slack, and the flat insertion delay
 reaches 11.153 ns at ss against the 5.5 ns cap. The chains flush on both
 final netlists. The violations gather where the port 0 channel meets the
 centre gap and the strips, at the corners of the row 1 banks, and the SRAM
-pins that face the row-less channels have no buffer within reach. Three
-placement experiments (`rpc-20` to `rpc-22`) did not cure it, and the next
+pins that face the row-less channels have no buffer within reach. Four
+placement experiments (`rpc-20` to `rpc-23`) did not cure it, and the next
 step is a floorplan that keeps those pins away from the channel mouths. Every
 open item, with its figure, is in [signoff/pending](signoff/pending).
 
