@@ -23,13 +23,13 @@ clean.
 | throughput | at most 16 cycles a probe | 9.294 cycles a probe | bench `test=workload` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist` |
 | partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-7` |
-| top logic size | about 16,000 cells | 14,545 cells synthesized, about 31,000 placed with repair buffers | `rpc-14` |
+| top logic size | about 16,000 cells | 15,220 cells synthesized (14,473 logic cells), 35,273 placed with repair buffers and the tree | `signoff-rpc-2` |
 | scan chain length | at most 1,400 flops | 3 top chains of 1,374 and 4 chains of about 1,083 in each partition, 21,442 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-19` |
 | global routing | no overflow | partition: 0; top: 1,824 after 30 rounds | `probe-9`, `rpc-18` |
 | detailed routing | no violation | partition: 0; top: 5,452 after 12 rounds, 3,708 of them at one mouth of the port-0 channel | `probe-9`, `rpc-19` |
 | insertion delay | at most 5.5 ns | flat at ss: 11.153 ns at most, 6.729 ns mean (top 7.836, partition 6.465, SRAM 7.184); partition tree alone 2.935 ns (budget 1.8 ns) | flat timing on `rpc-19`, `signoff-probe-7` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0096%; top 0.452% (VSS) and 0.374% (VDD), estimated | `signoff-probe-7`, `signoff-rpc-2` |
-| coverage | 90% of lines and branches | top 99.7% lines, 99.8% branches; partition 100% and 100% | `signoff --only coverage` |
+| coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; partition 100% and 100% | `signoff-rpc-2`, `signoff-probe-7` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 18 of 20, partition 28 of 30 and 18 of 20; the 8 survivors are equivalent, see [Surviving mutants](doc/surviving_mutants.rst) | `signoff --only mutants` |
 | utilization | as the floorplan plans it | partition 60.0%, top 47.9%, both within the floorplan targets | `make floorplan-final` on `probe-9` and `rpc-19` |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, 22 checks pass, 8 open | `signoff-probe-7`, `signoff-rpc-2` |
@@ -48,8 +48,8 @@ The partition is signed off: its whole sign-off run (`signoff-probe-7` on run
 with 27 checks passed. Its chain flush, floorplan check and four-state run
 pass.
 
-The top is routed to GDS and has had its first whole sign-off run, which
-fails. Run `rpc-19` stopped detailed routing after 12 rounds with 5,452
+The top is routed to GDS and has had its first whole sign-off runs, which
+leave it open. Run `rpc-19` stopped detailed routing after 12 rounds with 5,452
 violations and skipped the routed repair, so that every check could give a
 figure. Its whole sign-off run `signoff-rpc-2` ends SIGNOFF OPEN: 22 checks
 pass, and macros, routing, antenna, drc, lvs, slack, clocks and electrical
@@ -67,8 +67,11 @@ open item, with its figure, is in [signoff/pending](signoff/pending).
 
 The RTL is frozen at commit `01ca83e`, the last commit that changed `rtl/`.
 No run since has called for an RTL change: the top's misses come from its
-floorplan, clock tree and unrepaired routing. A later RTL change needs a
-reason from a report, a review or a failing test.
+floorplan, clock tree and unrepaired routing. One path stays under watch: a
+strip's lane request reaches an SRAM's port 1 address through the crossbar's
+arbitration in one cycle, which stood at -4.281 ns at placement and was met
+by the repair after the clock tree. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Tools
 
