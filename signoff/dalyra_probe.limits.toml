@@ -24,3 +24,10 @@ uncertainty_ns = [0.05, 0.36]
 
 [routing]
 top_layer = "met4"
+
+# OUTLINE
+# 50% starting utilization gives a die of about 526 x 792 um for the frozen RTL.
+[[goal]]
+figure = "die_area_um2"
+min = 4.08e5
+max = 4.25e5

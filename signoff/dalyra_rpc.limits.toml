@@ -77,10 +77,20 @@ top_layer = "met5"
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0   # each bank at full access, from a typical-only model
 
 # GOALS
+# With RAY_UNITS at 8 a probe takes two passes, and the target is one probe
+# every 32 cycles for the four partitions together.
 [[goal]]
 figure = "bench_cycles_per_probe"   # FIGURE cycles_per_probe from the sustained workload
-max = 16.0
+max = 32.0
 
 [[goal]]
 figure = "bench_mbist_cycles"       # FIGURE mbist_cycles, one march pass over all banks
 max = 6000
+
+# OUTLINE
+# 45% starting utilization, counting the banks and partitions by their outlines,
+# gives a die of about 9.42 mm2 for the frozen RTL.
+[[goal]]
+figure = "die_area_um2"
+min = 9.30e6
+max = 9.55e6
