@@ -14,7 +14,7 @@ PROBE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROBE_
 PROBE_FLOORPLAN_HOOKS := flow/dalyra_probe/pins.tcl flow/dalyra_probe/pdn.tcl \
   flow/common/scan_replace.tcl flow/common/dft_config.tcl $(PROBE_BUILD)/floorplan.mk
 PROBE_PLACE_HOOKS := flow/common/scan_stitch.tcl flow/common/tie_padding.tcl flow/common/legalize.tcl
-PROBE_CTS_HOOKS := flow/common/post_cts.tcl
+PROBE_CTS_HOOKS := flow/common/post_cts.tcl flow/common/clock_gate_clones.tcl flow/dalyra_probe/pre_cts.tcl
 PROBE_GRT_HOOKS := flow/dalyra_probe/global_route.tcl flow/common/antenna.tcl
 probe_restart = for hook in $(2); do \
   if [ -f $(1) ] && [ $$hook -nt $(1) ]; then echo "$$hook changed, redoing $(notdir $(1))"; rm -f $(1); fi; \

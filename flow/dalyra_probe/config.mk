@@ -67,11 +67,16 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROBE_COMMON_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROBE_COMMON_DIR)/legalize.tcl
 
 # CLOCK TREE
-# Timing is repaired in POST_CTS_TCL, once the SDC has been read again with
-# the tree built.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# Clock gates are copied before the tree, one copy to every 32 of their
+# registers. Timing is repaired in POST_CTS_TCL, once the SDC has been read
+# again with the tree built.
+export CLOCK_GATE_MASTER = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_GATE_GROUP = 32
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 120 \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(PROBE_COMMON_DIR)/legalize.tcl
+export PRE_CTS_TCL = $(PROBE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PROBE_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
