@@ -16,9 +16,10 @@
     "rtl/dalyra_axi_slave.sv",
     "rtl/dalyra_bank.sv",
     "rtl/dalyra_clock_gate.sv",
+    "rtl/dalyra_lane_checker.sv",
     "rtl/dalyra_mbist.sv",
     "rtl/dalyra_merger.sv",
-    "rtl/dalyra_read_crossbar.sv",
+    "rtl/dalyra_read_port.sv",
     "rtl/dalyra_regfile.sv",
     "rtl/dalyra_reset_sync.sv",
     "rtl/dalyra_rpc.sv",

@@ -179,3 +179,168 @@ Minor findings
      - Meeting R7 with hold buffers would add about 1,500 cells. The tree is
        balanced instead.
      - Flat hold at ff (not run yet).
+
+Read path register stage and bank regions
+-----------------------------------------
+
+This section covers the change to the read path in the specification's
+Pipeline section, which adds a bank-side lane buffer in the centre gap and
+makes an uncontended read exactly six cycles, together with the bank fences
+and the clock plan proposed for the next top layout, which are not yet in the
+specification. We read them against the requirements, the earlier plan, the
+interface note's Read lanes paragraph and the RTL that the change starts from
+(``dalyra_read_crossbar``, ``dalyra_strip``, ``dalyra_skid_buffer``,
+``dalyra_bank``, ``dalyra_rpc``, ``dalyra_probe_lane`` and
+``dalyra_probe_fetch``). Figures come from the run records, the top's last
+clock-tree database and the kit's ss Liberty. Each failing case starts with
+its severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - Serious. The partition pins cannot be fed at 2.1 ns. The trunks that
+       the clock tree stage builds now, one clkbuf_16 every 300 um, reach the
+       pin of ``u_probe_1`` about 3.7 ns after the clock pin at ss on the
+       top's last clock-tree database (ten buffers over 2,973 um, 0.32 ns at
+       the root buffer and about 0.34 ns a stage), and the north pair's pins
+       after about 2.9 ns. The ss Liberty gives the same 0.32 ns a stage on
+       the platform's met3 clock wire. With the partition's tree at 2.7 ns and
+       its latest register about 0.3 ns after its mean, the south partitions'
+       latest registers come to about 6.7 ns, or 7.0 ns with the 5% late
+       derate that the insertion-delay figure carries, against 5.5 ns.
+       Segments of about 600 um, the longest that keep the clock slew at tt
+       under 150 ps (about 127 ps), still bring the south pins to about
+       2.4 ns and those registers to about 5.7 ns with the derate. The plan
+       also raises the partition's tree from the 1.8 ns of R7 to 2.7 ns
+       without saying so.
+     - Budget the latest sink of each level, with the derate, so that the
+       two levels sum to at most 5.5 ns with a margin. Trunk segments of
+       about 600 um bring the south pins to about 2.6 ns with the derate,
+       which leaves the partition's tree at most about 2.6 ns to its latest
+       register (about 2.3 ns mean) for a margin of about 0.3 ns. The common
+       target then stays near 4.8 ns, with the north trunks padded to match.
+       The budget goes into the specification before the layout is started.
+     - A clock-tree run of both levels, then ``make insertion-delay`` at ss
+       with the derate, with the latest registers of ``u_probe_1`` and
+       ``u_probe_3`` at most 5.5 ns. Flat hold at ff on the same layout.
+   * - P2
+     - Serious. Nothing holds the bank-side lane buffers or the round robins
+       in the centre gap. The top places without timing
+       (``GPL_TIMING_DRIVEN`` is 0), and in ``rpc-11`` the merger's slots
+       followed their strips in the same way, so that its arbitration crossed
+       the die twice. A lane buffer that settles beside its strip puts the
+       cross-die wire back between the buffer and the round robin, and the
+       grant again returns across the die in one cycle, which is the path of
+       the -10.568 ns in ``signoff-rpc-2``. The buffers also cannot be near
+       the port 1 address pins of both banks at once, since ``addr1[2:6]`` and
+       ``addr1[7:8]`` of banks l and l + 4 lie on their far edges, 320 to
+       420 um from the read channel between them.
+     - Put the four bank-side buffers of lane l and the round robins and
+       address muxes of banks l and l + 4 in one module instance that
+       synthesis keeps. Hold it with a placement region in the centre gap at
+       the level of the read channel between the two banks, outside the bank
+       fences. ``csb1`` and ``addr1[0:1]`` of both banks face that channel.
+     - The top's placement run, with a check in the CI floorplan script that
+       every bank-side buffer lies in its region. Placed and routed setup
+       slack on the paths from the strips to the bank-side buffers and into
+       ``addr1`` and ``csb1``.
+   * - P3
+     - Serious. The rule that repair and clock buffers placed in a band join
+       its bank's group keeps every repeater that the repair drops there,
+       also on nets that only cross the channel, such as the scanner's and
+       the strips' wires through the port 0 channel. Without rows in a
+       channel, ``rpc-18`` legalized every repeater of such a net at the
+       channel's mouths, and with bands the nearest rows are the bands. In
+       ``rpc-23``, with bands of about seven rows, the repair put 16,047
+       buffers in and the legalizer found no site for 70 repeaters
+       (DPL-0036). The bank's own capture registers and collar muxes are then
+       pushed along the band away from their pins, which the 27.56 fF limit
+       on ``dout0`` does not allow (804.5 fF in ``signoff-rpc-2``), and the
+       cells take the channel's tracks as in ``rpc-22``.
+     - Join only buffers on the bank's own nets, where the driver or a load
+       is already in the group. Buffer the nets that cross a channel at its
+       two mouths, as the repair of detoured nets does, so that none needs a
+       repeater inside it. The floorplan check counts the cells in each fence
+       that are not the bank's and fails on any.
+     - The top's placement run with that check in CI, and the electrical
+       check of sign-off on the SRAM pins.
+   * - P4
+     - Minor. Copying every clock gate to groups of at most 32 registers
+       would split the AXI gate, which clocks about 90 registers of the AXI
+       slave, into three copies. The SDC creates ``axi_clk`` on
+       ``u_axi_clock_gate/u_cell/GCLK`` alone, so the registers on the copies
+       would be timed on ``core_clk``, and neither the AXI budgets nor the
+       phase relation of R1 would be checked. The flow's configuration
+       already keeps that gate whole (``CLOCK_GATE_KEEP``), but the clock
+       plan does not say so.
+     - State in the specification's clock plan that the AXI gate is never
+       copied and that its registers hang on one tree below it.
+     - The ``func`` and ``mbist`` timing reports, with every AXI slave
+       register on ``axi_clk``, and ``test=registers`` on the final netlist.
+   * - P5
+     - Minor. The fourth top chain is not in the documents yet. The
+       specification's Test section still gives three top chains and 19 in
+       all, the interface note gives ``scan_in`` and ``scan_out`` 19 bits with
+       the partitions' chains from bit 3, the integration notes list three
+       top chains, and the top's configuration asks for three
+       (``SCAN_MAX_CHAINS``). A new chain at bit 3 would move every
+       partition's bits.
+     - Give the new chain bit 19, so that bits 2 to 0 and 18 to 3 keep their
+       meaning, and change the Test section, the interface note's scan table,
+       the integration notes' chain table, the top's port widths and the
+       chain count together.
+     - ``make scan-shift-rpc`` on the next final netlists with 20 chains, and
+       the scan check of the CI floorplan script (at most 1,400 flops a
+       chain).
+   * - P6
+     - Minor. The specification's Floorplan section still gives 306 um
+       strips, a 248 um centre gap, 80 um read channels and a 122 um port 0
+       channel, where the flow uses 360, 690, 100 and 180 um, and it places
+       each lane's return mux between the ``dout1`` edges of its two banks.
+       With rows only in the banks' exclusive bands, the return muxes have no
+       site in the read channel. The CI floorplan check also counts every row
+       in a bank channel as a fault, so the bands would fail it.
+     - Write the fences and the present widths into the Floorplan section,
+       place the return muxes at the read channels' mouths in the centre gap
+       and beside the strips, and let the check accept rows in a channel only
+       inside a bank's band.
+     - The CI floorplan check on the placed top, and the placed slack on the
+       paths from the bank read registers to the strips' return registers.
+   * - P7
+     - Minor. The testbench compares records only, so a read path that
+       returns a word late, twice or out of order shows only where it changes
+       a record. The six-cycle limit is checked nowhere, and the interface
+       note's table of meeting requests has no row for lanes of different
+       partitions on one bank.
+     - Bind a monitor to each partition's lane ports that checks every return
+       against the line buffer, in request order and exactly once, six edges
+       after its transfer when no other lane asks for that bank, with at most
+       eight reads outstanding. Add the row to the table (round robin between
+       the partitions, order kept on each lane, latency free under
+       contention).
+     - ``test=lanes``, a new directed run with all four partitions on one
+       bank and a lane alternating between banks l and l + 4, and the monitor
+       in every bench run.
+
+We worked these cases through the RTL and the new pipeline and found them
+correct: back-to-back requests on one lane (one read a cycle, exactly six
+cycles, at most seven reads outstanding against the limit of eight), four
+partitions on one bank, a lane alternating between banks l and l + 4 under
+contention (only the head of a bank-side buffer can be granted, so returns
+come back in order and exactly once), a full strip buffer behind a full
+bank-side buffer, a request while ``collar_select`` rises, MBIST entry
+(``STATUS.idle`` cannot rise while a read is outstanding, because a window is
+freed only after its last word, so the wait holds although ``lanes_idle`` as
+written sees only the round robin's inputs and the SRAM tags), ``scan_mode``,
+a core reset in mid-transfer, the throughput against 32 cycles a probe
+(9.294 measured, and the extra cycle only delays the last word of a window),
+the unchanged partition and its chains, and a top of about 4,474 flops (4,538
+with the strip's 12-bit entry) in four chains of at most about 1,135. Nothing
+in the RTL or the testbench counts the old five-cycle latency, since the
+lanes and windows work from handshakes, tags and fill counts.

@@ -11,6 +11,10 @@ Conventions
 * Every handshake is valid/ready. A transfer happens at a rising edge of its
   clock where valid and ready are both high. A sender holds valid and the data
   stable until the transfer. A receiver may drive ready without waiting for valid.
+* The read lanes are the exception. A partition registers ``lane_req_ready``
+  before it looks at it, so it learns one cycle late that a request was not
+  taken. It may show a different request meanwhile, and it shows a request
+  that was not taken again later. Every request is taken exactly once.
 * Pixel value 1 is copper, 0 is space. Bit ``i`` of beat ``k`` of a line is
   pixel x = 32k + i. Lines are 4,096 pixels, so a line is exactly 128 beats.
 * y is the line number within its frame, counted from 0. Lines run downward,
@@ -80,9 +84,9 @@ Scan (south edge)
 ``scan_en``       in    1      shift enable
 ``scan_mode``     in    1      test mode: clock gates open, SRAM chip selects held
                                high
-``scan_in``       in    19     chain inputs; bits 2..0 are the top's own chains,
-                               bits 4p+6..4p+3 partition p's
-``scan_out``      out   19     chain outputs, numbered as ``scan_in``
+``scan_in``       in    20     chain inputs; bits 3..0 are the top's own chains,
+                               bits 4p+7..4p+4 partition p's
+``scan_out``      out   20     chain outputs, numbered as ``scan_in``
 ================  ====  =====  ===================================================
 
 In functional use ``scan_en`` and ``scan_mode`` are tied low. ``scan_out`` is
@@ -121,28 +125,31 @@ Registers
 ---------
 
 The register file is on ``core_clk``. Addresses are byte addresses, and every
-register is 32 bits wide. Unused bits read 0 and ignore writes.
+register is 32 bits wide. Unused bits read 0 and ignore writes. All twelve
+address bits are decoded, so an address that is not a multiple of four is
+unmapped, as is every address not listed below.
 
-==========  ================  ======  ===========  ================================
-address     name              access  reset        fields
-==========  ================  ======  ===========  ================================
-0x000       ``CTRL``          RW      0x0000_0000  [0] ``probe_en``
-0x004       ``STATUS``        RO/W1C  see below    [0] ``idle``, [1] ``mbist_running``,
-                                                   [2] ``line_error`` (W1C),
-                                                   [3] ``scan_pending``,
-                                                   [13:8] ``frame`` (current frame)
-0x008       ``FRAME_HEIGHT``  RW      0x0000_0000  [15:0] lines a frame, 0 for no limit
-0x00C       ``DROP_COUNT``    RO      0x0000_0000  [15:0] lines dropped past the height,
-                                                   saturating at 0xFFFF
-0x010       ``MBIST_CTRL``    WO      --           [0] ``start``, [1] ``abort``; reads 0
-0x014       ``MBIST_STATUS``  RO      0x0000_0000  [0] ``running``, [1] ``done``,
-                                                   [2] ``aborted``, [15:8] ``fail``
-                                                   (bit b for bank b)
-0x100+4i    ``RULE[i]``       WO      0x0000_0000  [7:0] minimum, i = 0 to 15; reads 0
-==========  ================  ======  ===========  ================================
+==========  ================  =======  ===========  ================================
+address     name              access   reset        fields
+==========  ================  =======  ===========  ================================
+0x000       ``CTRL``          RW       0x0000_0000  [0] ``probe_en``
+0x004       ``STATUS``        RO, W1C  0x0000_3F01  [0] ``idle``, [1] ``mbist_running``,
+                                                    [2] ``line_error`` (W1C),
+                                                    [3] ``scan_pending``,
+                                                    [13:8] ``frame``
+0x008       ``FRAME_HEIGHT``  RW       0x0000_0000  [15:0] lines a frame, 0 for no limit
+0x00C       ``DROP_COUNT``    RO       0x0000_0000  [15:0] lines dropped past the height
+0x010       ``MBIST_CTRL``    WO       --           [0] ``start``, [1] ``abort``
+0x014       ``MBIST_STATUS``  RO       0x0000_0000  [0] ``running``, [1] ``done``,
+                                                    [2] ``aborted``, [15:8] ``fail``
+                                                    (bit b for bank b)
+0x100+4i    ``RULE[i]``       WO       0x0000_0000  [7:0] minimum, i = 0 to 15
+==========  ================  =======  ===========  ================================
 
-``STATUS`` reads 0x0000_3F01 after a core reset: idle, no error, and frame 63,
-the number before the first frame.
+The reset value of ``STATUS`` is idle, no error and frame 63, the number before
+the first frame. The write-only registers read 0. The reset value of
+``RULE[i]`` is that of the rule tables in the partitions, which a core reset
+clears.
 
 ``CTRL.probe_en``
   While 0 the scanner deals no edge pixel. It pauses at the next edge pixel and
@@ -153,10 +160,20 @@ the number before the first frame.
 ``STATUS.idle``
   1 when no probe is in flight: no edge pixel has been dealt without finishing,
   every strip buffer is empty, every partition reports ``stat_idle`` and no
-  record waits in the merger. Edge pixels that the scanner has marked but not
-  dealt do not count, so a scanner paused by ``probe_en`` = 0 lets ``idle`` rise
-  and a rule write through. The bit is registered and follows the design by two
-  cycles.
+  record waits in the merger or at ``viol_valid``. Edge pixels that the scanner
+  has marked but not dealt do not count, so a scanner paused by ``probe_en`` = 0
+  lets ``idle`` rise and a rule write through. The bit is registered and
+  follows the design by one cycle.
+
+``STATUS.mbist_running``
+  The same bit as ``MBIST_STATUS.running``.
+
+``STATUS.line_error``
+  Set when a line ends early (``pix_sol`` or ``pix_sof`` before 128 beats) or
+  runs long (a 129th beat without ``pix_sol``). Lines are checked from the first
+  ``pix_sof`` on, including lines dropped past the height, but the beats that
+  the writer drops while it waits for ``pix_sof`` are not. Writing 1 to bit 2
+  clears it.
 
 ``STATUS.scan_pending``
   1 while the scanner holds an edge pixel that it has not dealt, or a complete
@@ -164,39 +181,82 @@ the number before the first frame.
   ``idle`` is 1 and ``scan_pending`` is 0. A frame that has not reached its
   height keeps its last twelve lines pending until the next ``pix_sof``.
 
-``STATUS.line_error``
-  Set when a line ends early (``pix_sol`` or ``pix_sof`` before 128 beats) or
-  runs long (a 129th beat without ``pix_sol``). Writing 1 clears it. If a new
-  error and the clearing write meet at one edge, the bit stays set.
+``STATUS.frame``
+  The number of the frame in progress (see Frame numbers).
 
 ``FRAME_HEIGHT``
   A frame ends after this many lines or at the next ``pix_sof``, whichever comes
   first. Lines past the height are dropped, with ``pix_ready`` high, until the
-  next ``pix_sof``, and each dropped line adds one to ``DROP_COUNT``. A write
-  takes effect at the next ``pix_sof``.
+  next ``pix_sof``. A write takes effect at the next ``pix_sof``.
+
+``DROP_COUNT``
+  Each line dropped past the height adds one, up to 0xFFFF, where the count
+  stops. The ``pix_sof`` that ends the drop adds nothing, and neither do the
+  beats that the writer drops while it waits for ``pix_sof``. Only a core reset
+  clears the count.
 
 ``RULE[i]``
   Entry i = 2d is the minimum width on axis d and i = 2d + 1 the minimum gap on
   axis d. A measurement below its minimum is a violation, so a minimum of 0
-  reports nothing. One write goes to all four partitions. A rule write is
-  accepted only while ``CTRL.probe_en`` is 0 and ``STATUS.idle`` is 1. Otherwise
-  it answers SLVERR and changes nothing.
+  reports nothing. One write goes to all four partitions, and bits 31:8 are
+  ignored. A rule write is accepted only while ``CTRL.probe_en`` is 0 and
+  ``STATUS.idle`` is 1.
 
 ``MBIST_CTRL``
-  Writing ``start`` = 1 begins a march test, as described under MBIST below. A
-  start written while ``running`` is 1 is ignored (OKAY). Writing ``abort`` = 1
-  while running stops the test and sets ``aborted``. A write with both bits set
-  is taken as an abort. An abort that arrives after the last operation of the
-  pass has been issued is ignored, and the pass ends with ``done`` set.
+  Writing ``start`` = 1 with ``abort`` = 0 begins a pass (see MBIST) and clears
+  ``done``, ``aborted`` and ``fail``. It is ignored while ``running`` is 1.
+  Writing ``abort`` = 1 stops a running pass and sets ``aborted``, and is
+  ignored while ``running`` is 0. A write with both bits set is taken as an
+  abort alone, and a write of 0 does nothing.
 
 ``MBIST_STATUS``
-  ``running`` is 1 from the accepted start until the pass ends or aborts.
-  ``done`` is set when a full pass ends, and ``fail`` bit b is set when any read
-  of bank b returned other than the expected word. A start clears ``done``,
-  ``aborted`` and ``fail``. Bank b passed when ``done`` is 1 and ``fail[b]`` is 0.
+  ``running`` is 1 from the cycle after an accepted start until the pass ends
+  or aborts. ``done`` is set when a full pass ends. ``fail`` bit b is set when
+  a read of bank b returned other than the expected word on either port, and
+  holds its final value once ``running`` is 0. Bank b passed when ``done`` is 1
+  and ``fail[b]`` is 0. After an abort, ``fail`` covers only the reads made
+  before the abort took effect.
 
-Unmapped addresses answer SLVERR. A read of them returns 0, and a write to
-them changes nothing.
+Every transfer answers OKAY or SLVERR as below. The conditions are those held
+just before the access edge (see AXI behaviour). A transfer that meets a core
+reset is described under Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - response
+     - effect
+   * - read of a mapped register
+     - OKAY
+     - the register's value
+   * - read of an unmapped address
+     - SLVERR
+     - ``s_axi_rdata`` is 0
+   * - write with ``s_axi_wstrb`` other than 0xF, at any address
+     - SLVERR
+     - nothing changes
+   * - write of ``CTRL`` or ``FRAME_HEIGHT``
+     - OKAY
+     - the register takes the data
+   * - write of ``STATUS``
+     - OKAY
+     - bit 2 = 1 clears ``line_error``, and the other bits are ignored
+   * - write of ``DROP_COUNT`` or ``MBIST_STATUS``
+     - OKAY
+     - nothing changes
+   * - write of ``MBIST_CTRL``
+     - OKAY
+     - as under ``MBIST_CTRL``, also when the start or abort is ignored
+   * - write of ``RULE[i]`` while ``probe_en`` is 0 and ``idle`` is 1
+     - OKAY
+     - entry i of all four partitions takes bits 7:0
+   * - write of ``RULE[i]`` while ``probe_en`` is 1 or ``idle`` is 0
+     - SLVERR
+     - nothing changes
+   * - write of an unmapped address
+     - SLVERR
+     - nothing changes
 
 AXI behaviour
 -------------
@@ -208,14 +268,17 @@ AXI behaviour
   integration errors.
 * One transfer is handled at a time. A write is accepted when ``s_axi_awvalid``
   and ``s_axi_wvalid`` are both high, and ``s_axi_awready`` and ``s_axi_wready``
-  rise together for that one cycle. If a write and a read are both presented at
-  one edge, the write is taken first.
+  rise together for that one cycle. ``s_axi_arready`` is raised for a read in
+  the same way. A ready rises one ``axi_clk`` cycle after its valids at the
+  earliest, and the next transfer is accepted only after the response of the
+  last one has been taken.
 * The register access takes place at exactly one core edge, the one at which
   ``axi_clk_phase`` is high in the cycle after the AXI slave registered the
   request. A read returns the value held just before that edge, so an update that
   lands on the same edge is seen by the next read.
 * The response (``bvalid`` or ``rvalid``) rises two ``axi_clk`` cycles after the
-  transfer was accepted, and is held until ``bready`` or ``rready``.
+  transfer was accepted. It is held, with ``bresp`` or with ``rresp`` and
+  ``rdata`` unchanged, until ``bready`` or ``rready``.
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while either
   reset is active at its synchronizer output.
 
@@ -250,15 +313,42 @@ pin.
 MBIST
 -----
 
-A start first stops the writer (``pix_ready`` low) and the scanner, waits until
-``STATUS.idle`` is 1, and then switches the collars of all eight banks to the
-controller, with both chip selects of every bank high for one cycle on each
-side of the switch. The controller runs March C- on all banks in parallel:
-up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), where 0 is the
-all-zeros word and 1 the all-ones word. Every read reads the same address on
-both ports in the same cycle and checks both. One pass over 512 words is 5,120
-operations, and ``running`` falls within 6,000 core cycles of the start when
-the design was idle.
+A start holds the writer (``pix_ready`` low) and the scanner. After four
+cycles of held traffic, and once ``STATUS.idle`` is 1 and the read lanes are
+empty, the controller switches the collars of all eight banks to itself, with
+both chip selects of every bank high for one cycle on each side of the switch.
+It runs March C- on all banks in parallel: up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0), up(r0), where 0 is the all-zeros word and 1 the
+all-ones word. Every read reads the same address on both ports in the same
+cycle and checks both. A pass over 512 words is 5,120 operations.
+
+From an idle design a pass runs as below, in core edges after the register
+access A of the start. The specification's limit for the whole pass is 6,000
+cycles.
+
+=========  ==================================================================
+edge       event
+=========  ==================================================================
+A + 1      ``running`` rises
+A + 2      ``pix_ready`` falls, so a beat can still be taken at this edge
+A + 6      the collars switch to the controller
+A + 8      the banks take the first operation
+A + 5,127  the banks take the last operation
+A + 5,128  the collars switch back
+A + 5,129  ``running`` falls, ``done`` and the final ``fail`` bits are set, and
+           the line buffer is marked empty
+=========  ==================================================================
+
+With probes in flight, the switch waits until they have finished and their
+records have left at ``viol_valid``, so a start waits as long as
+``viol_ready`` stays low. An abort can end that wait.
+
+An abort takes effect at the edge after its register access. Before the
+collars have switched, ``running`` falls at that edge. After the switch, the
+chip selects go high there, the collars switch back at the next edge, and
+``running`` falls one edge later. An abort whose register access is at or
+after the edge at which the banks take the last operation (A + 5,127 above) is
+ignored, and the pass ends with ``done`` set.
 
 The march destroys the line buffer. At the end of a pass or an abort the buffer
 is marked empty, the frame in progress is closed, and the writer drops beats
@@ -268,27 +358,27 @@ before the start are delivered. No further record of that frame is produced.
 Where requests meet
 -------------------
 
-=========================================  =====================================
-requests                                   outcome
-=========================================  =====================================
-writer and scanner on port 0 of one bank   the writer wins, the scanner waits one
-                                           cycle; no data is lost
-probes and MBIST                           MBIST waits until every probe dealt
-                                           is finished; the scanner deals nothing
-                                           from the start on
-AXI write and a core-side update of one    ``STATUS.line_error``: a new error
-register at one edge                       wins over the clear. ``MBIST_STATUS``:
-                                           a start at the edge where a pass ends
-                                           is ignored, since ``running`` was
-                                           still 1
-rule write while probing is enabled or     SLVERR, nothing changes
-a probe is in flight
-status read at the edge it changes         returns the value before the change
-records of different partitions            order free (see Record order)
-unmapped address                           SLVERR; reads return 0
-write with ``s_axi_wstrb`` other than 0xF  SLVERR, nothing changes
-AXI write and read presented together      the write first, then the read
-=========================================  =====================================
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - writer and scanner on port 0 of one bank
+     - the writer wins and the scanner waits one cycle, so no data is lost
+   * - probes and an MBIST start
+     - MBIST waits for every probe dealt before the start, and the scanner
+       deals nothing from the start on
+   * - rule write while MBIST runs
+     - accepted or refused as under ``RULE[i]``, since MBIST does not touch the
+       rule tables
+   * - MBIST start at the edge where a pass ends
+     - ignored, since ``running`` was still 1
+   * - clearing write of ``STATUS.line_error`` and a new error at one edge
+     - the bit stays set
+   * - AXI write and read presented together
+     - the write first, then the read
+   * - records of different partitions
+     - order free (see Record order)
 
 Partition ports (``dalyra_probe``)
 ----------------------------------
@@ -334,9 +424,9 @@ Read lanes. A request names a row slot s and a word w. It reads bank s mod 8
 at address (s div 8) x 128 + w. Lane l carries only requests whose slot has
 s mod 4 = l, so lane l reaches banks l and l + 4 alone. Returns on a lane come
 back in request order, each exactly once, with ``lane_ret_valid`` high for one
-cycle. Without contention a return arrives five cycles after the request
-transfer. A partition keeps at most eight requests outstanding on a lane and
-always accepts a return.
+cycle. Without contention the latency is fixed, and the specification gives it
+under Pipeline. A partition keeps at most eight requests outstanding on a
+lane and always accepts a return.
 
 ``lane_req_ready`` and ``edge_ready`` are registered, and so is the top's
 ``rpt_ready``. A receiver that shows ready high must take a transfer at that

@@ -181,17 +181,37 @@ edge    where       what
 ======  ==========  =========================================================
 0       partition   lane request register drives ``lane_req_*``
 1       top strip   lane request buffer, two entries, registered ready
-1 to 2  top         per-bank round robin over the four lanes that reach the
-                    bank, address mux, collar mux, SRAM ``addr1`` and ``csb1``
-2 to 3  bank        SRAM read; ``dout1`` arrives after the falling edge and is
-                    captured in the bank read register at edge 3
-3 to 4  top         return mux, two banks into each lane, to the lane return
+2       centre gap  bank-side lane buffer beside banks l and l + 4, two
+                    entries, registered ready back to the strip
+2 to 3  centre gap  per-bank round robin over the four bank-side buffers that
+                    reach the bank, address mux, collar mux, SRAM ``addr1``
+                    and ``csb1``
+3 to 4  bank        SRAM read, with ``dout1`` after the falling edge, captured
+                    in the bank read register at edge 4
+4 to 5  top         return mux, two banks into each lane, to the lane return
                     register beside the partition
-5       partition   return register behind ``lane_ret_*``
+6       partition   return register behind ``lane_ret_*``
 ======  ==========  =========================================================
 
-A request that loses arbitration waits in its lane buffer, and the partition
-sees a later return, never a lost one.
+Without contention a read takes exactly six cycles, from edge 0 to edge 6, and
+a lane issues one read every cycle. A partition counts a read as outstanding
+from edge 0 to edge 7, so its limit of eight leaves an uncontended lane at
+full rate.
+
+Paths between a strip and the bank column run one way, from a register to a
+register. The request crosses from edge 1 to edge 2, and the ready of the
+bank-side buffer, which is a flop, crosses back in a cycle of its own. The
+round robin, the address mux and the SRAM pins stay beside the banks.
+
+A request that loses arbitration waits in its bank-side buffer. When that
+buffer is full the strip's buffer fills, and then ``lane_req_ready`` falls.
+Each buffer takes a transfer only in a cycle in which its registered ready is
+high, so a request moves on once and is never lost, and the partition sees a
+later return. While ``collar_select`` is high the round robin grants nothing,
+and MBIST switches the collars only when the lane buffers at both ends are
+empty. The bank-side buffers stand before the collar mux, so MBIST drives the
+SRAM pins as before, and in ``scan_mode`` the collar still holds both chip
+selects high.
 
 Clocks, resets and modes
 ------------------------
@@ -224,6 +244,56 @@ mode        clocks                         held by case analysis         timed
                                            1
 ==========  =============================  ============================  ==========================
 
+Clock plan
+----------
+
+Every flop, clock gate and SRAM clock pin, in both levels, is balanced to one
+latency at ss, about 4.9 ns, so that flat hold holds across the partition edge
+and the port registers on both sides of it sit within the skew that the port
+budgets leave. The cap is 5.5 ns at every sink. The partitions set the
+target: their pins are the farthest sinks from the root, and their own tree
+follows. The budget by segment, at ss, for the mean of a segment's sinks:
+
+=========================================  ========  =========================
+segment                                    budget    how
+=========================================  ========  =========================
+``core_clk`` pin to the first trunk        0.7 ns    root buffer at the pin,
+segment                                              head buffers beside it
+trunk to a partition's clock pin           1.7 ns    one clkbuf_16 a segment of
+                                                     up to 1,200 um, about
+                                                     0.6 ps a micron
+partition pin to its registers             2.6 ns    the partition's own tree,
+                                                     gates copied beside their
+                                                     registers, 2.9 ns at the
+                                                     latest register
+trunk to a region or bank tap              up to     as above, then pad cells
+                                           3.4 ns    at the tap to the target
+region tap to its registers                1.5 ns    tree below the tap, at
+                                                     most 200 sinks a region
+bank tap to its capture registers and      1.0 ns    tap, gate copy, registers
+SRAM clock pins
+=========================================  ========  =========================
+
+The latest sinks are the partitions' registers farthest from their pins, at
+2.4 + 2.9 = 5.3 ns, which leaves 0.2 ns under the cap.
+
+The root buffer at the mid-north pin drives a row of head buffers beside it,
+and each head the first buffers of up to four chains. Every tap and every
+partition pin has a chain of its own, so no trunk buffer drives more than
+one segment, and the partitions' chains start at the root itself. A chain
+runs level through the north region to the corridor nearest its end (the
+west strip, the centre gap or the east strip), down the corridor and level
+again to its end. Clock nets route on met3 to met5, and the estimates
+before routing assume those layers. The top's registers are split into
+regions of at most 200 sinks, each with a tap at its centre, and the tree
+builder builds only the trees below those taps. Each bank has two taps in
+its fence. Clock gates with more than 32 registers are copied, each copy
+beside its own group, so that a gated register sits one gate below its tap.
+The AXI clock gate keeps one instance, because ``axi_clk`` is created on its
+output. After the tree every group's mean latency is measured, and a group
+that arrives early gets pad cells at its tap until all groups agree within
+0.15 ns. No delay stands ahead of the whole tree.
+
 Memories
 --------
 
@@ -251,8 +321,12 @@ Every flip-flop is a scan flop. Clock gates are ``sky130_fd_sc_hd__sdlclkp_4``
 cells whose test enable is ``scan_en`` or ``scan_mode``. A chain holds at most
 1,400 flops, the tester's channel depth, and chains stay inside each partition
 instance. A partition has 4,330 flops after synthesis, so it needs four chains
-of about 1,080. The top's own logic has about 3,900 flops in three chains of
-about 1,300. With four partitions that is 19 chains at the top.
+of about 1,080. The top's own logic has about 4,500 flops with the bank-side
+lane buffers, more than three chains hold, so it has four chains of about
+1,120. With four partitions that is 20 chains at the top. ``scan_in[3:0]`` are
+the top's own chains, because the flow's chain stitcher numbers a level's
+chains from bit 0, and ``scan_in[19:4]`` the partitions', four each in
+partition order.
 
 MBIST is one controller at the top with a collar on every bank. All banks run
 in parallel, and every read operation reads the same address on both ports in
@@ -269,10 +343,13 @@ Throughput. A probe reads at most 25 rows of two words, 50 reads. The eight
 read ports give 8 words a cycle, so the line buffer bounds the design at about
 6.3 cycles a probe. Each partition has four lanes, and lane l takes the rows
 whose slot is l mod 4, at most 7 rows or 14 reads, so a partition needs at least
-14 cycles a probe for its fetch. The target of 16 cycles a probe for the four
-partitions together gives each partition 64 cycles. With ``RAY_UNITS`` = 8 a
-probe takes two passes of 12 steps, and the next probe is fetched while the
-rays walk the current one.
+14 cycles a probe for its fetch. The target of 32 cycles a probe for the four
+partitions together, at ``RAY_UNITS`` = 8, gives each partition 128 cycles. A
+probe then takes two passes of 12 steps, and the next probe is fetched while
+the rays walk the current one. The sixth cycle of the read path leaves a lane
+at one read a cycle and only delays the last word of each window, so it costs a
+partition at most one cycle a probe, a quarter of a cycle for the four
+together.
 
 Line buffer. The scanner needs lines c - 12 to c + 12, and the writer may run
 to N + 31, which is c + 19 when no probe is waiting. The writer can therefore
@@ -301,17 +378,44 @@ east edge face the centre gap. Rows alternate R0 and MX from the south, so the
 stand in two stacks beside the column, 30 um apart and centered on its height,
 the west pair R0 and the east pair MY, so that every partition's port edge
 faces the column. The strip of top logic beside each port edge holds its lane
-buffers and port registers. The read channels between bank rows 0 and 1 and
-rows 2 and 3 are 80 um wide, with soft blockages at their mouths. The middle
-channel, which carries port 0 of rows 1 and 2, is 122 um, and the strips are
-306 um and the centre gap 248 um wide, because about 1,300 nets cross the
-column's middle and only those corridors carry vertical wires there. Bank l
-and bank l + 4, the two banks of lane l, face each other across one read
-channel in one column, so the lane's return mux sits between their ``dout1``
-edges. Pixel input, writer and scanner are north of the
-column, and merger, AXI slave and MBIST controller south of it. The top routes
-met1 to met5, with its grid on met4 and met5 and macro grids joining the SRAM
-and partition supply pins.
+buffers and port registers. Pixel input, writer and scanner are north of the
+column's middle, and merger, AXI slave and MBIST controller south of it.
+
+The widths come from routing, because only the strips and the centre gap
+carry vertical wires past the column, and about 1,300 nets cross its middle.
+The floorplan script prints them with the derivation:
+
+================  ========  ==================================================
+corridor          width     reason
+================  ========  ==================================================
+strip             361.1 um  strip logic beside 791.5 um of port edge
+centre gap        690.0 um  100 route tiles: 990 nets crossed the gap's middle
+                            against 1,260 vertical tracks at 70 tiles
+read channel      100.0 um  ``dout1`` of two banks and the return wires
+port 0 channel    180.0 um  port 0 of two banks and the wires between the
+                            partition stacks and the gap
+================  ========  ==================================================
+
+Each bank wrapper's cells (the collar muxes, both capture registers and their
+clock gates) stand in an exclusive region of rows beside the SRAM pins. The
+region is a band of 8 rows along the port 0 edge, a band of 6 rows along the
+``dout1`` edge, and boxes 25 um wide beside the side-edge pins (``addr0[8:2]``,
+``csb0``, ``web0`` and ``clk0`` on one side, ``addr1[6:2]`` and ``csb1`` on
+the other). Between the bands the channels have no rows and carry wires only,
+because cells there were joined by buffers straight over the neighboring bank.
+A buffer that repair or the tree inserts on a bank's own net, inside its
+region, joins the region. Repeaters of other nets stay outside it.
+
+Each read port, the bank-side lane buffers, round robins and return muxes of
+banks l and l + 4, stands in a region of the centre gap level with the read
+channel between them, since the placer is not timing driven and would draw it
+toward the strips. The region keeps 100 um from the banks' side boxes, where
+the nets from the strips leave the channels for the gap. The scanner has a region in the gap at the port 0 channel,
+where it meets the port 0 registers of all eight banks, and the merger one
+south of the column near its pins.
+
+The top routes met1 to met5, with its grid on met4 and met5 and macro grids
+joining the SRAM and partition supply pins.
 
 Top utilization counts standard cells, taps, banks and partitions by their
 outlines over the core, as the flow's ``CORE_UTILIZATION`` does. The floorplan

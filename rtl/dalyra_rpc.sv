@@ -1,4 +1,4 @@
-// Dalyra-RPC top level: line buffer, edge scanner, read crossbar and four probe partitions.
+// Dalyra-RPC top level: line buffer, edge scanner, read ports and four probe partitions.
 module dalyra_rpc (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -35,8 +35,8 @@ module dalyra_rpc (
 
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [18:0] scan_in,
-  output logic [18:0] scan_out
+  input  logic [19:0] scan_in,
+  output logic [19:0] scan_out
 );
 
   // CLOCKS AND RESETS
@@ -79,6 +79,7 @@ module dalyra_rpc (
   logic [7:0]   mbist_fail;
   logic         buffer_clear;
   logic         lanes_idle;
+  logic [3:0]   read_port_idle;
 
   // BANKS
   logic [7:0]   port0_csb;
@@ -117,9 +118,9 @@ module dalyra_rpc (
 
   // STRIPS, 4 bits or fields a partition
   logic [15:0]  request_valid;
-  logic [79:0]  request_slot;
-  logic [111:0] request_word;
-  logic [15:0]  request_grant;
+  logic [15:0]  request_high;
+  logic [143:0] request_address;
+  logic [15:0]  request_ready;
   logic [15:0]  return_valid;
   logic [511:0] return_data;
   logic [3:0]   report_valid;
@@ -501,22 +502,77 @@ module dalyra_rpc (
     .bist_wdata    (bist_wdata)
   );
 
-  // READ CROSSBAR
-  dalyra_read_crossbar u_read_crossbar (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
-    .collar_select (collar_select),
-    .request_valid (request_valid),
-    .request_slot  (request_slot),
-    .request_word  (request_word),
-    .request_grant (request_grant),
-    .port1_csb     (port1_csb),
-    .port1_addr    (port1_addr),
-    .bank_rdata    (bank_rdata1),
-    .return_valid  (return_valid),
-    .return_data   (return_data),
-    .lanes_idle    (lanes_idle)
+  // READ PORTS
+  // Read port l serves lane l of every partition and banks l and l + 4.
+  dalyra_read_port u_read_port_0 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_reset_n),
+    .collar_select   (collar_select),
+    .request_valid   ({request_valid[12], request_valid[8], request_valid[4], request_valid[0]}),
+    .request_ready   ({request_ready[12], request_ready[8], request_ready[4], request_ready[0]}),
+    .request_high    ({request_high[12], request_high[8], request_high[4], request_high[0]}),
+    .request_address ({request_address[116:108], request_address[80:72],
+                       request_address[44:36], request_address[8:0]}),
+    .port1_csb       ({port1_csb[4], port1_csb[0]}),
+    .port1_addr      ({port1_addr[44:36], port1_addr[8:0]}),
+    .bank_rdata      ({bank_rdata1[159:128], bank_rdata1[31:0]}),
+    .return_valid    ({return_valid[12], return_valid[8], return_valid[4], return_valid[0]}),
+    .return_data     ({return_data[415:384], return_data[287:256], return_data[159:128], return_data[31:0]}),
+    .lanes_idle      (read_port_idle[0])
   );
+
+  dalyra_read_port u_read_port_1 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_reset_n),
+    .collar_select   (collar_select),
+    .request_valid   ({request_valid[13], request_valid[9], request_valid[5], request_valid[1]}),
+    .request_ready   ({request_ready[13], request_ready[9], request_ready[5], request_ready[1]}),
+    .request_high    ({request_high[13], request_high[9], request_high[5], request_high[1]}),
+    .request_address ({request_address[125:117], request_address[89:81],
+                       request_address[53:45], request_address[17:9]}),
+    .port1_csb       ({port1_csb[5], port1_csb[1]}),
+    .port1_addr      ({port1_addr[53:45], port1_addr[17:9]}),
+    .bank_rdata      ({bank_rdata1[191:160], bank_rdata1[63:32]}),
+    .return_valid    ({return_valid[13], return_valid[9], return_valid[5], return_valid[1]}),
+    .return_data     ({return_data[447:416], return_data[319:288], return_data[191:160], return_data[63:32]}),
+    .lanes_idle      (read_port_idle[1])
+  );
+
+  dalyra_read_port u_read_port_2 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_reset_n),
+    .collar_select   (collar_select),
+    .request_valid   ({request_valid[14], request_valid[10], request_valid[6], request_valid[2]}),
+    .request_ready   ({request_ready[14], request_ready[10], request_ready[6], request_ready[2]}),
+    .request_high    ({request_high[14], request_high[10], request_high[6], request_high[2]}),
+    .request_address ({request_address[134:126], request_address[98:90],
+                       request_address[62:54], request_address[26:18]}),
+    .port1_csb       ({port1_csb[6], port1_csb[2]}),
+    .port1_addr      ({port1_addr[62:54], port1_addr[26:18]}),
+    .bank_rdata      ({bank_rdata1[223:192], bank_rdata1[95:64]}),
+    .return_valid    ({return_valid[14], return_valid[10], return_valid[6], return_valid[2]}),
+    .return_data     ({return_data[479:448], return_data[351:320], return_data[223:192], return_data[95:64]}),
+    .lanes_idle      (read_port_idle[2])
+  );
+
+  dalyra_read_port u_read_port_3 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_reset_n),
+    .collar_select   (collar_select),
+    .request_valid   ({request_valid[15], request_valid[11], request_valid[7], request_valid[3]}),
+    .request_ready   ({request_ready[15], request_ready[11], request_ready[7], request_ready[3]}),
+    .request_high    ({request_high[15], request_high[11], request_high[7], request_high[3]}),
+    .request_address ({request_address[143:135], request_address[107:99],
+                       request_address[71:63], request_address[35:27]}),
+    .port1_csb       ({port1_csb[7], port1_csb[3]}),
+    .port1_addr      ({port1_addr[71:63], port1_addr[35:27]}),
+    .bank_rdata      ({bank_rdata1[255:224], bank_rdata1[127:96]}),
+    .return_valid    ({return_valid[15], return_valid[11], return_valid[7], return_valid[3]}),
+    .return_data     ({return_data[511:480], return_data[383:352], return_data[255:224], return_data[127:96]}),
+    .lanes_idle      (read_port_idle[3])
+  );
+
+  assign lanes_idle = &read_port_idle;
 
   // REPORT MERGER
   dalyra_merger u_merger (
@@ -558,9 +614,9 @@ module dalyra_rpc (
     .stat_done       (stat_done[0]),
     .stat_idle       (stat_idle[0]),
     .request_valid   (request_valid[3:0]),
-    .request_slot    (request_slot[19:0]),
-    .request_word    (request_word[27:0]),
-    .request_grant   (request_grant[3:0]),
+    .request_high    (request_high[3:0]),
+    .request_address (request_address[35:0]),
+    .request_ready   (request_ready[3:0]),
     .return_valid    (return_valid[3:0]),
     .return_data     (return_data[127:0]),
     .deal_valid      (deal_valid && deal_partition == 2'd0),
@@ -608,9 +664,9 @@ module dalyra_rpc (
     .stat_done       (stat_done[1]),
     .stat_idle       (stat_idle[1]),
     .request_valid   (request_valid[7:4]),
-    .request_slot    (request_slot[39:20]),
-    .request_word    (request_word[55:28]),
-    .request_grant   (request_grant[7:4]),
+    .request_high    (request_high[7:4]),
+    .request_address (request_address[71:36]),
+    .request_ready   (request_ready[7:4]),
     .return_valid    (return_valid[7:4]),
     .return_data     (return_data[255:128]),
     .deal_valid      (deal_valid && deal_partition == 2'd1),
@@ -658,9 +714,9 @@ module dalyra_rpc (
     .stat_done       (stat_done[2]),
     .stat_idle       (stat_idle[2]),
     .request_valid   (request_valid[11:8]),
-    .request_slot    (request_slot[59:40]),
-    .request_word    (request_word[83:56]),
-    .request_grant   (request_grant[11:8]),
+    .request_high    (request_high[11:8]),
+    .request_address (request_address[107:72]),
+    .request_ready   (request_ready[11:8]),
     .return_valid    (return_valid[11:8]),
     .return_data     (return_data[383:256]),
     .deal_valid      (deal_valid && deal_partition == 2'd2),
@@ -708,9 +764,9 @@ module dalyra_rpc (
     .stat_done       (stat_done[3]),
     .stat_idle       (stat_idle[3]),
     .request_valid   (request_valid[15:12]),
-    .request_slot    (request_slot[79:60]),
-    .request_word    (request_word[111:84]),
-    .request_grant   (request_grant[15:12]),
+    .request_high    (request_high[15:12]),
+    .request_address (request_address[143:108]),
+    .request_ready   (request_ready[15:12]),
     .return_valid    (return_valid[15:12]),
     .return_data     (return_data[511:384]),
     .deal_valid      (deal_valid && deal_partition == 2'd3),
@@ -760,8 +816,8 @@ module dalyra_rpc (
     .stat_idle      (stat_idle[0]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[6:3]),
-    .scan_out       (scan_out[6:3])
+    .scan_in        (scan_in[7:4]),
+    .scan_out       (scan_out[7:4])
   );
 
   dalyra_probe u_probe_1 (
@@ -791,8 +847,8 @@ module dalyra_rpc (
     .stat_idle      (stat_idle[1]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[10:7]),
-    .scan_out       (scan_out[10:7])
+    .scan_in        (scan_in[11:8]),
+    .scan_out       (scan_out[11:8])
   );
 
   dalyra_probe u_probe_2 (
@@ -822,8 +878,8 @@ module dalyra_rpc (
     .stat_idle      (stat_idle[2]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[14:11]),
-    .scan_out       (scan_out[14:11])
+    .scan_in        (scan_in[15:12]),
+    .scan_out       (scan_out[15:12])
   );
 
   dalyra_probe u_probe_3 (
@@ -853,11 +909,24 @@ module dalyra_rpc (
     .stat_idle      (stat_idle[3]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[18:15]),
-    .scan_out       (scan_out[18:15])
+    .scan_in        (scan_in[19:16]),
+    .scan_out       (scan_out[19:16])
   );
 
-  // The top's own chains are stitched after synthesis.
-  assign scan_out[2:0] = 3'b000;
+  // LANE CHECKER
+  // Simulation only, since synthesis reads the checker as an empty module.
+  dalyra_lane_checker u_lane_checker (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_reset_n),
+    .lane_req_valid (lane_req_valid),
+    .lane_req_ready (lane_req_ready),
+    .lane_req_slot  (lane_req_slot),
+    .lane_req_word  (lane_req_word),
+    .lane_ret_valid (lane_ret_valid),
+    .lane_ret_data  (lane_ret_data)
+  );
+
+  // The top's own chains, bits 3 to 0, are stitched after synthesis.
+  assign scan_out[3:0] = 4'b0000;
 
 endmodule

@@ -27,11 +27,11 @@ module dalyra_strip (
   input  logic         stat_done,
   input  logic         stat_idle,
 
-  // Crossbar side
+  // Read port side
   output logic [3:0]   request_valid,
-  output logic [19:0]  request_slot,
-  output logic [27:0]  request_word,
-  input  logic [3:0]   request_grant,
+  output logic [3:0]   request_high,     // for bank l + 4, else bank l
+  output logic [35:0]  request_address,  // 9 bits a lane
+  input  logic [3:0]   request_ready,    // ready of the bank-side buffers
   input  logic [3:0]   return_valid,
   input  logic [127:0] return_data,
 
@@ -77,16 +77,16 @@ module dalyra_strip (
   // LANE REQUESTS
   for (genvar l = 0; l < 4; l++) begin : g_lane
     dalyra_skid_buffer #(
-      .WIDTH (12)
+      .WIDTH (10)
     ) u_request_buffer (
       .core_clk   (core_clk),
       .core_rst_n (core_rst_n),
       .in_valid   (lane_req_valid[l]),
       .in_ready   (lane_req_ready[l]),
-      .in_data    ({lane_req_slot[5*l +: 5], lane_req_word[7*l +: 7]}),
+      .in_data    ({lane_req_slot[5*l + 2], lane_req_slot[5*l + 3 +: 2], lane_req_word[7*l +: 7]}),
       .out_valid  (request_valid[l]),
-      .out_ready  (request_grant[l]),
-      .out_data   ({request_slot[5*l +: 5], request_word[7*l +: 7]})
+      .out_ready  (request_ready[l]),
+      .out_data   ({request_high[l], request_address[9*l +: 9]})
     );
   end
 
@@ -185,5 +185,25 @@ module dalyra_strip (
   assign dealt_line = dealt_store[dealt_read];
 
   assign idle = !edge_valid && !report_valid && stat_idle_seen && !dealt_valid;
+
+  // LANE CHECK
+  // Lane l carries only slots s with s mod 4 = l, so the two low bits of the
+  // slot go no further than this check. Until the first reset the partition's
+  // registers hold whatever a netlist simulation starts them with, and the
+  // synchronized reset may read high, so the check waits for a reset.
+`ifndef SYNTHESIS
+  bit lane_check_armed = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    lane_check_armed <= 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    for (int l = 0; l < 4; l++) begin
+      assert (!lane_check_armed || !core_rst_n || !lane_req_valid[l] || lane_req_slot[5*l +: 2] == 2'(l))
+        else $error("%m: lane %0d requests slot %0d", l, lane_req_slot[5*l +: 5]);
+    end
+  end
+`endif
 
 endmodule

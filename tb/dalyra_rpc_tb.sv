@@ -63,8 +63,6 @@ module dalyra_rpc_tb;
   wire [1:0] s_axi_rresp;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [18:0] scan_in = '0;
-  wire [18:0] scan_out;
 
   dalyra_rpc dut (
     .core_clk      (core_clk),
@@ -98,8 +96,9 @@ module dalyra_rpc_tb;
     .s_axi_rresp   (s_axi_rresp),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
+    // tied off at the design's own width
+    .scan_in       ('0),
+    .scan_out      ()
   );
 
   // ERRORS
@@ -406,6 +405,7 @@ module dalyra_rpc_tb;
   bit axi_reset_on_accept = 1'b0;     // drop axi_rst_n there, and give up the response
   longint write_response_axi = -1;    // axi edge of the last bvalid handshake
   longint read_accept_axi = -1;       // axi edge of the last read acceptance
+  longint access_delay = -1;          // least core edges from presenting a transfer to its register access
 
   function automatic int axi_response_delay();
     axi_random = next_random(axi_random);
@@ -413,6 +413,12 @@ module dalyra_rpc_tb;
       return 0;
     end
     return int'(axi_random % (response_delay_max + 1));
+  endfunction
+
+  function automatic void note_access_delay(input longint delay);
+    if (access_delay < 0 || delay < access_delay) begin
+      access_delay = delay;
+    end
   endfunction
 
   // Acceptance is judged at the sample point ahead of an axi edge, and the reset hooks fire there.
@@ -433,6 +439,7 @@ module dalyra_rpc_tb;
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, output longint access_edge);
+    longint present_edge;
     longint accept_axi;
     longint accept_core;
     bit abandon;
@@ -443,6 +450,7 @@ module dalyra_rpc_tb;
     response = NO_RESPONSE;
     access_edge = -1;
     axi_drive_point();
+    present_edge = core_edges;
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = address;
     s_axi_wvalid = 1'b1;
@@ -451,6 +459,9 @@ module dalyra_rpc_tb;
     waited = 0;
     forever begin
       axi_sample_point();
+      if (waited == 0 && (s_axi_awready || s_axi_wready)) begin
+        fail($sformatf("write to 0x%03h: awready or wready high in the axi cycle in which the valids rose", address));
+      end
       if (s_axi_awready && s_axi_wready) begin
         break;
       end
@@ -465,6 +476,7 @@ module dalyra_rpc_tb;
     end
     axi_accepted(accept_axi, accept_core, abandon);
     access_edge = accept_core + 2;
+    note_access_delay(access_edge - present_edge);
     countdown = axi_response_delay();
     axi_drive_point();
     s_axi_awvalid = 1'b0;
@@ -482,6 +494,9 @@ module dalyra_rpc_tb;
     waited = 0;
     forever begin
       axi_sample_point();
+      if (waited == 0 && (s_axi_awready || s_axi_wready)) begin
+        fail($sformatf("write to 0x%03h: awready or wready high for more than the accepting cycle", address));
+      end
       if (s_axi_bvalid) begin
         if (!seen) begin
           if (axi_edges + 1 != accept_axi + 3) begin
@@ -520,6 +535,7 @@ module dalyra_rpc_tb;
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                           output longint access_edge);
+    longint present_edge;
     longint accept_axi;
     longint accept_core;
     bit abandon;
@@ -531,11 +547,15 @@ module dalyra_rpc_tb;
     data = '0;
     access_edge = -1;
     axi_drive_point();
+    present_edge = core_edges;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = address;
     waited = 0;
     forever begin
       axi_sample_point();
+      if (waited == 0 && s_axi_arready) begin
+        fail($sformatf("read of 0x%03h: arready high in the axi cycle in which arvalid rose", address));
+      end
       if (s_axi_arready) begin
         break;
       end
@@ -549,6 +569,7 @@ module dalyra_rpc_tb;
     end
     axi_accepted(accept_axi, accept_core, abandon);
     access_edge = accept_core + 2;
+    note_access_delay(access_edge - present_edge);
     read_accept_axi = accept_axi;
     countdown = axi_response_delay();
     axi_drive_point();
@@ -564,6 +585,9 @@ module dalyra_rpc_tb;
     waited = 0;
     forever begin
       axi_sample_point();
+      if (waited == 0 && s_axi_arready) begin
+        fail($sformatf("read of 0x%03h: arready high for more than the accepting cycle", address));
+      end
       if (s_axi_rvalid) begin
         if (!seen) begin
           if (axi_edges + 1 != accept_axi + 3) begin
@@ -646,6 +670,61 @@ module dalyra_rpc_tb;
     end
   endtask
 
+  // PLANNED ACCESSES
+  // An idle slave takes a transfer the least delay seen so far after it is presented. Accesses
+  // fall on axi edges, so the target is even.
+  task automatic present_for_access(input longint target, input string label, output bit planned);
+    longint present_edge;
+    present_edge = target - access_delay;
+    planned = 1'b0;
+    if (access_delay < 0 || present_edge % 2 != 0 || present_edge <= core_edges) begin
+      fail($sformatf("%s: no register access can be planned at core edge %0d from edge %0d", label, target, core_edges));
+      return;
+    end
+    while (core_edges < present_edge - 1) begin
+      drive_point();
+    end
+    planned = 1'b1;
+  endtask
+
+  task automatic write_at(input logic [11:0] address, input logic [31:0] data, input longint target, input string label,
+                          output logic [1:0] response);
+    longint access_edge;
+    bit planned;
+    response = NO_RESPONSE;
+    present_for_access(target, label, planned);
+    if (planned) begin
+      axi_write(address, data, 4'hF, response, access_edge);
+      if (access_edge != target) begin
+        fail($sformatf("%s: the write reached the registers at core edge %0d, not at the planned %0d", label, access_edge,
+                       target));
+      end
+    end
+  endtask
+
+  task automatic read_at(input logic [11:0] address, input longint target, input string label, output logic [31:0] data,
+                         output logic [1:0] response);
+    longint access_edge;
+    bit planned;
+    response = NO_RESPONSE;
+    data = '0;
+    present_for_access(target, label, planned);
+    if (planned) begin
+      axi_read(address, data, response, access_edge);
+      if (access_edge != target) begin
+        fail($sformatf("%s: the read reached the registers at core edge %0d, not at the planned %0d", label, access_edge,
+                       target));
+      end
+    end
+  endtask
+
+  // even core edge distance or more ahead
+  function automatic longint access_edge_after(input longint distance);
+    longint target;
+    target = core_edges + distance;
+    return target + (target % 2);
+  endfunction
+
   // PIXEL SOURCE
   int gap_percent = 0;            // chance of a short pause ahead of a beat
   int long_gap_percent = 0;       // chance of a long pause
@@ -715,6 +794,20 @@ module dalyra_rpc_tb;
     send_beat(beat, sent);
   endtask
 
+  // a beat to be taken at core edge at
+  task automatic send_beat_at(input logic [33:0] beat, input longint at, output bit on_time);
+    bit sent;
+    on_time = 1'b0;
+    if (at < core_edges + 2) begin
+      return;
+    end
+    while (core_edges < at - 1) begin
+      drive_point();
+    end
+    send_beat(beat, sent);
+    on_time = sent && last_accept_edge == at;
+  endtask
+
   // Streams beats first .. first + count - 1 of the loaded case, with pauses as set above.
   task automatic send_case(input int first = 0, input int count = -1);
     int last;
@@ -764,6 +857,21 @@ module dalyra_rpc_tb;
       send_repeated({2'b00, 32'h0}, 127);
     end
   endtask
+
+  // A frame of one line, space but for one copper pixel at x = DOT_X. Rays that stay on the
+  // line find a width of 1 and no gap, so with RULE[0] alone above 1 the pixel gives one record.
+  localparam int DOT_X = 100;
+
+  task automatic send_dot_frame();
+    send_word({2'b11, 32'h0});
+    send_repeated({2'b00, 32'h0}, DOT_X / 32 - 1);
+    send_repeated({2'b00, 32'(1) << (DOT_X % 32)}, 1);
+    send_repeated({2'b00, 32'h0}, 127 - DOT_X / 32);
+  endtask
+
+  function automatic logic [47:0] dot_record();
+    return {16'h0, 12'(DOT_X), 4'h0, 8'h01, 2'b00, 6'(sof_count - 1)};
+  endfunction
 
   // RECORD SINK
   localparam int SINK_READY = 0;
@@ -980,9 +1088,9 @@ module dalyra_rpc_tb;
   endtask
 
   // CONFIGURATION
-  task automatic program_rules(input logic [1:0] want = OKAY);
+  task automatic program_rules(input logic [1:0] want = OKAY, input logic [31:0] upper = 32'h0);
     for (int i = 0; i < 16; i++) begin
-      write_register(RULE_ADDRESS + 12'(4 * i), info[5 + i], want);
+      write_register(RULE_ADDRESS + 12'(4 * i), info[5 + i] | {upper[31:8], 8'h00}, want);
     end
   endtask
 
@@ -1414,6 +1522,11 @@ module dalyra_rpc_tb;
   // MBIST FAULTS
   // The SRAM model reads the same plusargs and makes the named banks faulty.
   logic [7:0] faulty_banks = 8'h00;
+  int stuck_bank = -1;
+  int stuck_address = 0;
+  int coupling_bank = -1;
+  int coupling_aggressor = 0;
+  int coupling_victim = 0;
 
   task automatic read_fault_plusargs();
     string text;
@@ -1424,6 +1537,8 @@ module dalyra_rpc_tb;
     if ($value$plusargs("sram_fault=%s", text)) begin
       if ($sscanf(text, "%d,%d,%d", bank, first, second) == 3 && bank >= 0 && bank < 8) begin
         faulty_banks[bank] = 1'b1;
+        stuck_bank = bank;
+        stuck_address = first;
       end else begin
         fail($sformatf("+sram_fault=%s does not name a bank, an address and a bit", text));
       end
@@ -1431,6 +1546,9 @@ module dalyra_rpc_tb;
     if ($value$plusargs("sram_coupling=%s", text)) begin
       if ($sscanf(text, "%d,%d,%d,%d", bank, first, second, third) == 4 && bank >= 0 && bank < 8) begin
         faulty_banks[bank] = 1'b1;
+        coupling_bank = bank;
+        coupling_aggressor = first;
+        coupling_victim = second;
       end else begin
         fail($sformatf("+sram_coupling=%s does not name a bank, two addresses and a bit", text));
       end
@@ -1441,10 +1559,98 @@ module dalyra_rpc_tb;
     return {16'h0, faulty_banks, 8'h02};
   endfunction
 
+  // March C- on the faulty bit of one bank: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+  // down(r1,w0), up(r0). Returns the number, from 0, of the first operation that reads other
+  // than the expected value, or -1.
+  function automatic int first_failing_read(input int bank);
+    bit stored [512];
+    bit value;
+    int number;
+    int address;
+    int operations;
+    number = 0;
+    for (int element = 0; element < 6; element++) begin
+      operations = (element == 0 || element == 5) ? 1 : 2;
+      for (int step = 0; step < 512; step++) begin
+        address = (element == 3 || element == 4) ? 511 - step : step;
+        for (int operation = 0; operation < operations; operation++) begin
+          if (element > 0 && operation == 0) begin
+            value = stored[address] && !(bank == stuck_bank && address == stuck_address);
+            if (value != (element == 2 || element == 4)) begin
+              return number;
+            end
+          end else begin
+            value = (element == 1 || element == 3);
+            if (bank == coupling_bank && address == coupling_aggressor && !stored[address] && value) begin
+              stored[coupling_victim] = 1'b0;
+            end
+            stored[address] = value;
+          end
+          number = number + 1;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // After an abort, fail covers only the reads made before the abort took effect, at the edge
+  // after its access. Operation n is taken at A + 8 + n, so one abort takes effect just ahead of
+  // the first read that finds a fault and another just after it.
+  task automatic mbist_abort_around_fault(input string label);
+    logic [1:0] response;
+    logic [31:0] status;
+    logic [31:0] again;
+    logic [7:0] failed;
+    longint start_edge;
+    longint last_running_edge;
+    longint end_edge;
+    longint first;
+    longint offset;
+    first = -1;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (faulty_banks[bank] && first_failing_read(bank) >= 0) begin
+        if (first < 0 || 8 + first_failing_read(bank) < first) begin
+          first = 8 + first_failing_read(bank);
+        end
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("%s: no faulty bank fails a read of the march", label));
+      return;
+    end
+    for (int after = 0; after < 2; after++) begin
+      offset = after ? first + first % 2 : first - 1 - (first - 1) % 2;
+      failed = '0;
+      for (int bank = 0; bank < 8; bank++) begin
+        failed[bank] = faulty_banks[bank] && first_failing_read(bank) >= 0 && 8 + first_failing_read(bank) < offset + 1;
+      end
+      axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
+      if (response != OKAY) begin
+        fail($sformatf("%s: start answered %s", label, response_name(response)));
+      end
+      write_at(MBIST_CTRL_ADDRESS, 32'h2, start_edge + offset, label, response);
+      if (response != OKAY) begin
+        fail($sformatf("%s: abort answered %s", label, response_name(response)));
+      end
+      mbist_wait(start_edge + offset, 32, label, status, last_running_edge, end_edge);
+      $display("%s: abort at A + %0d, with the first failing read at A + %0d", label, offset, first);
+      if (status != {16'h0, failed, 8'h04}) begin
+        fail($sformatf("%s: MBIST_STATUS 0x%08h after an abort at A + %0d, expected 0x%08h, the first failing read being at A + %0d",
+                       label, status, offset, {16'h0, failed, 8'h04}, first));
+      end
+      wait_cycles(40);
+      read_register(MBIST_STATUS_ADDRESS, again);
+      if (again != status) begin
+        fail($sformatf("%s: MBIST_STATUS moved from 0x%08h to 0x%08h after the pass", label, status, again));
+      end
+    end
+  endtask
+
   // A pass from an idle design: start, check that the start cleared the old result, wait for
-  // the end and check its length and result.
+  // the end and check its length and result. With rule_response OKAY the case's rules are
+  // written while the pass runs, and with SLVERR 0xFF is offered to every entry.
   task automatic mbist_pass(input string label, output longint start_edge, output longint last_running_edge,
-                            output longint end_edge);
+                            output longint end_edge, input logic [1:0] rule_response = NO_RESPONSE);
     logic [1:0] response;
     logic [31:0] status;
     axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
@@ -1453,6 +1659,15 @@ module dalyra_rpc_tb;
     end
     check_register(MBIST_STATUS_ADDRESS, 32'h0000_0001, {label, ": MBIST_STATUS just after the start"});
     check_register(STATUS_ADDRESS, 32'h2, {label, ": STATUS.mbist_running"}, 32'h2);
+    if (rule_response == OKAY) begin
+      check_register(STATUS_ADDRESS, 32'h1, {label, ": STATUS.idle ahead of the rule writes"}, 32'h1);
+    end
+    if (rule_response != NO_RESPONSE) begin
+      for (int i = 0; i < 16; i++) begin
+        write_register(RULE_ADDRESS + 12'(4 * i), (rule_response == OKAY) ? info[5 + i] : 32'hFF, rule_response);
+      end
+      check_register(MBIST_STATUS_ADDRESS, 32'h0000_0001, {label, ": MBIST_STATUS after the rule writes"});
+    end
     mbist_wait(start_edge, MBIST_LIMIT, label, status, last_running_edge, end_edge);
     if (end_edge - start_edge > MBIST_LIMIT) begin
       fail($sformatf("%s: running fell %0d core cycles after the start, over %0d", label, end_edge - start_edge,
@@ -1476,7 +1691,6 @@ module dalyra_rpc_tb;
     logic [31:0] status;
     watchdog_limit = 60000;
     load_case("small");
-    program_rules();
     write_register(FRAME_HEIGHT_ADDRESS, info[0], OKAY);
     $display("mbist: banks 0x%02h are faulty", faulty_banks);
 
@@ -1491,7 +1705,7 @@ module dalyra_rpc_tb;
       end
       begin
         wait_cycles(20);
-        mbist_pass("mbist", start_edge, last_running_edge, end_edge);
+        mbist_pass("mbist", start_edge, last_running_edge, end_edge, OKAY);
         wait_cycles(24);
         stream_stop = 1'b1;
       end
@@ -1511,15 +1725,20 @@ module dalyra_rpc_tb;
       fail("mbist: no beat was taken after the pass, where the writer drops beats with pix_ready high");
     end
     check_register(STATUS_ADDRESS, 32'h0, "mbist: STATUS.mbist_running after the pass", 32'h2);
+    write_register(MBIST_CTRL_ADDRESS, 32'h2, OKAY);
+    check_register(MBIST_STATUS_ADDRESS, mbist_passed(), "mbist: MBIST_STATUS after an abort while not running");
 
-    // The faults sit in words that the case leaves as space, so it runs as on good banks.
+    // The faults sit in words that the case leaves as space, so it runs as on good banks. Its
+    // rules are those written during the pass.
     write_register(CTRL_ADDRESS, 32'h1, OKAY);
     run_case("mbist");
     check_register(MBIST_STATUS_ADDRESS, mbist_passed(), "mbist: MBIST_STATUS after the case");
 
-    // a second pass after traffic, and the case once more
-    mbist_pass("mbist, second pass", start_edge, last_running_edge, end_edge);
+    // a second pass after traffic, refusing rule writes since probe_en is 1, and the case once more
+    mbist_pass("mbist, second pass", start_edge, last_running_edge, end_edge, SLVERR);
     run_case("mbist, after the second pass");
+
+    mbist_abort_around_fault("mbist, abort around a fault");
   endtask
 
   // Starts a pass from an idle design and aborts it about delay cycles after the start, which
@@ -1675,8 +1894,153 @@ module dalyra_rpc_tb;
     if (status != mbist_passed()) begin
       fail($sformatf("mbist_abort: MBIST_STATUS 0x%08h after the pass with a repeated start", status));
     end
+    write_register(MBIST_CTRL_ADDRESS, 32'h2, OKAY);
+    check_register(MBIST_STATUS_ADDRESS, mbist_passed(), "mbist_abort: MBIST_STATUS after an abort while not running");
+
+    // An abort at or after A + 5,127, where the banks take the last operation, is ignored.
+    // Accesses fall on axi edges, so A + 5,126 is the last that stops the pass.
+    for (int late = 0; late < 2; late++) begin
+      axi_write(MBIST_CTRL_ADDRESS, 32'h1, 4'hF, response, start_edge);
+      write_at(MBIST_CTRL_ADDRESS, 32'h2, start_edge + (late ? 5128 : 5126), "mbist_abort, last operation", response);
+      if (response != OKAY) begin
+        fail($sformatf("mbist_abort: abort at the last operation answered %s", response_name(response)));
+      end
+      mbist_wait(start_edge + 5126, 40, "mbist_abort, last operation", status, last_running_edge, end_edge);
+      if (status != (late ? mbist_passed() : 32'h0000_0004)) begin
+        fail($sformatf("mbist_abort: MBIST_STATUS 0x%08h after an abort at A + %0d, expected 0x%08h", status,
+                       late ? 5128 : 5126, late ? mbist_passed() : 32'h0000_0004));
+      end
+      write_register(MBIST_CTRL_ADDRESS, 32'h2, OKAY);
+      check_register(MBIST_STATUS_ADDRESS, status, "mbist_abort: MBIST_STATUS after an abort once the pass had ended");
+    end
 
     run_case("mbist_abort");
+  endtask
+
+  // A clear of line_error and a new error at one edge leave the bit set, and a read returns the
+  // value held before its access edge. An error lands a fixed number of edges after the beat
+  // that causes it, which the map leaves open. With the beat lead edges ahead of an access at A,
+  // a read at A shows the error if it landed before A, and a clear at A leaves it set if it
+  // landed at A or later, so at every lead exactly one of the two shows it.
+  localparam int COLLISION_LEADS = 10;
+
+  // The line in progress holds one beat, and the trial's beat with pix_sol ends it early. Lines
+  // come no faster than the scanner takes them, so the slot guard never holds pix_ready low.
+  task automatic line_error_trial(input int lead, input bit clearing, output bit shown);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint target;
+    bit on_time;
+    string label;
+    label = $sformatf("registers, %s with the error's beat %0d edges ahead", clearing ? "clear" : "read", lead);
+    shown = 1'b0;
+    wait_cycles(160);
+    write_register(STATUS_ADDRESS, 32'h4, OKAY);
+    check_register(STATUS_ADDRESS, 32'h0, {label, ": line_error ahead of the trial"}, 32'h4);
+    drive_point();
+    target = access_edge_after(24);
+    fork
+      begin
+        if (clearing) begin
+          write_at(STATUS_ADDRESS, 32'h4, target, label, response);
+        end else begin
+          read_at(STATUS_ADDRESS, target, label, data, response);
+          shown = data[2];
+        end
+        if (response != OKAY) begin
+          fail($sformatf("%s: answered %s", label, response_name(response)));
+        end
+      end
+      begin
+        send_beat_at({2'b01, 32'h0}, target - lead, on_time);
+        if (!on_time) begin
+          fail($sformatf("%s: the beat was taken at core edge %0d, not at the planned %0d", label, last_accept_edge,
+                         target - lead));
+        end
+      end
+    join
+    if (clearing) begin
+      wait_cycles(8);
+      read_register(STATUS_ADDRESS, data);
+      shown = data[2];
+    end
+  endtask
+
+  task automatic line_error_collisions();
+    bit read_shown [COLLISION_LEADS];
+    bit clear_shown [COLLISION_LEADS];
+    int landing;
+    landing = -1;
+    for (int lead = 0; lead < COLLISION_LEADS; lead++) begin
+      line_error_trial(lead, 1'b0, read_shown[lead]);
+      line_error_trial(lead, 1'b1, clear_shown[lead]);
+      if (read_shown[lead] == clear_shown[lead]) begin
+        fail($sformatf("registers: with the error's beat %0d edges ahead of the access, a read %s the error and a clear %s it set",
+                       lead, read_shown[lead] ? "showed" : "did not show", clear_shown[lead] ? "left" : "did not leave"));
+      end
+      if (read_shown[lead] && landing < 0) begin
+        landing = lead - 1;
+      end
+    end
+    if (landing < 0) begin
+      fail($sformatf("registers: no read showed line_error within %0d edges of its beat, so no clear met it", COLLISION_LEADS));
+    end else begin
+      $display("registers: line_error lands %0d edges after the beat that ends a line early", landing);
+    end
+    write_register(STATUS_ADDRESS, 32'h4, OKAY);
+    check_register(STATUS_ADDRESS, 32'h0, "registers: STATUS.line_error after the collisions", 32'h4);
+  endtask
+
+  // STATUS.idle follows the design by one cycle. The dot's record, held at viol_valid, is the
+  // last thing in flight, so with the record taken at edge E a read at E + 1 shows idle at 0 and
+  // one at E + 2 shows it at 1.
+  task automatic idle_lag_trial(input int lag);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint target;
+    longint start;
+    string label;
+    label = $sformatf("registers, STATUS.idle %0d edges after the last record", lag);
+    received.delete();
+    sink_mode = SINK_HOLD;
+    send_dot_frame();
+    start = core_edges;
+    while (!viol_valid && core_edges - start < RECORD_STALL_LIMIT) begin
+      drive_point();
+    end
+    if (!viol_valid) begin
+      fail({label, ": the dot gave no record"});
+      sink_mode = SINK_READY;
+      return;
+    end
+    wait_cycles(200);
+    check_register(STATUS_ADDRESS, 32'h0, {label, ": STATUS.idle while the record waits"}, 32'h1);
+    drive_point();
+    target = access_edge_after(24);
+
+    // The sink raises viol_ready at the drive point after the mode changes.
+    fork
+      read_at(STATUS_ADDRESS, target, label, data, response);
+      begin
+        while (core_edges < target - lag - 2) begin
+          sample_point();
+        end
+        sink_mode = SINK_READY;
+      end
+    join
+    if (response != OKAY) begin
+      fail($sformatf("%s: the read answered %s", label, response_name(response)));
+    end else if (last_record_edge != target - lag) begin
+      fail($sformatf("%s: the record was taken at core edge %0d, not at the planned %0d", label, last_record_edge,
+                     target - lag));
+    end else if (data[0] != (lag > 1)) begin
+      fail($sformatf("%s: the read at core edge %0d shows idle %b, with the record taken at %0d", label, target, data[0],
+                     last_record_edge));
+    end
+    wait_cycles(8);
+    if (received.size() != 1 || received[0] != dot_record()) begin
+      fail($sformatf("%s: %0d records, expected %s alone", label, received.size(), record_text(dot_record())));
+    end
   endtask
 
   task automatic test_registers();
@@ -1723,11 +2087,13 @@ module dalyra_rpc_tb;
     check_register(STATUS_ADDRESS, STATUS_RESET, "registers: STATUS after writing all ones");
     write_register(MBIST_CTRL_ADDRESS, 32'h0, OKAY);
     check_register(MBIST_STATUS_ADDRESS, 32'h0, "registers: MBIST_STATUS after writing 0 to MBIST_CTRL");
+    write_register(MBIST_CTRL_ADDRESS, 32'h2, OKAY);
+    check_register(MBIST_STATUS_ADDRESS, 32'h0, "registers: MBIST_STATUS after an abort while not running");
 
-    // The specification gives no response for a write to a read-only register, so only the value is checked.
-    axi_write(DROP_COUNT_ADDRESS, 32'hFFFF_FFFF, 4'hF, write_response, write_edge);
+    // read-only registers
+    write_register(DROP_COUNT_ADDRESS, 32'hFFFF_FFFF, OKAY);
     check_register(DROP_COUNT_ADDRESS, 32'h0, "registers: DROP_COUNT after a write");
-    axi_write(MBIST_STATUS_ADDRESS, 32'hFFFF_FFFF, 4'hF, write_response, write_edge);
+    write_register(MBIST_STATUS_ADDRESS, 32'hFFFF_FFFF, OKAY);
     check_register(MBIST_STATUS_ADDRESS, 32'h0, "registers: MBIST_STATUS after a write");
 
     // unmapped addresses
@@ -1745,8 +2111,30 @@ module dalyra_rpc_tb;
     write_register(12'h018, 32'h0000_4444, SLVERR);
     write_register(12'h800, 32'h0000_0001, SLVERR);
     write_register(12'h020, 32'h0000_0001, SLVERR);
+    write_register(12'h410, 32'h0000_0001, SLVERR);
+    write_register(12'h810, 32'h0000_0001, SLVERR);
+    write_register(12'hC10, 32'h0000_0001, SLVERR);
+
+    // addresses that are not a multiple of four
+    for (int offset = 1; offset < 4; offset++) begin
+      check_unmapped_read(CTRL_ADDRESS + 12'(offset));
+      check_unmapped_read(STATUS_ADDRESS + 12'(offset));
+      check_unmapped_read(FRAME_HEIGHT_ADDRESS + 12'(offset));
+      check_unmapped_read(DROP_COUNT_ADDRESS + 12'(offset));
+      check_unmapped_read(MBIST_CTRL_ADDRESS + 12'(offset));
+      check_unmapped_read(MBIST_STATUS_ADDRESS + 12'(offset));
+      check_unmapped_read(RULE_ADDRESS + 12'(offset));
+      check_unmapped_read(RULE_ADDRESS + 12'h03C + 12'(offset));
+      write_register(CTRL_ADDRESS + 12'(offset), 32'h0000_0001, SLVERR);
+      write_register(FRAME_HEIGHT_ADDRESS + 12'(offset), 32'h0000_1234, SLVERR);
+      write_register(MBIST_CTRL_ADDRESS + 12'(offset), 32'h0000_0001, SLVERR);
+      write_register(RULE_ADDRESS + 12'(offset), 32'h0000_00FF, SLVERR);
+    end
     check_register(FRAME_HEIGHT_ADDRESS, height, "registers: FRAME_HEIGHT after unmapped writes");
     check_register(CTRL_ADDRESS, 32'h0, "registers: CTRL after unmapped writes");
+    check_register(STATUS_ADDRESS, STATUS_RESET, "registers: STATUS after unmapped writes");
+    check_register(DROP_COUNT_ADDRESS, 32'h0, "registers: DROP_COUNT after unmapped writes");
+    check_register(MBIST_STATUS_ADDRESS, 32'h0, "registers: MBIST_STATUS after unmapped writes");
 
     // byte strobes other than 4'hF
     write_register(FRAME_HEIGHT_ADDRESS, 32'h0000_0F0F, SLVERR, 4'h0);
@@ -1780,9 +2168,14 @@ module dalyra_rpc_tb;
       fail($sformatf("registers: the read presented with a write returned 0x%08h, expected 0x00000321", data));
     end
 
-    // rule writes refused while probing is enabled, and with a partial wstrb or an alias address
+    // rule bits 31:8 ignored
     load_case("small");
-    program_rules();
+    program_rules(OKAY, 32'hA5C3_9600);
+    for (int i = 0; i < 16; i++) begin
+      check_register(RULE_ADDRESS + 12'(4 * i), 32'h0, $sformatf("registers: RULE[%0d] after a write", i));
+    end
+
+    // rule writes refused while probing is enabled, and with a partial wstrb or an alias address
     write_register(RULE_ADDRESS, 32'hFF, SLVERR, 4'h1);
     write_register(RULE_ADDRESS + 12'h004, 32'hFF, SLVERR, 4'h7);
     write_register(12'h140, 32'hFF, SLVERR);
@@ -1834,7 +2227,7 @@ module dalyra_rpc_tb;
     // with that line begun, somewhere in its 128 beats. Resuming loses no record.
     load_case("workload");
     write_register(CTRL_ADDRESS, 32'h0, OKAY);
-    program_rules();
+    program_rules(OKAY, 32'hFFFF_FF00);
     write_register(FRAME_HEIGHT_ADDRESS, info[0], OKAY);
     base = sof_count;
     received.delete();
@@ -1896,6 +2289,24 @@ module dalyra_rpc_tb;
     write_register(STATUS_ADDRESS, 32'h4, OKAY);
     value[2] = 1'b0;
     check_register(STATUS_ADDRESS, value, "registers: STATUS after clearing line_error", 32'hFFFF_FFF6);
+
+    // line ended early by pix_sol
+    send_word({2'b01, 32'h0});
+    wait_cycles(8);
+    check_register(STATUS_ADDRESS, 32'h4, "registers: STATUS.line_error after a line that pix_sol ended early", 32'h4);
+
+    // clears at unmapped addresses
+    write_register(12'h404, 32'h4, SLVERR);
+    write_register(12'h804, 32'h4, SLVERR);
+    for (int offset = 1; offset < 4; offset++) begin
+      write_register(STATUS_ADDRESS + 12'(offset), 32'hFFFF_FFFF, SLVERR);
+    end
+    check_register(STATUS_ADDRESS, 32'h4, "registers: STATUS.line_error after clearing writes to unmapped addresses", 32'h4);
+
+    // a clear and a new error at one edge
+    line_error_collisions();
+
+    // Each trial above left a line of one beat, which the next 128 beats make too long.
     for (int i = 1; i < 129; i++) begin
       send_word({2'b00, 32'h0});
     end
@@ -1908,6 +2319,30 @@ module dalyra_rpc_tb;
     if (received.size() != 0) begin
       fail($sformatf("registers: %0d records came from frames of space", received.size()));
     end
+
+    // a rule of 0x100 is a minimum of 0
+    write_register(CTRL_ADDRESS, 32'h0, OKAY);
+    for (int i = 0; i < 16; i++) begin
+      write_register(RULE_ADDRESS + 12'(4 * i), 32'h0000_0100, OKAY);
+    end
+    write_register(FRAME_HEIGHT_ADDRESS, 32'h1, OKAY);
+    write_register(CTRL_ADDRESS, 32'h1, OKAY);
+    received.delete();
+    send_dot_frame();
+    wait_processed(20000, "registers, dot");
+    wait_cycles(DRAIN_CYCLES);
+    if (received.size() != 0) begin
+      fail($sformatf("registers: %0d records with every rule written 0x00000100, first %s", received.size(),
+                     record_text(received[0])));
+    end
+
+    // STATUS.idle
+    write_register(CTRL_ADDRESS, 32'h0, OKAY);
+    write_register(RULE_ADDRESS, 32'hFFFF_FF02, OKAY);
+    write_register(CTRL_ADDRESS, 32'h1, OKAY);
+    idle_lag_trial(1);
+    idle_lag_trial(2);
+    wait_idle(20000, "registers, dot");
 
     response_delay_max = 0;
   endtask

@@ -54,8 +54,8 @@ module four_state_tb;
   wire [1:0] s_axi_rresp;
   logic scan_en;
   logic scan_mode;
-  logic [18:0] scan_in;
-  wire [18:0] scan_out;
+  logic [19:0] scan_in;
+  wire [19:0] scan_out;
 
   dalyra_rpc dut (
     .core_clk      (core_clk),
