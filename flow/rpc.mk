@@ -38,8 +38,9 @@ RPC_FLOORPLAN_HOOKS := $(RPC_BUILD)/floorplan.json \
   $(addprefix flow/dalyra_rpc/,macro_place.tcl io.tcl pdn.tcl power_pins.tcl) \
   flow/common/scan_replace.tcl flow/common/dft_config.tcl
 RPC_PLACE_HOOKS := flow/dalyra_rpc/detail_place.tcl flow/dalyra_rpc/scan_stitch.tcl \
-  flow/common/scan_stitch.tcl flow/common/tie_padding.tcl
-RPC_CTS_HOOKS := flow/dalyra_rpc/cts.tcl flow/dalyra_rpc/post_cts.tcl flow/common/post_cts.tcl flow/common/legalize.tcl
+  flow/common/scan_stitch.tcl flow/common/tie_padding.tcl flow/dalyra_rpc/fence_strays.tcl
+RPC_CTS_HOOKS := flow/dalyra_rpc/cts.tcl flow/dalyra_rpc/post_cts.tcl flow/common/post_cts.tcl flow/common/legalize.tcl \
+  flow/common/clock_gate_clones.tcl
 RPC_GRT_HOOKS := flow/dalyra_rpc/global_route.tcl flow/dalyra_rpc/grt_stage.tcl
 rpc_restart = for hook in $(2); do \
   if [ -f $(1) ] && [ $$hook -nt $(1) ]; then echo "$$hook changed, redoing $(notdir $(1))"; rm -f $(1); fi; \
@@ -97,6 +98,39 @@ rpc-grt: rpc-cts
 
 rpc-final: rpc-grt
 	$(RPC_ORFS) finish
+
+# ABSTRACT
+# The top's views are written as the partition's are, by
+# flow/common/abstract.tcl from the routed database, one corner a session,
+# and without driving cells (flow/dalyra_rpc/abstract.sdc). The banks have a
+# typical view only: the slow and fast sessions read the flow's copies of it,
+# which the SDC derates by 10% each way, and the typical session the kit's
+# view itself. It takes the routed database as it is; make rpc-final first.
+# RPC_ABSTRACT_DIR puts the views and logs in a folder of their own, beside a
+# link to the database named by RPC_ABSTRACT_ODB.
+.PHONY: rpc-abstract
+RPC_ABSTRACT_ODB ?= $(RPC_BUILD)/results/6_final.odb
+RPC_ABSTRACT_DIR ?= $(RPC_BUILD)
+RPC_TYP_LIB_FILES = $(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(RPC_SRAM)_TT_1p8V_25C.lib $(RPC_PROBE_VIEWS)/dalyra_probe_typ.lib
+
+rpc-abstract: $(RPC_ABSTRACT_DIR)/abstract.6_final
+
+$(RPC_ABSTRACT_DIR)/abstract.6_final: $(RPC_ABSTRACT_ODB)
+	rm -f $@ $(RPC_ABSTRACT_DIR)/results/dalyra_rpc.lef $(RPC_ABSTRACT_DIR)/results/dalyra_rpc_*.lib
+	mkdir -p $(RPC_ABSTRACT_DIR)/results
+	test $< -ef $(RPC_ABSTRACT_DIR)/results/6_final.odb || ln -s $(abspath $<) $(RPC_ABSTRACT_DIR)/results/6_final.odb
+	for corner in fast slow typ; do \
+	  $(RPC_ORFS) run WORK_HOME=$(abspath $(RPC_ABSTRACT_DIR)) RESULTS_DIR=$(abspath $(RPC_ABSTRACT_DIR))/results LOG_DIR=$(abspath $(RPC_ABSTRACT_DIR))/logs \
+	    REPORTS_DIR=$(abspath $(RPC_ABSTRACT_DIR))/reports OBJECTS_DIR=$(abspath $(RPC_ABSTRACT_DIR))/objects \
+	    RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_SOURCE=6_final ABSTRACT_CORNER=$$corner CORNERS=$$corner TYP_LIB_FILES="$(RPC_TYP_LIB_FILES)" \
+	    SDC_FILE=$(abspath flow/dalyra_rpc/abstract.sdc) && \
+	  sed -i "1s/^library (dalyra_rpc)/library (dalyra_rpc_$$corner)/" $(RPC_ABSTRACT_DIR)/results/dalyra_rpc_$$corner.lib \
+	  || exit 1; \
+	done
+	test -s $(RPC_ABSTRACT_DIR)/results/dalyra_rpc.lef
+	touch $@
 
 rpc-clean:
 	rm -rf $(RPC_BUILD)

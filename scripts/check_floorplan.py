@@ -35,8 +35,10 @@ def flow_settings(config):
     return settings
 
 
-def dump(odb, json_path):
+def dump(odb, json_path, plan=None):
     env = dict(os.environ, LAYOUT_ODB=str(odb), LAYOUT_JSON=str(json_path))
+    if plan is not None:
+        env["LAYOUT_PLAN"] = str(plan)
     result = subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts/dump_layout.tcl")],
                             env=env, capture_output=True, text=True)
     if result.returncode != 0 or not Path(json_path).exists():
@@ -46,6 +48,11 @@ def dump(odb, json_path):
 
 def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def inside(box, outer):
+    return box[0] >= outer[0] - 0.01 and box[1] >= outer[1] - 0.01 and box[2] <= outer[2] + 0.01 \
+        and box[3] <= outer[3] + 0.01
 
 
 def centre(box):
@@ -177,9 +184,20 @@ def check_rpc(layout, settings, faults):
             channel = [max(lower["box"][0], upper["box"][0]), lower["box"][3],
                        min(lower["box"][2], upper["box"][2]), upper["box"][1]]
             rows = [row for row in layout["rows"]
-                    if row[0] < channel[2] and row[2] > channel[0] and row[1] < channel[3] and row[3] > channel[1]]
+                    if row[0] < channel[2] and row[2] > channel[0] and row[1] < channel[3] and row[3] > channel[1]
+                    and not any(inside([max(row[0], channel[0]), row[1], min(row[2], channel[2]), row[3]], box)
+                                for fence in layout["fences"] for box in fence["boxes"])]
             if rows:
-                faults.append(f"{len(rows)} rows in the channel between {lower['name']} and {upper['name']}")
+                faults.append(f"{len(rows)} rows outside the bank fences in the channel between {lower['name']}"
+                              f" and {upper['name']}")
+    fences = {fence["name"]: fence for fence in layout["fences"]}
+    for bank in banks:
+        index = re.search(r"u_bank_(\d+)", bank["name"]).group(1)
+        fence = fences.get(f"bank_{index}")
+        if fence is None or fence["members"] == 0:
+            faults.append(f"{bank['name']} has no fence with its cells")
+        elif fence["foreign"]:
+            faults.append(f"{fence['foreign']} cells of other logic stand in fence bank_{index}")
     used = utilization(layout)
     if not 40.0 <= used <= 55.0:
         faults.append(f"utilization {used:.1f}% is far from the 45% start")
@@ -232,6 +250,17 @@ def self_test(level, layout, settings):
     open_supply = copy.deepcopy(layout)
     open_supply["open_supplies"] = 1
     bad_inputs.append(("a supply pin on no net", open_supply, settings))
+    if level == "dalyra_rpc" and layout.get("fences"):
+        intruded = copy.deepcopy(layout)
+        intruded["fences"][0]["foreign"] = 1
+        bad_inputs.append(("a cell of other logic in a bank fence", intruded, settings))
+        row_in_channel = copy.deepcopy(layout)
+        banks = sorted((macro["box"] for macro in layout["macros"] if macro["master"].startswith("sky130_sram")),
+                       key=lambda box: (box[0], box[1]))
+        lower, upper = banks[0], banks[1]
+        middle = (lower[3] + upper[1]) / 2
+        row_in_channel["rows"].append([lower[0], middle - 1.36, lower[2], middle + 1.36])
+        bad_inputs.append(("a row in a bank channel outside the fences", row_in_channel, settings))
     bad_inputs.append(("one more routing layer", layout, dict(settings, MAX_ROUTING_LAYER="met5" if level == "dalyra_probe" else "met4")))
     missed = [name for name, bad, bad_settings in bad_inputs if not run(level, bad, bad_settings)]
     for name in missed:
@@ -251,7 +280,11 @@ def main():
         print(f"FAIL: {odb} does not exist")
         return 1
     json_path = ROOT / f"build/{arguments.level}/floorplan_check.json"
-    layout = dump(odb, json_path)
+    plan = odb.parent.parent / "floorplan.json"
+    if arguments.level == "dalyra_rpc" and not plan.exists():
+        print(f"FAIL: {plan} does not exist")
+        return 1
+    layout = dump(odb, json_path, plan if arguments.level == "dalyra_rpc" else None)
     settings = flow_settings(config)
 
     faults = run(arguments.level, layout, settings)

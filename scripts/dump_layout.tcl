@@ -93,6 +93,67 @@ foreach row [$block getRows] {
 }
 lappend out "\"rows\": \[[join $rows {, }]\]"
 
+# FENCES
+# Each bank fence of the floorplan plan, the cells that carry it as their
+# property, and the other cells that stand in it.
+set fences {}
+if {[info exists ::env(LAYOUT_PLAN)]} {
+    package require json
+    set channel [open $::env(LAYOUT_PLAN)]
+    set plan [json::json2dict [read $channel]]
+    close $channel
+    foreach entry [dict get $plan fences] {
+        set name [dict get $entry name]
+        set boxes [dict get $entry boxes]
+        set members 0
+        set foreign 0
+        set sram_cells [dict create]
+        set sram [$block findInst "u_bank_[dict get $entry bank]/u_sram"]
+        if {$sram ne "NULL"} {
+            foreach iterm [$sram getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    dict set sram_cells [$other getInst] 1
+                }
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+                continue
+            }
+            set property [odb::dbStringProperty_find $inst bank_fence]
+            if {$property ne "NULL" && [$property getValue] eq $name} {
+                incr members
+                continue
+            }
+            # The bank's own wrapper cells and the buffers on its SRAM's nets
+            # are no other logic.
+            if {[string match "u_bank_[dict get $entry bank]/*" [$inst getName]] || [dict exists $sram_cells $inst]} {
+                continue
+            }
+            if {[regexp {tapvpwrvgnd|fill|decap|diode} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            foreach fence_box $boxes {
+                lassign $fence_box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    incr foreign
+                    break
+                }
+            }
+        }
+        set box_text [lmap fence_box $boxes { format {[%s]} [join $fence_box {, }] }]
+        lappend fences "{\"name\": \"$name\", \"members\": $members, \"foreign\": $foreign, \"boxes\": \[[join $box_text {, }]\]}"
+    }
+}
+lappend out "\"fences\": \[[join $fences {, }]\]"
+
 # SCAN CHAINS
 set chains {}
 set dft [$block getDft]

@@ -37,50 +37,50 @@ lib = { slow = "build/dalyra_rpc/probe/dalyra_probe_slow.lib", typical = "build/
 # limit that no cell meets. They are held to the SDC's 0.5 ns instead.
 [[timing.macro_pin]]
 name = [
-  "u_bank_0.u_sram/addr0[0]", "u_bank_0.u_sram/addr0[1]", "u_bank_0.u_sram/addr0[2]", "u_bank_0.u_sram/addr0[3]",
-  "u_bank_0.u_sram/addr0[4]", "u_bank_0.u_sram/addr0[5]", "u_bank_0.u_sram/addr0[6]", "u_bank_0.u_sram/addr0[7]",
-  "u_bank_0.u_sram/addr0[8]", "u_bank_0.u_sram/addr1[0]", "u_bank_0.u_sram/addr1[1]", "u_bank_0.u_sram/addr1[2]",
-  "u_bank_0.u_sram/addr1[3]", "u_bank_0.u_sram/addr1[4]", "u_bank_0.u_sram/addr1[5]", "u_bank_0.u_sram/addr1[6]",
-  "u_bank_0.u_sram/addr1[7]", "u_bank_0.u_sram/addr1[8]", "u_bank_0.u_sram/wmask0[0]", "u_bank_0.u_sram/wmask0[1]",
-  "u_bank_0.u_sram/wmask0[2]", "u_bank_0.u_sram/wmask0[3]", "u_bank_1.u_sram/addr0[0]", "u_bank_1.u_sram/addr0[1]",
-  "u_bank_1.u_sram/addr0[2]", "u_bank_1.u_sram/addr0[3]", "u_bank_1.u_sram/addr0[4]", "u_bank_1.u_sram/addr0[5]",
-  "u_bank_1.u_sram/addr0[6]", "u_bank_1.u_sram/addr0[7]", "u_bank_1.u_sram/addr0[8]", "u_bank_1.u_sram/addr1[0]",
-  "u_bank_1.u_sram/addr1[1]", "u_bank_1.u_sram/addr1[2]", "u_bank_1.u_sram/addr1[3]", "u_bank_1.u_sram/addr1[4]",
-  "u_bank_1.u_sram/addr1[5]", "u_bank_1.u_sram/addr1[6]", "u_bank_1.u_sram/addr1[7]", "u_bank_1.u_sram/addr1[8]",
-  "u_bank_1.u_sram/wmask0[0]", "u_bank_1.u_sram/wmask0[1]", "u_bank_1.u_sram/wmask0[2]", "u_bank_1.u_sram/wmask0[3]",
-  "u_bank_2.u_sram/addr0[0]", "u_bank_2.u_sram/addr0[1]", "u_bank_2.u_sram/addr0[2]", "u_bank_2.u_sram/addr0[3]",
-  "u_bank_2.u_sram/addr0[4]", "u_bank_2.u_sram/addr0[5]", "u_bank_2.u_sram/addr0[6]", "u_bank_2.u_sram/addr0[7]",
-  "u_bank_2.u_sram/addr0[8]", "u_bank_2.u_sram/addr1[0]", "u_bank_2.u_sram/addr1[1]", "u_bank_2.u_sram/addr1[2]",
-  "u_bank_2.u_sram/addr1[3]", "u_bank_2.u_sram/addr1[4]", "u_bank_2.u_sram/addr1[5]", "u_bank_2.u_sram/addr1[6]",
-  "u_bank_2.u_sram/addr1[7]", "u_bank_2.u_sram/addr1[8]", "u_bank_2.u_sram/wmask0[0]", "u_bank_2.u_sram/wmask0[1]",
-  "u_bank_2.u_sram/wmask0[2]", "u_bank_2.u_sram/wmask0[3]", "u_bank_3.u_sram/addr0[0]", "u_bank_3.u_sram/addr0[1]",
-  "u_bank_3.u_sram/addr0[2]", "u_bank_3.u_sram/addr0[3]", "u_bank_3.u_sram/addr0[4]", "u_bank_3.u_sram/addr0[5]",
-  "u_bank_3.u_sram/addr0[6]", "u_bank_3.u_sram/addr0[7]", "u_bank_3.u_sram/addr0[8]", "u_bank_3.u_sram/addr1[0]",
-  "u_bank_3.u_sram/addr1[1]", "u_bank_3.u_sram/addr1[2]", "u_bank_3.u_sram/addr1[3]", "u_bank_3.u_sram/addr1[4]",
-  "u_bank_3.u_sram/addr1[5]", "u_bank_3.u_sram/addr1[6]", "u_bank_3.u_sram/addr1[7]", "u_bank_3.u_sram/addr1[8]",
-  "u_bank_3.u_sram/wmask0[0]", "u_bank_3.u_sram/wmask0[1]", "u_bank_3.u_sram/wmask0[2]", "u_bank_3.u_sram/wmask0[3]",
-  "u_bank_4.u_sram/addr0[0]", "u_bank_4.u_sram/addr0[1]", "u_bank_4.u_sram/addr0[2]", "u_bank_4.u_sram/addr0[3]",
-  "u_bank_4.u_sram/addr0[4]", "u_bank_4.u_sram/addr0[5]", "u_bank_4.u_sram/addr0[6]", "u_bank_4.u_sram/addr0[7]",
-  "u_bank_4.u_sram/addr0[8]", "u_bank_4.u_sram/addr1[0]", "u_bank_4.u_sram/addr1[1]", "u_bank_4.u_sram/addr1[2]",
-  "u_bank_4.u_sram/addr1[3]", "u_bank_4.u_sram/addr1[4]", "u_bank_4.u_sram/addr1[5]", "u_bank_4.u_sram/addr1[6]",
-  "u_bank_4.u_sram/addr1[7]", "u_bank_4.u_sram/addr1[8]", "u_bank_4.u_sram/wmask0[0]", "u_bank_4.u_sram/wmask0[1]",
-  "u_bank_4.u_sram/wmask0[2]", "u_bank_4.u_sram/wmask0[3]", "u_bank_5.u_sram/addr0[0]", "u_bank_5.u_sram/addr0[1]",
-  "u_bank_5.u_sram/addr0[2]", "u_bank_5.u_sram/addr0[3]", "u_bank_5.u_sram/addr0[4]", "u_bank_5.u_sram/addr0[5]",
-  "u_bank_5.u_sram/addr0[6]", "u_bank_5.u_sram/addr0[7]", "u_bank_5.u_sram/addr0[8]", "u_bank_5.u_sram/addr1[0]",
-  "u_bank_5.u_sram/addr1[1]", "u_bank_5.u_sram/addr1[2]", "u_bank_5.u_sram/addr1[3]", "u_bank_5.u_sram/addr1[4]",
-  "u_bank_5.u_sram/addr1[5]", "u_bank_5.u_sram/addr1[6]", "u_bank_5.u_sram/addr1[7]", "u_bank_5.u_sram/addr1[8]",
-  "u_bank_5.u_sram/wmask0[0]", "u_bank_5.u_sram/wmask0[1]", "u_bank_5.u_sram/wmask0[2]", "u_bank_5.u_sram/wmask0[3]",
-  "u_bank_6.u_sram/addr0[0]", "u_bank_6.u_sram/addr0[1]", "u_bank_6.u_sram/addr0[2]", "u_bank_6.u_sram/addr0[3]",
-  "u_bank_6.u_sram/addr0[4]", "u_bank_6.u_sram/addr0[5]", "u_bank_6.u_sram/addr0[6]", "u_bank_6.u_sram/addr0[7]",
-  "u_bank_6.u_sram/addr0[8]", "u_bank_6.u_sram/addr1[0]", "u_bank_6.u_sram/addr1[1]", "u_bank_6.u_sram/addr1[2]",
-  "u_bank_6.u_sram/addr1[3]", "u_bank_6.u_sram/addr1[4]", "u_bank_6.u_sram/addr1[5]", "u_bank_6.u_sram/addr1[6]",
-  "u_bank_6.u_sram/addr1[7]", "u_bank_6.u_sram/addr1[8]", "u_bank_6.u_sram/wmask0[0]", "u_bank_6.u_sram/wmask0[1]",
-  "u_bank_6.u_sram/wmask0[2]", "u_bank_6.u_sram/wmask0[3]", "u_bank_7.u_sram/addr0[0]", "u_bank_7.u_sram/addr0[1]",
-  "u_bank_7.u_sram/addr0[2]", "u_bank_7.u_sram/addr0[3]", "u_bank_7.u_sram/addr0[4]", "u_bank_7.u_sram/addr0[5]",
-  "u_bank_7.u_sram/addr0[6]", "u_bank_7.u_sram/addr0[7]", "u_bank_7.u_sram/addr0[8]", "u_bank_7.u_sram/addr1[0]",
-  "u_bank_7.u_sram/addr1[1]", "u_bank_7.u_sram/addr1[2]", "u_bank_7.u_sram/addr1[3]", "u_bank_7.u_sram/addr1[4]",
-  "u_bank_7.u_sram/addr1[5]", "u_bank_7.u_sram/addr1[6]", "u_bank_7.u_sram/addr1[7]", "u_bank_7.u_sram/addr1[8]",
-  "u_bank_7.u_sram/wmask0[0]", "u_bank_7.u_sram/wmask0[1]", "u_bank_7.u_sram/wmask0[2]", "u_bank_7.u_sram/wmask0[3]"
+  "u_bank_0/u_sram/addr0[0]", "u_bank_0/u_sram/addr0[1]", "u_bank_0/u_sram/addr0[2]", "u_bank_0/u_sram/addr0[3]",
+  "u_bank_0/u_sram/addr0[4]", "u_bank_0/u_sram/addr0[5]", "u_bank_0/u_sram/addr0[6]", "u_bank_0/u_sram/addr0[7]",
+  "u_bank_0/u_sram/addr0[8]", "u_bank_0/u_sram/addr1[0]", "u_bank_0/u_sram/addr1[1]", "u_bank_0/u_sram/addr1[2]",
+  "u_bank_0/u_sram/addr1[3]", "u_bank_0/u_sram/addr1[4]", "u_bank_0/u_sram/addr1[5]", "u_bank_0/u_sram/addr1[6]",
+  "u_bank_0/u_sram/addr1[7]", "u_bank_0/u_sram/addr1[8]", "u_bank_0/u_sram/wmask0[0]", "u_bank_0/u_sram/wmask0[1]",
+  "u_bank_0/u_sram/wmask0[2]", "u_bank_0/u_sram/wmask0[3]", "u_bank_1/u_sram/addr0[0]", "u_bank_1/u_sram/addr0[1]",
+  "u_bank_1/u_sram/addr0[2]", "u_bank_1/u_sram/addr0[3]", "u_bank_1/u_sram/addr0[4]", "u_bank_1/u_sram/addr0[5]",
+  "u_bank_1/u_sram/addr0[6]", "u_bank_1/u_sram/addr0[7]", "u_bank_1/u_sram/addr0[8]", "u_bank_1/u_sram/addr1[0]",
+  "u_bank_1/u_sram/addr1[1]", "u_bank_1/u_sram/addr1[2]", "u_bank_1/u_sram/addr1[3]", "u_bank_1/u_sram/addr1[4]",
+  "u_bank_1/u_sram/addr1[5]", "u_bank_1/u_sram/addr1[6]", "u_bank_1/u_sram/addr1[7]", "u_bank_1/u_sram/addr1[8]",
+  "u_bank_1/u_sram/wmask0[0]", "u_bank_1/u_sram/wmask0[1]", "u_bank_1/u_sram/wmask0[2]", "u_bank_1/u_sram/wmask0[3]",
+  "u_bank_2/u_sram/addr0[0]", "u_bank_2/u_sram/addr0[1]", "u_bank_2/u_sram/addr0[2]", "u_bank_2/u_sram/addr0[3]",
+  "u_bank_2/u_sram/addr0[4]", "u_bank_2/u_sram/addr0[5]", "u_bank_2/u_sram/addr0[6]", "u_bank_2/u_sram/addr0[7]",
+  "u_bank_2/u_sram/addr0[8]", "u_bank_2/u_sram/addr1[0]", "u_bank_2/u_sram/addr1[1]", "u_bank_2/u_sram/addr1[2]",
+  "u_bank_2/u_sram/addr1[3]", "u_bank_2/u_sram/addr1[4]", "u_bank_2/u_sram/addr1[5]", "u_bank_2/u_sram/addr1[6]",
+  "u_bank_2/u_sram/addr1[7]", "u_bank_2/u_sram/addr1[8]", "u_bank_2/u_sram/wmask0[0]", "u_bank_2/u_sram/wmask0[1]",
+  "u_bank_2/u_sram/wmask0[2]", "u_bank_2/u_sram/wmask0[3]", "u_bank_3/u_sram/addr0[0]", "u_bank_3/u_sram/addr0[1]",
+  "u_bank_3/u_sram/addr0[2]", "u_bank_3/u_sram/addr0[3]", "u_bank_3/u_sram/addr0[4]", "u_bank_3/u_sram/addr0[5]",
+  "u_bank_3/u_sram/addr0[6]", "u_bank_3/u_sram/addr0[7]", "u_bank_3/u_sram/addr0[8]", "u_bank_3/u_sram/addr1[0]",
+  "u_bank_3/u_sram/addr1[1]", "u_bank_3/u_sram/addr1[2]", "u_bank_3/u_sram/addr1[3]", "u_bank_3/u_sram/addr1[4]",
+  "u_bank_3/u_sram/addr1[5]", "u_bank_3/u_sram/addr1[6]", "u_bank_3/u_sram/addr1[7]", "u_bank_3/u_sram/addr1[8]",
+  "u_bank_3/u_sram/wmask0[0]", "u_bank_3/u_sram/wmask0[1]", "u_bank_3/u_sram/wmask0[2]", "u_bank_3/u_sram/wmask0[3]",
+  "u_bank_4/u_sram/addr0[0]", "u_bank_4/u_sram/addr0[1]", "u_bank_4/u_sram/addr0[2]", "u_bank_4/u_sram/addr0[3]",
+  "u_bank_4/u_sram/addr0[4]", "u_bank_4/u_sram/addr0[5]", "u_bank_4/u_sram/addr0[6]", "u_bank_4/u_sram/addr0[7]",
+  "u_bank_4/u_sram/addr0[8]", "u_bank_4/u_sram/addr1[0]", "u_bank_4/u_sram/addr1[1]", "u_bank_4/u_sram/addr1[2]",
+  "u_bank_4/u_sram/addr1[3]", "u_bank_4/u_sram/addr1[4]", "u_bank_4/u_sram/addr1[5]", "u_bank_4/u_sram/addr1[6]",
+  "u_bank_4/u_sram/addr1[7]", "u_bank_4/u_sram/addr1[8]", "u_bank_4/u_sram/wmask0[0]", "u_bank_4/u_sram/wmask0[1]",
+  "u_bank_4/u_sram/wmask0[2]", "u_bank_4/u_sram/wmask0[3]", "u_bank_5/u_sram/addr0[0]", "u_bank_5/u_sram/addr0[1]",
+  "u_bank_5/u_sram/addr0[2]", "u_bank_5/u_sram/addr0[3]", "u_bank_5/u_sram/addr0[4]", "u_bank_5/u_sram/addr0[5]",
+  "u_bank_5/u_sram/addr0[6]", "u_bank_5/u_sram/addr0[7]", "u_bank_5/u_sram/addr0[8]", "u_bank_5/u_sram/addr1[0]",
+  "u_bank_5/u_sram/addr1[1]", "u_bank_5/u_sram/addr1[2]", "u_bank_5/u_sram/addr1[3]", "u_bank_5/u_sram/addr1[4]",
+  "u_bank_5/u_sram/addr1[5]", "u_bank_5/u_sram/addr1[6]", "u_bank_5/u_sram/addr1[7]", "u_bank_5/u_sram/addr1[8]",
+  "u_bank_5/u_sram/wmask0[0]", "u_bank_5/u_sram/wmask0[1]", "u_bank_5/u_sram/wmask0[2]", "u_bank_5/u_sram/wmask0[3]",
+  "u_bank_6/u_sram/addr0[0]", "u_bank_6/u_sram/addr0[1]", "u_bank_6/u_sram/addr0[2]", "u_bank_6/u_sram/addr0[3]",
+  "u_bank_6/u_sram/addr0[4]", "u_bank_6/u_sram/addr0[5]", "u_bank_6/u_sram/addr0[6]", "u_bank_6/u_sram/addr0[7]",
+  "u_bank_6/u_sram/addr0[8]", "u_bank_6/u_sram/addr1[0]", "u_bank_6/u_sram/addr1[1]", "u_bank_6/u_sram/addr1[2]",
+  "u_bank_6/u_sram/addr1[3]", "u_bank_6/u_sram/addr1[4]", "u_bank_6/u_sram/addr1[5]", "u_bank_6/u_sram/addr1[6]",
+  "u_bank_6/u_sram/addr1[7]", "u_bank_6/u_sram/addr1[8]", "u_bank_6/u_sram/wmask0[0]", "u_bank_6/u_sram/wmask0[1]",
+  "u_bank_6/u_sram/wmask0[2]", "u_bank_6/u_sram/wmask0[3]", "u_bank_7/u_sram/addr0[0]", "u_bank_7/u_sram/addr0[1]",
+  "u_bank_7/u_sram/addr0[2]", "u_bank_7/u_sram/addr0[3]", "u_bank_7/u_sram/addr0[4]", "u_bank_7/u_sram/addr0[5]",
+  "u_bank_7/u_sram/addr0[6]", "u_bank_7/u_sram/addr0[7]", "u_bank_7/u_sram/addr0[8]", "u_bank_7/u_sram/addr1[0]",
+  "u_bank_7/u_sram/addr1[1]", "u_bank_7/u_sram/addr1[2]", "u_bank_7/u_sram/addr1[3]", "u_bank_7/u_sram/addr1[4]",
+  "u_bank_7/u_sram/addr1[5]", "u_bank_7/u_sram/addr1[6]", "u_bank_7/u_sram/addr1[7]", "u_bank_7/u_sram/addr1[8]",
+  "u_bank_7/u_sram/wmask0[0]", "u_bank_7/u_sram/wmask0[1]", "u_bank_7/u_sram/wmask0[2]", "u_bank_7/u_sram/wmask0[3]"
 ]
 reason = "the SRAM view's 0.04 ns transition limit on address and mask pins is below any cell's output transition; the SDC's 0.5 ns design limit applies"
 

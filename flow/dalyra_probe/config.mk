@@ -72,9 +72,10 @@ export PRE_DETAIL_PLACE_TCL = $(PROBE_COMMON_DIR)/legalize.tcl
 # again with the tree built.
 export CLOCK_GATE_MASTER = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_GATE_GROUP = 32
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 120 \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 60
+# With sink clusters of 24 over 60 um as well (probe-10), leaf nets of 15
+# registers spread over 170 um were left without a leaf buffer: 211 ps of
+# clock slew at tt and port registers 0.45 ns early at ss.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROBE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PROBE_COMMON_DIR)/post_cts.tcl

@@ -1,6 +1,7 @@
 RPC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 RPC_FLOW_DIR := $(RPC_ROOT)/flow/dalyra_rpc
 export RPC_COMMON_DIR := $(RPC_ROOT)/flow/common
+export RPC_FLOW_DIR
 RPC_BUILD ?= $(RPC_ROOT)/build/dalyra_rpc
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
@@ -47,13 +48,19 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 # The AXI clock gate keeps its instance path, which the SDC names. The merger
 # keeps its own, so that the floorplan can hold it to a region near its pins,
 # and the scanner, so that it can be held to the middle of the bank column.
-export SYNTH_KEEP_MODULES = dalyra_strip dalyra_clock_gate dalyra_merger dalyra_scanner
+# Each bank wrapper keeps its collar and capture registers for its fence:
+# flattened, the eight banks' write data muxes merged into one set that drove
+# every bank's din0.
+# Each read port keeps its own, so that it can be held beside its two banks.
+export SYNTH_KEEP_MODULES = dalyra_strip dalyra_clock_gate dalyra_merger dalyra_scanner dalyra_bank \
+  dalyra_read_port
 
 # SCAN
 # Flops become scan flops in the floorplan and are stitched after a first
 # global placement.
 export SCAN_MAX_LENGTH = 1400
-export SCAN_MAX_CHAINS = 3
+# The bank-side lane buffers took the top past three chains of 1,400.
+export SCAN_MAX_CHAINS = 4
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_MODE_PORT = scan_mode
 export SCAN_IN_PATTERN = scan_in[{}]
@@ -80,21 +87,37 @@ export PLACE_DENSITY = 0.55
 # once the bank channels had no rows. The top has over 1.4 ns of slack after
 # placement, and the resizer still repairs slew and timing afterwards.
 export GPL_TIMING_DRIVEN = 0
+# With the bank fences the routability rounds diverged twice (GPL-0307 after
+# inflating cells by 139% and 23%, rpc-24 and rpc-25b). Congestion is judged
+# at global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 export PRE_DETAIL_PLACE_TCL = $(RPC_FLOW_DIR)/detail_place.tcl
+export PRE_LEGALIZE_TCL = $(RPC_FLOW_DIR)/fence_strays.tcl
 
 # CLOCK TREE
-# The partitions' clock pins carry their own tree's latency in the views, which
-# the tree builder balances against. Timing is repaired in POST_CTS_TCL, once
-# the SDC has been read again with the tree built.
+# flow/dalyra_rpc/clock_plan.tcl builds the trunks and taps of the clock plan
+# (the specification's Clock plan) before the tree builder runs, and the tree
+# builder builds only the trees below the region taps. Clock gates with more
+# than 32 registers are copied first; the AXI gate keeps its single instance,
+# on whose output the SDC creates axi_clk. Timing is repaired in
+# POST_CTS_TCL, once the groups are balanced and the SDC has been read again
+# with the tree built.
 # The tree builder gives the root nets of the gated trees double spacing. When
 # global routing keeps overflow, it drops that rule from one net and starts
 # its 30 rounds again (rpc-14: GRT-0273 on clknet_0__3524_ after 30 rounds),
 # once for each such net, which is where rpc-9's four hours went. The clock
 # nets get the default rule.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 300 \
-  -apply_ndr none
+export CLOCK_GATE_MASTER = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_GATE_GROUP = 32
+export CLOCK_GATE_KEEP = u_axi_clock_gate/*
+export RPC_CLOCK_REGION_SINKS = 200
+export RPC_CLOCK_SEGMENT = 1200
+export RPC_CLOCK_PAD_CELL = sky130_fd_sc_hd__clkbuf_2
+export RPC_CLOCK_PAD_DELAY = 0.16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export LAYER_PARASITICS_FILE = $(RPC_FLOW_DIR)/set_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RPC_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(RPC_FLOW_DIR)/post_cts.tcl

@@ -36,6 +36,11 @@ STACK_GAP = 30.0                # between the two partitions of a stack
 MIN_REGION = 150.0              # least logic region north and south of the column
 MERGER_HALF_WIDTH = 300.0       # merger region, each side of the gap's centre line
 SCANNER_HALF = (240.0, 300.0)   # scanner region, each side of its centre, x and y
+READ_PORT = (200.0, 400.0)      # read port region beside its read channel, x and y
+# In rpc-25 the read ports stood against the banks' side boxes, where every
+# net from the west strips leaves the channels for the gap, and global routing
+# overflowed most there (668 after 20 rounds, nearly all at the west ports).
+READ_PORT_SETBACK = 100.0       # read port region from the side boxes
 
 # Edges with pins sit where their global-route tile lies mostly outside the
 # macro: a top or east edge just above a tile boundary, a bottom or west edge
@@ -62,6 +67,18 @@ BANK_ORIENT = {
     ("east", 0): "MY", ("east", 1): "R180",
 }
 PROBE_PLACES = {0: ("west", "north"), 1: ("west", "south"), 2: ("east", "north"), 3: ("east", "south")}
+
+# BANK FENCES
+# Each bank wrapper's own cells stand in rows beside the SRAM pins that they
+# drive or load, in an exclusive region, so that no other logic or repeater
+# takes those rows. Boxes are in the SRAM's own frame (R0): a band along the
+# port 0 edge (bottom), one along the dout1 edge (top), and boxes beside the
+# side-edge pins (addr0[2:8], csb0, web0 and clk0 on the left; addr1[2:6]
+# low and csb1 high on the right).
+PORT0_BAND = 8                  # rows
+PORT1_BAND = 6                  # rows
+SIDE_BOX = 25.0                 # width beside a side edge
+SIDE_PINS = {"left": (0.0, 200.0), "right_low": (0.0, 110.0), "right_high": (380.0, None)}
 PROBE_ORIENT = {"west": "R0", "east": "MY"}
 
 
@@ -76,6 +93,17 @@ def aligned(start, origin, step, width, window):
     while not window[0] <= (position + width) % GCELL <= window[1]:
         position += step
     return round(position, 3)
+
+
+def frame_box(box, place, orient, size):
+    # Box in the SRAM's own frame to die coordinates for the placed bank.
+    x0, y0, x1, y1 = box
+    width, height = size
+    if orient in ("MY", "R180"):
+        x0, x1 = width - x1, width - x0
+    if orient in ("MX", "R180"):
+        y0, y1 = height - y1, height - y0
+    return [round(place[0] + x0, 3), round(place[1] + y0, 3), round(place[0] + x1, 3), round(place[1] + y1, 3)]
 
 
 def lef_sizes(paths):
@@ -170,7 +198,7 @@ def main():
         x, y = snap(x, GRID), snap(y, GRID)
         probe_list.append({"index": index, "side": side, "stack": stack, "orient": PROBE_ORIENT[side],
                            "box": [x, y, round(x + probe_w, 3), round(y + probe_h, 3)]})
-        strip_x = (x + probe_w, west_x) if side == "west" else (column_x1, x)
+        strip_x = (x + probe_w, west_x - SIDE_BOX) if side == "west" else (column_x1 + SIDE_BOX, x)
         strip_list.append({"name": f"strip_{index}", "instances": [f"u_strip_{index}"], "beside": f"u_probe_{index}",
                            "box": [round(strip_x[0], 3), y, round(strip_x[1], 3), round(y + probe_h, 3)]})
 
@@ -183,6 +211,25 @@ def main():
                        "box": [round(gap_centre - MERGER_HALF_WIDTH, 3), round(core[1], 3),
                                round(gap_centre + MERGER_HALF_WIDTH, 3), round(column_bottom, 3)]})
 
+    # READ PORTS
+    # Read port l serves banks l and l + 4, which face each other across a
+    # read channel in one column. The placer is not timing driven, and left
+    # free it would draw the port's lane buffers toward the strips. It sits in
+    # the gap beside that channel, clear of the fences' side boxes.
+    for lane in range(4):
+        low, high = lane, lane + 4
+        side = BANK_PLACES[low][0]
+        rows = sorted((BANK_PLACES[low][1], BANK_PLACES[high][1]))
+        channel_mid = column_bottom + row_y[rows[0]] + sram_h + (row_y[rows[1]] - row_y[rows[0]] - sram_h) / 2
+        if side == "west":
+            x0 = west_x + sram_w + SIDE_BOX + READ_PORT_SETBACK
+            box = [x0, channel_mid - READ_PORT[1] / 2, x0 + READ_PORT[0], channel_mid + READ_PORT[1] / 2]
+        else:
+            x1 = east_x - SIDE_BOX - READ_PORT_SETBACK
+            box = [x1 - READ_PORT[0], channel_mid - READ_PORT[1] / 2, x1, channel_mid + READ_PORT[1] / 2]
+        strip_list.append({"name": f"read_port_{lane}", "instances": [f"u_read_port_{lane}"],
+                           "box": [round(value, 3) for value in box]})
+
     # SCANNER
     # The scanner picks three words a cycle from the eight banks' port 0
     # registers, which lie in the south region, the port 0 channel and the
@@ -194,10 +241,40 @@ def main():
                        "box": [round(gap_centre - SCANNER_HALF[0], 3), round(port0_mid - SCANNER_HALF[1], 3),
                                round(gap_centre + SCANNER_HALF[0], 3), round(port0_mid + SCANNER_HALF[1], 3)]})
 
+    # BANK FENCES
+    # Band depths are whole rows counted from the bank edge, so a band's outer
+    # edge falls on a row boundary.
+    def band_depth(edge, rows, downward):
+        start = (edge - core[1]) / ROW_HEIGHT
+        start = math.floor(round(start, 6)) if downward else math.ceil(round(start, 6))
+        outer = core[1] + (start - rows if downward else start + rows) * ROW_HEIGHT
+        return abs(edge - outer)
+
+    fences = []
+    for entry in bank_list:
+        x0, y0, x1, y1 = entry["box"]
+        orient = entry["orient"]
+        port0_down = orient in ("R0", "MY")
+        port0_edge = y0 if port0_down else y1
+        port1_edge = y1 if port0_down else y0
+        port0_depth = band_depth(port0_edge, PORT0_BAND, port0_down)
+        port1_depth = band_depth(port1_edge, PORT1_BAND, not port0_down)
+        local = [
+            [0.0, -port0_depth, sram_w, 0.0],
+            [0.0, sram_h, sram_w, sram_h + port1_depth],
+            [-SIDE_BOX, -port0_depth, 0.0, SIDE_PINS["left"][1]],
+            [sram_w, -port0_depth, sram_w + SIDE_BOX, SIDE_PINS["right_low"][1]],
+            [sram_w, SIDE_PINS["right_high"][0], sram_w + SIDE_BOX, sram_h + port1_depth],
+        ]
+        boxes = [frame_box(box, (x0, y0), orient, (sram_w, sram_h)) for box in local]
+        fences.append({"name": f"bank_{entry['bank']}", "bank": entry["bank"], "boxes": boxes})
+
     # CHANNELS
     # Cells placed in the channels between banks were joined by repair buffers
     # straight over the bank between them, which global routing cannot follow.
-    # The channels carry wires only, and their cells go to the gap and strips.
+    # Between the banks' bands the channels carry wires only, and other cells
+    # go to the gap and strips.
+    fence_boxes = [box for fence in fences for box in fence["boxes"]]
     channels = []
     blockages = []
     for row in range(3):
@@ -206,12 +283,16 @@ def main():
         kind = "port 0" if row == 1 else "read"
         channels.append({"rows": [row, row + 1], "kind": kind, "y": [round(bottom, 3), round(top, 3)]})
         for left in (west_x, east_x):
-            blockages.append([round(left, 3), round(bottom, 3), round(left + sram_w, 3), round(top, 3)])
+            inside = [box for box in fence_boxes
+                      if box[0] >= left - GRID and box[2] <= left + sram_w + GRID and bottom - GRID <= box[1] < top]
+            low = max([box[3] for box in inside if box[1] < bottom + GRID] + [bottom])
+            high = min([box[1] for box in inside if box[3] > top - GRID] + [top])
+            blockages.append([round(left, 3), round(low, 3), round(left + sram_w, 3), round(high, 3)])
 
     plan = {"die": die, "core": core, "centre_gap": CENTRE_GAP,
             "column": [round(west_x, 3), round(column_bottom, 3), round(column_x1, 3), round(column_top, 3)],
             "banks": bank_list, "probes": probe_list, "regions": strip_list,
-            "channels": channels, "blockages": blockages}
+            "channels": channels, "blockages": blockages, "fences": fences}
     # The plan is rewritten only when it changes, since the floorplan stage
     # restarts whenever the plan is newer than its database.
     plan_text = json.dumps(plan, indent=2) + "\n"
@@ -240,6 +321,10 @@ def main():
     print(f"  core             {core_w:.2f} x {core_h:.2f} = {core_real:.0f} um2,"
           f" utilization {100 * used / core_real:.1f}%")
     print(f"  die              {die[2]:.2f} x {die[3]:.2f} um")
+    print(f"  strips           {strips[0]:.2f} and {strips[1]:.2f} um, centre gap {CENTRE_GAP:.2f} um")
+    print(f"  channels         read {READ_CHANNEL:.2f} um, port 0 {PORT0_CHANNEL:.2f} um")
+    print(f"  bank bands       {PORT0_BAND} rows on the port 0 edge, {PORT1_BAND} rows on the dout1 edge,"
+          f" {SIDE_BOX:.0f} um beside the side pins")
 
 
 if __name__ == "__main__":

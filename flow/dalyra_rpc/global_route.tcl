@@ -10,3 +10,7 @@ set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.1
+
+# Clock nets route on met3 to met5, where the trunks' long runs see the least
+# capacitance, and the estimates before routing assume the same layers.
+set_routing_layers -signal met1-met5 -clock met3-met5

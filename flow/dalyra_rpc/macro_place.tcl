@@ -138,3 +138,65 @@ foreach box [dict get $plan blockages] {
   }
 }
 puts "rows cut out of [llength [dict get $plan blockages]] bank channels"
+
+# BANK FENCES
+# The region holds the fence's cells in global placement. The detailed
+# placer crashed on the regions with the tie cells' padding (signal 11 in
+# checkPadding, rpc-25), so the regions are removed before legalization and
+# each cell keeps its fence as a property, by which later stages find it.
+# A bank's capture registers, their clock gates and the registers that enable
+# them go to an exclusive region in rows beside the SRAM pins, since the
+# SRAM's outputs can drive only the register at the pin. The collar muxes stay
+# outside: in the fence each would bring both of its inputs, shared with the
+# other banks, through the channel mouths, where one output wire to the pin
+# served before.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+foreach entry [dict get $plan fences] {
+  set bank [dict get $entry bank]
+  set sram [$block findInst "u_bank_$bank/u_sram"]
+  if {$sram eq "NULL"} {
+    error "fence [dict get $entry name]: no SRAM u_bank_$bank/u_sram"
+  }
+  set members [dict create]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        dict set members [$load getInst] 1
+      }
+    }
+  }
+  foreach inst [dict keys $members] {
+    set gate [driver_of [[$inst findITerm CLK] getNet]]
+    if {$gate ne "" && [string match "*dlclkp*" [[$gate getMaster] getName]]} {
+      dict set members $gate 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match "u_bank_${bank}/read*_sampled*" [$inst getName]]} {
+      dict set members $inst 1
+    }
+  }
+
+  set region [odb::dbRegion_create $block [dict get $entry name]]
+  $region setRegionType EXCLUSIVE
+  foreach box [dict get $entry boxes] {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+  }
+  set group [odb::dbGroup_create $region [dict get $entry name]]
+  foreach inst [dict keys $members] {
+    $group addInst $inst
+    odb::dbStringProperty_create $inst bank_fence [dict get $entry name]
+  }
+  puts "fence [dict get $entry name]: [dict size $members] cells"
+}
