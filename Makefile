@@ -99,19 +99,52 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # HAND-OFF VIEWS
+# Both levels are built, and their views go under HANDOFF, one folder a level,
+# with each SDC's read-back under HANDOFF/check. HANDOFF_PROBE and HANDOFF_RPC
+# name the build folders of finished layouts instead, which are only read: the
+# partition's must hold its abstract, and the top's abstract is written under
+# HANDOFF/abstract.
 HANDOFF := build/handoff
+HANDOFF_PROBE ?=
+HANDOFF_RPC ?=
+HANDOFF_RPC_LIBS = slow $(RPC_BUILD)/views/$(RPC_SRAM)_slow.lib \
+  typ $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(RPC_SRAM)_TT_1p8V_25C.lib \
+  fast $(RPC_BUILD)/views/$(RPC_SRAM)_fast.lib \
+  $(foreach corner,slow typ fast,$(corner) $(HANDOFF)/dalyra_probe/dalyra_probe_$(corner).lib)
 handoff:
-	$(MAKE) --no-print-directory probe-abstract
-	$(MAKE) --no-print-directory rpc-final
-	mkdir -p $(HANDOFF)/dalyra_probe $(HANDOFF)/dalyra_rpc
-	cp build/dalyra_probe/results/6_final.gds build/dalyra_probe/results/6_final.v build/dalyra_probe/results/6_final.sdc \
-	  build/dalyra_probe/results/6_final.spef build/dalyra_probe/results/dalyra_probe.lef \
-	  build/dalyra_probe/results/dalyra_probe_slow.lib build/dalyra_probe/results/dalyra_probe_fast.lib \
-	  build/dalyra_probe/results/dalyra_probe_typ.lib $(HANDOFF)/dalyra_probe/
-	cp build/dalyra_rpc/results/6_final.gds build/dalyra_rpc/results/6_final.v build/dalyra_rpc/results/6_final.sdc \
-	  build/dalyra_rpc/results/6_final.spef $(HANDOFF)/dalyra_rpc/
-	cp flow/sdc/*.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)/*
+	$(if $(HANDOFF_PROBE),,$(MAKE) --no-print-directory probe-abstract)
+	$(if $(HANDOFF_RPC),,$(MAKE) --no-print-directory rpc-final)
+	$(MAKE) --no-print-directory rpc-abstract $(if $(HANDOFF_RPC),RPC_ABSTRACT_ODB=$(abspath $(HANDOFF_RPC))/results/6_final.odb \
+	  RPC_ABSTRACT_DIR=$(abspath $(HANDOFF))/abstract RPC_PROBE_VIEWS=$(abspath $(or $(HANDOFF_PROBE),build/dalyra_probe))/results)
+	rm -rf $(HANDOFF)/dalyra_probe $(HANDOFF)/dalyra_rpc $(HANDOFF)/check
+	mkdir -p $(HANDOFF)/dalyra_probe $(HANDOFF)/dalyra_rpc $(HANDOFF)/check
+	p=$(or $(HANDOFF_PROBE),build/dalyra_probe); o=$(HANDOFF)/dalyra_probe; \
+	test $$p/abstract.6_final -nt $$p/results/6_final.odb || { echo "$$p: the abstract is older than the database"; exit 1; }; \
+	cp $$p/results/6_final.gds $$o/dalyra_probe.gds && cp $$p/results/6_final.odb $$o/dalyra_probe.odb && \
+	cp $$p/results/dalyra_probe.lef $$p/results/dalyra_probe_slow.lib $$p/results/dalyra_probe_typ.lib \
+	  $$p/results/dalyra_probe_fast.lib $$o/ && \
+	for corner in slow typ fast; do cp $$p/results/abstract_$$corner.spef $$o/dalyra_probe_$$corner.spef || exit 1; done
+	r=$(or $(HANDOFF_RPC),build/dalyra_rpc)/results; a=$(if $(HANDOFF_RPC),$(HANDOFF)/abstract,build/dalyra_rpc)/results; \
+	o=$(HANDOFF)/dalyra_rpc; \
+	cp $$r/6_final.gds $$o/dalyra_rpc.gds && cp $$r/6_final.odb $$o/dalyra_rpc.odb && \
+	cp $$a/dalyra_rpc.lef $$a/dalyra_rpc_slow.lib $$a/dalyra_rpc_typ.lib $$a/dalyra_rpc_fast.lib $$o/ && \
+	for corner in slow typ fast; do cp $$a/abstract_$$corner.spef $$o/dalyra_rpc_$$corner.spef || exit 1; done
+	for level in dalyra_probe dalyra_rpc; do \
+	  HANDOFF_STEP=netlist HANDOFF_DESIGN=$$level HANDOFF_DIR=$(HANDOFF)/$$level \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff.tcl \
+	  > $(HANDOFF)/check/$${level}_netlist.log 2>&1 || { tail -n 5 $(HANDOFF)/check/$${level}_netlist.log; exit 1; }; \
+	done
+	for run in dalyra_probe:func dalyra_probe:shift dalyra_rpc:func dalyra_rpc:mbist dalyra_rpc:shift; do \
+	  level=$${run%:*}; mode=$${run#*:}; check=$(HANDOFF)/check/$${level}_$$mode; \
+	  export HANDOFF_DESIGN=$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/$$level HANDOFF_CHECK=$$check \
+	    HANDOFF_MACRO_LIBS="$$(test $$level = dalyra_probe || echo '$(HANDOFF_RPC_LIBS)')"; \
+	  HANDOFF_STEP=sdc openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff.tcl > $$check.sdc.log 2>&1 && \
+	  HANDOFF_STEP=check sta -no_splash -threads $(NUM_CORES) -exit scripts/handoff.tcl > $$check.check.log 2>&1 && \
+	  diff $$check.sdc.txt $$check.check.txt && cmp $(HANDOFF)/$$level/$${level}_$$mode.sdc $$check.read.sdc \
+	  || { tail -n 5 $$check.*.log; exit 1; }; \
+	  echo "$$level $$mode: read back in sta, same slack at all $$(wc -l < $$check.check.txt) ports"; \
+	done
+	ls -l $(HANDOFF)/dalyra_probe $(HANDOFF)/dalyra_rpc
 
 include flow/probe.mk
 include flow/rpc.mk

@@ -1,68 +1,617 @@
 Integration notes
 =================
 
-These notes are for the team that places two ``dalyra_rpc`` instances in the
-inspection processor, one per line-scan camera. Ports and registers are in the
-interface note, and the plan is in the specification.
+Dalyra-RPC comes to chip integration as two hardened levels. The partition
+``dalyra_probe`` is hardened once and placed four times inside the top
+``dalyra_rpc``, and the top is the block that the chip places. These notes are
+for the team that places two ``dalyra_rpc`` instances in the inspection
+processor, one per line-scan camera. Ports, registers and the response to every
+AXI access are in the interface note, and the design and its derivations are in
+the specification.
+
+The partition is signed off, with SIGNOFF PASS from ``signoff-probe-7`` on
+layout ``probe-9``. The top is not signed off. Its first whole sign-off run,
+``signoff-rpc-2`` on layout ``rpc-19``, ends SIGNOFF OPEN with the routing, DRC,
+LVS, antenna, macro, slack, clock and electrical checks open, so every top-level
+figure below describes an unfinished layout. Both levels will be laid out again
+with a new clock tree. Each figure therefore stands in a table next to the run
+that gave it, and the tables are refreshed from the next records.
 
 Clocks
 ------
 
-* ``core_clk`` is the only clock pin. It enters at the middle of the north
-  edge and is shared with the binarizer and the classifier, which are built to
-  the same insertion delay of at most 5.5 ns from the top clock pin.
-* ``axi_clk_phase`` must be high in exactly the core cycle that ends at each
-  rising edge of the AXI master's ``axi_clk``, which is ``core_clk`` divided by
-  two. It drives the enable of the AXI clock gate with no register in between.
-  If it sticks high the slave runs at core speed, and if it sticks low the slave
-  stops. Both are integration errors, and neither is detected inside.
-* In scan shift ``scan_mode`` opens the AXI clock gate, so the AXI slave shifts
-  on ``core_clk`` at 20 MHz.
+``core_clk`` is the only clock pin. It enters at the middle of the north edge
+and runs at 12.0 ns in functional use and MBIST and at 50 ns in scan shift. The
+chip shares it with the binarizer and the classifier, which are built to the
+same insertion delay. The specification's cap on the delay from the top's
+clock pin to any sink is 5.5 ns at ss. The SDCs of both levels take that pin as
+an ideal source with no source latency, so every latency below counts from it.
+
+Insertion delay of ``core_clk`` in ``func`` mode, with the 5% late derate. The
+top's figures come from ``make insertion-delay`` on ``rpc-19`` with ``probe-9``
+and are not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - ss
+     - ff
+     - limit
+     - run
+   * - ``core_clk`` pin of ``dalyra_rpc``
+     - 0
+     - 0
+     -
+     - reference
+   * - ``core_clk`` pin of each ``dalyra_probe``
+     - not measured
+     - not measured
+     -
+     -
+   * - partition's own tree, mean from its pin
+     - 2.935 ns
+     - not recorded
+     - 1.8 ns, planned
+     - ``signoff-probe-7``
+   * - all sinks, latest
+     - 11.153 ns
+     - 3.966 ns
+     - 5.5 ns
+     - ``rpc-19``
+   * - all sinks, earliest
+     - 5.709 ns
+     - 2.123 ns
+     -
+     - ``rpc-19``
+   * - all sinks, mean
+     - 6.729 ns
+     - 2.500 ns
+     -
+     - ``rpc-19``
+   * - top registers, mean
+     - 7.836 ns
+     - 2.848 ns
+     -
+     - ``rpc-19``
+   * - partition registers, mean
+     - 6.465 ns
+     - 2.417 ns
+     -
+     - ``rpc-19``
+   * - SRAM clock pins, mean
+     - 7.184 ns
+     - 2.665 ns
+     -
+     - ``rpc-19``
+
+The top's clock check in ``signoff-rpc-2`` is open on these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - mean latency of the top's registers at ss
+     - 7.478 ns
+     -
+   * - clock skew at ss
+     - 4.946 ns
+     -
+   * - spread of the port registers about the mean at ss
+     - 2.639 ns
+     - 0.5 ns
+   * - clock slew at tt
+     - 456.6 ps
+     - 150 ps
+
+``axi_clk`` is made inside from ``core_clk`` by a ``sky130_fd_sc_hd__sdlclkp_4``
+gate whose enable is the input ``axi_clk_phase`` and whose test enable is
+``scan_mode``. It rises with ``core_clk`` and is high for the first 6 ns of every
+24 ns. ``axi_clk_phase`` must be high in exactly the core cycle that ends at
+each rising edge of the AXI master's ``axi_clk``, which is ``core_clk`` divided
+by two. It reaches the gate's latch with no register in between. If it sticks
+high the slave runs at core speed, and if it sticks low the slave stops. Both
+are integration errors that nothing inside detects. In scan ``scan_mode`` opens
+the gate, so the AXI slave shifts on ``core_clk``. The slave's registers count
+among the top registers above, and ``axi_clk`` is not reported on its own.
+
+Port budgets at the top count from the mean clock arrival at the top's
+registers. Inputs are driven by ``sky130_fd_sc_hd__buf_4``, and outputs carry
+20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - modes
+     - input, max and min
+     - output, max and min
+   * - ``pix_*``, ``viol_*``
+     - ``core_clk``
+     - ``func``, ``mbist``
+     - 5.4 ns, 0
+     - 6.0 ns, 0
+   * - ``axi_clk_phase``
+     - ``core_clk``
+     - ``func``, ``mbist``
+     - 5.4 ns, 0
+     -
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - ``func``, ``mbist``
+     - 9.6 ns, 0
+     - 9.6 ns, 0
+   * - every port but the resets and scan controls
+     - ``core_clk`` at 50 ns
+     - ``shift``
+     - 20 ns, 0
+     - 20 ns, 0
+   * - ``scan_en``, ``scan_mode``
+     -
+     - all
+     - held by case analysis, at 0 in ``func`` and ``mbist`` and at 1 in
+       ``shift``
+     -
+   * - ``core_rst_n``, ``axi_rst_n``
+     -
+     - all
+     - at most 12.0 ns from the pin, with no hold check
+     -
 
 Resets
 ------
 
-* ``core_rst_n`` and ``axi_rst_n`` are asynchronous at the pins. Each is
-  synchronized on its own clock, assertion and release alike, so a reset acts
-  only while its clock runs. Hold a reset low for at least three cycles of its
-  clock (six core cycles for ``axi_rst_n``).
-* Each reset clears only its own domain. The interface note lists what each
-  reset alone does.
+Both reset pins are asynchronous and active low. Each is synchronized on its
+own clock in two stages, assertion and release alike, so a reset acts only
+while its clock runs, and it clears only its own domain. The SDC bounds each
+pin to its synchronizer with ``set_max_delay`` and takes no hold check there.
+In ``scan_mode`` each pin drives its domain directly, past its synchronizer,
+and the tester holds both pins high during shift and capture.
+
+What a reset of one domain alone does at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - low for at least
+     - while it acts
+     - after release
+   * - ``core_rst_n``
+     - three core cycles with ``core_clk`` running
+     - ``pix_ready`` and ``viol_valid`` are low from the second core edge after
+       the pin falls, and a record not yet taken is lost. The AXI readies are
+       low, and a transfer already accepted completes with SLVERR.
+     - The first beat may be presented in the first core cycle after the
+       release reaches the synchronizer, two edges after the pin. The writer
+       drops beats, with ``pix_ready`` high, until a beat with ``pix_sof``.
+   * - ``axi_rst_n``
+     - six core cycles (three of ``axi_clk``)
+     - The AXI slave returns to idle and drops a transfer in progress without a
+       response. The pixel and violation ports keep working.
+     - The first transfer may be presented in the first ``axi_clk`` cycle after
+       both resets are released at their synchronizers.
+
+Power
+-----
+
+The design has one supply pair, ``VDD`` and ``VSS``, at the kit's core voltage
+(1.60 V at ss, 1.80 V at tt and 1.95 V at ff). The banks' ``vccd1`` and
+``vssd1`` and the partitions' ``VDD`` and ``VSS`` join them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - supply pins
+   * - ``dalyra_probe``
+     - met1 rails along the rows, and met4 straps 1.60 um wide at a pitch of
+       27.14 um
+     - the met4 straps, 19 shapes for each net
+   * - ``dalyra_rpc``
+     - met1 rails, upright met4 straps 1.6 um wide at 27.14 um and level met5
+       straps 1.6 um wide at 27.2 um, both out to the die edge. The met5 straps
+       join the met4 rings of the banks and the met4 pins of the partitions.
+     - cut from the strap ends at the die edge, met5 on the west and east
+       edges and met4 on the north and south edges
+
+The static IR drop is analysed at each level with ideal supplies at that
+level's own pins. Each level has a share of the specification's 3% total, and
+the sum of the two is within it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static drop
+     - share
+     - run
+   * - ``dalyra_probe``
+     - 0.0096%
+     - 1.0%
+     - ``signoff-probe-7``
+   * - ``dalyra_rpc``, an estimate
+     - 0.374% on VDD, 0.452% on VSS
+     - 2.0%
+     - ``signoff-rpc-2``, not signed off, fed at 460 points of each net
+
+Power on the bench's workload (``test=workload``) in ``func`` mode at 12.0 ns.
+The activity comes from a run without cell delays, so glitch power is left
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+     - run
+   * - each ``dalyra_probe``
+     - 21.966 mW
+     - ``signoff-probe-7``
+   * - ``dalyra_rpc`` without its partitions, an estimate
+     - 138.74 mW
+     - ``signoff-rpc-2``, not signed off
+   * - of which the eight banks, an estimate
+     - 86.50 mW
+     - ``signoff-rpc-2``, not signed off
+   * - ``dalyra_rpc`` with its four partitions, an estimate
+     - 226.608 mW
+     - ``signoff-rpc-2``, not signed off
+
+Test
+----
+
+Every flip-flop is a scan flop, and chains stay inside each partition
+instance. The tester's channel depth limits a chain to 1,400 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - flops a chain
+   * - three in the top's own logic
+     - 2 to 0
+     - 1,374
+   * - four in each ``u_probe_p``
+     - 4p + 6 to 4p + 3
+     - at most 1,083, 4,330 a partition
+
+The 19 chains hold 21,442 flops. The chain flush (``make scan-shift-rpc``)
+passes on the final netlists of ``rpc-19`` and ``probe-9`` in 1,756 shift
+cycles. A test runs as follows:
+
+#. Hold ``core_rst_n`` and ``axi_rst_n`` high and ``scan_mode`` at 1 for the
+   whole test. ``scan_mode`` opens every clock gate, the AXI gate included,
+   holds both chip selects of every bank high and passes each reset pin
+   straight to its domain.
+#. Shift with ``scan_en`` at 1 and ``core_clk`` at 50 ns. The longest chain
+   loads in 1,374 cycles.
+#. Capture with ``scan_en`` at 0, ``scan_mode`` still at 1, and one pulse of
+   ``core_clk``.
+#. Unload while the next pattern shifts in.
+
+Note that no timing mode covers capture, since ``shift`` holds ``scan_en`` at 1
+and ``func`` holds ``scan_mode`` at 0. No ATPG patterns exist yet, so the test
+coverage is not measured. Flat timing of ``rpc-19`` in ``shift`` gives setup
+-1.816 ns at ss and +7.098 ns at ff, and hold -2.821 ns at ss and -0.968 ns
+at ff, none of it signed off.
+
+MBIST is started over AXI. Write 0x1 to ``MBIST_CTRL`` and poll
+``MBIST_STATUS`` until ``running`` is 0. Bank b passed when ``done`` is 1 and
+bit 8 + b (``fail[b]``) is 0. The interface note gives the pass edge by edge
+under MBIST. The bench's figure ``mbist_cycles``, which counts from the start
+to the first poll that sees ``running`` at 0, is 5,136 cycles in
+``signoff-probe-7`` and ``signoff-rpc-2``, against the specification's 6,000.
+In ``signoff-rpc-2`` the bench's MBIST run, with a stuck-at fault in bank 3
+and a coupling fault in bank 6, passes on the RTL and on the synthesized and
+final netlists of the top. MBIST paths are timed in the ``mbist`` mode, with
+the collar select held at 1, where flat timing of ``rpc-19`` gives setup
+-7.729 ns at ss.
 
 Memories
 --------
 
-* The eight banks are ``sky130_sram_2kbyte_1rw1r_32x512_8``. The kit ships a
-  typical Liberty view only, so every SRAM timing figure is an estimate. The
-  flow and sign-off derate the macro by 10%.
-* The macro's Liberty limits the slew on its address and mask pins to 0.04 ns,
-  which no cell meets. The flow reads a run-time copy of the view without that
-  limit. OpenSTA takes no maximum transition on a pin, so the SDC sets 0.5 ns on
-  the whole design, the view's own default.
+* The eight banks ``u_bank_0`` to ``u_bank_7`` each hold one
+  ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um) behind an MBIST
+  collar. Port 0 serves the writer, the scanner and MBIST, and port 1 the read
+  crossbar and MBIST.
+* The kit ships a typical Liberty view only. The flow copies it as the slow
+  and the fast view under library names of their own. We plan with a
+  clock-to-``dout`` of 1.1 ns at ss (0.53 ns typical times 2.1), and the flow
+  and sign-off derate the macro by 10% each way.
+* The view limits the slew on the address and mask pins to 0.04 ns, which no
+  cell meets. The flow reads a copy without that limit, and the SDC sets
+  0.5 ns on the whole design, the view's own default. Sign-off holds those
+  pins to the same 0.5 ns.
+* ``scan_mode`` holds both chip selects high, so shifting never writes a bank.
+  No cycle reads one port and writes the other at one address, which an
+  assertion in the bank wrapper checks.
+* In ``rpc-19`` the SRAM pins that face the channels between banks, which
+  have no rows, have no buffer within reach. ``signoff-rpc-2`` finds 613 pins
+  over their capacitance limit at ss, the worst ``u_bank_4.u_sram/dout0[26]``
+  at 804.5 fF against 27.56 fF, and 3,947 pins over the slew limit, the worst
+  ``u_bank_5.u_sram/addr1[7]`` at 10.6 ns against 0.5 ns.
 
 Partition port budgets
 ----------------------
 
-Every port of ``dalyra_probe`` has a register on both sides of its edge, the
-top's one in the strip beside the partition, so each port is a
-register-to-register path across the edge. Each side gets 40% of the period,
-and the remaining 20% covers the skew between the partition's tree and the
-top's.
+Every signal port of ``dalyra_probe`` has a register on both sides of the
+partition edge, the top's one in the strip beside the partition, so each port
+is a register-to-register path across the edge. The partition's SDC gives the
+outside 40% of the period, counted from the mean clock arrival at the
+partition's registers. That is the strip-side share, which the top must meet
+from the strip register to the partition pin or back. The partition keeps
+another 40% for its own side, and the remaining 20% covers the skew between
+the partition's tree and the top's. The minimum delay is 0 on both sides, so
+each level meets hold at its own registers. In the partition's sign-off the
+inputs are driven by ``sky130_fd_sc_hd__buf_4`` and the outputs carry 10 fF.
+Its timing views are written without the driving cell, because the top's nets
+drive its pins.
 
-=================  ==========  ==========  =================================
-port group         input       output      notes
-=================  ==========  ==========  =================================
-every signal port  -max 40%,   -max 40%,   from the mean clock arrival at the
-in ``func``        -min 0      -min 0      partition's registers
-                   (4.8 ns)    (4.8 ns)
-every port in      -max 40%    -max 40%    20 ns of 50
-``shift``          (20 ns)     (20 ns)
-``scan_en``,       case        --          held at 0 in ``func`` and 1 in
-``scan_mode``      analysis                ``shift``
-=================  ==========  ==========  =================================
+.. list-table::
+   :header-rows: 1
 
-The driver of every input is ``sky130_fd_sc_hd__buf_4`` and the load of every
-output 10 fF. With ``-min`` at 0 the partition repairs its own hold at its
-ports. The views that the top reads are written from the partition's clock-tree
-database, one corner a session, so that the fast view keeps the fast
-clock-to-output.
+   * - group
+     - ports
+     - direction
+     - ``func``, max and min
+     - ``shift``, max and min
+     - strip-side share
+   * - lane requests
+     - ``lane_req_valid``, ``lane_req_slot``, ``lane_req_word``
+     - out
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - lane request ready
+     - ``lane_req_ready``
+     - in
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - lane returns
+     - ``lane_ret_valid``, ``lane_ret_data``
+     - in
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - edges
+     - ``edge_valid``, ``edge_x``, ``edge_y``, ``edge_slot``, ``edge_above``,
+       ``edge_below``, ``edge_frame``
+     - in
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - edge ready
+     - ``edge_ready``
+     - out
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - reports
+     - ``rpt_valid``, ``rpt_data``
+     - out
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - report ready
+     - ``rpt_ready``
+     - in
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - rule writes
+     - ``rule_wr_en``, ``rule_wr_addr``, ``rule_wr_data``
+     - in
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - status
+     - ``stat_done``, ``stat_idle``
+     - out
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - reset, synchronized by the top
+     - ``core_rst_n``
+     - in
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - scan data
+     - ``scan_in``
+     - in
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - scan data
+     - ``scan_out``
+     - out
+     - 4.8 ns, 0
+     - 20 ns, 0
+     - 40%
+   * - scan controls
+     - ``scan_en``, ``scan_mode``
+     - in
+     - held at 0
+     - held at 1
+     -
+   * - clock
+     - ``core_clk``
+     - in
+     -
+     -
+     -
+
+The budgets leave 2.4 ns of skew in ``func`` and 10 ns in ``shift``. What the
+last layouts measured against them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ss
+     - ff
+     - run
+   * - clock latency that the top delivers at each partition's ``core_clk``
+       pin
+     - not measured
+     - not measured
+     -
+   * - worst skew across the edge, the capture register's latency less the
+       launch register's
+     - 3.711 ns
+     - 1.178 ns
+     - ``rpc-19``
+   * - partition side, worst setup slack over all its paths, port paths
+       included
+     - +2.612 ns
+     - not recorded
+     - ``signoff-probe-7``
+   * - partition side, worst hold slack over all its paths
+     - not recorded
+     - +0.0996 ns
+     - ``signoff-probe-7``
+   * - spread of the partition's port registers about its mean
+     - 0.233 ns
+     - not recorded
+     - ``signoff-probe-7``
+   * - top side, slack by port group
+     - not measured
+     - not measured
+     -
+   * - whole path across the edge, flat, worst setup slack
+     - -4.175 ns
+     - +5.021 ns
+     - ``rpc-19``, not signed off
+   * - whole path across the edge, flat, worst hold slack
+     - -2.370 ns
+     - -0.802 ns
+     - ``rpc-19``, not signed off
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels (``make probe-abstract``, ``make
+rpc-final``, ``make rpc-abstract``) and writes each level's views into
+``build/handoff/<level>``, where ``<level>`` is ``dalyra_probe`` or
+``dalyra_rpc``. To take them from finished layouts instead, we name the build
+folders, which are then only read, and the top's abstract goes under
+``HANDOFF/abstract``::
+
+   make handoff HANDOFF=/tmp/handoff HANDOFF_PROBE=build/probe9 HANDOFF_RPC=build/dalyra_rpc
+
+We ran it that way on ``probe-9`` and ``rpc-19``, which took about 5 minutes.
+None of the files is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - make target
+     - made by
+   * - GDS
+     - ``<level>.gds``
+     - ``probe-final``, ``rpc-final``
+     - the flow's ``6_final.gds``; the top's has the SRAM and partition GDS
+       merged in
+   * - LEF
+     - ``<level>.lef``
+     - ``probe-abstract``, ``rpc-abstract``
+     - ``flow/common/abstract.tcl``, tt session, abstract with its occupied
+       layers bloated
+   * - Liberty at ss
+     - ``<level>_slow.lib``
+     - ``probe-abstract``, ``rpc-abstract``
+     - ``flow/common/abstract.tcl``, ss_100C_1v60 with maximum RC
+   * - Liberty at tt
+     - ``<level>_typ.lib``
+     - ``probe-abstract``, ``rpc-abstract``
+     - ``flow/common/abstract.tcl``, tt_025C_1v80 with nominal RC
+   * - Liberty at ff
+     - ``<level>_fast.lib``
+     - ``probe-abstract``, ``rpc-abstract``
+     - ``flow/common/abstract.tcl``, ff_n40C_1v95 with minimum RC
+   * - SPEF at ss, tt and ff
+     - ``<level>_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - ``probe-abstract``, ``rpc-abstract``
+     - the extraction of each abstract session, with the kit's rules of its
+       corner
+   * - final netlist
+     - ``<level>.v``
+     - ``handoff``
+     - ``scripts/handoff.tcl`` in openroad, ``write_verilog`` from
+       ``6_final.odb``
+   * - SDC of each mode
+     - ``dalyra_probe_func.sdc``, ``dalyra_probe_shift.sdc``;
+       ``dalyra_rpc_func.sdc``, ``dalyra_rpc_mbist.sdc``,
+       ``dalyra_rpc_shift.sdc``
+     - ``handoff``
+     - ``scripts/handoff.tcl`` in openroad, the mode's SDC read on
+       ``6_final.odb`` with the three SPEF files, then ``write_sdc``
+   * - routed database
+     - ``<level>.odb``
+     - ``probe-final``, ``rpc-final``
+     - the flow's ``6_final.odb``
+
+Both levels' Liberty views are characterized the same way, from the routed
+database (``6_final.odb``) by ``flow/common/abstract.tcl``, one corner a
+session, so that the fast view keeps the fast clock-to-output. Each session
+extracts the block itself with the kit's rules for its corner, reads that SPEF
+back, and writes the timing model with propagated clocks and no source
+latency, under the flow SDC with the scan controls free and no driving cells.
+Each view has a library name of its own (``<level>_slow``, ``_typ``,
+``_fast``). The top's sessions read the partition's view of the same corner.
+The SRAM has a typical view only: the ss and ff sessions read the flow's
+copies of it, which the SDC derates by 10% each way, and the tt session reads
+the kit's view. The top's SDC sets driving cells in every session, so
+``flow/dalyra_rpc/abstract.sdc`` reads it without them.
+
+The SDCs stand alone. The port budgets, which the sign-off tool's Tcl
+procedures compute, are written out as delays against a ``-reference_pin``,
+the register nearest the mean clock arrival at all three corners, so neither
+``/opt/signoff`` nor the flow is needed to read them. ``make handoff`` reads each one back in sta on the
+netlist and SPEF alone, fails on any warning, and compares the slack at every
+port with the openroad session, and the file that sta writes back with the
+one handed off (``HANDOFF/check``). In ``func`` on ``rpc-19``, ``pix_valid``
+counts 5.4 ns from ``bank_rdata1[105]$_DFF_P_/CLK``, which puts its external
+arrival at 13.21 ns at ss and 8.22 ns at ff in both sessions.
+
+Points to note when using the views:
+
+* The netlists keep the antenna diodes, whose pins the SPEF names, and leave
+  out the cells without signal pins (taps, fill, decaps), which it does not.
+  The flow's ``6_final.v`` leaves out the diodes as well and is not handed
+  off. ``rpc-19`` has no diodes, since its routed repair was skipped.
+* ``6_final.spef``, the flow's single extraction with the platform's rules, and
+  ``6_final.sdc``, the flow's constraints, are not handed off.
+* The top's SDCs name the SRAM by library: the kit's view
+  (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``) and the flow's ss and
+  ff copies (the same name with ``_slow`` and ``_fast``). With the kit's view
+  alone, sta warns about the copies and derates the kit's view.
+* The LEFs carry no antenna values. The top's flow adds a gate area of
+  0.06 um2 to every input pin of its own copy of the partition's.
+* ``rpc-19`` was laid out with the partition views of ``probe-7``, and
+  ``signoff-rpc-2`` finds that the final partition's LEF differs from them in
+  the obstructions on seven layers. The next top layout takes the final views.
+
+Estimates
+---------
+
+The kit's SRAM model is typical only, so these figures are estimates:
+
+* the top's setup and hold slack at ss and ff, in sign-off and in flat timing,
+  on every path that starts or ends at an SRAM pin (the worst setup path of
+  ``signoff-rpc-2`` ends at ``u_bank_0.u_sram/addr1[2]``)
+* the slew and capacitance at the SRAM pins, whose limits come from the
+  typical view
+* the read path plan of the specification, with 1.1 ns clock-to-``dout`` at ss
+* the power of the banks, and with it the top's power and IR drop
+
+The partition holds no SRAM, so its own figures do not rest on the model.
