@@ -301,6 +301,56 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 0
      - 0
      - SIGNOFF PASS (``signoff-probe-7``)
+   * - ``probe-10``
+     - partition
+     - 60ea188, clock gates copied, one copy to 32 registers
+     - GDS, whole sign-off run ``signoff-probe-8``
+     - see record
+     -
+     -
+     - 0
+     - 0
+     - SIGNOFF FAIL: gatesim (a strip assertion before reset) and clocks (port skew 0.446 ns, clock slew 211 ps at tt)
+   * - ``probe-11``
+     - partition
+     - as ``probe-10``, the stock sink clustering again
+     - detailed routing, not finished when this record was written
+     -
+     -
+     -
+     -
+     -
+     - see record
+   * - ``rpc-24``
+     - top
+     - read crossbar, bank fences of the whole wrapper
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     - GPL-0307 (divergence) in the routability rounds
+   * - ``rpc-25``
+     - top
+     - read ports, capture-side fences, fishbone and then chain clock trunks
+     - global routing
+     - -0.303 placed, top logic +1.411
+     -
+     -
+     - 1,066 after 30 rounds
+     - not routed
+     - 16,952 repair buffers; clock groups 4.77 to 4.92 ns at ss
+   * - ``rpc-26``
+     - top
+     - as ``rpc-25``, read ports 100 um from the side boxes, moved cells set out 4 um apart, views of ``probe-10``
+     - global routing, detailed routing started
+     - -0.16 at global route (TNS -0.79)
+     -
+     -
+     - 0 after 15 rounds
+     - not finished
+     - 17,000 repair buffers; clock groups 4.28 to 4.50 ns at ss
 
 Records
 -------
@@ -312,3 +362,4 @@ Records
 - `Partition clock tree, routing and sign-off <probe_route.rst>`_ (``probe-5`` to ``probe-9``)
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
+- `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-26``)

@@ -1,0 +1,159 @@
+Top bank fences, read ports and clock plan
+==========================================
+
+``rpc-24`` and ``rpc-25`` took the top through placement, the clock tree
+and global routing with three changes that ``signoff-rpc-2`` called for:
+rows and an exclusive region beside each bank's pins, the read path's sixth
+cycle in four read ports beside the banks, and a clock plan built to one
+latency. Slack is at the slow corner with estimated parasitics, one corner
+a session, and the partition's views come from ``probe-9``.
+
+Fences
+------
+
+The first fences held every cell of the bank wrapper. Synthesis had merged
+the eight banks' write data muxes into one set, since their inputs are the
+same, so one cell drove ``din0[i]`` of all eight banks and the first fence
+took 114 cells of every other bank::
+
+    fence bank_1: 114 cells already in another fence
+
+The bank wrapper now keeps its hierarchy. With routability-driven placement
+the global placer then diverged twice, after inflating cells by 139% and
+23%::
+
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened.
+
+and placement runs without the routability rounds; congestion is judged at
+global routing. The legalizer then failed::
+
+    [INFO DPL-0035]  wire9977
+    [INFO DPL-0035] message limit (1000) reached. This message will no longer print.
+    [ERROR DPL-0036] Detailed placement failed.
+
+The repair had put over 1,000 repeaters on the Steiner paths of nets that
+now reached the bands, straight over the banks, and their nearest rows were
+the bands, closed to them. This is the failure of ``rpc-23`` at a larger
+scale. Two changes followed:
+
+* The fence holds only what must stand at the pins: the capture registers
+  that load ``dout0`` and ``dout1``, their clock gates and the registers
+  that enable them, 68 cells a bank. The collar muxes stay outside. In the
+  fence each would have brought both its inputs, shared by all banks,
+  through the channel mouths, where one output wire to the pin served
+  before.
+* Before every legalization, buffers on a bank's own nets that stand in its
+  fence join it, and every other cell over a bank or partition, in a fence
+  or in a channel's rowless middle is moved to the nearest point beside
+  them (``flow/dalyra_rpc/fence_strays.tcl``). In ``rpc-25`` 433 buffers
+  joined and 8,857 cells were moved.
+
+The legalizer then crashed whenever the fences were regions and the tie
+cells had their padding::
+
+    Signal 11 received
+     4# dpl::PlacementDRC::checkPadding(dpl::Node const*, ...)
+
+It ran clean with either alone, so each legalization now runs twice: once
+with the fences as regions and no padding, and once with the padding and no
+regions, which moved cells 0.0 um on average and 28.5 um at most. A fence's
+cells carry it as a property between stages.
+
+Read ports
+----------
+
+The crossbar's arbitration is now four read ports, one for banks l and
+l + 4, each with a region of 200 x 400 um in the gap beside the read channel
+between its banks. At placement the top's own logic has +1.411 ns of setup
+slack at ss, where ``rpc-14`` had -4.281 ns on the request path; the only
+miss left is ``u_probe_2/scan_en`` (-0.303 ns), a port budget that the
+repair after the tree meets.
+
+Clock plan
+----------
+
+The first plan ran the trunks as a fishbone, one bar north and three
+corridors, with each tap hanging from the nearest corridor buffer. The
+corridor buffers drove several stubs each, and the taps were reached
+between 2.3 and 6.1 ns, the trees below the largest regions (852 sinks)
+added 2.5 ns more, and the latest group stood at 7.65 ns. Each tap and
+partition pin now has a chain of its own, the regions have at most 200
+sinks, and clock nets route on met3 to met5:
+
+====================================  ========  ========  ========
+figure, ss, estimated                 fishbone  chains,   chains,
+                                                800 um    1,200 um
+                                                on met3   met3-met5
+====================================  ========  ========  ========
+south partition pin                   3.96 ns   3.05 ns   2.32 ns
+latest region tap's sinks, mean       7.63 ns   4.97 ns   4.34 ns
+====================================  ========  ========  ========
+
+A clkbuf_16 with its segment costs about 0.6 ps a micron at ss whatever
+the segment's length, so the segments are as long as the slew allows.
+After the tree the 36 groups (24 taps, 4 partition pins with the views'
+2.564 ns, and the SRAM pins) lay between 1.68 and 4.89 ns, and 327 pad
+cells at the taps brought them to 4.77 to 4.92 ns in three rounds. Hold in
+core_clk is met after the tree (-0.01 ns at ff, estimated). The axi_clk
+hold misses of up to -1.85 ns in the flow's two-corner session mix the
+slow capture clock with the fast data, as the generated clock's latency
+does with both corners loaded, and are judged by sign-off one corner at a
+time.
+
+``rpc-26``: global routing without overflow
+-------------------------------------------
+
+In ``rpc-25`` global routing still overflowed 1,066 after 30 rounds, nearly
+all in the west half of the gap beside the west read ports. The placer had
+packed each read port into the corner of its region nearest the banks, 80%
+of the area of a 100 um bin, right where every net from the west strips
+leaves the channels for the gap. ``rpc-26`` keeps the read port regions
+100 um from the banks' side boxes and sets cells moved out of the keep-outs
+4 um apart, and takes the views of ``probe-10``:
+
+==========================  ==========  ==========
+figure                      ``rpc-25``  ``rpc-26``
+==========================  ==========  ==========
+overflow after 5 rounds     1,620       392
+overflow after 10 rounds    958         103
+overflow after 15 rounds    781         24
+final overflow              1,066       0
+global routing time         10 min 49   1 min 54
+setup at global route, ss   not run     -0.16 ns
+==========================  ==========  ==========
+
+::
+
+    met1           1288934        266345           20.66%             0 /  0 /  0
+    met2           1075911        206710           19.21%             0 /  0 /  0
+    Total          3955193        695080           17.57%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:01:54
+
+The repair before the tree still adds 17,000 buffers, more than the top's
+own logic, and 8,760 cells are moved out of the banks and channels before
+legalization: repair places repeaters on the Steiner path of a net straight
+over the banks. The floorplan check on the placed database fails on 6 to 64
+cells in each fence of banks 2 to 7, repair buffers on the chains to the
+SRAMs' side pins that the padded second legalization moved back into the
+side boxes. Detailed routing of ``rpc-26`` was started on 6 threads; it is
+a run on ``probe-10``'s views, so its layout cannot be signed off against
+the partition that is signed off next.
+
+``probe-10`` and ``probe-11``: the partition with gate copies
+-------------------------------------------------------------
+
+``probe-10`` is the partition with its clock gates copied, one copy to 32
+registers, and sink clusters of 24 over 60 um. Its view gives 2.564 ns of
+tree latency, against 2.935 ns measured for ``probe-9``. Its whole sign-off
+run (``signoff-probe-8``) failed two checks:
+
+* gatesim: the strip's new lane assertion fired before the first reset in
+  the netlist runs that start every flop at 1, since the synchronized reset
+  still read high. The assertion now waits for a reset.
+* clocks: port skew 0.446 ns at ss (at most 0.3, ``u_report_queue``'s
+  ``ready_seen`` at 2.129 ns against a mean of 2.576 ns) and 211 ps of clock
+  slew at tt on 5 pins (at most 150). Both sit on leaf nets of 15 registers
+  over 170 um that the sink clustering left without a leaf buffer.
+
+``probe-11`` builds the tree again with the gate copies and the stock sink
+clustering, which ``probe-9`` passed with.

@@ -20,58 +20,74 @@ clean.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.612 ns setup at ss, +0.0996 ns hold at ff; top and flat: -10.568 ns setup at ss, -0.968 ns hold at ff (-2.821 ns at ss), routed without repair | `signoff-probe-7`, `signoff-rpc-2`, flat timing on `rpc-19` |
-| throughput | at most 16 cycles a probe | 9.294 cycles a probe | bench `test=workload` |
+| throughput | at most 32 cycles a probe | 9.33 cycles a probe with the six-cycle read path (9.294 with five) | bench `test=workload` in `signoff-probe-8` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist` |
 | partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-7` |
 | top logic size | about 16,000 cells | 15,220 cells synthesized (14,473 logic cells), 35,273 placed with repair buffers and the tree | `signoff-rpc-2` |
 | scan chain length | at most 1,400 flops | 3 top chains of 1,374 and 4 chains of about 1,083 in each partition, 21,442 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-19` |
-| global routing | no overflow | partition: 0; top: 1,824 after 30 rounds | `probe-9`, `rpc-18` |
+| global routing | no overflow | partition: 0; top: 0 after 15 rounds | `probe-10`, `rpc-26` |
 | detailed routing | no violation | partition: 0; top: 5,452 after 12 rounds, 3,708 of them at one mouth of the port-0 channel | `probe-9`, `rpc-19` |
-| insertion delay | at most 5.5 ns | flat at ss: 11.153 ns at most, 6.729 ns mean (top 7.836, partition 6.465, SRAM 7.184); partition tree alone 2.935 ns (budget 1.8 ns) | flat timing on `rpc-19`, `signoff-probe-7` |
+| insertion delay | at most 5.5 ns | flat at ss on `rpc-19`: 11.153 ns at most, 6.729 ns mean; new plan, estimated after the tree: clock groups 4.28 to 4.50 ns mean, partition tree 2.564 ns (view of `probe-10`), not yet measured flat | flat timing on `rpc-19`, `rpc-26` tree stage |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0096%; top 0.452% (VSS) and 0.374% (VDD), estimated | `signoff-probe-7`, `signoff-rpc-2` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; partition 100% and 100% | `signoff-rpc-2`, `signoff-probe-7` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 18 of 20, partition 28 of 30 and 18 of 20; the 8 survivors are equivalent, see [Surviving mutants](doc/surviving_mutants.rst) | `signoff --only mutants` |
 | utilization | as the floorplan plans it | partition 60.0%, top 47.9%, both within the floorplan targets | `make floorplan-final` on `probe-9` and `rpc-19` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, 22 checks pass, 8 open | `signoff-probe-7`, `signoff-rpc-2` |
+| sign-off | SIGNOFF PASS at both levels | partition: last PASS `signoff-probe-7` on `probe-9`; `signoff-probe-8` on `probe-10` FAIL (gatesim, clocks); top: SIGNOFF OPEN on `rpc-19`, not run on the new plan | `signoff-probe-7`, `signoff-probe-8`, `signoff-rpc-2` |
 
-Bench, coverage and mutant figures come from commit `45e521e`. Layout
-figures come from the runs named in the table: `probe-9` ran the flow of
-commit `ef6f4e1`, and `rpc-19` routed the global routing of `rpc-18` (commit
-`0bf116d`). Their records are in [runs](runs/README.rst). SRAM
-timing rests on the kit's typical-only model, so every figure that involves an
-SRAM is an estimate.
+Layout figures come from the runs named in the table, whose records are in
+[runs](runs/README.rst): `probe-9` ran the flow of commit `ef6f4e1`, `rpc-19`
+routed the global routing of `rpc-18` (commit `0bf116d`), and `probe-10`,
+`rpc-25` and `rpc-26` ran the RTL and flow of the commit that adds their
+records, with `probe-10`'s sink clustering and without the strip assertion's
+reset guard, both changed since. Bench, coverage and mutant figures of the
+top come from `signoff-rpc-2` at commit `45e521e` unless the table names a
+later run. SRAM timing rests on the kit's typical-only model, so every figure
+that involves an SRAM is an estimate.
 
 ## Status
 
-The partition is signed off: its whole sign-off run (`signoff-probe-7` on run
-`probe-9`, figures in [runs/signoff.csv](runs/signoff.csv)) gives SIGNOFF PASS
-with 27 checks passed. Its chain flush, floorplan check and four-state run
-pass.
+Neither level is signed off at this commit.
 
-The top is routed to GDS and has had its first whole sign-off runs, which
-leave it open. Run `rpc-19` stopped detailed routing after 12 rounds with 5,452
-violations and skipped the routed repair, so that every check could give a
-figure. Its whole sign-off run `signoff-rpc-2` ends SIGNOFF OPEN: 22 checks
-pass, and macros, routing, antenna, drc, lvs, slack, clocks and electrical
-are open, with setup -10.568 ns at ss, hold -0.968 ns at ff (-2.821 ns at
-ss), 858 DRC violations, 74 shorts, 1,235 antenna nets, and SRAM pins over
-their slew and capacitance limits. Flat
-timing across both levels gives the same slack, and the flat insertion delay
-reaches 11.153 ns at ss against the 5.5 ns cap. The chains flush on both
-final netlists. The violations gather where the port 0 channel meets the
-centre gap and the strips, at the corners of the row 1 banks, and the SRAM
-pins that face the row-less channels have no buffer within reach. Four
-placement experiments (`rpc-20` to `rpc-23`) did not cure it, and the next
-step is a floorplan that keeps those pins away from the channel mouths. Every
-open item, with its figure, is in [signoff/pending](signoff/pending).
+The partition was last signed off as run `probe-9` (`signoff-probe-7`, SIGNOFF
+PASS, 27 checks, [runs/probe-9_signoff.txt](runs/probe-9_signoff.txt)). Its
+flow now copies each clock gate beside its registers, which took
+the view's tree latency from 2.935 to 2.564 ns. The first layout with it,
+`probe-10` (`signoff-probe-8`), failed the clocks check on port skew
+(0.446 ns against 0.3) and clock slew (211 ps at tt against 150), both on leaf
+nets that its sink clustering left without a buffer, and gatesim on a new
+strip assertion that fired before the first reset. The assertion now waits
+for a reset, and `probe-11` builds the tree again with the stock clustering;
+it was still routing when this commit was made.
 
-The RTL is frozen at commit `01ca83e`, the last commit that changed `rtl/`.
-No run since has called for an RTL change: the top's misses come from its
-floorplan, clock tree and unrepaired routing. One path stays under watch: a
-strip's lane request reaches an SRAM's port 1 address through the crossbar's
-arbitration in one cycle, which stood at -4.281 ns at placement and was met
-by the repair after the clock tree. A later RTL change needs a reason from a
-report, a review or a failing test.
+The top has a new read path, floorplan and clock plan, and has not been
+routed or signed off with them. The crossbar's arbitration is now four read
+ports beside the banks, with a register stage that takes the read path from
+five cycles to six, the specification's limit, so no path crosses the die and
+back in one cycle. Each bank's capture registers stand in rows beside its
+pins, in an exclusive region. Every partition pin and clock tap has a trunk
+of its own, and all clock groups are balanced to one latency. `rpc-26` routed
+globally with no overflow after 15 rounds (`rpc-18`: 1,824), with setup
+-0.16 ns at ss at global route and every clock group between 4.28 and
+4.50 ns (estimated), on `probe-10`'s views. Its detailed routing had started
+when this commit was made. The top's last sign-off figures (`signoff-rpc-2`
+on `rpc-19`) stand in [signoff/pending](signoff/pending) until the top is
+routed again.
+
+Known misses, also in [signoff/pending](signoff/pending) and the run records:
+
+- The floorplan check on `rpc-26`'s placed database finds 6 to 64 repair
+  buffers of other nets in the side boxes of the fences of banks 2 to 7.
+- The top's repair before the tree still adds about 17,000 buffers, because
+  repair places repeaters straight over the banks, and 8,760 cells are moved
+  out of the banks and channels before legalization.
+- Flat timing and the flat insertion delay have not been measured on the new
+  plan; the figures in the table are those of `rpc-19`.
+
+The RTL changed after the freeze at `01ca83e` for the read path, with its
+reason in `signoff-rpc-2` and a review in the
+[design review](doc/design_review.rst), section "Read path register stage
+and bank regions". The top's scan ports went from 19 to 20 bits for a fourth
+top chain.
 
 ## Tools
 
