@@ -314,13 +314,13 @@ clock tree, hold is not yet repaired and is shown only for reference.
    * - ``probe-11``
      - partition
      - as ``probe-10``, the stock sink clustering again
-     - detailed routing, not finished when this record was written
+     - detailed routing, stopped
      -
      -
      -
      -
      -
-     - see record
+     - no figures
    * - ``rpc-24``
      - top
      - read crossbar, bank fences of the whole wrapper
@@ -344,12 +344,12 @@ clock tree, hold is not yet repaired and is shown only for reference.
    * - ``rpc-26``
      - top
      - as ``rpc-25``, read ports 100 um from the side boxes, moved cells set out 4 um apart, views of ``probe-10``
-     - global routing, detailed routing started
+     - detailed routing, 13 of 24 rounds
      - -0.16 at global route (TNS -0.79)
      -
      -
      - 0 after 15 rounds
-     - not finished
+     - 398 router violations after 13 rounds
      - 17,000 repair buffers; clock groups 4.28 to 4.50 ns at ss
 
 Records

@@ -135,9 +135,17 @@ legalization: repair places repeaters on the Steiner path of a net straight
 over the banks. The floorplan check on the placed database fails on 6 to 64
 cells in each fence of banks 2 to 7, repair buffers on the chains to the
 SRAMs' side pins that the padded second legalization moved back into the
-side boxes. Detailed routing of ``rpc-26`` was started on 6 threads; it is
-a run on ``probe-10``'s views, so its layout cannot be signed off against
-the partition that is signed off next.
+side boxes.
+
+Detailed routing of ``rpc-26`` ran on 6 threads, on ``probe-10``'s views,
+so its layout cannot be signed off against the partition that is signed off
+next. The violations after each round fell steadily, where ``rpc-19`` had
+5,452 left after 12 rounds::
+
+    32425 20512 19295 8276 5275 3500 2621 2310 1936 1692 844 666 398
+
+The session ended after the 13th round, with the routed repair, the
+antenna repair and the sign-off run not reached.
 
 ``probe-10`` and ``probe-11``: the partition with gate copies
 -------------------------------------------------------------
@@ -156,4 +164,9 @@ run (``signoff-probe-8``) failed two checks:
   over 170 um that the sink clustering left without a leaf buffer.
 
 ``probe-11`` builds the tree again with the gate copies and the stock sink
-clustering, which ``probe-9`` passed with.
+clustering, which ``probe-9`` passed with. It was stopped in detailed
+routing to free the machine for the landing checks, so it has no figures.
+
+The placed top of ``rpc-26`` (``dalyra_rpc_place.png`` in this folder) shows
+the read ports in the gap beside the read channels and the cells set out
+along the banks' edges.

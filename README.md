@@ -26,7 +26,7 @@ clean.
 | top logic size | about 16,000 cells | 15,220 cells synthesized (14,473 logic cells), 35,273 placed with repair buffers and the tree | `signoff-rpc-2` |
 | scan chain length | at most 1,400 flops | 3 top chains of 1,374 and 4 chains of about 1,083 in each partition, 21,442 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-19` |
 | global routing | no overflow | partition: 0; top: 0 after 15 rounds | `probe-10`, `rpc-26` |
-| detailed routing | no violation | partition: 0; top: 5,452 after 12 rounds, 3,708 of them at one mouth of the port-0 channel | `probe-9`, `rpc-19` |
+| detailed routing | no violation | partition: 0; top: 398 after 13 of 24 rounds, stopped | `probe-10`, `rpc-26` |
 | insertion delay | at most 5.5 ns | flat at ss on `rpc-19`: 11.153 ns at most, 6.729 ns mean; new plan, estimated after the tree: clock groups 4.28 to 4.50 ns mean, partition tree 2.564 ns (view of `probe-10`), not yet measured flat | flat timing on `rpc-19`, `rpc-26` tree stage |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0096%; top 0.452% (VSS) and 0.374% (VDD), estimated | `signoff-probe-7`, `signoff-rpc-2` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; partition 100% and 100% | `signoff-rpc-2`, `signoff-probe-7` |
@@ -56,8 +56,8 @@ the view's tree latency from 2.935 to 2.564 ns. The first layout with it,
 (0.446 ns against 0.3) and clock slew (211 ps at tt against 150), both on leaf
 nets that its sink clustering left without a buffer, and gatesim on a new
 strip assertion that fired before the first reset. The assertion now waits
-for a reset, and `probe-11` builds the tree again with the stock clustering;
-it was still routing when this commit was made.
+for a reset, and the flow builds the tree again with the stock clustering
+(`probe-11`, stopped in detailed routing, no figures).
 
 The top has a new read path, floorplan and clock plan, and has not been
 routed or signed off with them. The crossbar's arbitration is now four read
@@ -68,8 +68,9 @@ pins, in an exclusive region. Every partition pin and clock tap has a trunk
 of its own, and all clock groups are balanced to one latency. `rpc-26` routed
 globally with no overflow after 15 rounds (`rpc-18`: 1,824), with setup
 -0.16 ns at ss at global route and every clock group between 4.28 and
-4.50 ns (estimated), on `probe-10`'s views. Its detailed routing had started
-when this commit was made. The top's last sign-off figures (`signoff-rpc-2`
+4.50 ns (estimated), on `probe-10`'s views. Its detailed routing fell to 398
+violations after 13 rounds (`rpc-19`: 5,452 after 12) and was stopped there,
+before the routed repair. The top's last sign-off figures (`signoff-rpc-2`
 on `rpc-19`) stand in [signoff/pending](signoff/pending) until the top is
 routed again.
 
