@@ -2,13 +2,12 @@ Surviving mutants
 =================
 
 The mutant check draws 30 mutants over all modules and 20 more in control
-logic at each level. With the ``rays`` test (single exposed sides and the
-probe pace over four partitions) the bench catches 28 of 30 and 18 of 20 at
-the top, and 28 of 30 and 18 of 20 in the partition (runs of
-``signoff run ... --only lock,design,bench,mutants`` on the working tree of
-commit ``bb40693`` with the test added). The eight mutants that survive change
-nothing at the ports in any legal use, for the reasons below, so no test can
-catch them.
+logic at each level. The bench catches 28 of 30 and 18 of 20 at the top, and
+28 of 30 and 18 of 20 in the partition (the mutants step of a clean-checkout
+CI run of commit ``1f466d6``, which has the four read ports). Seven of the
+eight mutants that survive change nothing at the ports in any legal use, for
+the reasons below, so no test can catch them. The eighth, in the read port's
+round robin, is a listed weakness of the bench.
 
 Top
 ---
@@ -23,11 +22,17 @@ Top
      - The compare is ``first_offset + j <= 31`` with ``j`` up to 5. Inverting
        bit 0 only swaps 30 with 31 or 32 with 33, and no pair straddles the
        limit.
-   * - ``dalyra_skid_buffer.sv:24``, ``out_valid`` of a strip's lane 2
-       request buffer never reset
-     - While reset is held the crossbar still grants the stale request, since
-       nothing else asks, so it leaves at the first clock edge in reset. Reset
-       is held for at least 3 cycles.
+   * - ``dalyra_read_port.sv:97``, ``|bank_request[b]`` inverted as the
+       condition of the round robin's pointer update
+     - Not equivalent, and a weakness of the bench. The pointer then moves
+       only in cycles without a request, so a bank serves its lanes in a
+       fixed order while requests keep coming, and a lane can wait behind
+       the others. Every read still returns, in order within its lane, and
+       the results are the same, so only the timing of the reports changes,
+       which the bench does not hold to a cycle. The simulation-only lane
+       checker would see the longer waits, but it is not part of the
+       synthesized netlist that the mutants are drawn from. No test catches
+       it yet.
    * - ``dalyra_probe_ray_array.sv:132``, ``start`` stuck at 1 as the
        condition of the copper reload
      - The pixel that keeps reloading, (-11, -1), is read only as the north

@@ -140,12 +140,62 @@ side boxes.
 Detailed routing of ``rpc-26`` ran on 6 threads, on ``probe-10``'s views,
 so its layout cannot be signed off against the partition that is signed off
 next. The violations after each round fell steadily, where ``rpc-19`` had
-5,452 left after 12 rounds::
+5,452 left after 12 rounds. All 24 rounds ran, in 76 minutes, and 56
+violations were left (an earlier version of this record read the log at
+round 13, while the router was still running)::
 
     32425 20512 19295 8276 5275 3500 2621 2310 1936 1692 844 666 398
+    356 266 261 203 206 130 92 61 60 59 56 56
 
-The session ended after the 13th round, with the routed repair, the
-antenna repair and the sign-off run not reached.
+The routed repair then found 1,214 nets over an antenna rule, put 3,205
+diodes on them and moved 1,322 cells for them, and its detailed routing
+started again from 42,201 violations. It was stopped there, and the flow now
+repairs antennas after global routing instead (``rpc-27``).
+
+The routed database before that repair (``5_2_route_unrepaired.odb``) was
+extracted with the kit's rules for ss and timed with the scan controls held
+at 0, as sign-off's func mode holds them (a script of the session, not
+committed)::
+
+    func, ss: setup -0.882 ns (TNS -2.165), hold -0.771 ns (TNS -2.283)
+    3,829 pins over the slew limit, 315 over the capacitance limit
+
+The worst setup path without the case analysis starts at ``scan_mode``,
+which the flow's SDC leaves free; with it, the worst hold path is
+``pix_sof`` into ``u_writer.beat_sof`` (-0.771 ns), whose flop is clocked at
+5.586 ns against the port budget's reference at 3.971 ns. The clock arrival
+at the sinks, at ss, after the tree with estimated wires and after routing
+with extracted wires:
+
+==========================  ==================  ==================
+sinks                       after the tree      routed, extracted
+==========================  ==================  ==================
+top registers (201)         4.075 to 5.283      4.334 to 5.871
+strips (2,220)              4.205 to 4.803      4.119 to 5.523
+bank wrappers (528)         3.503 to 5.102      3.577 to 5.760
+read ports (416)            3.800 to 4.831      3.887 to 5.132
+merger (446)                3.973 to 4.907      4.034 to 5.161
+scanner (483)               3.925 to 4.864      4.039 to 5.081
+clock gates (114)           3.397 to 4.493      3.504 to 5.019
+SRAM clock pins (16)        not measured        3.639 to 4.860
+partition clock pins (4)    2.314 to 2.408      2.191 to 2.372
+==========================  ==================  ==================
+
+The latest sinks are the AXI registers (``req_wdata``, ``s_axi_rdata``) at
+5.87 ns, over the specification's 5.5 ns at the top alone. The group means
+that the tree step reported (4.28 to 4.50 ns) hide a spread of up to 1.6 ns
+inside each group, and routing adds up to 0.7 ns at the latest sinks while
+the partition pins come out 0.1 ns earlier: the tree's wire estimate is not
+uniform against the extracted wires, so balancing groups on it does not hold
+after routing.
+
+Long nets. Before repair, 1,685 signal nets of the placed top are longer
+than 600 um (half perimeter): 550 from the read ports (mean 1,692 um), 425
+from the strips (1,658 um), 504 from the bank wrappers (837 um), 61 from the
+scanner (2,960 um) and 32 write data nets (3,686 um). These are the strip to
+read port requests and returns and the bank data between the column and the
+partitions, which the floorplan puts 1.5 to 3.5 mm apart, and the 17,000
+repair buffers are their repeaters.
 
 ``probe-10`` and ``probe-11``: the partition with gate copies
 -------------------------------------------------------------

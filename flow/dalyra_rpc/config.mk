@@ -137,9 +137,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The stock repair after global routing took 4 minutes a thousand nets on
 # the top's 37,362 (rpc-15), two and a half hours, and its incremental routing
 # stops on any overflow left (GRT-0116, rpc-16 and rpc-17). flow/rpc.mk runs
-# flow/dalyra_rpc/grt_stage.tcl instead, without POST_GLOBAL_ROUTE_TCL; the
-# routed repair after detailed routing repairs against extracted wires and
-# repairs antennas.
+# flow/dalyra_rpc/grt_stage.tcl instead, which repairs antennas only
+# (POST_GLOBAL_ROUTE_TCL); the routed repair after detailed routing repairs
+# against extracted wires, and checks antennas again.
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 24
 export POST_GLOBAL_ROUTE_TCL = $(RPC_COMMON_DIR)/antenna.tcl

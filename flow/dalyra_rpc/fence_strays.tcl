@@ -181,8 +181,13 @@ puts "bank fences: $joined buffers joined, $moved cells moved out of banks, fenc
 # FENCED LEGALIZATION
 # The fences are regions only for one legalization without the tie cells'
 # padding, since the detailed placer crashed on regions with padding (signal
-# 11 in checkPadding, rpc-25). The caller's own legalization then runs with
-# the padding and no regions, and moves only the cells beside tie cells.
+# 11 in checkPadding, rpc-25). A second legalization then gives the tie cells
+# their padding. In rpc-26 that second pass, run without the regions, moved 6
+# to 64 repair buffers a fence back into the side boxes, onto the free sites
+# beside the SRAM pins. It now runs with the fences' cells held and a hard
+# placement blockage over each fence box, which the legalizer keeps free.
+# Both go again afterwards, so the caller's own legalization finds every cell
+# legal.
 set regions {}
 foreach {name sram boxes} $fences {
   set region [odb::dbRegion_create $block $name]
@@ -205,4 +210,33 @@ foreach {region group} $regions {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[fence_of $inst] ne "" && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set blockages {}
+foreach {name sram boxes} $fences {
+  foreach box $boxes {
+    lappend blockages [odb::dbBlockage_create $block {*}$box]
+  }
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set strays 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced] || [fence_of $inst] ne ""} continue
+  if {[fence_at {*}[centre_of $inst] $fences] ne ""} {
+    incr strays
+  }
+}
+puts "bank fences: $strays cells of other logic in the fences after legalization"

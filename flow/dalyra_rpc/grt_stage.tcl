@@ -3,15 +3,19 @@
 # "global_route -end_incremental", which stops with GRT-0116 whenever any
 # overflow is left, although the first routing allowed it (rpc-16, rpc-17).
 # This stage writes the same results without those repairs: the routed
-# repair after detailed routing repairs against extracted wires instead, and
-# repairs antennas there too. flow/rpc.mk runs it in place of the stock stage.
+# repair after detailed routing repairs against extracted wires instead.
+# Antennas are repaired here, in POST_GLOBAL_ROUTE_TCL, ahead of detailed
+# routing: in rpc-26 the detailed router had left 56 violations, and the
+# antenna repair after it put 3,205 diodes on 1,214 nets and moved 1,322
+# cells, which gave its next detailed routing 42,201 violations to start
+# from. flow/rpc.mk runs this stage in place of the stock stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
+source $::env(POST_GLOBAL_ROUTE_TCL)
 estimate_parasitics -global_routing
-write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -30,7 +30,7 @@ clean.
 | insertion delay | at most 5.5 ns | flat at ss on `rpc-19`: 11.153 ns at most, 6.729 ns mean; new plan, estimated after the tree: clock groups 4.28 to 4.50 ns mean, partition tree 2.564 ns (view of `probe-10`), not yet measured flat | flat timing on `rpc-19`, `rpc-26` tree stage |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0096%; top 0.452% (VSS) and 0.374% (VDD), estimated | `signoff-probe-7`, `signoff-rpc-2` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; partition 100% and 100% | `signoff-rpc-2`, `signoff-probe-7` |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 18 of 20, partition 28 of 30 and 18 of 20; the 8 survivors are equivalent, see [Surviving mutants](doc/surviving_mutants.rst) | `signoff --only mutants` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 18 of 20, partition 28 of 30 and 18 of 20; 7 of the 8 survivors are equivalent, and one in the read port's round robin is a weakness of the bench, see [Surviving mutants](doc/surviving_mutants.rst) | mutants step of the CI run of `1f466d6` |
 | utilization | as the floorplan plans it | partition 60.0%, top 47.9%, both within the floorplan targets | `make floorplan-final` on `probe-9` and `rpc-19` |
 | sign-off | SIGNOFF PASS at both levels | partition: last PASS `signoff-probe-7` on `probe-9`; `signoff-probe-8` on `probe-10` FAIL (gatesim, clocks); top: SIGNOFF OPEN on `rpc-19`, not run on the new plan | `signoff-probe-7`, `signoff-probe-8`, `signoff-rpc-2` |
 
