@@ -88,8 +88,11 @@ PROBE_ABSTRACT_SOURCE ?= 6_final
 
 probe-abstract: $(PROBE_BUILD)/abstract.$(PROBE_ABSTRACT_SOURCE)
 
-$(PROBE_RESULTS)/4_cts.odb: probe-cts
-$(PROBE_RESULTS)/6_final.odb: probe-final
+# The empty recipes make make look at the database again once the stage has
+# run; without them it kept the old date, and a partition routed again kept
+# the previous run's views.
+$(PROBE_RESULTS)/4_cts.odb: probe-cts ; @:
+$(PROBE_RESULTS)/6_final.odb: probe-final ; @:
 
 $(PROBE_BUILD)/abstract.%: $(PROBE_RESULTS)/%.odb
 	rm -f $(PROBE_BUILD)/abstract.*
