@@ -91,6 +91,10 @@ export GPL_TIMING_DRIVEN = 0
 # inflating cells by 139% and 23%, rpc-24 and rpc-25b). Congestion is judged
 # at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+# On the views of probe-11, global placement diverged at its 240th round
+# (GPL-0307) at 4 and at 8 threads, in one of the regions. A smaller largest
+# step (stock 1.05) placed it in 820 rounds and 87 seconds (rpc-27).
+export MAX_PLACE_STEP_COEF = 1.03
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 export PRE_DETAIL_PLACE_TCL = $(RPC_FLOW_DIR)/detail_place.tcl
