@@ -313,14 +313,14 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - SIGNOFF FAIL: gatesim (a strip assertion before reset) and clocks (port skew 0.446 ns, clock slew 211 ps at tt)
    * - ``probe-11``
      - partition
-     - as ``probe-10``, the stock sink clustering again
-     - detailed routing, stopped
-     -
-     -
-     -
-     -
-     -
-     - no figures
+     - f773dd5, as ``probe-10`` with the stock sink clustering again
+     - GDS, whole sign-off run ``signoff-probe-9``
+     - +2.626
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - SIGNOFF PASS (``signoff-probe-9``); tree 2.657 ns mean at ss, port skew 0.282 ns
    * - ``rpc-24``
      - top
      - read crossbar, bank fences of the whole wrapper

@@ -214,8 +214,34 @@ run (``signoff-probe-8``) failed two checks:
   over 170 um that the sink clustering left without a leaf buffer.
 
 ``probe-11`` builds the tree again with the gate copies and the stock sink
-clustering, which ``probe-9`` passed with. It was stopped in detailed
-routing to free the machine for the landing checks, so it has no figures.
+clustering, which ``probe-9`` passed with. Its detailed routing was first
+stopped to free the machine, and a resumed repair from the saved routed
+database stopped with DRT-1010 (non-orthogonal wires on 19 nets whose pins
+the repair had moved), so the route stage ran again from global routing on
+8 threads: 64 minutes, no violation, then three rounds of routed repair (22
+cells, then 4, then none). Its whole sign-off run (``signoff-probe-9``,
+``probe-11_signoff.txt`` in this folder) ends SIGNOFF PASS with 28 checks:
+
+==========================  ==================
+figure                      ``probe-11``
+==========================  ==================
+setup slack, ss             +2.626 ns
+hold slack                  +0.100 ns
+tree latency, ss            2.657 ns mean
+port skew, ss               0.282 ns (at most 0.3)
+clock slew, tt              128.4 ps (at most 150)
+cell area                   238,631 um2
+power at the workload       22.97 mW
+==========================  ==================
+
+The tree's mean latency is 2.657 ns at ss, 0.057 ns over the 2.6 ns that
+the Clock plan section of the specification budgets for the partition
+segment, against 2.564 ns for ``probe-10``, whose clustering made it shorter
+but left leaf nets unbuffered.
+The first abstract step after this run wrote no views: make kept the old
+date of the routed database, which an earlier run had left, and took the
+old views as current. The stage databases now have empty recipes, so that
+make reads their dates again.
 
 The placed top of ``rpc-26`` (``dalyra_rpc_place.png`` in this folder) shows
 the read ports in the gap beside the read channels and the cells set out

@@ -19,7 +19,7 @@ clean.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.612 ns setup at ss, +0.0996 ns hold at ff; top and flat: -10.568 ns setup at ss, -0.968 ns hold at ff (-2.821 ns at ss), routed without repair | `signoff-probe-7`, `signoff-rpc-2`, flat timing on `rpc-19` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.626 ns setup at ss, +0.100 ns hold at ff; top and flat: -10.568 ns setup at ss, -0.968 ns hold at ff (-2.821 ns at ss), routed without repair | `signoff-probe-9`, `signoff-rpc-2`, flat timing on `rpc-19` |
 | throughput | at most 32 cycles a probe | 9.33 cycles a probe with the six-cycle read path (9.294 with five) | bench `test=workload` in `signoff-probe-8` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist` |
 | partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-7` |
@@ -32,7 +32,7 @@ clean.
 | coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; partition 100% and 100% | `signoff-rpc-2`, `signoff-probe-7` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 18 of 20, partition 28 of 30 and 18 of 20; 7 of the 8 survivors are equivalent, and one in the read port's round robin is a weakness of the bench, see [Surviving mutants](doc/surviving_mutants.rst) | mutants step of the CI run of `1f466d6` |
 | utilization | as the floorplan plans it | partition 60.0%, top 47.9%, both within the floorplan targets | `make floorplan-final` on `probe-9` and `rpc-19` |
-| sign-off | SIGNOFF PASS at both levels | partition: last PASS `signoff-probe-7` on `probe-9`; `signoff-probe-8` on `probe-10` FAIL (gatesim, clocks); top: SIGNOFF OPEN on `rpc-19`, not run on the new plan | `signoff-probe-7`, `signoff-probe-8`, `signoff-rpc-2` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, `signoff-probe-9` on `probe-11` (28 checks); top: SIGNOFF OPEN on `rpc-19`, not run on the new plan | `signoff-probe-9`, `signoff-rpc-2` |
 
 Layout figures come from the runs named in the table, whose records are in
 [runs](runs/README.rst): `probe-9` ran the flow of commit `ef6f4e1`, `rpc-19`
@@ -48,16 +48,12 @@ that involves an SRAM is an estimate.
 
 Neither level is signed off at this commit.
 
-The partition was last signed off as run `probe-9` (`signoff-probe-7`, SIGNOFF
-PASS, 27 checks, [runs/probe-9_signoff.txt](runs/probe-9_signoff.txt)). Its
-flow now copies each clock gate beside its registers, which took
-the view's tree latency from 2.935 to 2.564 ns. The first layout with it,
-`probe-10` (`signoff-probe-8`), failed the clocks check on port skew
-(0.446 ns against 0.3) and clock slew (211 ps at tt against 150), both on leaf
-nets that its sink clustering left without a buffer, and gatesim on a new
-strip assertion that fired before the first reset. The assertion now waits
-for a reset, and the flow builds the tree again with the stock clustering
-(`probe-11`, stopped in detailed routing, no figures).
+The partition is signed off: run `probe-11` (`signoff-probe-9`, SIGNOFF
+PASS, 28 checks, [runs/probe-11_signoff.txt](runs/probe-11_signoff.txt)),
+with its clock gates copied beside their registers and the stock sink
+clustering. Its tree has 2.657 ns mean latency at ss (the specification
+budgets 2.6 ns for this segment), port skew 0.282 ns against 0.3, and
+128 ps of clock slew at tt against 150.
 
 The top has a new read path, floorplan and clock plan, and has not been
 routed or signed off with them. The crossbar's arbitration is now four read
