@@ -246,3 +246,33 @@ make reads their dates again.
 The placed top of ``rpc-26`` (``dalyra_rpc_place.png`` in this folder) shows
 the read ports in the gap beside the read channels and the cells set out
 along the banks' edges.
+
+``rpc-27``: the top on ``probe-11``'s views
+--------------------------------------------
+
+``rpc-27`` is the top of commit ``d8cd3a2`` on the signed-off partition's
+views, with the fences held free in the padded legalization and the antenna
+repair moved to global routing.
+
+* Global placement diverged (GPL-0307, at its 240th round) at 8 threads and
+  again at 4. With ``MAX_PLACE_STEP_COEF`` 1.03 in place of the stock 1.05
+  it converged in 820 rounds (87 s, 8 threads). The first start, which
+  still read ``probe-10``'s views because make had kept the partition's old
+  views (see ``probe-11`` above), had placed with the stock step and was
+  stopped.
+* Placement: setup +0.657 ns at ss (top logic +2.040 ns), hold +0.347 ns;
+  16,746 repair buffers in 3,944 nets; 387 buffers joined their fences and
+  8,871 cells were set out of banks, fences and channels. No cell of other
+  logic is left in a fence (``bank fences: 0 cells of other logic in the
+  fences after legalization``). ``dalyra_rpc_place.png`` in this folder is
+  this placement.
+* Clock tree: six balance rounds and 275 pad cells took the 36 groups to
+  4.500 to 4.645 ns mean at ss (estimated).
+* Global routing ended 30 extra rounds with 291 overflow (met3 155, met4
+  86), 56 of the 82 overflowing tiles at x 1,600 to 1,800 um, y 1,000 to
+  1,200 um: the mouth of the port 0 channel beside bank 4, where ``rpc-19``
+  also crowded and ``rpc-26`` had none. The antenna repair then found 2,181
+  nets, put in 3,118 diodes and stopped in its incremental routing of 3,461
+  nets with GRT-0232 (congestion too high), so the stage wrote no database.
+  The stage now repairs antennas only where global routing left no overflow,
+  and leaves them to the routed repair otherwise.

@@ -13,9 +13,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# The router writes its final congestion report only where overflow is
+# left. The antenna repair routes its nets again incrementally, and that
+# stops on any overflow (GRT-0232 in rpc-27, with 291 left beside bank 4), so
+# with overflow left the antennas are left to the routed repair.
+set congestion_report $::env(REPORTS_DIR)/congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
-source $::env(POST_GLOBAL_ROUTE_TCL)
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  puts "global routing left overflow ($congestion_report): no antenna repair before detailed routing"
+  write_guides $::env(RESULTS_DIR)/route.guide
+} else {
+  source $::env(POST_GLOBAL_ROUTE_TCL)
+}
 estimate_parasitics -global_routing
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
