@@ -276,3 +276,12 @@ repair moved to global routing.
   nets with GRT-0232 (congestion too high), so the stage wrote no database.
   The stage now repairs antennas only where global routing left no overflow,
   and leaves them to the routed repair otherwise.
+
+The floorplan check fails on ``rpc-27``'s placed database (68, 36, 9 and 7
+cells of other logic in the fences of banks 2, 3, 6 and 7) although the
+fence legalization reported none: the stock placement improvement that
+follows the legalization (``improve_placement``) swaps cells across the
+fences, which by then are only a property. The legalization of the tree
+stage sets them out again, and the check passes on the database after
+global routing. The flow now leaves the improvement out at the top
+(``ENABLE_DPO`` = 0); no run has placed with that yet.

@@ -98,6 +98,11 @@ export MAX_PLACE_STEP_COEF = 1.03
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 export PRE_DETAIL_PLACE_TCL = $(RPC_FLOW_DIR)/detail_place.tcl
+# The stock placement improvement after legalization swaps cells without
+# regard to the fences, which are only a property by then: on rpc-27 it put
+# 7 to 68 cells of other logic into the fences of banks 2, 3, 6 and 7 of the
+# placed database, which the legalization of the tree stage took out again.
+export ENABLE_DPO = 0
 export PRE_LEGALIZE_TCL = $(RPC_FLOW_DIR)/fence_strays.tcl
 
 # CLOCK TREE
