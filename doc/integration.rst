@@ -9,12 +9,13 @@ processor, one per line-scan camera. Ports, registers and the response to every
 AXI access are in the interface note, and the design and its derivations are in
 the specification.
 
-The partition is signed off, with SIGNOFF PASS from ``signoff-probe-7`` on
-layout ``probe-9``. The top is not signed off. Its first whole sign-off run,
+The partition is signed off, with SIGNOFF PASS from ``signoff-probe-9`` on
+layout ``probe-11``. The top is not signed off. Its first whole sign-off run,
 ``signoff-rpc-2`` on layout ``rpc-19``, ends SIGNOFF OPEN with the routing, DRC,
 LVS, antenna, macro, slack, clock and electrical checks open, so every top-level
-figure below describes an unfinished layout. Both levels will be laid out again
-with a new clock tree. Each figure therefore stands in a table next to the run
+figure below describes an unfinished layout. The top has been laid out again
+with the new read path, fences and clock plan (``rpc-26``, ``rpc-27``), but
+has no sign-off run with them. Each figure therefore stands in a table next to the run
 that gave it, and the tables are refreshed from the next records.
 
 Clocks
@@ -50,10 +51,10 @@ and are not signed off.
      -
      -
    * - partition's own tree, mean from its pin
-     - 2.935 ns
-     - not recorded
-     - 1.8 ns, planned
-     - ``signoff-probe-7``
+     - 2.657 ns
+     - 0.965 ns
+     - 2.6 ns, planned
+     - ``signoff-probe-9``
    * - all sinks, latest
      - 11.153 ns
      - 3.966 ns
@@ -231,9 +232,9 @@ the sum of the two is within it.
      - share
      - run
    * - ``dalyra_probe``
-     - 0.0096%
+     - 0.0108%
      - 1.0%
-     - ``signoff-probe-7``
+     - ``signoff-probe-9``
    * - ``dalyra_rpc``, an estimate
      - 0.374% on VDD, 0.452% on VSS
      - 2.0%
@@ -250,8 +251,8 @@ out.
      - power
      - run
    * - each ``dalyra_probe``
-     - 21.966 mW
-     - ``signoff-probe-7``
+     - 22.967 mW
+     - ``signoff-probe-9``
    * - ``dalyra_rpc`` without its partitions, an estimate
      - 138.74 mW
      - ``signoff-rpc-2``, not signed off
@@ -306,10 +307,17 @@ MBIST is started over AXI. Write 0x1 to ``MBIST_CTRL`` and poll
 bit 8 + b (``fail[b]``) is 0. The interface note gives the pass edge by edge
 under MBIST. The bench's figure ``mbist_cycles``, which counts from the start
 to the first poll that sees ``running`` at 0, is 5,136 cycles in
-``signoff-probe-7`` and ``signoff-rpc-2``, against the specification's 6,000.
+``signoff-probe-9`` and ``signoff-rpc-2``, against the specification's 6,000.
 In ``signoff-rpc-2`` the bench's MBIST run, with a stuck-at fault in bank 3
 and a coupling fault in bank 6, passes on the RTL and on the synthesized and
-final netlists of the top. MBIST paths are timed in the ``mbist`` mode, with
+final netlists of the top (``rpc-19``). The SRAM model picks its faulty bank
+by the instance path, which must contain ``u_bank_B.u_sram``; the flow keeps
+the bank wrapper's hierarchy (``SYNTH_KEEP_MODULES``), so the final netlist
+has ``u_bank_B`` of module ``dalyra_bank`` holding ``u_sram``, and the path
+survives. A netlist that flattened the wrapper would name the macro
+``u_bank_B/u_sram`` as one escaped name, which the model would not match, and
+the MBIST run would then fail for want of the expected fail bits. The new
+top layouts have no netlist run yet. MBIST paths are timed in the ``mbist`` mode, with
 the collar select held at 1, where flat timing of ``rpc-19`` gives setup
 -7.729 ns at ss.
 
@@ -470,17 +478,17 @@ last layouts measured against them:
      - ``rpc-19``
    * - partition side, worst setup slack over all its paths, port paths
        included
-     - +2.612 ns
+     - +2.626 ns
      - not recorded
-     - ``signoff-probe-7``
+     - ``signoff-probe-9``
    * - partition side, worst hold slack over all its paths
      - not recorded
-     - +0.0996 ns
-     - ``signoff-probe-7``
+     - +0.100 ns
+     - ``signoff-probe-9``
    * - spread of the partition's port registers about its mean
-     - 0.233 ns
-     - not recorded
-     - ``signoff-probe-7``
+     - 0.282 ns
+     - 0.110 ns
+     - ``signoff-probe-9``
    * - top side, slack by port group
      - not measured
      - not measured

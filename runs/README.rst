@@ -344,13 +344,23 @@ clock tree, hold is not yet repaired and is shown only for reference.
    * - ``rpc-26``
      - top
      - as ``rpc-25``, read ports 100 um from the side boxes, moved cells set out 4 um apart, views of ``probe-10``
-     - detailed routing, 13 of 24 rounds
-     - -0.16 at global route (TNS -0.79)
-     -
-     -
+     - detailed routing, 24 rounds; stopped in the routed repair
+     - -0.16 at global route (TNS -0.79); routed and extracted, func: -0.882
+     - 
+     - routed and extracted, func: -0.771
      - 0 after 15 rounds
-     - 398 router violations after 13 rounds
-     - 17,000 repair buffers; clock groups 4.28 to 4.50 ns at ss
+     - 56 router violations after 24 rounds
+     - 17,000 repair buffers; clock groups 4.28 to 4.50 ns at ss estimated, sinks 3.50 to 5.87 ns routed
+   * - ``rpc-27``
+     - top
+     - d8cd3a2 and the global routing stage of 55de8b4, views of ``probe-11``
+     - detailed routing, 10 of 24 rounds when recorded
+     - +0.657 placed (top logic +2.040)
+     - 
+     - +0.347 placed
+     - 291 after 30 rounds, at the port 0 channel mouth beside bank 4
+     - 1,648 router violations after 10 rounds
+     - 16,746 repair buffers; clock groups 4.500 to 4.645 ns at ss estimated
 
 Records
 -------
@@ -362,4 +372,4 @@ Records
 - `Partition clock tree, routing and sign-off <probe_route.rst>`_ (``probe-5`` to ``probe-9``)
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
-- `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-26``)
+- `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)

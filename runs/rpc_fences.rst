@@ -285,3 +285,11 @@ fences, which by then are only a property. The legalization of the tree
 stage sets them out again, and the check passes on the database after
 global routing. The flow now leaves the improvement out at the top
 (``ENABLE_DPO`` = 0); no run has placed with that yet.
+
+With no antenna repair before it, the detailed routing of ``rpc-27`` (8
+threads) fell over its first 10 rounds as ``rpc-26``'s had::
+
+    29443 18294 16867 6423 4111 3264 2718 2138 1886 1648
+
+It had not ended when this record was written, so ``rpc-27`` has no routed
+figure here.
