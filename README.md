@@ -33,7 +33,7 @@ signed-off partition.
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0096%; top 0.452% (VSS) and 0.374% (VDD), estimated | `signoff-probe-7`, `signoff-rpc-2` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; partition 100% and 100% | `signoff-rpc-2`, `signoff-probe-7` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 18 of 20, partition 28 of 30 and 18 of 20; 7 of the 8 survivors are equivalent, and one in the read port's round robin is a weakness of the bench, see [Surviving mutants](doc/surviving_mutants.rst) | mutants step of the CI run of `1f466d6` |
-| utilization | as the floorplan plans it | partition 60.0%, top 47.9%, both within the floorplan targets | `make floorplan-final` on `probe-9` and `rpc-19` |
+| utilization | as the floorplan plans it | partition 60.8% on its final database, top 47.9% after global routing, both within the floorplan targets | `scripts/check_floorplan.py` on `probe-11` and on `rpc-27`'s `5_1_grt.odb` |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, `signoff-probe-9` on `probe-11` (28 checks); top: SIGNOFF OPEN on `rpc-19`, not run on the new plan | `signoff-probe-9`, `signoff-rpc-2` |
 
 Layout figures come from the runs named in the table, whose records are in
