@@ -354,12 +354,12 @@ clock tree, hold is not yet repaired and is shown only for reference.
    * - ``rpc-27``
      - top
      - d8cd3a2 and the global routing stage of 55de8b4, views of ``probe-11``
-     - detailed routing, 10 of 24 rounds when recorded
+     - detailed routing, 11 of 24 rounds when recorded
      - +0.657 placed (top logic +2.040)
      - 
      - +0.347 placed
      - 291 after 30 rounds, at the port 0 channel mouth beside bank 4
-     - 1,648 router violations after 10 rounds
+     - 1,073 router violations after 11 rounds
      - 16,746 repair buffers; clock groups 4.500 to 4.645 ns at ss estimated
 
 Records

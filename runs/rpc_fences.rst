@@ -287,9 +287,12 @@ global routing. The flow now leaves the improvement out at the top
 (``ENABLE_DPO`` = 0); no run has placed with that yet.
 
 With no antenna repair before it, the detailed routing of ``rpc-27`` (8
-threads) fell over its first 10 rounds as ``rpc-26``'s had::
+threads) fell over its first 11 rounds as ``rpc-26``'s had::
 
-    29443 18294 16867 6423 4111 3264 2718 2138 1886 1648
+    29443 18294 16867 6423 4111 3264 2718 2138 1886 1648 1073
 
-It had not ended when this record was written, so ``rpc-27`` has no routed
-figure here.
+Its rounds took 4 to 5 minutes up to the 8th, then 7, 10 and 18 minutes, with
+the load falling to one thread: the last violations lie in a few routing
+tiles, which one worker takes in turn, and the overflow beside bank 4 is the
+likely place. It had not ended when this record was written, so ``rpc-27``
+has no routed figure here.

@@ -28,7 +28,7 @@ signed-off partition.
 | top logic size | about 16,000 cells | 15,220 cells synthesized (14,473 logic cells), 35,273 placed with repair buffers and the tree | `signoff-rpc-2` |
 | scan chain length | at most 1,400 flops | 3 top chains of 1,374 and 4 chains of about 1,083 in each partition, 21,442 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-19` |
 | global routing | no overflow | partition: 0; top: 0 after 15 rounds on `probe-10`'s views, 291 after 30 rounds on `probe-11`'s | `probe-11`, `rpc-26`, `rpc-27` |
-| detailed routing | no violation | partition: 0; top: 56 after 24 rounds, before its antenna repair and routed repair; `rpc-27`: 1,648 after 10 of 24 rounds, not finished | `probe-11`, `rpc-26`, `rpc-27` |
+| detailed routing | no violation | partition: 0; top: 56 after 24 rounds, before its antenna repair and routed repair; `rpc-27`: 1,073 after 11 of 24 rounds, not finished | `probe-11`, `rpc-26`, `rpc-27` |
 | insertion delay | at most 5.5 ns | flat at ss on `rpc-19`: 11.153 ns at most, 6.729 ns mean. New plan: the top's own sinks 3.50 to 5.87 ns at ss on `rpc-26` routed and extracted (partition pins 2.19 to 2.37 ns), partition tree 2.657 ns mean (`probe-11`); not measured flat | flat timing on `rpc-19`, `rpc-26` routed database, `signoff-probe-9` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0096%; top 0.452% (VSS) and 0.374% (VDD), estimated | `signoff-probe-7`, `signoff-rpc-2` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; partition 100% and 100% | `signoff-rpc-2`, `signoff-probe-7` |
@@ -78,7 +78,7 @@ and all clock groups are balanced to one latency.
 - `rpc-27` is the top on the signed-off partition's views. It placed with
   +0.657 ns setup at ss and its clock groups within 4.500 to 4.645 ns
   (estimated), but global routing left 291 overflow at the port 0 channel
-  mouth beside bank 4, where `rpc-26` had none. Its detailed routing, without antenna repair, went 29,443 → 1,648 violations over its first 10 of 24 rounds, as `rpc-26` did (1,692 after 10), and had not ended when this commit was made; it has no routed result here.
+  mouth beside bank 4, where `rpc-26` had none. Its detailed routing, without antenna repair, went 29,443 → 1,073 violations over its first 11 of 24 rounds, as `rpc-26` did (844 after 11), but its rounds slowed from 4 to 18 minutes, with one thread busy, and it had not ended when this commit was made; it has no routed result here.
 
 The top's last sign-off figures (`signoff-rpc-2` on `rpc-19`) stand in
 [signoff/pending](signoff/pending) until the top has a sign-off run again.
