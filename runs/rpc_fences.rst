@@ -292,7 +292,9 @@ threads) fell over its first 11 rounds as ``rpc-26``'s had::
     29443 18294 16867 6423 4111 3264 2718 2138 1886 1648 1073
 
 Its rounds took 4 to 5 minutes up to the 8th, then 7, 10 and 18 minutes, with
-the load falling to one thread: the last violations lie in a few routing
-tiles, which one worker takes in turn, and the overflow beside bank 4 is the
-likely place. It had not ended when this record was written, so ``rpc-27``
+the load falling to one thread. The router's report after the 11th round
+puts 999 of the 1,073 violations at x 1,600 to 1,800 um, y 1,000 to
+1,200 um, the tile of the global routing's overflow at the port 0 channel
+mouth beside bank 4, and 74 just south of it, so one worker routes that
+spot while the others wait. It had not ended when this record was written, so ``rpc-27``
 has no routed figure here.

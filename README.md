@@ -78,7 +78,7 @@ and all clock groups are balanced to one latency.
 - `rpc-27` is the top on the signed-off partition's views. It placed with
   +0.657 ns setup at ss and its clock groups within 4.500 to 4.645 ns
   (estimated), but global routing left 291 overflow at the port 0 channel
-  mouth beside bank 4, where `rpc-26` had none. Its detailed routing, without antenna repair, went 29,443 → 1,073 violations over its first 11 of 24 rounds, as `rpc-26` did (844 after 11), but its rounds slowed from 4 to 18 minutes, with one thread busy, and it had not ended when this commit was made; it has no routed result here.
+  mouth beside bank 4, where `rpc-26` had none. Its detailed routing, without antenna repair, went 29,443 → 1,073 violations over its first 11 of 24 rounds, as `rpc-26` did (844 after 11), but its rounds slowed from 4 to 18 minutes, with one thread busy on the 999 violations left at the channel mouth beside bank 4, and it had not ended when this commit was made; it has no routed result here.
 
 The top's last sign-off figures (`signoff-rpc-2` on `rpc-19`) stand in
 [signoff/pending](signoff/pending) until the top has a sign-off run again.
