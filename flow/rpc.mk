@@ -98,27 +98,36 @@ rpc-grt: rpc-cts
 	fi
 	@$(call stage_record,$(RPC_BUILD)/results/5_1_grt.odb,$(RPC_GRT_HOOKS))
 
-# The detailed routing stage saves its database before the routed repair and
-# again after the repair's antenna passes. When only the repair's scripts
-# change, flow/dalyra_rpc/route_resume.tcl takes the repair up from the
-# latest of the two, in place of routing the top again.
-RPC_ROUTE_HOOKS := flow/common/route_repair.tcl flow/common/detoured_nets.tcl flow/common/tie_padding.tcl \
-  flow/dalyra_rpc/clock_leaves.tcl flow/dalyra_rpc/route_resume.tcl
+# The detailed routing stage saves its database before the routed repair,
+# again after the repair's antenna passes and again after the top's own edits
+# (flow/common/route_repair.tcl). When only a later step's scripts change,
+# flow/dalyra_rpc/route_resume.tcl takes the repair up from the latest of
+# them, in place of routing the top again. Each saved database is removed
+# when the scripts of its own steps change.
+RPC_ANTENNA_STEP := flow/common/route_antennas.tcl
+RPC_EDIT_STEP := $(RPC_ANTENNA_STEP) flow/common/route_settle.tcl flow/dalyra_rpc/clock_leaves.tcl \
+  flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/fence_strays.tcl flow/common/tie_padding.tcl
+RPC_ROUTE_HOOKS := $(RPC_EDIT_STEP) flow/common/route_repair.tcl flow/common/detoured_nets.tcl \
+  flow/dalyra_rpc/route_resume.tcl
 RPC_RESULTS := $(RPC_BUILD)/results
+define rpc_route_record
+	@$(call stage_record,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
+	@$(call stage_record,$(RPC_RESULTS)/5_2_route_edits.odb,$(RPC_EDIT_STEP))
+	@$(call stage_record,$(RPC_RESULTS)/5_2_route_antennas.odb,$(RPC_ANTENNA_STEP))
+endef
 rpc-route: rpc-grt
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
-	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_antennas.odb,flow/common/route_repair.tcl)
+	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_edits.odb,$(RPC_EDIT_STEP))
+	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_antennas.odb,$(RPC_ANTENNA_STEP))
 	if [ -f $(RPC_RESULTS)/5_2_route_unrepaired.odb ] && [ $(RPC_RESULTS)/5_2_route_unrepaired.odb -nt $(RPC_RESULTS)/5_1_grt.odb ] && \
 	  { [ ! -f $(RPC_RESULTS)/5_2_route.odb ] || [ $(RPC_RESULTS)/5_1_grt.odb -nt $(RPC_RESULTS)/5_2_route.odb ]; }; then \
 	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_resume.tcl) RUN_LOG_NAME_STEM=5_2_route || exit 1; \
 	fi
-	@$(call stage_record,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
-	@$(call stage_record,$(RPC_RESULTS)/5_2_route_antennas.odb,flow/common/route_repair.tcl)
+	$(rpc_route_record)
 
 rpc-final: rpc-route
 	$(RPC_ORFS) finish
-	@$(call stage_record,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
-	@$(call stage_record,$(RPC_RESULTS)/5_2_route_antennas.odb,flow/common/route_repair.tcl)
+	$(rpc_route_record)
 
 # ABSTRACT
 # The top's views are written as the partition's are, by

@@ -9,70 +9,68 @@
 # probe-6 eleven pins that one round had left within limits ended over them
 # at sign-off. The block is extracted again after each round, and a further
 # round runs while pins stay over a limit, at most ROUTE_REPAIR_ROUNDS.
+#
+# Steps, and the database that each saves (a run that resumes from one,
+# flow/dalyra_rpc/route_resume.tcl, sets ::route_repair_start to the next):
+#   antennas  antenna passes (flow/common/route_antennas.tcl)  5_2_route_antennas.odb
+#   edits     the level's own edits (ROUTE_REPAIR_ECO_TCL) and
+#             antenna passes on their routes                    5_2_route_edits.odb
+#   rounds    repair rounds, then the closing antenna passes
 set block [ord::get_db_block]
 set ::route_repair_dir [file dirname [info script]]
 source [file join $::route_repair_dir detoured_nets.tcl]
+source [file join $::route_repair_dir route_antennas.tcl]
+source [file join $::route_repair_dir route_settle.tcl]
 
 # The routed database is saved first, so a fault below costs no routing.
-# A run that resumes from a saved database (flow/dalyra_rpc/route_resume.tcl)
-# sets ::route_repair_start to the step that it starts at.
 if {![info exists ::route_repair_start]} {
   set ::route_repair_start antennas
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 }
 
-# Each cell's master and place, to tell new and changed cells afterwards.
-proc route_repair_snapshot {} {
-  set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $before
-}
-
-# Legalizes the cells that are new or changed since the snapshot, and takes
-# the wires off every signal and clock net that they touch, for the router to
-# route again. Returns the number of those nets.
-proc route_repair_settle {before} {
+# Nets that the router or the antenna check left in fault are routed again
+# in the next round, whether the repair touches them or not. The router's
+# report names each net of a violation as net:NAME; the antenna check's
+# report starts each net with "Net: NAME". In rpc-29r both kinds stayed
+# through the closing antenna passes: 5 shorts on one SRAM output pin's
+# net, and 3 nets whose diodes (GRT-0243: no second repair on a net with a
+# diode) did not bring a long met1 run under the side-area ratio.
+proc route_repair_unsettled_nets {} {
   set block [ord::get_db_block]
-  # Only new and resized cells may move in legalization.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  source [file join $::route_repair_dir tie_padding.tcl]
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-
-  # CHANGED NETS
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set changed [$net getName] $net
+  set names {}
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] "\n"] {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set names $name 1
       }
     }
+    close $channel
   }
-  foreach net [dict values $changed] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set antenna_report $::env(REPORTS_DIR)/5_route_antennas_left.log
+  check_antennas -report_file $antenna_report
+  set channel [open $antenna_report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Net: (\S+)} $line match name]} {
+      dict set names $name 1
     }
   }
-  return [dict size $changed]
+  close $channel
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "routed repair: no net $name, named in the router's or the antenna check's report"
+    }
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 proc route_repair_round {round} {
@@ -89,45 +87,59 @@ proc route_repair_round {round} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
   }
 
+  set unsettled [route_repair_unsettled_nets]
   set before [route_repair_snapshot]
 
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
   detoured_net_buffers
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  # ROUTE_REPAIR_SETUP_ARGS: the top's setup repair removes no buffers. In a
+  # database routed in another process, incremental global routing joins the
+  # routes of a removed buffer's two nets, and in rpc-29r it stopped there
+  # (GRT-0703, no segment at the pin position).
+  set setup_args [expr {[info exists ::env(ROUTE_REPAIR_SETUP_ARGS)] ? $::env(ROUTE_REPAIR_SETUP_ARGS) : ""}]
+  repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$setup_args
+  # ROUTE_REPAIR_HOLD_SKIP_CLOCKS: clocks whose hold checks this session
+  # cannot judge. With both corners loaded, the timer gives a generated clock
+  # the source latency of the other corner (rpc-29r, the top's axi_clk:
+  # s_axi_rdata[10] missed hold by 1.52 ns here and met it by 2.83 ns with
+  # the slow corner alone, as sign-off times it), and the hold repair stopped
+  # on those endpoints (RSZ-0064) with one buffer placed. Their hold checks
+  # are left out of this repair only; sign-off times them.
+  set skipped {}
+  if {[info exists ::env(ROUTE_REPAIR_HOLD_SKIP_CLOCKS)]} {
+    set skipped [get_clocks $::env(ROUTE_REPAIR_HOLD_SKIP_CLOCKS)]
+    set_false_path -hold -to $skipped
+  }
   repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+  if {[llength $skipped] > 0} {
+    unset_path_exceptions -hold -to $skipped
+  }
 
-  set changed [route_repair_settle $before]
-  puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again"
+  set changed [route_repair_settle $before $unsettled]
+  puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again ([llength $unsettled] of them named by the router's or the antenna check's report)"
   global_route -end_incremental
   detailed_route {*}$::all_args
 
   return $changed
 }
 
-# Antenna diodes load their nets, so they go in before the repair sees the
-# nets (probe-7's worst slew, 2.893 ns, was on a net with a diode added after
-# the repair), and the repair's own routes are checked again afterwards.
-proc route_repair_antennas {} {
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$::all_args
-  }
-}
 # The database after the antenna passes is saved as well: each pass routes
 # the whole top again (35 to 55 minutes in rpc-29).
 if {$::route_repair_start eq "antennas"} {
   route_repair_antennas
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_antennas.odb
+  set ::route_repair_start edits
 }
 
 # A level's own edits on the routed database (ROUTE_REPAIR_ECO_TCL) come
 # after the antenna passes and ahead of the repair rounds, with placement
 # estimates: a net split after the extracted wires are read keeps the moved
 # pins in its parasitic network, and the timer then gave them the old net's
-# slew. The edited nets are routed again here, so that the first round
-# extracts them.
+# slew. The edited nets are routed again, with antenna passes on their new
+# routes, and the database is saved, so that the first round extracts them
+# and a change to the rounds alone starts here.
 proc route_repair_eco {} {
   estimate_parasitics -placement
   set before [route_repair_snapshot]
@@ -137,9 +149,11 @@ proc route_repair_eco {} {
   puts "routed repair edits: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}] cells added, $changed nets to route again"
   global_route -end_incremental
   detailed_route {*}$::all_args
+  route_repair_antennas
 }
-if {[info exists ::env(ROUTE_REPAIR_ECO_TCL)]} {
+if {$::route_repair_start eq "edits" && [info exists ::env(ROUTE_REPAIR_ECO_TCL)]} {
   route_repair_eco
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_edits.odb
 }
 
 set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 3}]

@@ -164,9 +164,18 @@ export ROUTE_REPAIR_ROUNDS = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ROUTE_REPAIR_MARGIN = 10
 export ROUTE_REPAIR_HOLD_MARGIN = 0.1
-# Clock leaves over the slew limit are split in the routed repair's first
-# round (flow/dalyra_rpc/clock_leaves.tcl).
+# Clock leaves over the slew limit are split ahead of the routed repair's
+# rounds (flow/dalyra_rpc/clock_leaves.tcl).
 export ROUTE_REPAIR_ECO_TCL = $(RPC_FLOW_DIR)/clock_leaves.tcl
+# The setup repair removes no buffers (GRT-0703 on a removed buffer's routes
+# in rpc-29r's resumed routed repair), and the hold repair leaves axi_clk's
+# endpoints to sign-off, since the two corners loaded together give that
+# generated clock the other corner's source latency (flow/common/route_repair.tcl).
+# Legalization keeps new and moved cells out of the bank fences
+# (flow/dalyra_rpc/route_legalize.tcl).
+export ROUTE_REPAIR_SETUP_ARGS = -skip_buffer_removal
+export ROUTE_REPAIR_HOLD_SKIP_CLOCKS = axi_clk
+export ROUTE_REPAIR_LEGALIZE_TCL = $(RPC_FLOW_DIR)/route_legalize.tcl
 
 # FINISHING
 export USE_FILL = 0

@@ -1,21 +1,26 @@
 # ROUTED REPAIR, RESUMED
 # The detailed routing stage saves its routed database before the routed
-# repair (flow/common/route_repair.tcl), and again after the repair's
-# antenna passes. When only the repair changes, flow/rpc.mk runs this script
-# in place of the stock stage: it loads the latest of the two databases and
-# runs the repair from there, so that the top is not routed again from its
-# guides (about 90 minutes in rpc-29). The detailed router's arguments are
-# those of the stock stage (scripts/detail_route.tcl of the flow).
+# repair (flow/common/route_repair.tcl), again after the repair's antenna
+# passes, and again after the level's own edits. When only a later step
+# changes, flow/rpc.mk runs this script in place of the stock stage: it loads
+# the latest of those databases that is still valid (flow/rpc.mk removes
+# the others) and runs the repair from the step after it, so that the top is
+# not routed again from its guides (about 90 minutes in rpc-29). The
+# detailed router's arguments are those of the stock stage
+# (scripts/detail_route.tcl of the flow).
 source $::env(SCRIPTS_DIR)/load.tcl
-set unrepaired $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
-set antennas $::env(RESULTS_DIR)/5_2_route_antennas.odb
-if {[file exists $antennas] && [file mtime $antennas] >= [file mtime $unrepaired]} {
-  set ::route_repair_start rounds
-  load_design 5_2_route_antennas.odb 5_1_grt.sdc
-} else {
-  set ::route_repair_start antennas
-  load_design 5_2_route_unrepaired.odb 5_1_grt.sdc
+set ::route_repair_start antennas
+set start_db 5_2_route_unrepaired.odb
+set newest [file mtime $::env(RESULTS_DIR)/$start_db]
+foreach {step db} {edits 5_2_route_antennas.odb rounds 5_2_route_edits.odb} {
+  set path $::env(RESULTS_DIR)/$db
+  if {[file exists $path] && [file mtime $path] >= $newest} {
+    set ::route_repair_start $step
+    set start_db $db
+    set newest [file mtime $path]
+  }
 }
+load_design $start_db 5_1_grt.sdc
 puts "routed repair resumed at its [set ::route_repair_start] step"
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
