@@ -13,14 +13,16 @@
 # Steps, and the database that each saves (a run that resumes from one,
 # flow/dalyra_rpc/route_resume.tcl, sets ::route_repair_start to the next):
 #   antennas  antenna passes (flow/common/route_antennas.tcl)  5_2_route_antennas.odb
-#   edits     the level's own edits (ROUTE_REPAIR_ECO_TCL) and
-#             antenna passes on their routes                    5_2_route_edits.odb
+#   edits     the level's own edits (ROUTE_REPAIR_ECO_TCL,
+#             flow/common/route_edits.tcl) and antenna passes
+#             on their routes                                   5_2_route_edits.odb
 #   rounds    repair rounds, then the closing antenna passes
 set block [ord::get_db_block]
 set ::route_repair_dir [file dirname [info script]]
 source [file join $::route_repair_dir detoured_nets.tcl]
 source [file join $::route_repair_dir route_antennas.tcl]
 source [file join $::route_repair_dir route_settle.tcl]
+source [file join $::route_repair_dir route_edits.tcl]
 
 # The routed database is saved first, so a fault below costs no routing.
 if {![info exists ::route_repair_start]} {
@@ -90,7 +92,12 @@ proc route_repair_round {round} {
   set unsettled [route_repair_unsettled_nets]
   set before [route_repair_snapshot]
 
-  global_route -start_incremental
+  # With congestion allowed, the incremental global routing takes the
+  # overflow that it finds beside the routed wires as it is. Without it, the
+  # router kept adding nets around the overflow to the nets to route again:
+  # in rpc-31 it had routed for 25 minutes on one thread, after the round's
+  # 7,189 changed nets, when the run was stopped.
+  global_route -start_incremental -allow_congestion
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
   detoured_net_buffers
@@ -133,24 +140,6 @@ if {$::route_repair_start eq "antennas"} {
   set ::route_repair_start edits
 }
 
-# A level's own edits on the routed database (ROUTE_REPAIR_ECO_TCL) come
-# after the antenna passes and ahead of the repair rounds, with placement
-# estimates: a net split after the extracted wires are read keeps the moved
-# pins in its parasitic network, and the timer then gave them the old net's
-# slew. The edited nets are routed again, with antenna passes on their new
-# routes, and the database is saved, so that the first round extracts them
-# and a change to the rounds alone starts here.
-proc route_repair_eco {} {
-  estimate_parasitics -placement
-  set before [route_repair_snapshot]
-  global_route -start_incremental
-  source $::env(ROUTE_REPAIR_ECO_TCL)
-  set changed [route_repair_settle $before]
-  puts "routed repair edits: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}] cells added, $changed nets to route again"
-  global_route -end_incremental
-  detailed_route {*}$::all_args
-  route_repair_antennas
-}
 if {$::route_repair_start eq "edits" && [info exists ::env(ROUTE_REPAIR_ECO_TCL)]} {
   route_repair_eco
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_edits.odb
