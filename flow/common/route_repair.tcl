@@ -93,11 +93,19 @@ proc route_repair_round {round} {
   set before [route_repair_snapshot]
 
   # With congestion allowed, the incremental global routing takes the
-  # overflow that it finds beside the routed wires as it is. Without it, the
-  # router kept adding nets around the overflow to the nets to route again:
-  # in rpc-31 it had routed for 25 minutes on one thread, after the round's
-  # 7,189 changed nets, when the run was stopped.
-  global_route -start_incremental -allow_congestion
+  # overflow that it finds beside the routed wires as it is, and
+  # ROUTE_REPAIR_GRT_ITERATIONS bounds its rounds against overflow. Both go
+  # to the start and to the end of the incremental mode, since each call of
+  # global_route sets them anew. In rpc-31 the incremental routing of the
+  # round's 7,189 changed nets spent over an hour on one thread in the
+  # maze rounds with the default 50; with 3 rounds and without
+  # -allow_congestion at the end it stopped on GRT-0232 (congestion too
+  # high) after 8 minutes.
+  set grt_args [list -allow_congestion]
+  if {[info exists ::env(ROUTE_REPAIR_GRT_ITERATIONS)]} {
+    lappend grt_args -congestion_iterations $::env(ROUTE_REPAIR_GRT_ITERATIONS)
+  }
+  global_route -start_incremental {*}$grt_args
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
   detoured_net_buffers
@@ -126,7 +134,7 @@ proc route_repair_round {round} {
 
   set changed [route_repair_settle $before $unsettled]
   puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again ([llength $unsettled] of them named by the router's or the antenna check's report)"
-  global_route -end_incremental
+  global_route -end_incremental {*}$grt_args
   detailed_route {*}$::all_args
 
   return $changed

@@ -176,6 +176,9 @@ export ROUTE_REPAIR_ECO_TCL = $(RPC_FLOW_DIR)/clock_leaves.tcl
 export ROUTE_REPAIR_SETUP_ARGS = -skip_buffer_removal
 export ROUTE_REPAIR_HOLD_SKIP_CLOCKS = axi_clk
 export ROUTE_REPAIR_LEGALIZE_TCL = $(RPC_FLOW_DIR)/route_legalize.tcl
+# The round's incremental global routing gets 3 rounds against overflow and
+# leaves the rest to the detailed router (flow/common/route_repair.tcl).
+export ROUTE_REPAIR_GRT_ITERATIONS = 3
 
 # FINISHING
 export USE_FILL = 0
