@@ -75,6 +75,46 @@ proc route_repair_unsettled_nets {} {
   return $nets
 }
 
+# Where the incremental global routing meets overflow, it routes nets around
+# it again that still have their wires, and the detailed router then read
+# such a wire as a diagonal (DRT-1010 in rpc-31, on segments that end in a
+# zero extension, as u_bank_0/net546 on met3 at 897.46, 238.67 um) and
+# stopped. The guides of every routed signal and clock net are noted before
+# the global routing, and a net whose guides changed loses its wires, so
+# that the detailed router routes it from its new guides.
+proc route_repair_guides {} {
+  set guides {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set text {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend text [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    dict set guides [$net getName] $text
+  }
+  return $guides
+}
+
+proc route_repair_moved_nets {guides_before} {
+  set block [ord::get_db_block]
+  set moved 0
+  dict for {name text} $guides_before {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set now {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend now [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    if {$now ne $text} {
+      odb::dbWire_destroy [$net getWire]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 proc route_repair_round {round} {
   set block [ord::get_db_block]
   # Nets that the repair creates or splits have no extracted wires. With
@@ -134,7 +174,10 @@ proc route_repair_round {round} {
 
   set changed [route_repair_settle $before $unsettled]
   puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again ([llength $unsettled] of them named by the router's or the antenna check's report)"
+  set guides_before [route_repair_guides]
   global_route -end_incremental {*}$grt_args
+  set moved [route_repair_moved_nets $guides_before]
+  puts "routed repair round $round: $moved routed nets got new guides and are routed again"
   detailed_route {*}$::all_args
 
   return $changed
