@@ -75,44 +75,35 @@ proc route_repair_unsettled_nets {} {
   return $nets
 }
 
-# Where the incremental global routing meets overflow, it routes nets around
-# it again that still have their wires, and the detailed router then read
-# such a wire as a diagonal (DRT-1010 in rpc-31, on segments that end in a
-# zero extension, as u_bank_0/net546 on met3 at 897.46, 238.67 um) and
-# stopped. The guides of every routed signal and clock net are noted before
-# the global routing, and a net whose guides changed loses its wires, so
-# that the detailed router routes it from its new guides.
-proc route_repair_guides {} {
-  set guides {}
+# The detailed router read some of the routed database's wires as
+# diagonals after the round's extraction, and stopped (DRT-1010 in rpc-31,
+# 80 wires on 76 nets, such as u_bank_0/net546 on met3 from 897.46, 238.34
+# to 900.22, 238.67 um). Every one of those nets had a path that ends in an
+# extended point (a segment written with a zero extension), as 2,546 nets of
+# the database did. Noting the nets whose guides the incremental global
+# routing changed found none. Before the round's detailed routing, each
+# signal and clock net with such a path loses its wires, and the router
+# routes it again (ROUTE_REPAIR_CLEAR_EXTENDED, set for the top).
+proc route_repair_extended_nets {} {
+  set decoder [odb::dbWireDecoder]
+  set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    set text {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend text [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-    dict set guides [$net getName] $text
-  }
-  return $guides
-}
-
-proc route_repair_moved_nets {guides_before} {
-  set block [ord::get_db_block]
-  set moved 0
-  dict for {name text} $guides_before {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    set now {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend now [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-    if {$now ne $text} {
-      odb::dbWire_destroy [$net getWire]
-      incr moved
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend nets $net
+        break
+      }
     }
   }
-  return $moved
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [llength $nets]
 }
 
 proc route_repair_round {round} {
@@ -174,10 +165,10 @@ proc route_repair_round {round} {
 
   set changed [route_repair_settle $before $unsettled]
   puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again ([llength $unsettled] of them named by the router's or the antenna check's report)"
-  set guides_before [route_repair_guides]
   global_route -end_incremental {*}$grt_args
-  set moved [route_repair_moved_nets $guides_before]
-  puts "routed repair round $round: $moved routed nets got new guides and are routed again"
+  if {[info exists ::env(ROUTE_REPAIR_CLEAR_EXTENDED)]} {
+    puts "routed repair round $round: [route_repair_extended_nets] nets with extended points routed again"
+  }
   detailed_route {*}$::all_args
 
   return $changed
@@ -202,7 +193,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
 }
-# The last round's wires are extracted once more, for the figures only.
+# With ROUTE_REPAIR_CLEAR_EXTENDED (the top), the closing antenna passes come
+# before the last extraction, since the detailed router misread wires after
+# an extraction (above).
+if {[info exists ::env(ROUTE_REPAIR_CLEAR_EXTENDED)]} {
+  route_repair_antennas
+}
+
+# The last wires are extracted once more, for the figures only.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 foreach {corner rules} {slow max fast min} {
   extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
@@ -211,4 +209,6 @@ foreach {corner rules} {slow max fast min} {
 }
 puts "routed repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits after the last round"
 
-route_repair_antennas
+if {![info exists ::env(ROUTE_REPAIR_CLEAR_EXTENDED)]} {
+  route_repair_antennas
+}
