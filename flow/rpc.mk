@@ -107,7 +107,7 @@ rpc-grt: rpc-cts
 RPC_ANTENNA_STEP := flow/common/route_antennas.tcl
 RPC_EDIT_STEP := $(RPC_ANTENNA_STEP) flow/common/route_settle.tcl flow/common/route_edits.tcl flow/dalyra_rpc/clock_leaves.tcl \
   flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/fence_strays.tcl flow/common/tie_padding.tcl
-RPC_ROUTE_HOOKS := $(RPC_EDIT_STEP) flow/common/route_repair.tcl flow/common/detoured_nets.tcl \
+RPC_ROUTE_HOOKS := $(RPC_EDIT_STEP) flow/common/route_repair.tcl flow/common/route_extract.tcl flow/common/detoured_nets.tcl \
   flow/dalyra_rpc/route_resume.tcl
 RPC_RESULTS := $(RPC_BUILD)/results
 define rpc_route_record

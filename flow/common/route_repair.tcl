@@ -75,35 +75,35 @@ proc route_repair_unsettled_nets {} {
   return $nets
 }
 
-# The detailed router read some of the routed database's wires as
-# diagonals after the round's extraction, and stopped (DRT-1010 in rpc-31,
-# 80 wires on 76 nets, such as u_bank_0/net546 on met3 from 897.46, 238.34
-# to 900.22, 238.67 um). Every one of those nets had a path that ends in an
-# extended point (a segment written with a zero extension), as 2,546 nets of
-# the database did. Noting the nets whose guides the incremental global
-# routing changed found none. Before the round's detailed routing, each
-# signal and clock net with such a path loses its wires, and the router
-# routes it again (ROUTE_REPAIR_CLEAR_EXTENDED, set for the top).
-proc route_repair_extended_nets {} {
-  set decoder [odb::dbWireDecoder]
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    $decoder begin $wire
-    while {1} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        lappend nets $net
-        break
-      }
+# The round's extraction runs in a process of its own at the top
+# (ROUTE_REPAIR_EXTRACT_APART, flow/common/route_extract.tcl), from the
+# database as it stands, and this process reads the SPEF files. After an
+# extraction in the same process, the detailed router misread wires of the
+# database loaded from disk: rpc-31's round stopped on DRT-1010 (80 wires on
+# 76 nets read as diagonals, such as u_bank_0/net546 on met3 from 897.46,
+# 238.34 to 900.22, 238.67 um, a segment that ends in an extended point), and
+# with those nets' wires taken off, its first detailed routing round counted
+# 689,870 violations. A study on the saved database showed the cause: one
+# detailed routing round after loading it reads 6 violations, and after an
+# extraction in the same process stops on the same DRT-1010.
+proc route_repair_extract {} {
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  if {[info exists ::env(ROUTE_REPAIR_EXTRACT_APART)]} {
+    write_db $::env(RESULTS_DIR)/5_2_route_round.odb
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    set ::env(ROUTE_EXTRACT_DB) 5_2_route_round.odb
+    exec $openroad -exit -no_init -threads $::env(NUM_CORES) \
+      [file join $::route_repair_dir route_extract.tcl] >@ stdout 2>@ stderr
+    file delete $::env(RESULTS_DIR)/5_2_route_round.odb
+  } else {
+    foreach {corner rules} {slow max fast min} {
+      extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+      write_spef $::env(RESULTS_DIR)/5_2_route_$corner.spef
     }
   }
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
   }
-  return [llength $nets]
 }
 
 proc route_repair_round {round} {
@@ -113,12 +113,7 @@ proc route_repair_round {round} {
   # they counted none, and in probe-7 a buffer that the repair had added
   # drove 158.7 fF against a limit of 81.5 fF once routed.
   estimate_parasitics -placement
-  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-  foreach {corner rules} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::env(RESULTS_DIR)/5_2_route_$corner.spef
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
-  }
+  route_repair_extract
 
   set unsettled [route_repair_unsettled_nets]
   set before [route_repair_snapshot]
@@ -166,9 +161,6 @@ proc route_repair_round {round} {
   set changed [route_repair_settle $before $unsettled]
   puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again ([llength $unsettled] of them named by the router's or the antenna check's report)"
   global_route -end_incremental {*}$grt_args
-  if {[info exists ::env(ROUTE_REPAIR_CLEAR_EXTENDED)]} {
-    puts "routed repair round $round: [route_repair_extended_nets] nets with extended points routed again"
-  }
   detailed_route {*}$::all_args
 
   return $changed
@@ -193,10 +185,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
 }
-# With ROUTE_REPAIR_CLEAR_EXTENDED (the top), the closing antenna passes come
+# With ROUTE_REPAIR_EXTRACT_APART (the top), the closing antenna passes come
 # before the last extraction, since the detailed router misread wires after
-# an extraction (above).
-if {[info exists ::env(ROUTE_REPAIR_CLEAR_EXTENDED)]} {
+# an extraction in its process (above).
+if {[info exists ::env(ROUTE_REPAIR_EXTRACT_APART)]} {
   route_repair_antennas
 }
 
@@ -209,6 +201,6 @@ foreach {corner rules} {slow max fast min} {
 }
 puts "routed repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits after the last round"
 
-if {![info exists ::env(ROUTE_REPAIR_CLEAR_EXTENDED)]} {
+if {![info exists ::env(ROUTE_REPAIR_EXTRACT_APART)]} {
   route_repair_antennas
 }

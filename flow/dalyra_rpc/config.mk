@@ -179,9 +179,9 @@ export ROUTE_REPAIR_LEGALIZE_TCL = $(RPC_FLOW_DIR)/route_legalize.tcl
 # The round's incremental global routing gets 3 rounds against overflow and
 # leaves the rest to the detailed router (flow/common/route_repair.tcl).
 export ROUTE_REPAIR_GRT_ITERATIONS = 3
-# Nets with extended wire points lose their wires ahead of the round's
-# detailed routing, which misread them after the extraction (DRT-1010).
-export ROUTE_REPAIR_CLEAR_EXTENDED = 1
+# The round's extraction runs in a process of its own, since the detailed
+# router misread wires after an extraction in its process (DRT-1010).
+export ROUTE_REPAIR_EXTRACT_APART = 1
 
 # FINISHING
 export USE_FILL = 0
