@@ -431,6 +431,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - as ``rpc-29``
      - 5 router violations; 0 deck violations
      - 453,860 um2 of cells; 3 antenna nets; clock slew 306.7 ps at tt; insertion 6.268 ns at ss flat
+   * - ``rpc-31``
+     - top
+     - ``rpc-29r``'s final routed database as the edits database; a repair round in the resumed routed repair (commits bccad7d to 268f058), 8 to 14 threads
+     - round's detailed routing, stopped
+     - round on extraction: -0.245 (1 endpoint)
+     -
+     - round on extraction: +0.100 (``axi_clk`` left to sign-off)
+     - round's incremental global routing left congestion (GRT-0115)
+     - 146,330 to 47,758 violations in 8 router rounds; stopped as not converging
+     - 2,305 + 97 + 8 + 249 repair buffers, 2,659 cells added, 7,189 nets routed again; tries stopped on GRT-0232, DRT-1010 and DRT-0206 before (see the record)
 
 Records
 -------
@@ -443,4 +453,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-30``, ``rpc-29r``)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-31``)

@@ -425,3 +425,144 @@ hold +0.100 ns, 22.967 mW. The partition's flow files changed after
 ``probe-12`` only in the routed repair (its edit hook, the checkpoint, and
 clock nets among the nets routed again after a round), which the partition
 was not rebuilt with.
+
+``rpc-31``: a repair round in the resumed routed repair
+--------------------------------------------------------
+
+``rpc-29r`` had no repair round: the round stopped on GRT-0703 in the resumed
+process. Its causes were found on ``rpc-29r``'s routed database, each in a
+short study of its own (4 threads, the repairs without routing):
+
+* GRT-0703 comes from the setup repair's buffer removal: under incremental
+  global routing the router joins the routes of a removed buffer's two nets,
+  and fails at a pin that the saved guides do not reach. With
+  ``-skip_buffer_removal`` the same repairs run under incremental global
+  routing (setup to +0.103 ns on estimates, with 17 cells resized and 4
+  buffers).
+* The hold repair's stall is the timer's, not the design's. With both
+  corners loaded, ``axi_clk``, generated from ``core_clk`` at the AXI clock
+  gate, gets the other corner's source latency: ``s_axi_rdata[10]`` missed
+  hold by 1.52 ns in that session and meets it by 2.83 ns with the slow
+  corner alone, as sign-off times it (``signoff-rpc-4``: ``axi_clk`` hold
+  +0.49 ns at ss, +0.137 ns at ff). The repair stopped on those endpoints
+  (RSZ-0064) with one buffer. With ``axi_clk``'s hold checks left out of the
+  repair session only, the hold repair took the ``core_clk`` endpoints from
+  -0.868 ns to +0.102 ns with 32 buffers and 16 resized cells (signoff's
+  extraction read in).
+* The floorplan check's 12 cells in the bank fences are clock leaf copies
+  that their edit leaves locked. The round's legalization
+  (``flow/dalyra_rpc/route_legalize.tcl``) now frees every locked cell of
+  other logic inside a fence and legalizes new and moved cells through
+  ``flow/dalyra_rpc/fence_strays.tcl``: on the routed database it freed 15,
+  joined 5 to their bank's fence (they drive that bank's registers) and
+  moved 10 out.
+* The nets that the router's last report or the antenna check name are
+  routed again in the round, whether the repair touches them or not: here
+  ``u_bank_2/sram_dout0[7]`` and ``net118`` (the 5 router violations) and the
+  3 antenna nets.
+
+The routed repair was split so that a change to its rounds does not cost the
+antenna passes or the edits again: ``flow/common/route_antennas.tcl`` (the
+antenna step), ``route_edits.tcl`` (the level's edits), ``route_settle.tcl``
+(legalizing and rerouting what changed), and the driver. The routing stage
+now also saves ``5_2_route_edits.odb`` after the edits and their antenna
+passes, and ``flow/rpc.mk`` removes each saved database when the scripts of
+its own steps change. ``rpc-29r``'s final routed database, which is the
+edits step followed by antenna passes and no round, was taken as ``rpc-31``'s
+edits database (its cached hooks were written by hand once, for the split
+files, whose antenna and edit steps are unchanged); a build from scratch
+would legalize the leaf copies with the fences already in the edit step.
+
+The round itself (``make rpc-final``), repeated on each try with the same
+figures: the extraction of both corners, repair_design with 2,305 buffers in
+2,152 nets and 1,633 cells resized, 97 drivers still over a limit buffered
+halfway (``flow/common/detoured_nets.tcl``), the setup repair from 27
+endpoints to 1 (-0.245 ns on ``u_probe_2``'s ``core_rst_n``, RSZ-0062), the
+hold repair to +0.100 ns with 249 buffers; the legalization moved 1,259 new
+cells out of banks, fences and channels and joined 480 to a fence; 2,659
+cells added and 7,189 nets to route again. Routing those changes took four
+tries:
+
+====  ==============================================  ==================================
+try   routing of the round's changes                  outcome
+====  ==============================================  ==================================
+1     incremental global routing, defaults            stopped by hand after 25 minutes
+                                                      on one thread in FastRoute's maze
+                                                      rounds
+2     same, ``-allow_congestion`` at its start         stopped by hand after over an hour
+                                                      in the same rounds
+2b    a global routing of the whole top instead       detailed routing stopped on
+      (study, a copy of the results)                  DRT-1010
+2c    3 rounds against overflow (study, a copy)       GRT-0232 after 8 minutes:
+                                                      ``-allow_congestion`` had been set
+                                                      anew by the ending call
+3     3 rounds, ``-allow_congestion`` at start and    detailed routing stopped on
+      end                                             DRT-1010: 80 wires on 76 nets read
+                                                      as diagonals
+3b    as 3, and nets whose guides the global          the same DRT-1010; no routed net's
+      routing changed lose their wires                guides had changed
+3c    as 3, and the 1,935 nets with an extended       689,870 violations in the first
+      wire point lose their wires                     detailed routing round, then
+                                                      DRT-0206 (broken connectivity)
+4     as 3, with the round's extraction in a          detailed routing ran; stopped by
+      process of its own                              hand after 8 rounds at 47,758
+                                                      violations (below)
+====  ==============================================  ==================================
+
+DRT-1010 ("unsupported non-orthogonal wire") names wires such as
+``u_bank_0/net546`` on met3 from (897.46, 238.34) to (900.22, 238.67) um.
+The database has no such wire: the net's paths are two-point segments, one
+of them ending in an extended point (``( 897460 238670 ) ( 900220 * 0 )``),
+and the router joined it to the point before. All 76 nets had such a path
+(2,546 nets of the database do), but taking those wires off (try 3c) showed
+that the router misread far more than it reported. Two studies on the saved
+database settled the cause: one detailed routing round right after loading
+it reads 6 violations; after an extraction in the same process it stops on
+the same 80 DRT-1010 wires. Why the extraction changes what the router reads
+was not traced in the tools' sources. The round now
+writes the database, extracts it in a process of its own
+(``flow/common/route_extract.tcl``, ``ROUTE_REPAIR_EXTRACT_APART`` at the
+top) and reads the SPEF files; the closing antenna passes come before the
+last extraction, which is for the figures only. ``rpc-29r``'s own closing
+passes had run after such an extraction without this error, and earlier
+resumed repairs of the partition (``probe-8``, ``probe-11``) had stopped on
+DRT-1010, which this may explain; neither was studied further.
+
+Try 4 (``make rpc-final NUM_CORES=14``, commit ``268f058``) reached the
+detailed routing of the round's changes 10 minutes after loading, with the
+same repairs. Its router rounds counted 146,330, 71,063, 74,225, 56,099,
+52,499, 50,310, 48,885 and 47,758 violations, about 4 minutes a round, and
+the run was stopped there: at that rate it would not have ended within the
+session, and ``rpc-29r``'s own detailed routing had started from 18,517.
+The report of the fifth round (capped at 10,000 a kind: 10,000 shorts and
+10,000 spacing violations) puts 10,646 of its 20,336 entries on met5 and
+9,362 in two 200 um bins at x 2,200 to 2,400 um, y 400 to 800 um: the
+east edge of the centre gap, the west ends of banks 1 and 5 (from
+x 2,273 um) and the channel between them. Whether the round's global
+routing (which runs without the top's layer adjustments and clock layers,
+since the routing stage clears PRE_GLOBAL_ROUTE_TCL) sent the changed nets
+there on met5 is studied below. No database of the round was saved.
+
+A study repeated the round's repairs and incremental global routing on the
+same database twice (7 threads each), once as the stage runs it and once
+with the top's layer adjustments and clock layers set first. Both gave the
+same guides for the 7,233 nets without wires: 1,506 guides on met5, 51 of
+them over an SRAM, against 42,861 on met1 and 30,314 on met2. So the met5
+violations do not come from the changed nets' guides, and the missing
+settings change nothing in the incremental mode. Relative to its size the
+first round is not worse than the clock leaf edit's (4,763 violations for
+152 nets, 31 a net, in ``rpc-29r``; here 20 a net), but it routes 47 times
+as many nets through the overflow that the 3 rounds of global routing left,
+and converges far more slowly. What is left for the next attempt:
+
+* fewer nets changed after detailed routing: the repair before routing on
+  estimates that match the routed top better, so that the round has less
+  to do, or the round's repairs done at the global routing stage with
+  the router's own parasitics, before the first detailed routing;
+* or, with the round as it is, the wires of the whole top taken off after
+  the round (the diodes and repair cells kept) and the top routed again
+  from a full global routing, as ``rpc-29`` routed from 18,517 violations
+  to 11 in 24 rounds;
+* the repair buffers that the fenced legalization moves out of banks,
+  fences and channels (1,259 here, up to 349 um) lengthen their nets; those
+  moves are worth reading before the next round.

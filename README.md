@@ -44,7 +44,10 @@ repair's antenna passes and clock leaf edit and the final stage with the
 flow of commit `03f5fd4` (`make rpc-route rpc-final ROUTE_REPAIR_ROUNDS=0`,
 no repair round), and `signoff-rpc-4` ran on it with that commit's tree. A
 clean `make signoff` from one commit has not been run at the top. The
-partition's figures hold at this commit. SRAM timing rests on the kit's
+partition was not rebuilt after its routed repair's scripts were split into
+files and its round's incremental global routing was given
+`-allow_congestion` (commits `bccad7d` to the present); its figures are those
+of `probe-12`, made with commit `da09f4b`. SRAM timing rests on the kit's
 typical-only model, so every figure that involves an SRAM is an estimate.
 
 ## Status
@@ -73,7 +76,12 @@ without it. The top's sign-off run (`signoff-rpc-4`,
 only on its stale pending row, since removed. Routing (5 violations and the
 LVS short, all at bank 2's `dout0[7]` pin), antenna (3 nets), slack,
 electrical and clocks are open, each in [signoff/pending](signoff/pending)
-with its figure. The partition's run with the release bars
+with its figure. `rpc-31` ran the repair round from `rpc-29r`'s routed database after its
+three causes of failure were found and fixed (buffer removal under
+incremental global routing, `axi_clk`'s latency with two corners loaded, an
+extraction in the router's own process); its detailed routing of the
+round's 7,189 changed nets did not converge within the session and was
+stopped, so the top's figures remain those of `rpc-29r`. The partition's run with the release bars
 (`signoff run signoff/dalyra_probe.toml --release`) ends SIGNOFF PASS with
 29 checks.
 
@@ -99,14 +107,20 @@ Known misses, also in [signoff/pending](signoff/pending) and the run records:
 - The top's repair before the tree adds about 16,700 buffers, the repeaters
   of some 1,700 nets over 600 um between the strips, the read ports and the
   banks, which the floorplan puts 1.5 to 3.5 mm apart.
-- The routed repair now resumes from the saved routed database
-  (`make rpc-route`): its antenna passes and the clock leaf edit run there,
-  but its repair round stopped on GRT-0703 in repair_timing, also after a
-  full global routing in that process, so `rpc-29r` has no repair round and
-  keeps the slew, capacitance, setup and hold misses of its placement and
-  tree. Without the router's incremental mode the same repairs run (setup
-  to +0.069 ns on estimates), but the hold repair stalls at -0.511 ns; how
-  to route the round's changes in a resumed process is open.
+- The routed repair's round (repairs of slew, capacitance, setup and hold
+  on the extracted top) has not yet finished at the top. In `rpc-31` it ran
+  in the resumed process for the first time: GRT-0703 came from the setup
+  repair's buffer removal (now skipped at the top), the hold repair's stall
+  from the timer giving `axi_clk` the other corner's latency with both
+  corners loaded (its hold checks are left to sign-off), and DRT-1010 from
+  an extraction in the router's own process (now run apart). The repairs
+  then reach setup -0.245 ns (one endpoint, `u_probe_2`'s `core_rst_n`) and
+  hold +0.100 ns on the extraction, with 2,659 cells added and 7,189 nets to
+  route again, but the detailed routing of those changes, after an
+  incremental global routing left with overflow, started at 146,330
+  violations and stood at 47,758 after 8 rounds, when it was stopped as not
+  converging within the session (see [the closure record](runs/rpc_closure.rst),
+  section "rpc-31"). `rpc-29r` stays the top's finished database.
 - Antenna repair at global routing stacks diodes on long clock trunk nets
   (33 and 17 on two chain ends, +0.14 pF each), which makes the regions
   behind them the latest; it is the largest part of the 0.93 ns by which the
