@@ -106,6 +106,42 @@ proc route_repair_extract {} {
   }
 }
 
+# ROUTE_REPAIR_REROUTE_ALL (the top): after the round's repairs the wires of
+# every signal and clock net are taken off, and the level is routed again
+# from a global routing of its own, with the settings of its global routing
+# stage (ROUTE_REPAIR_GRT_TCL, ROUTE_REPAIR_GLOBAL_ROUTE_ARGS and, where no
+# overflow is left, the antenna repair ROUTE_REPAIR_GRT_ANTENNA_TCL). In
+# rpc-31 the detailed routing of the round's 7,189 changed nets around the
+# wires of the rest started from 146,330 violations and was at 47,758 after
+# 8 rounds, while the detailed routing of the whole top from its guides had
+# started from 40,345 and ended at 11 in 24 rounds (rpc-29). The cells that
+# the repair placed and the diodes of the earlier antenna passes are kept.
+# The routed database is saved before the closing antenna passes
+# (5_2_route_rerouted.odb).
+proc route_repair_reroute_all {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "routed repair: wires taken off $count nets; the level is routed again from a global routing"
+  source $::env(ROUTE_REPAIR_GRT_TCL)
+  pin_access
+  set congestion_report $::env(REPORTS_DIR)/congestion_round.rpt
+  file delete -force $congestion_report
+  global_route -congestion_report_file $congestion_report {*}$::env(ROUTE_REPAIR_GLOBAL_ROUTE_ARGS)
+  if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    puts "routed repair: global routing left overflow ($congestion_report): no antenna repair before detailed routing"
+  } else {
+    source $::env(ROUTE_REPAIR_GRT_ANTENNA_TCL)
+  }
+  detailed_route {*}$::all_args
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_rerouted.odb
+}
+
 proc route_repair_round {round} {
   set block [ord::get_db_block]
   # Nets that the repair creates or splits have no extracted wires. With
@@ -131,7 +167,10 @@ proc route_repair_round {round} {
   if {[info exists ::env(ROUTE_REPAIR_GRT_ITERATIONS)]} {
     lappend grt_args -congestion_iterations $::env(ROUTE_REPAIR_GRT_ITERATIONS)
   }
-  global_route -start_incremental {*}$grt_args
+  set reroute_all [info exists ::env(ROUTE_REPAIR_REROUTE_ALL)]
+  if {!$reroute_all} {
+    global_route -start_incremental {*}$grt_args
+  }
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
   detoured_net_buffers
@@ -160,8 +199,12 @@ proc route_repair_round {round} {
 
   set changed [route_repair_settle $before $unsettled]
   puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again ([llength $unsettled] of them named by the router's or the antenna check's report)"
-  global_route -end_incremental {*}$grt_args
-  detailed_route {*}$::all_args
+  if {$reroute_all} {
+    route_repair_reroute_all
+  } else {
+    global_route -end_incremental {*}$grt_args
+    detailed_route {*}$::all_args
+  }
 
   return $changed
 }

@@ -182,6 +182,14 @@ export ROUTE_REPAIR_GRT_ITERATIONS = 3
 # The round's extraction runs in a process of its own, since the detailed
 # router misread wires after an extraction in its process (DRT-1010).
 export ROUTE_REPAIR_EXTRACT_APART = 1
+# After its repairs the round takes the wires off every net and routes the
+# top again from a global routing with this level's settings, since the
+# detailed routing of the round's changes around the other wires did not
+# converge (rpc-31; flow/common/route_repair.tcl).
+export ROUTE_REPAIR_REROUTE_ALL = 1
+export ROUTE_REPAIR_GRT_TCL = $(RPC_FLOW_DIR)/global_route.tcl
+export ROUTE_REPAIR_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
+export ROUTE_REPAIR_GRT_ANTENNA_TCL = $(RPC_COMMON_DIR)/antenna.tcl
 
 # FINISHING
 export USE_FILL = 0
