@@ -34,7 +34,13 @@ proc limit_drivers {} {
       if {[llength $net] != 1} {
         error "detoured nets: no single pin or port for '$name' in: $line"
       }
+      # Clock nets are the tree's: in rpc-32 two buffers on the top's trunk
+      # chain 29, set over bank 5 and moved out to its end, made clock region
+      # 9 2.8 ns later at ss and the merger's hold 1.47 ns short.
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[[[sta::sta_to_db_pin $driver] getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
         dict set drivers [get_full_name $driver] $driver
       }
     }

@@ -178,6 +178,35 @@ proc route_repair_round {round} {
   # database routed in another process, incremental global routing joins the
   # routes of a removed buffer's two nets, and in rpc-29r it stopped there
   # (GRT-0703, no segment at the pin position).
+  route_repair_timing
+
+  set changed [route_repair_settle $before $unsettled]
+  # With the whole level routed again, the moves of the legalization count
+  # before routing: the repair's buffers that stood over a bank were set out
+  # at its end, in rpc-32 up to 700 um from their place, and the read data of
+  # bank 5 to strip 0 ran east and back to miss setup by 4.361 ns at ss once
+  # routed. The moved nets are estimated from their new places, and setup
+  # and hold are repaired once more and legalized.
+  if {$reroute_all} {
+    estimate_parasitics -placement
+    puts "routed repair round $round, legalized, on estimates: setup [format %.3f [sta::worst_slack_cmd max]] ns, hold [format %.3f [sta::worst_slack_cmd min]] ns"
+    route_repair_timing
+    set changed [route_repair_settle $before $unsettled]
+    puts "routed repair round $round, legalized again: setup [format %.3f [sta::worst_slack_cmd max]] ns, hold [format %.3f [sta::worst_slack_cmd min]] ns"
+  }
+  puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again ([llength $unsettled] of them named by the router's or the antenna check's report)"
+  if {$reroute_all} {
+    route_repair_reroute_all
+  } else {
+    global_route -end_incremental {*}$grt_args
+    detailed_route {*}$::all_args
+  }
+
+  return $changed
+}
+
+# Setup, then hold repair of the round.
+proc route_repair_timing {} {
   set setup_args [expr {[info exists ::env(ROUTE_REPAIR_SETUP_ARGS)] ? $::env(ROUTE_REPAIR_SETUP_ARGS) : ""}]
   repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$setup_args
   # ROUTE_REPAIR_HOLD_SKIP_CLOCKS: clocks whose hold checks this session
@@ -196,17 +225,6 @@ proc route_repair_round {round} {
   if {[llength $skipped] > 0} {
     unset_path_exceptions -hold -to $skipped
   }
-
-  set changed [route_repair_settle $before $unsettled]
-  puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again ([llength $unsettled] of them named by the router's or the antenna check's report)"
-  if {$reroute_all} {
-    route_repair_reroute_all
-  } else {
-    global_route -end_incremental {*}$grt_args
-    detailed_route {*}$::all_args
-  }
-
-  return $changed
 }
 
 # The database after the antenna passes is saved as well: each pass routes
