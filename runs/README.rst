@@ -441,6 +441,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - round's incremental global routing left congestion (GRT-0115)
      - 146,330 to 47,758 violations in 8 router rounds; stopped as not converging
      - 2,305 + 97 + 8 + 249 repair buffers, 2,659 cells added, 7,189 nets routed again; tries stopped on GRT-0232, DRT-1010 and DRT-0206 before (see the record)
+   * - ``rpc-32``
+     - top
+     - ``rpc-29r``'s edits database; the round's repairs, then the wires of every net taken off and the top routed again from a global routing (commit 3cdb60f), 14 threads
+     - closing antenna passes, stopped
+     - study on the routed round: -4.361 (TNS -125.0)
+     -
+     - study on the routed round: -1.469 at ss
+     - 0 after 22 extra rounds
+     - 37,285 to 0 violations in 23 router rounds (36 minutes); 415 antenna nets after it
+     - 2,659 cells added in the round; 3,440 diodes and 1,920 jumpers at global routing; 4,752 slew and 282 capacitance pins at ss; stopped to fix its two causes (see the record)
 
 Records
 -------

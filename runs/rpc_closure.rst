@@ -566,3 +566,53 @@ and converges far more slowly. What is left for the next attempt:
 * the repair buffers that the fenced legalization moves out of banks,
   fences and channels (1,259 here, up to 349 um) lengthen their nets; those
   moves are worth reading before the next round.
+
+``rpc-32``: the round's repairs with the whole top routed again
+----------------------------------------------------------------
+
+After ``rpc-31`` the round keeps its repairs but no longer routes only
+their changes around the other wires: with ``ROUTE_REPAIR_REROUTE_ALL``
+(commit ``3cdb60f``) it takes the wires off every signal and clock net once
+the repairs are legalized, and routes the top again with the settings of
+its global routing stage (the layer adjustments and clock layers of
+``flow/dalyra_rpc/global_route.tcl``, 30 rounds against overflow, and the
+antenna repair of ``flow/common/antenna.tcl`` where no overflow is left).
+The diodes of the earlier antenna passes and the clock leaf copies stay.
+
+``make rpc-final NUM_CORES=14`` resumed at the rounds step from
+``rpc-29r``'s edits database. The repairs were those of ``rpc-31`` (2,659
+cells added, 7,189 nets changed). Then:
+
+* wires taken off 32,250 nets; global routing in 4 minutes 15 seconds, no
+  overflow after 22 of its 30 extra rounds, 6,338,871 um;
+* the antenna repair at global routing: 3,440 diodes and 1,920 jumpers in
+  5 iterations, 18 nets left;
+* detailed routing from 37,285 violations to 0 in 23 rounds, in 36 minutes
+  (``rpc-29``'s routing from its guides: 40,345 to 11 in 24 rounds);
+* 415 antenna nets after it; the first closing antenna pass put 943 diodes
+  in, and its detailed routing went 19,122, 7,403, 6,156, 3,719 when the
+  run was stopped by hand to fix what the study below found.
+
+The routing after the round converges, so this part of the round stays.
+Its database (``5_2_route_rerouted.odb``, saved before the closing antenna
+passes) was extracted in a study (both corners in one session, 2 threads):
+setup -4.361 ns at ss (TNS -125.0 ns), hold -1.469 ns at ss, 4,752 slew and
+282 capacitance pins over their limits, 137 diode pins on clock nets.
+Two causes:
+
+* Hold, and part of setup: the detoured-net step had put two buffers on
+  trunk chain 29 (``detour_buf_1_8420179`` and ``detour_buf_1_2920124``,
+  ``buf_8``), whose halfway point lay over bank 5, so the legalization set
+  them out at the bank's east end. ``clkchain_29_2`` then drove a net to
+  ``clkpad_102`` 743 um away with 34 diodes on it, and clock region 9
+  reached ``u_merger/slot_data[3][43]`` at 7.958 ns, 2.8 ns later than
+  before: its hold from ``u_strip_3/report_data[43]`` missed by 1.469 ns.
+  The step now leaves clock nets to the tree (``flow/common/detoured_nets.tcl``).
+* Setup: bank 5's read data to strip 0 (``u_bank_5/port1_rdata[4]`` to
+  ``u_strip_0/lane_ret_data[36]``) ran through ``wire19208`` at
+  (2265, 762), ``wire19207`` at (2960, 811), ``wire12821`` at (3060, 862),
+  ``wire19073`` at (2969, 770) and ``wire12820`` at (2160, 843) um: east along
+  bank 5 and back. The repair's buffers that stand over a bank are set out at
+  its nearest end (1,259 cells moved, up to 349.4 um). The round now
+  estimates the moved nets from their new places and repairs setup and hold
+  once more before the whole top is routed.
