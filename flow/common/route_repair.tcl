@@ -172,8 +172,18 @@ proc route_repair_round {round} {
     global_route -start_incremental {*}$grt_args
   }
   set_dont_use $::env(DONT_USE_CELLS)
-  repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
-  detoured_net_buffers
+  # ROUTE_REPAIR_TIMING_ONLY (the top): the round repairs setup and hold
+  # only, and leaves slew and capacitance as the routing left them. The
+  # top's repair of slew and capacitance changes some 7,000 nets, and no
+  # routing of those changes has yet kept its repairs: rpc-31's detailed
+  # routing around the other wires did not converge, and with the whole top
+  # routed again (rpc-33) the repaired nets came back over their limits
+  # (4,715 slew pins at ss against 6,625 before) and setup fell to
+  # -12.828 ns. The timing repairs alone change a few hundred nets.
+  if {![info exists ::env(ROUTE_REPAIR_TIMING_ONLY)]} {
+    repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
+    detoured_net_buffers
+  }
   # ROUTE_REPAIR_SETUP_ARGS: the top's setup repair removes no buffers. In a
   # database routed in another process, incremental global routing joins the
   # routes of a removed buffer's two nets, and in rpc-29r it stopped there
@@ -189,10 +199,10 @@ proc route_repair_round {round} {
   # and hold are repaired once more and legalized.
   if {$reroute_all} {
     estimate_parasitics -placement
-    puts "routed repair round $round, legalized, on estimates: setup [format %.3f [sta::worst_slack_cmd max]] ns, hold [format %.3f [sta::worst_slack_cmd min]] ns"
+    puts "routed repair round $round, legalized, on estimates: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
     route_repair_timing
     set changed [route_repair_settle $before $unsettled]
-    puts "routed repair round $round, legalized again: setup [format %.3f [sta::worst_slack_cmd max]] ns, hold [format %.3f [sta::worst_slack_cmd min]] ns"
+    puts "routed repair round $round, legalized again: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
   }
   puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again ([llength $unsettled] of them named by the router's or the antenna check's report)"
   if {$reroute_all} {

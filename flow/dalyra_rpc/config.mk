@@ -182,14 +182,18 @@ export ROUTE_REPAIR_GRT_ITERATIONS = 3
 # The round's extraction runs in a process of its own, since the detailed
 # router misread wires after an extraction in its process (DRT-1010).
 export ROUTE_REPAIR_EXTRACT_APART = 1
-# After its repairs the round takes the wires off every net and routes the
-# top again from a global routing with this level's settings, since the
-# detailed routing of the round's changes around the other wires did not
-# converge (rpc-31; flow/common/route_repair.tcl).
-export ROUTE_REPAIR_REROUTE_ALL = 1
-export ROUTE_REPAIR_GRT_TCL = $(RPC_FLOW_DIR)/global_route.tcl
-export ROUTE_REPAIR_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
-export ROUTE_REPAIR_GRT_ANTENNA_TCL = $(RPC_COMMON_DIR)/antenna.tcl
+# The round repairs setup and hold only, and routes their changes around
+# the other wires (flow/common/route_repair.tcl). Its repair of slew and
+# capacitance did not hold once routed: routed among the other wires it did
+# not converge (rpc-31), and with the whole top routed again from a global
+# routing (ROUTE_REPAIR_REROUTE_ALL, rpc-32 and rpc-33) the repaired nets
+# came back over their limits and setup fell to -12.828 ns at ss. For
+# ROUTE_REPAIR_REROUTE_ALL the round would take these settings of the
+# level's global routing stage:
+#   ROUTE_REPAIR_GRT_TCL = $(RPC_FLOW_DIR)/global_route.tcl
+#   ROUTE_REPAIR_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
+#   ROUTE_REPAIR_GRT_ANTENNA_TCL = $(RPC_COMMON_DIR)/antenna.tcl
+export ROUTE_REPAIR_TIMING_ONLY = 1
 
 # FINISHING
 export USE_FILL = 0
