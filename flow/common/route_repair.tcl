@@ -259,7 +259,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # With ROUTE_REPAIR_EXTRACT_APART (the top), the closing antenna passes come
 # before the last extraction, since the detailed router misread wires after
 # an extraction in its process (above).
-if {[info exists ::env(ROUTE_REPAIR_EXTRACT_APART)]} {
+# ROUTE_REPAIR_SKIP_CLOSING_ANTENNAS (the top): after a round whose global
+# routing allowed congestion, the antenna repair's own incremental routing
+# marks the guides congested and the detailed router stops (DRT-0352, rpc-34,
+# in the first closing pass); the antenna nets that the round leaves stay
+# for the antenna check.
+set closing_antennas [expr {$rounds == 0 || ![info exists ::env(ROUTE_REPAIR_SKIP_CLOSING_ANTENNAS)]}]
+if {$rounds > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_round_routed.odb
+}
+if {[info exists ::env(ROUTE_REPAIR_EXTRACT_APART)] && $closing_antennas} {
   route_repair_antennas
 }
 
@@ -272,6 +281,6 @@ foreach {corner rules} {slow max fast min} {
 }
 puts "routed repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits after the last round"
 
-if {![info exists ::env(ROUTE_REPAIR_EXTRACT_APART)]} {
+if {![info exists ::env(ROUTE_REPAIR_EXTRACT_APART)] && $closing_antennas} {
   route_repair_antennas
 }

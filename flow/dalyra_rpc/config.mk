@@ -194,6 +194,8 @@ export ROUTE_REPAIR_EXTRACT_APART = 1
 #   ROUTE_REPAIR_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 #   ROUTE_REPAIR_GRT_ANTENNA_TCL = $(RPC_COMMON_DIR)/antenna.tcl
 export ROUTE_REPAIR_TIMING_ONLY = 1
+# The closing antenna passes after the round stopped on DRT-0352 (rpc-34).
+export ROUTE_REPAIR_SKIP_CLOSING_ANTENNAS = 1
 
 # FINISHING
 export USE_FILL = 0
