@@ -451,6 +451,26 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 0 after 22 extra rounds
      - 37,285 to 0 violations in 23 router rounds (36 minutes); 415 antenna nets after it
      - 2,659 cells added in the round; 3,440 diodes and 1,920 jumpers at global routing; 4,752 slew and 282 capacitance pins at ss; stopped to fix its two causes (see the record)
+   * - ``rpc-33``
+     - top
+     - as ``rpc-32``, with no detour buffers on clock nets and a second setup and hold repair on the legalized places (commit 3c9aefa), 14 threads
+     - closing antenna passes, stopped
+     - study on the routed round: -12.828 (TNS -148.3)
+     -
+     - study on the routed round: -0.05 at ss (``core_clk``)
+     - 0
+     - 38,294 to 6 violations in 24 router rounds (52 minutes); 383 antenna nets after it
+     - 2,595 cells added in the round, 7,074 nets changed; 3,628 diodes and 1,936 jumpers at global routing; 4,715 slew and 281 capacitance pins at ss; stopped: the round's slew and capacitance repair does not hold once routed
+   * - ``rpc-34``
+     - top
+     - ``rpc-29r``'s edits database; a round of setup and hold repair only, its changes routed around the other wires (commit 8ae8ce6), 14 threads
+     - first closing antenna pass, stopped on DRT-0352
+     - round on extraction: +0.018
+     -
+     - round on extraction: +0.102 (``axi_clk`` left to sign-off)
+     - allowed in the round's incremental global routing
+     - 1,728 to 7 violations in 24 router rounds (about 27 minutes), all at bank 2's ``dout0[7]`` pin; 19 antenna nets
+     - 182 cells added, 440 nets routed again; the closing antenna pass put 23 diodes in, and its router stopped on congested guides (DRT-0352); no database kept
 
 Records
 -------

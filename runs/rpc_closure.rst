@@ -616,3 +616,83 @@ Two causes:
   its nearest end (1,259 cells moved, up to 349.4 um). The round now
   estimates the moved nets from their new places and repairs setup and hold
   once more before the whole top is routed.
+
+``rpc-33``: the round's slew and capacitance repair does not hold once routed
+------------------------------------------------------------------------------
+
+``rpc-33`` is ``rpc-32`` with both fixes (commit ``3c9aefa``): no detour
+buffers on clock nets, and, once the repairs are legalized, the moved nets
+estimated from their new places and setup and hold repaired once more and
+legalized. ``make rpc-final NUM_CORES=14`` from ``rpc-29r``'s edits
+database:
+
+* the round on the extraction: repair_design as before (2,305 buffers), 83
+  drivers given a detour buffer, setup from 25 endpoints (-1.306 ns) to 1
+  (-0.167 ns, ``u_probe_2``'s ``core_rst_n``), hold from -0.845 ns to
+  +0.102 ns with 177 buffers; the legalization moved 1,245 cells (up to
+  349.4 um) and joined 480 to a fence;
+* on estimates after the legalization, 6 setup endpoints at -0.611 ns (bank
+  5's ``port0_rdata``), repaired by 12 resized cells, and 26 hold buffers;
+  2,595 cells added and 7,074 nets changed in all;
+* global routing with no overflow (6,311,706 um), 3,628 diodes and 1,936
+  jumpers at global routing, 21 antenna nets left; detailed routing from
+  38,294 violations to 6 in 24 rounds (52 minutes; 6 met1 shorts in strips
+  2 and 3); 383 antenna nets after it. The first closing antenna pass put
+  819 diodes in and its router went 18,529, 7,567, 6,091, 4,031, 3,158 in
+  five rounds of about 3 minutes each; the run was stopped there, since
+  three such passes would not have ended in the session.
+
+The study of its routed database (extraction of both corners, one session)
+shows the clock fix working, and the round's other repairs not holding:
+
+* hold -0.05 ns at ss on ``core_clk`` (``rule_wr_data[3]``), against
+  -1.469 ns in ``rpc-32``; no clock net has a detour buffer;
+* setup -12.828 ns at ss: bank 5's ``dout0[27]`` reaches its capture
+  register through four of the round's fanout buffers, two of them delay
+  cells (``clkdlybuf4s15_1``, ``dlymetal6s2s_1``) that drive 0.559 and
+  0.481 pF with 8.2 and 7.0 ns of slew. ``fanout18466`` at (2255, 781) um
+  and its load ``fanout18465`` at (2395, 702) um are 220 um apart, and the
+  extracted net (``net18461``) is 0.554 pF, most of it coupling;
+* 4,715 pins over the slew limit and 281 over the capacitance limit at ss
+  (``rpc-29r``: 6,625 and 405), the worst at 8.34 ns, all on the round's own
+  buffers and the diodes of their nets in the west ends of banks 1 and 5,
+  where ``rpc-31``'s router had left most of its violations.
+
+So the round's repair of slew and capacitance changes some 7,000 nets on
+estimates that the routed top does not keep, routed around the other wires
+or routed whole. The top's round now repairs setup and hold only
+(``ROUTE_REPAIR_TIMING_ONLY``), routed around the other wires as in the
+clock leaf edit; ``ROUTE_REPAIR_REROUTE_ALL`` stays in the flow and is not
+set. Slew and capacitance stay open, with their cause: long nets in and
+beside the centre gap whose routed wires are far above their estimates.
+
+``rpc-34``: a round of setup and hold repair only
+-------------------------------------------------
+
+With ``ROUTE_REPAIR_TIMING_ONLY`` (commit ``8ae8ce6``) the top's round
+leaves out repair_design and the detour buffers, and routes its changes
+around the other wires as ``rpc-31`` did. ``make rpc-final NUM_CORES=14``
+from ``rpc-29r``'s edits database, with ``rpc-29r``'s last router report in
+place for the nets to route again:
+
+* on the extraction of ``rpc-29r``, setup from 30 endpoints at -1.133 ns
+  (``u_probe_2``'s ``core_rst_n``) to +0.018 ns with 42 cells resized, 7
+  buffers and 2 clones; hold from 186 endpoints at -0.868 ns
+  (``u_writer.beat_seen``) to +0.102 ns with 32 buffers and 16 cells
+  resized (``axi_clk`` left to sign-off, as in ``rpc-31``);
+* 182 cells added and 440 nets to route again, 5 of them named by the
+  router's or the antenna check's report;
+* the detailed routing of those changes went from 1,728 violations to 7 in
+  24 rounds, about 27 minutes; all 7 are at bank 2's ``dout0[7]`` pin (5
+  met4 shorts with the SRAM and ``u_bank_2/net8380``, 2 met5 shorts with
+  VDD), where ``rpc-29r`` had left its 5. ``rpc-32``'s routing of the whole
+  top had left none there;
+* 19 antenna nets. The first closing antenna pass put 23 diodes in, and its
+  detailed routing stopped on DRT-0352 (input route guides are congested):
+  the round's global routing had allowed congestion, and the antenna
+  repair's own incremental routing, which does not, marked the guides
+  congested. No database after the round had been saved.
+
+The top now skips the closing antenna passes after a round
+(``ROUTE_REPAIR_SKIP_CLOSING_ANTENNAS``) and saves the round's routed
+database (``5_2_route_round_routed.odb``).
