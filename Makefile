@@ -7,7 +7,7 @@ export NUM_CORES
 
 .PHONY: all cases test-model bench-probe bench-rpc early-probe early-rpc check-floorplan check \
   scan-shift-placed four-state-synth \
-  signoff signoff-probe signoff-rpc floorplan-final handoff
+  signoff signoff-probe signoff-rpc floorplan-final handoff rpc-picture
 
 all: rpc-place
 
@@ -95,6 +95,11 @@ signoff-rpc:
 	$(MAKE) --no-print-directory rpc-final
 	cmp build/dalyra_rpc/power_sources.toml signoff/dalyra_rpc.power.toml
 	$(SIGNOFF) run signoff/dalyra_rpc.toml --record -j $(NUM_CORES)
+
+# The small picture of the routed top in runs/: the flow's final routing
+# image of rpc-final's report, scaled with ImageMagick.
+rpc-picture:
+	convert build/dalyra_rpc/reports/final_routing.webp.png -resize 1024x -colors 256 PNG8:runs/dalyra_rpc_final.png
 
 floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py --level dalyra_probe --odb build/dalyra_probe/results/6_final.odb

@@ -272,12 +272,21 @@ if {[info exists ::env(ROUTE_REPAIR_EXTRACT_APART)] && $closing_antennas} {
   route_repair_antennas
 }
 
-# The last wires are extracted once more, for the figures only.
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rules} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $::env(RESULTS_DIR)/5_2_route_$corner.spef
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
+# The last wires are extracted once more, for the figures only. The
+# extraction drops the router's patches from the database, so with
+# ROUTE_REPAIR_EXTRACT_APART it runs in a process of its own here too: in
+# rpc-35, whose last step was this extraction in the stage's process, the
+# saved database missed its patches, and sign-off counted 2,047 met3 minimum
+# area violations and 10 more of width and spacing.
+if {[info exists ::env(ROUTE_REPAIR_EXTRACT_APART)]} {
+  route_repair_extract
+} else {
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(RESULTS_DIR)/5_2_route_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
+  }
 }
 puts "routed repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits after the last round"
 
