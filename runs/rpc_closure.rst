@@ -696,3 +696,32 @@ place for the nets to route again:
 The top now skips the closing antenna passes after a round
 (``ROUTE_REPAIR_SKIP_CLOSING_ANTENNAS``) and saves the round's routed
 database (``5_2_route_round_routed.odb``).
+
+``rpc-35``: the top finished with a setup and hold round
+--------------------------------------------------------
+
+``rpc-35`` is ``rpc-34`` with the closing antenna passes skipped after the
+round (commit ``1154752``), ``make rpc-final NUM_CORES=14`` from
+``rpc-29r``'s edits database with ``rpc-29r``'s last router report in place.
+The round repeated ``rpc-34``'s figures exactly (setup +0.018 ns and hold
++0.102 ns on the extraction, 182 cells added, 440 nets routed again, 1,728
+to 7 router violations in 24 rounds, 19 antenna nets). The final extraction
+counts 6,628 slew and 402 capacitance pins over their limits, as before the
+round, since the round leaves them alone. The final stage, the picture
+(``make rpc-picture``) and these checks followed on its final database, with
+``probe-12``'s:
+
+* ``make flat-timing`` (``rpc-35_flat_timing.txt``): func and mbist setup
+  -0.116 ns at ss, the recovery of ``u_probe_2``'s registers from the core
+  reset synchronizer (57 endpoints, TNS -3.184 ns), where ``rpc-29r`` had
+  -1.384 ns; func hold +0.322 ns at ss and +0.079 ns at ff (``rpc-29r``:
+  -0.577 and -0.268 ns). Shift hold is -0.482 ns at ss and -0.201 ns at ff,
+  on the AXI write data inputs into the ``req_wdata`` registers, which the
+  round's hold repair left out with ``axi_clk``.
+* ``make insertion-delay``: 6.494 ns at most at ss (``rpc-29r``: 6.268 ns),
+  3.920 ns least, 4.874 ns mean; the round adds no clock cells, and the
+  rerouted leaf nets move the latest sinks.
+* ``make scan-shift-rpc``: all 20 chains flush, 21,794 flops (233 s).
+* ``make floorplan-final``: both levels pass. The round's legalization
+  freed the 15 clock leaf copies that stood in bank fences; the top's
+  fence rule, open since ``rpc-29r``, is met.
