@@ -18,6 +18,18 @@ SIGNOFF FAIL with the routing, LVS, antenna, slack, clock and electrical
 checks open, so every top-level figure below describes an unfinished layout. Each figure stands in
 a table next to the run that gave it.
 
+The top's latest layout is ``rpc-35``: ``rpc-29r``'s routed database with a
+round of setup and hold repair, routed around the other wires. Its sign-off
+run, ``signoff-rpc-6``, and its flat checks are in the README's table and in
+the closure record of the runs folder; the tables below still give
+``rpc-29r``'s figures. What ``rpc-35`` changed for integration: setup at ss
+from -1.133 ns to -0.008 ns (the core reset into ``u_probe_2``), hold in
+``func`` and ``mbist`` met at every corner, flat ``func`` setup -0.116 ns at
+ss (a recovery check) and hold +0.322 ns at ss and +0.079 ns at ff, and a
+latest clock sink at 6.494 ns at ss (``rpc-29r``: 6.268 ns). Hold in
+``shift`` misses by 0.547 ns at ss on the AXI write data inputs, and 19
+antenna nets and bank 2's ``dout0[7]`` short stay open.
+
 Clocks
 ------
 

@@ -10,45 +10,51 @@ over AXI4-Lite. The partition is signed off; the top level is not.
 
 ![Top level, routed](runs/dalyra_rpc_final.png)
 
-The picture is the finished top level of run `rpc-29r` (in
-[runs](runs/README.rst)), without its supply grid: the bank column in the
-middle with the 690 um centre gap, the read ports and the scanner in it, the
-four partitions beside it, the east pair mirrored. It was laid out on the
-views of the signed-off partition (`probe-12`).
+The picture is the finished top level of run `rpc-35` (in
+[runs](runs/README.rst)), from the flow's final routing image
+(`make rpc-picture`): the bank column in the middle with the 690 um centre
+gap, the read ports and the scanner in it, the four partitions beside it,
+the east pair mirrored, and the router's marker at bank 2's `dout0[7]` pin.
+It was laid out on the views of the signed-off partition (`probe-12`).
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.626 ns setup at ss, +0.100 ns hold; top, with no repair round after routing: -1.133 ns setup and -0.577 ns hold at ss, -0.268 ns hold at ff; flat: -1.384 ns setup and -0.577 ns hold at ss | `signoff-probe-10`, `signoff-rpc-4`, flat timing on `rpc-29r` |
-| throughput | at most 32 cycles a probe | 9.33 cycles a probe | bench `test=workload` in `signoff-rpc-4` |
-| MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist` in `signoff-rpc-4` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.626 ns setup at ss, +0.100 ns hold; top: -0.008 ns setup at ss (1 endpoint, the core reset into `u_probe_2`), hold met in func and mbist at every corner, -0.547 ns hold in shift at ss (AXI write data inputs); flat: -0.116 ns setup at ss (recovery), +0.322 ns hold at ss and +0.079 ns at ff in func, -0.482 ns hold in shift at ss | `signoff-probe-10`, `signoff-rpc-6`, flat timing on `rpc-35` |
+| throughput | at most 32 cycles a probe | 9.33 cycles a probe | bench `test=workload` in `signoff-rpc-6` |
+| MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist` in `signoff-rpc-6` |
 | partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-10` |
-| top logic size | about 16,000 cells | 16,890 cells synthesized (16,026 logic cells), 42,068 placed with repair buffers, the tree and the diodes | `signoff-rpc-4`, `rpc-29` |
-| scan chain length | at most 1,400 flops | 4 top chains of 1,117 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,794 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-29r` |
+| top logic size | about 16,000 cells | 16,890 cells synthesized (16,026 logic cells), 42,068 placed with repair buffers, the tree and the diodes | `signoff-rpc-6`, `rpc-29` |
+| scan chain length | at most 1,400 flops | 4 top chains of 1,117 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,794 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-35` |
 | global routing | no overflow | partition: 0; top: 0 after 30 rounds | `probe-12`, `rpc-29` |
-| detailed routing | no violation | partition: 0; top: 5, all at bank 2's dout0[7] pin, after the antenna passes and the clock leaf edit; 0 violations of the kit's DRC deck | `signoff-probe-10`, `signoff-rpc-4` |
-| insertion delay | at most 5.5 ns | flat at ss: 6.268 ns at most, 3.920 ns least, 4.873 ns mean; 544 of 21,810 sinks over, all of the top's own; partition sinks at most 5.419 ns. Missed by three tree attempts (`rpc-29`: 5.979 ns; `rpc-30`, `rpc-30b`; `rpc-29r`'s leaf edit) | `make insertion-delay` on `rpc-29r` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.424% (VDD) and 0.407% (VSS) | `signoff-probe-10`, `signoff-rpc-4` |
-| coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `signoff-rpc-4`, `signoff-probe-10` |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 18 of 20, partition 28 of 30 and 18 of 20; the 7 survivors are equivalent, see [Surviving mutants](doc/surviving_mutants.rst) | `signoff-rpc-4`, `signoff-probe-10` |
-| utilization | as the floorplan plans it | partition 60.8%, top 47.5% placed and 48.1% finished, both within the floorplan targets; the top's finished database fails the check's fence rule (12 clock leaf copies in bank fences) | `scripts/check_floorplan.py` on `probe-12`, `rpc-29` and `rpc-29r` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks), and with the release bars (29 checks); top: SIGNOFF FAIL on `rpc-29r`, 23 checks passed, routing, antenna (3 nets), LVS (1 short), slack, clocks and electrical open | `signoff-probe-10`, the partition's release run, `signoff-rpc-4` |
+| detailed routing | no violation | partition: 0; top: 6, all at bank 2's `dout0[7]` pin | `signoff-probe-10`, `signoff-rpc-6` |
+| insertion delay | at most 5.5 ns | flat at ss: 6.494 ns at most, 3.920 ns least, 4.874 ns mean; partition sinks 4.893 ns mean. Missed by three tree attempts (`rpc-29`: 5.979 ns; `rpc-30`, `rpc-30b`; `rpc-29r`'s leaf edit) | `make insertion-delay` on `rpc-35` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top within its share | `signoff-probe-10`, `signoff-rpc-6` |
+| coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `signoff-rpc-6`, `signoff-probe-10` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 18 of 20, partition 28 of 30 and 18 of 20; the 7 survivors are equivalent, see [Surviving mutants](doc/surviving_mutants.rst) | `signoff-rpc-6`, `signoff-probe-10` |
+| utilization | as the floorplan plans it | partition 60.8%, top 47.5% placed and 48.1% finished, both within the floorplan targets; both final databases pass the floorplan check | `scripts/check_floorplan.py` on `probe-12`, `rpc-29` and `rpc-35` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks), and with the release bars (29 checks); top: SIGNOFF FAIL on `rpc-35`, routing, antenna (19 nets), LVS (1 short), slack, clocks and electrical open | `signoff-probe-10`, the partition's release run, `signoff-rpc-6` |
 
 Layout figures come from the runs named in the table, whose records are in
 [runs](runs/README.rst). `probe-12` is the flow of commit `da09f4b` from a
 clean build folder, and its figures equal those of `probe-11`. `rpc-29` is
 the flow of commit `17def7a` on `probe-12`'s views, through detailed
-routing. `rpc-29r` takes `rpc-29`'s routed database through the routed
-repair's antenna passes and clock leaf edit and the final stage with the
-flow of commit `03f5fd4` (`make rpc-route rpc-final ROUTE_REPAIR_ROUNDS=0`,
-no repair round), and `signoff-rpc-4` ran on it with that commit's tree. A
-clean `make signoff` from one commit has not been run at the top. The
-partition was not rebuilt after its routed repair's scripts were split into
-files and its round's incremental global routing was given
-`-allow_congestion` (commits `bccad7d` to the present); its figures are those
-of `probe-12`, made with commit `da09f4b`. SRAM timing rests on the kit's
-typical-only model, so every figure that involves an SRAM is an estimate.
+routing. `rpc-29r` took `rpc-29`'s routed database through the routed
+repair's antenna passes and clock leaf edit (commit `03f5fd4`). `rpc-35`
+takes `rpc-29r`'s routed database as its edits database and runs the
+routed repair's round of setup and hold repair with the flow of commit
+`1154752` (`make rpc-final`); its routed database is the round's, saved
+before the last extraction, which is what commit `9c8e453` writes (that
+commit runs the last extraction apart, since in the stage's process it
+dropped the router's patches; its cached step record was written by hand).
+The final stage and `signoff-rpc-6` ran with commit `9c8e453`. A clean
+`make signoff` from one commit has not been run at the top. The partition
+was not rebuilt after its routed repair's scripts were split into files and
+its round's incremental global routing was given `-allow_congestion`
+(commits `bccad7d` to the present); its figures are those of `probe-12`,
+made with commit `da09f4b`. SRAM timing rests on the kit's typical-only
+model, so every figure that involves an SRAM is an estimate.
 
 ## Status
 
@@ -63,68 +69,58 @@ and its self-test pass), and the floorplan check passes on its final
 database.
 
 The top routes with no global overflow since the scanner's region was
-narrowed to 260 um. `rpc-29`'s detailed routing ended its 24 rounds with 11
-violations. Its routed repair now resumes from the saved routed database
-(`make rpc-route`): in `rpc-29r` three antenna passes took the antenna nets
-from 325 to 12, a clock leaf edit split the 47 leaf nets over 0.2 ns of
-clock slew at ss with 93 copies of their drivers, and three closing antenna
-passes left 3. Its repair round, which repairs slew, capacitance, setup and
-hold, stopped on GRT-0703 in the resumed process, so `rpc-29r` was finished
-without it. The top's sign-off run (`signoff-rpc-4`,
-[runs/rpc-29r_signoff.txt](runs/rpc-29r_signoff.txt)) ends SIGNOFF FAIL with
-23 checks passed: DRC now passes (0 violations of the kit's deck) and failed
-only on its stale pending row, since removed. Routing (5 violations and the
-LVS short, all at bank 2's `dout0[7]` pin), antenna (3 nets), slack,
-electrical and clocks are open, each in [signoff/pending](signoff/pending)
-with its figure. `rpc-31` ran the repair round from `rpc-29r`'s routed database after its
-three causes of failure were found and fixed (buffer removal under
-incremental global routing, `axi_clk`'s latency with two corners loaded, an
-extraction in the router's own process); its detailed routing of the
-round's 7,189 changed nets did not converge within the session and was
-stopped, so the top's figures remain those of `rpc-29r`. The partition's run with the release bars
-(`signoff run signoff/dalyra_probe.toml --release`) ends SIGNOFF PASS with
-29 checks.
+narrowed to 260 um. Its routed repair resumes from saved routed databases
+(`make rpc-route`): `rpc-29r`'s antenna passes and clock leaf edit, then,
+in `rpc-35`, a round that repairs setup and hold on the extracted top and
+routes its 440 changed nets around the other wires (1,728 router violations
+to 6 in 24 rounds). The top's sign-off run (`signoff-rpc-6`,
+[runs/rpc-35_signoff.txt](runs/rpc-35_signoff.txt)) ends SIGNOFF FAIL.
+Against `signoff-rpc-4` (`rpc-29r`), setup went from -1.133 to -0.008 ns at
+ss and hold in func and mbist from -0.577 ns to met at every corner; the
+floorplan check's fence rule is now met. Routing and LVS (at bank 2's
+`dout0[7]` pin), antenna (19 nets), slack (the one reset endpoint, and hold
+in shift), electrical and clocks are open, each in
+[signoff/pending](signoff/pending) with its figure.
 
 Known misses, also in [signoff/pending](signoff/pending) and the run records:
 
-- Insertion delay: 544 of 21,810 clock sinks are over 5.5 ns at ss (at most
-  6.268 ns, bank 4's capture registers). Three tree attempts have missed it
-  (`rpc-29`, 5.979 ns; the region limits of `rpc-30` and `rpc-30b`; the
-  leaf copies of `rpc-29r`, which fixed most of the clock slew and loaded
-  the nets above them). The routed trunk ends are slower than the tree
-  stage's estimate, most of all where antenna diodes stack on them, and the
-  pad cells balance every group to the latest.
-- Clock slew is 306.7 ps at tt on 55 of 4,474 clock pins (at most 150 ps),
-  down from 1,347 ps on 698 pins; the leaf edit's copies stand in three bank
-  fences, which the floorplan check counts as other logic.
-- Port skew is 1.068 ns at ss at the writer's input registers (1.129 ns in
-  `rpc-29`). The clock regions
-  are split by count alone and take such outliers, so one leaf net ran
-  1,920 um. Limiting each region's box to 400 um or 1,000 um (`rpc-30`,
+- Insertion delay: the latest clock sink is at 6.494 ns at ss against 5.5 ns
+  (`rpc-35`). Three tree attempts have missed it (`rpc-29`, 5.979 ns; the
+  region limits of `rpc-30` and `rpc-30b`; the leaf copies of `rpc-29r`).
+  The routed trunk ends are slower than the tree stage's estimate, most of
+  all where antenna diodes stack on them, and the pad cells balance every
+  group to the latest.
+- Clock slew is 301.3 ps at tt on 55 of 4,474 clock pins (at most 150 ps).
+- Port skew is 1.070 ns at ss at the writer's input registers. The clock
+  regions are split by count alone and take such outliers, so one leaf net
+  ran 1,920 um. Limiting each region's box to 400 um or 1,000 um (`rpc-30`,
   `rpc-30b`) gave 125 or 54 region taps with a trunk each, and the group
   balance no longer converged (latest group 5.682 and 5.389 ns), so neither
   was kept.
+- Slew and capacitance: 6,628 pins over the slew limit and 402 over the
+  capacitance limit at ss. The routed repair's slew and capacitance repair
+  changes some 7,000 nets, and no routing of those changes has kept it:
+  routed around the other wires it did not converge (`rpc-31`), and with the
+  whole top routed again (`rpc-32`, `rpc-33`) the repaired nets came back
+  over their limits (4,715 pins) and setup fell to -12.828 ns, on nets in the
+  west ends of banks 1 and 5 whose routed capacitance is many times their
+  estimate. The top's round therefore repairs setup and hold only.
 - The top's repair before the tree adds about 16,700 buffers, the repeaters
   of some 1,700 nets over 600 um between the strips, the read ports and the
   banks, which the floorplan puts 1.5 to 3.5 mm apart.
-- The routed repair's round (repairs of slew, capacitance, setup and hold
-  on the extracted top) has not yet finished at the top. In `rpc-31` it ran
-  in the resumed process for the first time: GRT-0703 came from the setup
-  repair's buffer removal (now skipped at the top), the hold repair's stall
-  from the timer giving `axi_clk` the other corner's latency with both
-  corners loaded (its hold checks are left to sign-off), and DRT-1010 from
-  an extraction in the router's own process (now run apart). The repairs
-  then reach setup -0.245 ns (one endpoint, `u_probe_2`'s `core_rst_n`) and
-  hold +0.100 ns on the extraction, with 2,659 cells added and 7,189 nets to
-  route again, but the detailed routing of those changes, after an
-  incremental global routing left with overflow, started at 146,330
-  violations and stood at 47,758 after 8 rounds, when it was stopped as not
-  converging within the session (see [the closure record](runs/rpc_closure.rst),
-  section "rpc-31"). `rpc-29r` stays the top's finished database.
+- Hold in shift mode (-0.547 ns at ss) is on the AXI write data inputs,
+  whose registers run on `axi_clk` in func; the round's hold repair leaves
+  `axi_clk`'s endpoints out, since with both corners loaded the timer gives
+  that generated clock the other corner's latency.
+- Bank 2's `dout0[7]` net keeps 6 router violations and an LVS short when it
+  is routed around the other wires; `rpc-32`'s routing of the whole top
+  left none there.
+- The closing antenna passes after the round stop on DRT-0352 (the antenna
+  repair's own routing marks the round's guides congested), so they are
+  skipped, and 19 antenna nets stay.
 - Antenna repair at global routing stacks diodes on long clock trunk nets
   (33 and 17 on two chain ends, +0.14 pF each), which makes the regions
-  behind them the latest; it is the largest part of the 0.93 ns by which the
-  routed tree is later than the tree stage's estimate on the worst path.
+  behind them the latest.
 - The rays test's bound on the read port's round robin (48 cycles) is
   reasoned, not proved, and a milder unfairness would pass it.
 
@@ -138,7 +134,8 @@ top chain.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and OpenROAD-flow-scripts with yosys, openroad and OpenSTA,
-Verilator, Python 3 and pytest. The sky130A kit with its SRAM macros comes from
+Verilator, Python 3 and pytest, and ImageMagick's `convert` for the
+routed top's picture (`make rpc-picture`). The sky130A kit with its SRAM macros comes from
 `$PDK_ROOT`, and the flow from `$FLOW_HOME`.
 
 ## Use
@@ -154,6 +151,7 @@ Verilator, Python 3 and pytest. The sky130A kit with its SRAM macros comes from
     make insertion-delay  # flat clock latency from core_clk against the 5.5 ns cap
     make scan-shift-rpc   # chain flush on the top's and the partition's final netlists
     make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make rpc-picture      # runs/dalyra_rpc_final.png from the top's final report
 
 Results go under `build/`, which may be a link to a cache folder.
 
