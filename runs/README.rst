@@ -471,6 +471,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - allowed in the round's incremental global routing
      - 1,728 to 7 violations in 24 router rounds (about 27 minutes), all at bank 2's ``dout0[7]`` pin; 19 antenna nets
      - 182 cells added, 440 nets routed again; the closing antenna pass put 23 diodes in, and its router stopped on congested guides (DRT-0352); no database kept
+   * - ``rpc-35``
+     - top
+     - ``rpc-29r``'s edits database; the setup and hold round of ``rpc-34``, closing antenna passes skipped (commit 1154752); routed database as saved before the last extraction (commit 9c8e453), 14 threads
+     - finished
+     - signoff-rpc-6: -0.008
+     - -0.008
+     - signoff-rpc-6: met in func and mbist at every corner; -0.547 at ss, -0.220 at ff in shift
+     - as ``rpc-29``
+     - 6 router violations, all at bank 2's ``dout0[7]`` pin
+     - 182 cells added in the round; 19 antenna nets; 6,628 slew and 402 capacitance pins at ss; insertion 6.494 ns at ss flat; floorplan check passes
 
 Records
 -------
@@ -483,4 +493,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-31``)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-35``)

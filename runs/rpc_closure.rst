@@ -725,3 +725,53 @@ round, since the round leaves them alone. The final stage, the picture
 * ``make floorplan-final``: both levels pass. The round's legalization
   freed the 15 clock leaf copies that stood in bank fences; the top's
   fence rule, open since ``rpc-29r``, is met.
+
+Its first sign-off run, ``signoff-rpc-5`` (commit ``1154752``'s tree), ends
+SIGNOFF FAIL on drc: 2,047 met3 minimum-area violations (m3.6), 6 of met2
+width at ``s_axi_rdata[2]``, ``[4]`` and ``[6]``, and 4 of met1 width and
+spacing, with the same shapes in the routing check. The routing stage's
+last step had been the extraction for its figures, in its own process, and
+the extraction drops the router's patches before the database is written
+(the routing check notes as much). Commit ``9c8e453`` runs that extraction
+apart as well. The round's routed database, saved before that extraction
+(``5_2_route_round_routed.odb``), is the database that the fixed script
+writes, so it became ``rpc-35``'s routed database, with the step's record
+of its scripts written by hand; the final stage ran again from it.
+
+``signoff-rpc-6`` (``signoff run signoff/dalyra_rpc.toml --record -j 10``,
+``rpc-35_signoff.txt`` and ``rpc-35_worst_paths.txt`` in this folder) ends
+SIGNOFF OPEN with 24 checks passed: DRC passes with no violation of the
+kit's deck, and every failing check is listed open in the pending rows.
+
+==============================  ===================  ===================
+figure                          ``signoff-rpc-4``    ``signoff-rpc-6``
+                                (``rpc-29r``)        (``rpc-35``)
+==============================  ===================  ===================
+router violations               5 (bank 2 dout0[7])  6 (bank 2 dout0[7])
+DRC (kit's deck)                0                    0
+LVS shorts                      1                    1
+antenna nets                    3                    19
+setup, ss                       -1.133 ns            -0.008 ns
+hold, func and mbist            -0.577 / -0.268 ns   met at ss, tt and ff
+                                at ss / ff
+hold, shift (ss / ff)           -0.577 / -0.268 ns   -0.547 / -0.220 ns
+slew pins over, ss              6,625                6,628
+capacitance pins over, ss       405                  402
+clock slew, tt                  306.7 ps, 55 pins    301.3 ps, 55 pins
+port skew, ss                   1.068 ns             1.070 ns
+IR drop                         0.424%               0.424%
+==============================  ===================  ===================
+
+The flat checks, repeated on the final database of ``signoff-rpc-6``, gave
+the figures above to the last digit (flat timing, insertion delay, floorplan
+check). The worst setup path is the core reset synchronizer to
+``u_probe_2``'s ``core_rst_n`` (-0.008 ns); the worst hold path is
+``s_axi_wdata[1]`` into ``req_wdata[1]`` in shift mode, where those
+registers take ``core_clk`` and the round's hold repair, which leaves
+``axi_clk``'s endpoints out, did not see them.
+
+Next for the top: the hold repair of the shift-mode AXI input paths (a
+session with the slow corner alone for ``axi_clk``, or the shift SDC), the
+closing antenna passes with the round's congestion allowed, bank 2's
+``dout0[7]`` net routed from a clean global routing, and slew and
+capacitance at their cause, the long nets in and beside the centre gap.
