@@ -754,7 +754,7 @@ antenna nets                    3                    19
 setup, ss                       -1.133 ns            -0.008 ns
 hold, func and mbist            -0.577 / -0.268 ns   met at ss, tt and ff
                                 at ss / ff
-hold, shift (ss / ff)           -0.577 / -0.268 ns   -0.547 / -0.220 ns
+hold, shift (ss / ff)           not listed apart     -0.547 / -0.220 ns
 slew pins over, ss              6,625                6,628
 capacitance pins over, ss       405                  402
 clock slew, tt                  306.7 ps, 55 pins    301.3 ps, 55 pins
