@@ -7,7 +7,9 @@
 # database (flow/rpc.mk).
 proc route_repair_antennas {} {
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
+    grt_with_open_macros {
+      repair_antennas
+    }
     detailed_route {*}$::all_args
   }
 }

@@ -14,11 +14,15 @@
 proc route_repair_eco {} {
   estimate_parasitics -placement
   set before [route_repair_snapshot]
-  global_route -start_incremental
+  grt_with_open_macros {
+    global_route -start_incremental
+  }
   source $::env(ROUTE_REPAIR_ECO_TCL)
   set changed [route_repair_settle $before]
   puts "routed repair edits: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}] cells added, $changed nets to route again"
-  global_route -end_incremental
+  grt_with_open_macros {
+    global_route -end_incremental
+  }
   detailed_route {*}$::all_args
   route_repair_antennas
 }

@@ -19,6 +19,7 @@
 #   rounds    repair rounds, then the closing antenna passes
 set block [ord::get_db_block]
 set ::route_repair_dir [file dirname [info script]]
+source [file join $::route_repair_dir grt_macros.tcl]
 source [file join $::route_repair_dir detoured_nets.tcl]
 source [file join $::route_repair_dir route_antennas.tcl]
 source [file join $::route_repair_dir route_settle.tcl]
@@ -132,7 +133,9 @@ proc route_repair_reroute_all {} {
   pin_access
   set congestion_report $::env(REPORTS_DIR)/congestion_round.rpt
   file delete -force $congestion_report
-  global_route -congestion_report_file $congestion_report {*}$::env(ROUTE_REPAIR_GLOBAL_ROUTE_ARGS)
+  grt_with_open_macros {
+    global_route -congestion_report_file $congestion_report {*}$::env(ROUTE_REPAIR_GLOBAL_ROUTE_ARGS)
+  }
   if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
     puts "routed repair: global routing left overflow ($congestion_report): no antenna repair before detailed routing"
   } else {
@@ -169,7 +172,9 @@ proc route_repair_round {round} {
   }
   set reroute_all [info exists ::env(ROUTE_REPAIR_REROUTE_ALL)]
   if {!$reroute_all} {
-    global_route -start_incremental {*}$grt_args
+    grt_with_open_macros {
+      global_route -start_incremental {*}$grt_args
+    }
   }
   set_dont_use $::env(DONT_USE_CELLS)
   # ROUTE_REPAIR_TIMING_ONLY (the top): the round repairs setup and hold
@@ -208,7 +213,9 @@ proc route_repair_round {round} {
   if {$reroute_all} {
     route_repair_reroute_all
   } else {
-    global_route -end_incremental {*}$grt_args
+    grt_with_open_macros {
+      global_route -end_incremental {*}$grt_args
+    }
     detailed_route {*}$::all_args
   }
 

@@ -135,6 +135,12 @@ export POST_CTS_TCL = $(RPC_FLOW_DIR)/post_cts.tcl
 # Repairs before routing keep a margin for the routed wires, and the routed
 # top is extracted and repaired once more, as the partition is.
 export SLEW_MARGIN = 20
+# The banks and partitions are open to global routing on met5 above their
+# obstructions (flow/common/grt_macros.tcl). As blocks they left met5 no
+# capacity over 42% of the die, and the nets between the centre gap and the
+# strips went round the bank columns: in signoff-rpc-6, 1,188 of the 2,166
+# nets over a slew or capacitance limit ran across a macro.
+export GRT_OPEN_MACROS = 1
 export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(RPC_FLOW_DIR)/global_route.tcl
 # Global routing of the top still overflowed by about 5,400 after 15 extra

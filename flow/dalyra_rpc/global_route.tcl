@@ -1,4 +1,5 @@
 source $::env(RPC_COMMON_DIR)/legalize.tcl
+source $::env(RPC_COMMON_DIR)/grt_macros.tcl
 
 # Lower layers keep room for the detailed router's pin access. Set here and
 # not in placement, whose cell inflation reads the same adjustments. met1

@@ -19,7 +19,11 @@ pin_access
 # with overflow left the antennas are left to the routed repair.
 set congestion_report $::env(REPORTS_DIR)/congestion.rpt
 file delete -force $congestion_report
-global_route -congestion_report_file $congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+# The macros are open to the router above their obstructions
+# (flow/common/grt_macros.tcl); the antenna repair below reuses its grid.
+grt_with_open_macros {
+  global_route -congestion_report_file $congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 set_propagated_clock [all_clocks]
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   puts "global routing left overflow ($congestion_report): no antenna repair before detailed routing"
