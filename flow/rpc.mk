@@ -105,7 +105,7 @@ rpc-grt: rpc-cts
 # them, in place of routing the top again. Each saved database is removed
 # when the scripts of its own steps change.
 RPC_ANTENNA_STEP := flow/common/route_antennas.tcl flow/common/grt_macros.tcl
-RPC_EDIT_STEP := $(RPC_ANTENNA_STEP) flow/common/route_settle.tcl flow/common/route_edits.tcl flow/dalyra_rpc/clock_leaves.tcl \
+RPC_EDIT_STEP := $(RPC_ANTENNA_STEP) flow/common/route_settle.tcl flow/common/route_edits.tcl flow/dalyra_rpc/clock_leaves.tcl flow/dalyra_rpc/axi_input_delay.tcl \
   flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/fence_strays.tcl flow/common/tie_padding.tcl
 RPC_ROUTE_HOOKS := $(RPC_EDIT_STEP) flow/common/route_repair.tcl flow/common/route_extract.tcl flow/common/detoured_nets.tcl \
   flow/dalyra_rpc/route_resume.tcl

@@ -231,3 +231,7 @@ foreach inst $held {
 foreach inst $::leaf_new {
   $inst setPlacementStatus LOCKED
 }
+
+# The top's other edit on the routed database: delay cells on the AXI inputs
+# for hold in shift (flow/dalyra_rpc/axi_input_delay.tcl).
+source [file join [file dirname [info script]] axi_input_delay.tcl]

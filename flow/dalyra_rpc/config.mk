@@ -172,6 +172,8 @@ export ROUTE_REPAIR_MARGIN = 10
 export ROUTE_REPAIR_HOLD_MARGIN = 0.1
 # Clock leaves over the slew limit are split ahead of the routed repair's
 # rounds (flow/dalyra_rpc/clock_leaves.tcl).
+# It also puts delay cells on the AXI inputs for hold in shift, which the
+# round leaves out with axi_clk (flow/dalyra_rpc/axi_input_delay.tcl).
 export ROUTE_REPAIR_ECO_TCL = $(RPC_FLOW_DIR)/clock_leaves.tcl
 # The setup repair removes no buffers (GRT-0703 on a removed buffer's routes
 # in rpc-29r's resumed routed repair), and the hold repair leaves axi_clk's
