@@ -16,8 +16,8 @@
 # once. As core cells their obstructions still block met1 to met4 box by
 # box (the banks' met1 and met2 whole), and met5 above them is open.
 # Placement, detailed routing and the written database see blocks. The
-# macros' places and placement status are compared before and after, and a
-# change stops the stage.
+# macros' places are compared before and after, and a move stops the stage;
+# a changed placement status is set back.
 proc grt_open_macros_enabled {} {
   return [expr {[info exists ::env(GRT_OPEN_MACROS)] && $::env(GRT_OPEN_MACROS) ne "" && $::env(GRT_OPEN_MACROS) != 0}]
 }
@@ -65,10 +65,26 @@ proc grt_with_open_macros {body} {
   foreach master [dict values $::grt_open_masters] {
     $master setType BLOCK
   }
-  set after [grt_macro_places]
+  # The antenna repair sets the instances of the gates that it protects to
+  # PLACED after placing its diodes, macros too (rpc-36: ten of the twelve
+  # went from LOCKED to PLACED, none moved). Their status is set back; a
+  # macro that moved or turned stops the stage.
+  set block [ord::get_db_block]
+  set restored 0
+  foreach {name place} $before {
+    set inst [$block findInst $name]
+    if {[list [$inst getLocation] [$inst getOrient]] ne [lrange $place 0 1]} {
+      set ::grt_open_masters {}
+      error "grt_macros: macro $name moved from [lrange $place 0 1] to [list [$inst getLocation] [$inst getOrient]] while open to global routing"
+    }
+    if {[$inst getPlacementStatus] ne [lindex $place 2]} {
+      $inst setPlacementStatus [lindex $place 2]
+      incr restored
+    }
+  }
   set ::grt_open_masters {}
-  if {$after ne $before} {
-    error "grt_macros: the macros' places changed while open to global routing"
+  if {$restored > 0} {
+    puts "grt_macros: placement status of $restored macros set back to what it was"
   }
   return -options $options $result
 }
