@@ -481,6 +481,26 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - as ``rpc-29``
      - 6 router violations, all at bank 2's ``dout0[7]`` pin
      - 182 cells added in the round; 19 antenna nets; 6,628 slew and 402 capacitance pins at ss; insertion 6.494 ns at ss flat; floorplan check passes
+   * - ``rpc-36``
+     - top
+     - ``rpc-29``'s tree database; banks and partitions open to global routing on met5 (commit 019365a) and the AXI input edit (commit 836e75c), from the global routing stage, 14 threads
+     - first antenna pass of the routed repair, stopped on the open-macro guard (status LOCKED to PLACED, no move)
+     - study on the routed database before repair: -0.824 (TNS -1.17)
+     - -1.17
+     - study on the routed database before repair: -0.375 at ss
+     - 0 after 30 rounds; wirelength 5,405,874 um
+     - 7,166 to 77 violations in 24 router rounds (2 h 19 min), in three spots of dense logic
+     - 1,991 jumpers and 6,721 diodes at global routing; routed 4,842,954 um, met5 121,019 um; 6,353 slew and 396 capacitance pins at ss before repair (``rpc-29``: 6,530 and 406)
+   * - ``rpc-36c``
+     - top
+     - the global routing stage of ``rpc-36`` again, after commit 601dfb7 changed one of its scripts, 14 threads
+     - global routing
+     - -
+     - -
+     - -
+     - 0; log equal to ``rpc-36``'s in every figure but times
+     - not routed
+     - ``rpc-36``'s routed database kept as this stage's routing (its date renewed by hand)
 
 Records
 -------
@@ -493,4 +513,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-35``)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-36``)

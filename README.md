@@ -27,7 +27,7 @@ It was laid out on the views of the signed-off partition (`probe-12`).
 | partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-10` |
 | top logic size | about 16,000 cells | 16,890 cells synthesized (16,026 logic cells), 42,068 placed with repair buffers, the tree and the diodes | `signoff-rpc-6`, `rpc-29` |
 | scan chain length | at most 1,400 flops | 4 top chains of 1,117 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,794 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-35` |
-| global routing | no overflow | partition: 0; top: 0 after 30 rounds | `probe-12`, `rpc-29` |
+| global routing | no overflow | partition: 0; top: 0 after 30 rounds, also with met5 open over the macros | `probe-12`, `rpc-29`, `rpc-36` |
 | detailed routing | no violation | partition: 0; top: 6, all at bank 2's `dout0[7]` pin | `signoff-probe-10`, `signoff-rpc-6` |
 | insertion delay | at most 5.5 ns | flat at ss: 6.494 ns at most, 3.920 ns least, 4.874 ns mean; partition sinks 4.893 ns mean. Missed by three tree attempts (`rpc-29`: 5.979 ns; `rpc-30`, `rpc-30b`; `rpc-29r`'s leaf edit) | `make insertion-delay` on `rpc-35` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.424% | `signoff-probe-10`, `signoff-rpc-6` |
@@ -53,7 +53,9 @@ The final stage and `signoff-rpc-6` ran with commit `9c8e453`. A clean
 was not rebuilt after its routed repair's scripts were split into files and
 its round's incremental global routing was given `-allow_congestion`
 (commits `bccad7d` to the present); its figures are those of `probe-12`,
-made with commit `da09f4b`. SRAM timing rests on the kit's typical-only
+made with commit `da09f4b`. `rpc-36` (commits `019365a` to `601dfb7`)
+reached the routed database and a study of it, not a sign-off run, so no
+figure in the table comes from it. SRAM timing rests on the kit's typical-only
 model, so every figure that involves an SRAM is an estimate.
 
 ## Status
@@ -84,6 +86,16 @@ floorplan check's fence rule is now met. Routing and LVS (at bank 2's
 in shift), electrical and clocks are open, each in
 [signoff/pending](signoff/pending) with its figure.
 
+`rpc-36` opened met5 over the banks and partitions to global routing,
+which gave it no capacity there while they were blocks
+(`flow/common/grt_macros.tcl`): on the routed database before any repair,
+setup at ss went from -1.207 to -0.824 ns and the routed length down 3.7%,
+but slew and capacitance pins over their limits only from 6,530 to 6,353
+and 406 to 396 ([runs/rpc_closure.rst](runs/rpc_closure.rst), section
+"rpc-36"). Its detailed routing ended at 77 violations in three spots of
+dense logic. Its routed repair, with the new AXI input edit, has not run
+to the end.
+
 Known misses, also in [signoff/pending](signoff/pending) and the run records:
 
 - Insertion delay: the latest clock sink is at 6.494 ns at ss against 5.5 ns
@@ -106,14 +118,25 @@ Known misses, also in [signoff/pending](signoff/pending) and the run records:
   whole top routed again (`rpc-32`, `rpc-33`) the repaired nets came back
   over their limits (4,715 pins) and setup fell to -12.828 ns, on nets in the
   west ends of banks 1 and 5 whose routed capacitance is many times their
-  estimate. The top's round therefore repairs setup and hold only.
+  estimate. The top's round therefore repairs setup and hold only. The
+  cause is the horizontal routing capacity across the two bank columns:
+  1,188 of the 2,166 nets over a limit in `signoff-rpc-6` cross a macro,
+  their repeaters stand at the bank edges, and their wires run round
+  through the channels and margins, 60% of it on met1 (one ran 2,685 um
+  for 730 um between its pins). Opening met5 over the macros (`rpc-36`)
+  took off 3% of them; the met5 adjustment of 0.1 leaves about one track
+  in two gcell rows over a bank.
 - The top's repair before the tree adds about 16,700 buffers, the repeaters
   of some 1,700 nets over 600 um between the strips, the read ports and the
   banks, which the floorplan puts 1.5 to 3.5 mm apart.
 - Hold in shift mode (-0.547 ns at ss) is on the AXI write data inputs,
   whose registers run on `axi_clk` in func; the round's hold repair leaves
   `axi_clk`'s endpoints out, since with both corners loaded the timer gives
-  that generated clock the other corner's latency.
+  that generated clock the other corner's latency. The top's edit on the
+  routed database now puts delay cells on the 45 AXI inputs
+  (`flow/dalyra_rpc/axi_input_delay.tcl`); a timing study on `rpc-35`'s
+  database with sign-off's parasitics and the shift SDC put every AXI input
+  at +0.173 ns or more at ss with them, but no finished top has them yet.
 - Bank 2's `dout0[7]` net keeps 6 router violations and an LVS short when it
   is routed around the other wires; `rpc-32`'s routing of the whole top
   left none there.
