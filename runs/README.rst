@@ -501,6 +501,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 0; log equal to ``rpc-36``'s in every figure but times
      - not routed
      - ``rpc-36``'s routed database kept as this stage's routing (its date renewed by hand)
+   * - ``rpc-36d``
+     - top
+     - ``rpc-36``'s routed database; the routed repair resumed at its antenna passes (commit 601dfb7), 14 threads
+     - first antenna pass's detailed routing, round 19 of 24, stopped by hand at the end of the working session
+     - -
+     - -
+     - -
+     - -
+     - 6,158 to 271 violations in 19 router rounds (about 75 minutes)
+     - 810 diodes in the first antenna pass; the guard set ten macros' status back; no database saved
 
 Records
 -------
