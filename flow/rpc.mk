@@ -41,7 +41,9 @@ RPC_PLACE_HOOKS := flow/dalyra_rpc/detail_place.tcl flow/dalyra_rpc/scan_stitch.
   flow/common/scan_stitch.tcl flow/common/tie_padding.tcl flow/dalyra_rpc/fence_strays.tcl
 RPC_CTS_HOOKS := flow/dalyra_rpc/cts.tcl flow/dalyra_rpc/post_cts.tcl flow/common/post_cts.tcl flow/common/legalize.tcl \
   flow/common/clock_gate_clones.tcl
-RPC_GRT_HOOKS := flow/dalyra_rpc/global_route.tcl flow/dalyra_rpc/grt_stage.tcl flow/common/grt_macros.tcl
+RPC_GRT_HOOKS := flow/dalyra_rpc/global_route.tcl flow/dalyra_rpc/grt_stage.tcl flow/common/grt_macros.tcl \
+  flow/common/antenna.tcl flow/common/route_settle.tcl flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/diode_legalize.tcl \
+  flow/dalyra_rpc/fence_strays.tcl flow/common/legalize.tcl flow/common/tie_padding.tcl
 
 # SYNTHESIS
 rpc-synth: rpc-views
@@ -107,7 +109,7 @@ rpc-grt: rpc-cts
 RPC_ANTENNA_STEP := flow/common/route_antennas.tcl flow/common/grt_macros.tcl
 RPC_EDIT_STEP := $(RPC_ANTENNA_STEP) flow/common/route_settle.tcl flow/common/route_edits.tcl flow/dalyra_rpc/clock_leaves.tcl flow/dalyra_rpc/axi_input_delay.tcl \
   flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/fence_strays.tcl flow/common/tie_padding.tcl
-RPC_ROUTE_HOOKS := $(RPC_EDIT_STEP) flow/common/route_repair.tcl flow/common/route_extract.tcl flow/common/detoured_nets.tcl \
+RPC_ROUTE_HOOKS := $(RPC_EDIT_STEP) flow/dalyra_rpc/diode_legalize.tcl flow/common/route_repair.tcl flow/common/route_extract.tcl flow/common/detoured_nets.tcl \
   flow/dalyra_rpc/route_resume.tcl
 RPC_RESULTS := $(RPC_BUILD)/results
 define rpc_route_record

@@ -156,10 +156,16 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # (POST_GLOBAL_ROUTE_TCL); the routed repair after detailed routing repairs
 # against extracted wires, and checks antennas again.
 export SKIP_INCREMENTAL_REPAIR = 1
+# flow/dalyra_rpc/grt_stage.tcl repairs slew and capacitance on the global
+# routes instead, before the antenna repair.
+export GRT_REPAIR_DESIGN ?= 1
 export DETAILED_ROUTE_END_ITERATION = 24
 export POST_GLOBAL_ROUTE_TCL = $(RPC_COMMON_DIR)/antenna.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export PRE_DETAIL_ROUTE_TCL = $(RPC_COMMON_DIR)/legalize.tcl
+# The legalization ahead of detailed routing holds the antenna diodes where
+# the antenna repair put them (flow/dalyra_rpc/diode_legalize.tcl); the
+# global routing stage has already legalized and routed the level so.
+export PRE_DETAIL_ROUTE_TCL = $(RPC_FLOW_DIR)/diode_legalize.tcl
 export POST_DETAIL_ROUTE_TCL = $(RPC_COMMON_DIR)/route_repair.tcl
 # Each round of the routed repair and each antenna repair ends in a detailed
 # routing of the whole top, which reruns the router's search rounds on any

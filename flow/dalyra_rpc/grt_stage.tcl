@@ -25,12 +25,60 @@ grt_with_open_macros {
   global_route -congestion_report_file $congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 set_propagated_clock [all_clocks]
+proc grt_stage_counts {step} {
+  estimate_parasitics -global_routing
+  puts "global routing stage, $step: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns,\
+    [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits"
+}
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   puts "global routing left overflow ($congestion_report): no antenna repair before detailed routing"
-  write_guides $::env(RESULTS_DIR)/route.guide
 } else {
-  source $::env(POST_GLOBAL_ROUTE_TCL)
+  # SLEW AND CAPACITANCE ON GLOBAL ROUTES (GRT_REPAIR_DESIGN)
+  # The repairs before routing see Steiner estimates, and the routes across
+  # the bank columns run far round them: on rpc-36's global routing 5,255
+  # pins were over a slew limit and 292 over a capacitance limit, and the
+  # routed top kept about as many (6,353 and 396 before its routed repair).
+  # Here the repair sees the global routes, and its buffers and resized
+  # cells are legalized as the routed repair's are (flow/common/
+  # route_settle.tcl: only new and resized cells move) and routed again
+  # before the antenna repair, all ahead of detailed routing.
+  if {[info exists ::env(GRT_REPAIR_DESIGN)] && $::env(GRT_REPAIR_DESIGN)} {
+    set ::route_repair_dir $::env(RPC_COMMON_DIR)
+    source $::env(RPC_COMMON_DIR)/route_settle.tcl
+    grt_stage_counts "before repair"
+    set before [route_repair_snapshot]
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    grt_with_open_macros {
+      global_route -start_incremental -allow_congestion
+    }
+    puts "global routing stage: [route_repair_settle $before] nets changed by the repair"
+    grt_with_open_macros {
+      global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    }
+    grt_stage_counts "after repair"
+  }
+  # Antennas, then a legalization with the diodes held where the antenna
+  # repair put them (flow/dalyra_rpc/diode_legalize.tcl, the same as ahead of
+  # detailed routing), whose moves are routed again here, so that detailed
+  # routing starts from guides that meet every pin. Antenna nets that the
+  # moves break get one more repair.
+  for {set pass 0} {$pass < 2} {incr pass} {
+    source $::env(POST_GLOBAL_ROUTE_TCL)
+    grt_with_open_macros {
+      global_route -start_incremental -allow_congestion
+    }
+    source $::env(RPC_FLOW_DIR)/diode_legalize.tcl
+    grt_with_open_macros {
+      global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    }
+    set left [check_antennas]
+    puts "global routing stage: antenna pass [expr {$pass + 1}] leaves $left nets"
+    if {$left == 0} break
+  }
+  grt_stage_counts "final"
 }
+write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
