@@ -511,6 +511,46 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - -
      - 6,158 to 271 violations in 19 router rounds (about 75 minutes)
      - 810 diodes in the first antenna pass; the guard set ten macros' status back; no database saved
+   * - ``rpc-37``
+     - top
+     - ``rpc-36``'s routed database; the routed repair resumed (commit 3fa3bbb), 14 threads
+     - first antenna pass's detailed routing, round 5, stopped by hand when the legalization ahead of detailed routing was found to move 3,190 cells after global routing
+     - -
+     - -
+     - -
+     - -
+     - 746 violations when stopped
+     - no database saved
+   * - ``rpc-38b``
+     - top
+     - ``rpc-29``'s tree database; global routing stage with the diodes held in the legalization and no slew repair (commit 59284ec, ``GRT_REPAIR_DESIGN=0``), 4 threads
+     - global routing
+     - global routing estimates: -0.739
+     - -
+     - -
+     - 0
+     - not routed
+     - 6,074 slew and 331 capacitance pins at ss on global routing estimates; 7,682 diodes; 24 antenna nets left
+   * - ``rpc-38c``
+     - top
+     - as ``rpc-38``, with the antenna repair before the slew repair (a study copy of the stage script)
+     - the slew repair's legalization, stopped on DPL-0017 in bank 5's fence
+     - -
+     - -
+     - -
+     - 0
+     - not routed
+     - 2,752 buffers, 712 of them joined to the bank fences
+   * - ``rpc-38``
+     - top
+     - ``rpc-29``'s tree database; slew and capacitance repaired on the global routes, diodes held in the legalizations (commit 59284ec), 12 threads, own build folder
+     - routed repair (running at this record)
+     - study on the routed database before repair: -1.540
+     - -3.44
+     - study on the routed database before repair: -0.541 at ss
+     - 0
+     - 33,967 to 1 violation in 24 router rounds (34 minutes)
+     - 1,981 buffers and 2,013 resized cells at global routing; 4,380 diodes; 1,930 slew and 57 capacitance pins at ss before repair (``rpc-36``: 6,353 and 396)
 
 Records
 -------
