@@ -62,12 +62,27 @@ scan-shift-placed: probe-place
 	$(MAKE) --no-print-directory scan-shift-probe scan-shift-selftest \
 	  SCAN_PROBE_NETLIST=build/dalyra_probe/results/3_place.odb
 
+# The SRAM model's check on port conflicts, seen to stop a bad run and to
+# pass a good one (tb/sram_model_selftest.sv).
+SRAM_SELFTEST_BUILD = build/sram_model_selftest
+sram-model-selftest:
+	@for bad in 0 1; do \
+	  rm -rf $(SRAM_SELFTEST_BUILD)/$$bad; mkdir -p $(SRAM_SELFTEST_BUILD); \
+	  verilator --binary --timing -Wno-fatal -DBAD=$$bad --top-module sram_model_selftest -Mdir $(SRAM_SELFTEST_BUILD)/$$bad \
+	    tb/sram_model_selftest.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv > /dev/null || exit 1; \
+	  $(SRAM_SELFTEST_BUILD)/$$bad/Vsram_model_selftest > $(SRAM_SELFTEST_BUILD)/$$bad.log 2>&1; rc=$$?; \
+	  if [ $$bad = 0 ] && { [ $$rc != 0 ] || ! grep -q "run ended" $(SRAM_SELFTEST_BUILD)/$$bad.log; }; then \
+	    echo "sram model self-test: FAIL, the good run did not end"; cat $(SRAM_SELFTEST_BUILD)/$$bad.log; exit 1; fi; \
+	  if [ $$bad = 1 ] && ! grep -q "port 0 writes and port 1 reads address 7" $(SRAM_SELFTEST_BUILD)/$$bad.log; then \
+	    echo "sram model self-test: FAIL, the bad run was not stopped"; cat $(SRAM_SELFTEST_BUILD)/$$bad.log; exit 1; fi; \
+	done; echo "sram model self-test: PASS, the check stopped the bad run and passed the good one"
+
 four-state-synth: probe-synth
 	$(MAKE) --no-print-directory rpc-synth
 	$(MAKE) --no-print-directory four-state four-state-selftest
 
 CHECKS = test-model bench-rpc bench-probe early-probe early-rpc check-floorplan scan-shift-placed \
-  four-state-synth
+  four-state-synth sram-model-selftest
 
 # Each step runs even when an earlier one fails; the last line counts them.
 check:

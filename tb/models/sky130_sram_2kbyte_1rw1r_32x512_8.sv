@@ -128,10 +128,20 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   end
 
   // The macro gives no defined result when one port writes the address that
-  // the other port reads in the same cycle.
+  // the other port reads in the same cycle. The check is armed at the first
+  // edge that finds both ports deselected, which reset brings about: before
+  // it, the registers that drive the ports hold whatever state the run
+  // started from (sign-off's gate-level runs start from random states, and
+  // the reset synchronizers take two edges to act), and no result is judged.
+  bit idle_seen = 1'b0;
   always @(posedge clk0) begin
-    assert (!(csb0 === 1'b0 && web0 === 1'b0 && csb1 === 1'b0 && addr0 === addr1))
-      else $error("%m: port 0 writes and port 1 reads address %0d in one cycle", addr0);
+    if (csb0 === 1'b1 && csb1 === 1'b1) begin
+      idle_seen <= 1'b1;
+    end
+    if (idle_seen) begin
+      assert (!(csb0 === 1'b0 && web0 === 1'b0 && csb1 === 1'b0 && addr0 === addr1))
+        else $error("%m: port 0 writes and port 1 reads address %0d in one cycle", addr0);
+    end
   end
 
 endmodule
