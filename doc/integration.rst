@@ -18,17 +18,21 @@ SIGNOFF FAIL with the routing, LVS, antenna, slack, clock and electrical
 checks open, so every top-level figure below describes an unfinished layout. Each figure stands in
 a table next to the run that gave it.
 
-The top's latest layout is ``rpc-35``: ``rpc-29r``'s routed database with a
-round of setup and hold repair, routed around the other wires. Its sign-off
-run, ``signoff-rpc-6``, and its flat checks are in the README's table and in
-the closure record of the runs folder; the tables below still give
-``rpc-29r``'s figures. What ``rpc-35`` changed for integration: setup at ss
-from -1.133 ns to -0.008 ns (the core reset into ``u_probe_2``), hold in
-``func`` and ``mbist`` met at every corner, flat ``func`` setup -0.116 ns at
-ss (a recovery check) and hold +0.322 ns at ss and +0.079 ns at ff, and a
-latest clock sink at 6.494 ns at ss (``rpc-29r``: 6.268 ns). Hold in
-``shift`` misses by 0.547 ns at ss on the AXI write data inputs, and 19
-antenna nets and bank 2's ``dout0[7]`` short stay open.
+The top's latest layout is ``rpc-38``: ``rpc-29``'s tree database with slew
+and capacitance repaired on the global routes and the antenna diodes held in
+place, routed again, through the routed repair's antenna passes, edits and
+setup and hold round. Its sign-off run, ``signoff-rpc-8``, and its flat
+checks are in the README's table and in the closure record of the runs
+folder; the tables below still give ``rpc-29r``'s figures. What ``rpc-38``
+changed for integration: hold met in every mode at every corner (``shift``
+included, with delay cells on the AXI inputs), setup -0.315 ns at ss on the
+core reset into ``u_probe_2``, flat setup -0.413 ns at ss (a recovery check)
+and -0.153 ns in ``shift``, flat hold +0.313 ns at ss and +0.080 ns at ff,
+a latest clock sink at 6.295 ns at ss (``rpc-29r``: 6.268 ns), LVS clean, 14
+antenna nets, one met5 spacing violation on bank 7's north edge, and 2,809
+slew and 71 capacitance pins over their limits at ss. The MBIST run with its
+injected faults passes on the final netlist of ``rpc-38`` in
+``signoff-rpc-8``, as in the test section below.
 
 Clocks
 ------

@@ -544,13 +544,13 @@ clock tree, hold is not yet repaired and is shown only for reference.
    * - ``rpc-38``
      - top
      - ``rpc-29``'s tree database; slew and capacitance repaired on the global routes, diodes held in the legalizations (commit 59284ec), 12 threads, own build folder
-     - routed repair (running at this record)
-     - study on the routed database before repair: -1.540
-     - -3.44
-     - study on the routed database before repair: -0.541 at ss
+     - finished; signoff-rpc-8: SIGNOFF OPEN, 24 checks passed
+     - signoff-rpc-8: -0.315 at ss (3 endpoints, the core reset into ``u_probe_2``); -1.540 before the routed repair
+     - -0.399
+     - signoff-rpc-8: met in every mode at every corner, +0.059 at least (shift at ff)
      - 0
-     - 33,967 to 1 violation in 24 router rounds (34 minutes)
-     - 1,981 buffers and 2,013 resized cells at global routing; 4,380 diodes; 1,930 slew and 57 capacitance pins at ss before repair (``rpc-36``: 6,353 and 396)
+     - 33,967 to 1 violation in 24 router rounds (34 minutes); 1 after the routed repair (met5 spacing on bank 7's north edge, also 1 m5.2 in DRC); LVS clean
+     - 1,981 buffers and 2,013 resized cells at global routing; 1,930 slew and 57 capacitance pins at ss before the routed repair (``rpc-36``: 6,353 and 396), 2,809 and 71 in signoff-rpc-8 (``rpc-35``: 6,628 and 402); 14 antenna nets; insertion 6.295 ns at ss flat; floorplan check and chain flush pass; signoff-rpc-7 on the same database failed its gate-level runs on the SRAM model's check before reset
 
 Records
 -------
