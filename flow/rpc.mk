@@ -115,15 +115,23 @@ RPC_EDIT_STEP := $(RPC_ANTENNA_STEP) flow/common/route_settle.tcl flow/common/ro
   flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/fence_strays.tcl flow/common/tie_padding.tcl
 RPC_REPAIR_HOOKS := $(RPC_EDIT_STEP) flow/dalyra_rpc/diode_legalize.tcl flow/common/route_repair.tcl flow/common/route_extract.tcl flow/common/detoured_nets.tcl \
   flow/dalyra_rpc/route_resume.tcl
-RPC_ECO_HOOKS := $(RPC_REPAIR_HOOKS) flow/dalyra_rpc/route_eco.tcl flow/dalyra_rpc/route_eco_settings.tcl
+RPC_ECO_HOOKS := $(RPC_REPAIR_HOOKS) flow/dalyra_rpc/route_eco.tcl flow/dalyra_rpc/route_eco_lib.tcl flow/dalyra_rpc/route_eco_settings.tcl \
+  flow/dalyra_rpc/route_eco_edits.tcl flow/dalyra_rpc/clock_eco.tcl
 RPC_ROUTE_HOOKS := $(RPC_ECO_HOOKS) flow/dalyra_rpc/route_eco_antennas.tcl
 RPC_RESULTS := $(RPC_BUILD)/results
 # Each ECO pass repairs on its input's extraction, and each routing of its
 # edits moves bank 5's read paths by about 0.2 ns: setup at ss went from
 # -0.315 ns to -0.091 ns after one pass (rpc-39) and to -0.063 ns after two
 # (rpc-40), each time on another read data bit; a third pass takes the
-# second's result as it was routed (rpc-41).
-RPC_ECO_PASSES := 3
+# second's result as it was routed (rpc-41). The fourth pass makes the
+# edits below, and the fifth repairs their timing as routed.
+RPC_ECO_PASSES := 5
+# The pass that also repairs slew and capacitance and makes the clock edits:
+# an edit step in a process of its own (flow/dalyra_rpc/route_eco_edits.tcl
+# and clock_eco.tcl) writes 5_2_route_eco<N>_edited.odb, and the pass
+# repairs it (ROUTE_ECO_EDITS, flow/dalyra_rpc/route_eco.tcl); the passes
+# after it repair its timing.
+RPC_ECO_EDIT_PASS := 4
 define rpc_route_record
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_eco.odb,$(RPC_ECO_HOOKS))
@@ -151,8 +159,14 @@ rpc-route: rpc-grt
 	  in=5_2_route_repaired.odb; drc=5_route_drc.rpt; \
 	  for pass in $$(seq 1 $(RPC_ECO_PASSES)); do \
 	    out=$$([ $$pass = $(RPC_ECO_PASSES) ] && echo 5_2_route_eco.odb || echo 5_2_route_eco$$pass.odb); \
+	    edits=; \
+	    if [ $$pass = $(RPC_ECO_EDIT_PASS) ]; then \
+	      $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_eco_edits.tcl) RUN_LOG_NAME_STEM=5_2_route_eco$${pass}_edits \
+	        ROUTE_ECO_IN=$$in ROUTE_ECO_EDITED=5_2_route_eco$${pass}_edited.odb || exit 1; \
+	      in=5_2_route_eco$${pass}_edited.odb; edits=ROUTE_ECO_EDITS=1; \
+	    fi; \
 	    $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_eco.tcl) RUN_LOG_NAME_STEM=5_2_route_eco$$pass \
-	      ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$$out ROUTE_ECO_DRC_IN=$$drc ROUTE_ECO_DRC_OUT=5_route_eco$${pass}_drc.rpt || exit 1; \
+	      ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$$out ROUTE_ECO_DRC_IN=$$drc ROUTE_ECO_DRC_OUT=5_route_eco$${pass}_drc.rpt $$edits || exit 1; \
 	    in=$$out; drc=5_route_eco$${pass}_drc.rpt; \
 	  done; \
 	fi

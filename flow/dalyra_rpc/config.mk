@@ -217,6 +217,24 @@ export ROUTE_REPAIR_SKIP_CLOSING_ANTENNAS = 1
 # paths under the margin whose hold slack allows it become this buffer.
 export ROUTE_ECO_SETUP_MARGIN = 0.2
 export ROUTE_ECO_FAST_CELL = sky130_fd_sc_hd__buf_2
+# One ECO pass (ROUTE_ECO_EDITS, flow/rpc.mk) also repairs slew and
+# capacitance with a margin of ROUTE_ECO_DESIGN_MARGIN percent, and makes
+# the clock edits of flow/dalyra_rpc/clock_eco.tcl: port
+# registers of ROUTE_ECO_CLOCK more than ROUTE_ECO_PORT_SKEW ns from the
+# mean arrival at ss move to a free-running leaf within ROUTE_ECO_PORT_REACH
+# um; register clock pins over ROUTE_ECO_CLOCK_SLEW ns at ss (about 0.14 ns
+# at tt, against sign-off's 0.15) get a clock buffer for their loads within
+# ROUTE_ECO_CLOCK_SPAN um.
+export ROUTE_ECO_DESIGN_MARGIN = 40
+export ROUTE_ECO_CLOCK = core_clk
+export ROUTE_ECO_PORT_SKIP = core_rst_n axi_rst_n scan_en scan_mode scan_in* scan_out*
+export ROUTE_ECO_FREE_CLOCK_NETS = *clktap_region_*
+export ROUTE_ECO_PORT_SKEW = 0.3
+export ROUTE_ECO_PORT_REACH = 250
+export ROUTE_ECO_CLOCK_SLEW = 0.22
+export ROUTE_ECO_CLOCK_SPAN = 100
+export ROUTE_ECO_CLOCK_BUFFER_LARGE = sky130_fd_sc_hd__clkbuf_8
+export ROUTE_ECO_CLOCK_BUFFER_SMALL = sky130_fd_sc_hd__clkbuf_4
 
 # FINISHING
 export USE_FILL = 0

@@ -16,6 +16,14 @@
 # (+0.18 ns before the pass). The next pass sees those changes routed and
 # extracted.
 #
+# One pass (RPC_ECO_EDIT_PASS in flow/rpc.mk) starts from the edit step's
+# database (flow/dalyra_rpc/route_eco_edits.tcl: diodes off the nets over a
+# slew or capacitance limit and the nets that break an antenna rule, clock
+# edits of flow/dalyra_rpc/clock_eco.tcl), with ROUTE_ECO_EDITS set: there
+# repair_design repairs the stripped nets with ROUTE_ECO_DESIGN_MARGIN
+# percent of margin before the timing repairs, and the stripped nets are
+# routed again. The procedures of both are in route_eco_lib.tcl.
+#
 # The global router routes only nets without wires, and takes the wires of
 # the others as blockages. In a study on rpc-38's repaired database, its
 # incremental mode in a new process rerouted no net, and the detailed router
@@ -69,117 +77,18 @@ source $::env(RPC_COMMON_DIR)/grt_macros.tcl
 source $::env(RPC_COMMON_DIR)/route_settle.tcl
 
 source $::env(RPC_FLOW_DIR)/route_eco_settings.tcl
+source $::env(RPC_FLOW_DIR)/route_eco_lib.tcl
+set ::eco_edits [info exists ::env(ROUTE_ECO_EDITS)]
 
 set block [ord::get_db_block]
 
-# NETS IN THE ROUTER'S REPORT
-# The router's report of the repaired database names each net of a
-# violation as net:NAME; their wires come off.
-proc eco_faulty_nets {report} {
-  set block [ord::get_db_block]
-  if {![file exists $report]} {
-    error "route_eco: no router report $report"
-  }
-  set names {}
-  set channel [open $report]
-  foreach line [split [read $channel] "\n"] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      dict set names $name 1
-    }
-  }
-  close $channel
-  set nets {}
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "route_eco: no net $name, named in the router's report"
-    }
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    lappend nets $net
-  }
-  return $nets
-}
-
-# HOLD CELLS ON SETUP PATHS
-# The hold repair's cells (hold<N>) on the worst setup paths at ss under the
-# margin. A cell with no hold check through it (its paths end at a clock
-# whose hold is left to sign-off) is kept, since its need is not judged here.
-proc eco_fast_delay {name} {
-  sta::redirect_string_begin
-  report_checks -path_delay min -through [get_pins $name/X] -corner fast -format full -digits 4
-  set report [sta::redirect_string_end]
-  if {![regexp "(-?\\d+\\.\\d+)\\s+-?\\d+\\.\\d+\\s+\\S\\s+$name/X \\(" $report match delay]} {
-    error "route_eco: no delay of $name/X in its hold path at ff"
-  }
-  return $delay
-}
-
-proc eco_trim_hold_cells {setup_margin hold_margin} {
-  sta::redirect_string_begin
-  report_checks -path_delay max -corner slow -slack_max $setup_margin -group_path_count 100 -endpoint_path_count 1 -format full
-  set report [sta::redirect_string_end]
-  set cells {}
-  foreach {match name master} [regexp -all -inline {\s(hold\d+)/X \((\S+)\)} $report] {
-    dict set cells $name $master
-  }
-  set swapped 0
-  foreach {name master} $cells {
-    set slack [get_property [get_pins $name/X] slack_min]
-    if {$slack > 1e6} {
-      puts "routed ECO: $name ($master) kept, no hold check through it here"
-      continue
-    }
-    set delay [eco_fast_delay $name]
-    if {$slack - $delay >= $hold_margin} {
-      replace_cell $name $::env(ROUTE_ECO_FAST_CELL)
-      puts [format "routed ECO: %s from %s to %s, hold slack through it %.3f ns with %.3f ns of its own at ff" \
-        $name $master $::env(ROUTE_ECO_FAST_CELL) $slack $delay]
-      incr swapped
-    } else {
-      puts [format "routed ECO: %s (%s) kept, hold slack through it %.3f ns with %.3f ns of its own at ff" $name $master $slack $delay]
-    }
-  }
-  return $swapped
-}
-
-proc eco_figures {label} {
-  puts [format "routed ECO, %s: setup %.3f ns, hold %.3f ns" $label \
-    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
-}
-
-# THE EDIT
-# Extracted wires where they stand, placement estimates on new nets. After
-# a cell swap the parasitics are read again, since the resizer stopped on
-# EST-0104 (inconsistent parasitics state) with the swaps made on them.
-proc eco_extract {} {
-  set dir $::env(RESULTS_DIR)/eco_extract
-  file delete -force $dir
-  file mkdir $dir
-  foreach name [list $::env(ROUTE_ECO_IN) 5_1_grt.sdc] {
-    file link -symbolic $dir/$name $::env(RESULTS_DIR)/$name
-  }
-  set results $::env(RESULTS_DIR)
-  set ::env(RESULTS_DIR) $dir
-  set ::env(ROUTE_EXTRACT_DB) $::env(ROUTE_ECO_IN)
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  set code [catch {
-    exec $openroad -exit -no_init -threads $::env(NUM_CORES) $::env(RPC_COMMON_DIR)/route_extract.tcl >@ stdout 2>@ stderr
-  } result]
-  set ::env(RESULTS_DIR) $results
-  if {$code} {
-    error "routed ECO: the extraction of $::env(ROUTE_ECO_IN) failed: $result"
-  }
-}
-proc eco_parasitics {} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_extract/5_2_route_$corner.spef
-  }
-}
 eco_extract
+# In the pass after the edit step (flow/dalyra_rpc/route_eco_edits.tcl), the
+# nets that it took the wires off are estimated from placement.
+if {$::eco_edits} {
+  set ::eco_estimated [eco_unrouted_nets]
+  puts "routed ECO: [llength $::eco_estimated] nets without wires, estimated from placement"
+}
 eco_parasitics
 # The hold checks of the clocks in ROUTE_REPAIR_HOLD_SKIP_CLOCKS are left
 # to sign-off here as in the routed repair (flow/common/route_repair.tcl).
@@ -191,6 +100,7 @@ if {[info exists ::env(ROUTE_REPAIR_HOLD_SKIP_CLOCKS)]} {
 eco_figures "repaired database"
 
 set faulty [eco_faulty_nets $::env(REPORTS_DIR)/$::env(ROUTE_ECO_DRC_IN)]
+set reported $faulty
 set before [route_repair_snapshot]
 # The resizer's buffering reads the global router's routes when the
 # database has guides, and without the router's incremental mode open it
@@ -201,6 +111,30 @@ grt_with_open_macros {
   global_route -start_incremental
 }
 set_dont_use $::env(DONT_USE_CELLS)
+if {$::eco_edits} {
+  # repair_design works on the stripped nets alone; every other signal net
+  # is dont_touch while it runs. Over the whole top it did not finish on a
+  # copy of rpc-41's routed database: after about 8,000 of its 40,000
+  # drivers a repeater set off a relevelization of the timing graph that
+  # recursed past the 8 MB stack (a segmentation fault after 8 minutes) and,
+  # with an unlimited stack, had not ended after 12 minutes more. On the
+  # stripped nets alone it took 7 seconds.
+  set stripped [eco_stripped_nets $::env(RESULTS_DIR)/[file rootname $::env(ROUTE_ECO_IN)].stripped]
+  set held [eco_hold_other_nets $stripped]
+  repair_design -slew_margin $::env(ROUTE_ECO_DESIGN_MARGIN) -cap_margin $::env(ROUTE_ECO_DESIGN_MARGIN)
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "routed ECO: after repair_design [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over"
+  eco_figures "slew and capacitance repaired"
+  # The nets that lost their diodes are routed again, repaired or not.
+  set faulty [concat $faulty $stripped]
+  # A later reading of the extraction (after a hold cell swap) leaves out
+  # the nets that the repair split, as well as those without wires.
+  set ::eco_estimated [lsort -unique [concat $::eco_estimated [lmap net $stripped { $net getName }] \
+    [eco_new_cell_nets $before]]]
+  file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/eco_extract/*.spef.eco]
+}
 set swapped [eco_trim_hold_cells $::env(ROUTE_ECO_SETUP_MARGIN) $::env(ROUTE_REPAIR_HOLD_MARGIN)]
 if {$swapped > 0} {
   eco_parasitics
@@ -212,8 +146,18 @@ eco_figures "repaired on estimates"
 if {[llength $skipped] > 0} {
   unset_path_exceptions -hold -to $skipped
 }
+if {$::eco_edits} {
+  set dangling [eco_remove_dangling $before]
+  puts "routed ECO: [llength $dangling] new cells that drive nothing removed: $dangling"
+  foreach name [lsort -unique $::eco_dangling_inputs] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend faulty $net
+    }
+  }
+}
 set changed [route_repair_settle $before $faulty]
-puts "routed ECO: [llength $faulty] nets from the router's report, $swapped hold cells swapped, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again"
+puts "routed ECO: [llength $reported] nets from the router's report, $swapped hold cells swapped, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again"
 grt_with_open_macros {
   global_route -end_incremental
 }
@@ -230,7 +174,7 @@ foreach net [$block getNets] {
 if {$unguided > 0} {
   error "routed ECO: $unguided nets without wires have no guides after global routing"
 }
-foreach net $faulty {
+foreach net $reported {
   set layers {}
   foreach guide [$net getGuides] {
     dict incr layers [[$guide getLayer] getName]
