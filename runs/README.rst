@@ -331,6 +331,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 0
      - 0
      - SIGNOFF PASS (``signoff-probe-10``), every figure in runs/signoff.csv as ``probe-11``'s
+   * - ``probe-13``
+     - partition
+     - ee2bda2, ``make signoff NUM_CORES=10`` on a clean checkout in an empty build folder (the release build's partition), 10 threads
+     - GDS, whole sign-off run (``runs/probe-13_signoff.txt``)
+     - +2.618
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks (lock not applicable outside the workspace); tree 2.654 ns mean at ss, port skew 0.282 ns, clock slew 128.5 ps at tt, 21,822 cells placed
    * - ``rpc-24``
      - top
      - read crossbar, bank fences of the whole wrapper
@@ -581,6 +591,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 1 in the pass's global routing of 4 nets
      - 0 router violations; DRC and LVS clean
      - pass 3: 3 resized, 4 nets routed again; antenna nets 18 to 2; 2,895 slew and 73 capacitance pins at ss; flat timing passes in every mode (setup +0.210 at ss, hold +0.080 at ff); insertion 6.295 at ss; chain flush and floorplan check pass; 43,959 cells
+   * - ``rpc-42``
+     - top
+     - ``rpc-38``'s repaired database; the routed ECO in five passes, the fourth an edit pass (diodes off 589 nets, ``repair_design`` on them, 7 port registers moved, 15 clock buffers), commit ab191cc, 8 threads
+     - stopped in pass 5 (RSZ-0074); not kept
+     - pass 5's extraction: -4.317 at ss (44 endpoints, ``u_bank_7/read0_sampled``)
+     -
+     - -0.626 (``u_strip_3/dealt_store``, behind a new clock buffer)
+     - 73 in pass 4's global routing of 1,806 nets
+     - pass 4: 13 router violations (met5 shorts)
+     - passes 1 to 3 repeat ``rpc-41``'s figures; after pass 4, 1,438 slew and 19 capacitance pins (from 2,783 and 72); a 55 um net routed to 0.439 pF; the edit pass is off and ``rpc-41``'s databases were put back (record)
 
 Records
 -------
@@ -593,4 +613,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-41``)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-42``, ``probe-13`` and the release build)

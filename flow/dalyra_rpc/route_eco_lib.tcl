@@ -2,6 +2,20 @@
 # Sourced by flow/dalyra_rpc/route_eco.tcl (the ECO passes) and
 # route_eco_edits.tcl (the edit step ahead of one pass).
 
+# The net of a name from a report or a list; the router's and the antenna
+# check's reports may escape brackets.
+proc eco_find_net {name source} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "routed ECO: no net $name, named in $source"
+  }
+  return $net
+}
+
 # NETS IN THE ROUTER'S REPORT
 # The router's report of the repaired database names each net of a
 # violation as net:NAME; their wires come off.
@@ -20,13 +34,7 @@ proc eco_faulty_nets {report} {
   close $channel
   set nets {}
   foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "route_eco: no net $name, named in the router's report"
-    }
+    set net [eco_find_net $name "the router's report"]
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     lappend nets $net
   }
@@ -164,14 +172,7 @@ proc eco_antenna_nets {report} {
   set nets {}
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^Net: (\S+)} $line match name]} {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "routed ECO: no net $name, named in $report"
-      }
-      lappend nets $net
+      lappend nets [eco_find_net $name $report]
     }
   }
   close $channel
@@ -208,11 +209,7 @@ proc eco_stripped_nets {file} {
   set channel [open $file]
   set nets {}
   foreach name [split [string trim [read $channel]] "\n"] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "routed ECO: no net $name, named in $file"
-    }
-    lappend nets $net
+    lappend nets [eco_find_net $name $file]
   }
   close $channel
   return $nets

@@ -34,7 +34,7 @@ views of the signed-off partition (`probe-12`).
 | coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `signoff-rpc-11`, `signoff-probe-10` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 18 of 20, partition 28 of 30 and 18 of 20; the 7 survivors are equivalent, see [Surviving mutants](doc/surviving_mutants.rst) | `signoff-rpc-11`, `signoff-probe-10` |
 | utilization | as the floorplan plans it | partition 60.8%, top 47.5% placed and 48.5% finished, both within the floorplan targets; both final databases pass the floorplan check | `scripts/check_floorplan.py` on `probe-12`, `rpc-29` and `rpc-41` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks), and with the release bars (29 checks); top: SIGNOFF OPEN on `rpc-41`, 27 checks passed (slack, routing, DRC and LVS among them), antenna (2 nets), clocks and electrical open | `signoff-probe-10`, the partition's release run, `signoff-rpc-11` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks), and with the release bars (29 checks), and again from a clean checkout of `ee2bda2` (`probe-13`, 27 checks, lock not compared outside the workspace); top: SIGNOFF OPEN on `rpc-41`, 27 checks passed (slack, routing, DRC and LVS among them), antenna (2 nets), clocks and electrical open | `signoff-probe-10`, the partition's release run, `probe-13`, `signoff-rpc-11` |
 
 Layout figures come from the runs named in the table, whose records are in
 [runs](runs/README.rst). `probe-12` is the flow of commit `da09f4b` from a
@@ -47,7 +47,7 @@ ECO's three passes and the final stage with the flow of commit `edd5798`
 (`make rpc-final NUM_CORES=8`; its first two passes are those of `rpc-40`,
 and its third ran by hand with the recipe's arguments before `make` took
 the rest); `signoff-rpc-11` ran on it with commit `c2516df`, whose only
-change after `edd5798` is the pending rows. A clean `make signoff` from one commit has not been run at the top.
+change after `edd5798` is the pending rows. The top's routed ECO now has an edit pass, which is off (`rpc-42`, below); with it off, its first three passes repeated `rpc-41`'s figures, and `rpc-41`'s databases stand in the build folder. A clean `make signoff` has not yet finished at the top: the release build started on a clean checkout of `ee2bda2` in an empty build folder, passed sign-off for its partition (`probe-13`: setup +2.618 ns, hold +0.101 ns, [runs/probe-13_signoff.txt](runs/probe-13_signoff.txt)) and reached the top's detailed routing before this session ended; the build folder keeps its saved stages.
 The partition was not rebuilt after its routed repair's scripts were split
 into files and its round's incremental global routing was given
 `-allow_congestion` (commits `bccad7d` to the present); its figures are
@@ -100,6 +100,20 @@ The top's sign-off run (`signoff-rpc-11`,
 - slew (2,895 pins at ss), capacitance (73) and the clock items are as
   they were.
 
+An edit pass for the open electrical, antenna and clock items was tried as
+the fourth of five ECO passes (`rpc-42`, commit `ab191cc`; record in
+[runs/rpc_closure.rst](runs/rpc_closure.rst), section "rpc-42"). It takes
+the antenna diodes off the 589 nets over a slew or capacitance limit or an
+antenna rule, repairs them with `repair_design` (held to those nets, since
+over the whole top its timing graph relevelization recursed without end),
+moves the 7 port registers to clock leaves near the mean arrival and
+buffers the far loads of slow clock leaves. Routed, it took the slew pins
+from 2,783 to 1,438 and the capacitance pins from 72 to 19, but its global
+routing of 1,806 nets left 73 overflow and setup fell to -4.317 ns at ss (a
+55 um net in bank 7 routed to 0.439 pF) and hold to -0.626 ns; the fifth
+pass stopped on RSZ-0074. The pass is off (`RPC_ECO_EDIT_PASS` 0 in
+`flow/rpc.mk`) and `rpc-41` stays the top's last run.
+
 Flat timing on `rpc-41` and `probe-12` passes in every mode at ss and ff
 ([runs/rpc-41_flat_timing.txt](runs/rpc-41_flat_timing.txt)). `make
 partition-edges` now reports the clock arrival at each partition's
@@ -119,11 +133,14 @@ Known misses, also in [signoff/pending](signoff/pending) and the run records:
   the pad cells balance every group to the latest.
 - Clock slew is 276.0 ps at tt on 30 of 4,474 clock pins (at most 150 ps),
   on leaf and bank tap nets whose `clkbuf_16` drivers reach 5 to 12 loads.
+  `rpc-42`'s edit pass buffered their far loads, but its routing failed
+  timing and it is off.
 - Port skew is 1.089 ns at ss at the writer's input registers. The clock
   regions are split by count alone and take such outliers. Limiting each
   region's box to 400 um or 1,000 um (`rpc-30`, `rpc-30b`) gave 125 or 54
   region taps with a trunk each, and the group balance no longer converged
-  (latest group 5.682 and 5.389 ns), so neither was kept.
+  (latest group 5.682 and 5.389 ns), so neither was kept. `rpc-42`'s edit
+  pass moved the 7 registers to leaves near the mean, and is off (above).
 - Bank 5's read data meet setup by 0.210 ns only after three ECO passes.
   The SRAM's `dout0` pins are on the bank's north edge and the capture
   registers in the bank's side boxes, so the read, launched on the falling
@@ -134,13 +151,21 @@ Known misses, also in [signoff/pending](signoff/pending) and the run records:
   repeater nets with many diodes (up to 78 on one net) and nets across the
   bank columns. The top's routed round and ECO repair setup and hold only:
   its slew and capacitance repair did not hold once routed (`rpc-31` to
-  `rpc-33`).
+  `rpc-33`), and `rpc-42`'s edit pass halved the pins but broke setup once
+  routed.
 - 2 antenna nets (`u_bank_0/net372` on met4 at a bank address pin, and
   `u_strip_0/net1190` on met1); a net with diodes gets no further diodes
-  from the router's repair.
+  from the router's repair. `rpc-42`'s edit pass takes such nets' diodes
+  and wires off for the antenna passes, and is off.
 - The top's repair before the tree adds about 16,700 buffers, the repeaters
   of some 1,700 nets over 600 um between the strips, the read ports and the
   banks, which the floorplan puts 1.5 to 3.5 mm apart.
+- `repair_design` over the whole routed top does not finish (OpenROAD
+  26Q2): a repeater sets off a relevelization of the timing graph that
+  recursed past the 8 MB stack after about 8,000 of its 40,371 drivers;
+  held to chosen nets it takes seconds. One ECO run stopped with a Tcl
+  error ("missing )") in the incremental global routing's closing call that
+  the next two runs of the same step did not repeat; its cause is unknown.
 - The rays test's bound on the read port's round robin (48 cycles) is
   reasoned, not proved, and a milder unfairness would pass it.
 
