@@ -601,6 +601,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 73 in pass 4's global routing of 1,806 nets
      - pass 4: 13 router violations (met5 shorts)
      - passes 1 to 3 repeat ``rpc-41``'s figures; after pass 4, 1,438 slew and 19 capacitance pins (from 2,783 and 72); a 55 um net routed to 0.439 pF; the edit pass is off and ``rpc-41``'s databases were put back (record)
+   * - ``rpc-43``
+     - top
+     - ``rpc-41``'s pass 3 result; passes 4 and 5 by hand with the five-pass recipe's arguments, the edit step stripping the 18 antenna nets alone, 8 threads
+     - stopped in the antenna passes (segmentation fault in the antenna repair); not kept
+     - pass 5's extraction: +0.257 at ss
+     -
+     - pass 5's extraction: -0.077, repaired to +0.100 on estimates
+     - 49 in pass 4's global routing of 72 nets, 0 in pass 5's
+     - 0 router violations after passes 4 and 5
+     - 7 port registers moved, 15 clock buffers; 18 antenna nets before the antenna passes, among them the edited clock nets (record)
 
 Records
 -------
@@ -613,4 +623,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-42``, ``probe-13`` and the release build)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-43``, ``probe-13`` and the release build)

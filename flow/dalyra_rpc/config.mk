@@ -226,6 +226,11 @@ export ROUTE_ECO_FAST_CELL = sky130_fd_sc_hd__buf_2
 # at tt, against sign-off's 0.15) get a clock buffer for their loads within
 # ROUTE_ECO_CLOCK_SPAN um.
 export ROUTE_ECO_DESIGN_MARGIN = 40
+# The nets that the edit step takes the diodes off (route_eco_edits.tcl):
+# electrical, antenna or both. rpc-42 took both, and its routing of their
+# 1,806 changed nets failed timing; rpc-43 took the antenna nets alone, and
+# the antenna passes after it stopped on a segmentation fault.
+export ROUTE_ECO_EDIT_NETS = antenna
 export ROUTE_ECO_CLOCK = core_clk
 export ROUTE_ECO_PORT_SKIP = core_rst_n axi_rst_n scan_en scan_mode scan_in* scan_out*
 export ROUTE_ECO_FREE_CLOCK_NETS = *clktap_region_*

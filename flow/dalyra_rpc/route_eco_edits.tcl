@@ -43,8 +43,17 @@ if {[info exists ::env(ROUTE_REPAIR_HOLD_SKIP_CLOCKS)]} {
 eco_figures "input"
 puts "routed ECO edits: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits"
 
-set electrical [eco_electrical_nets]
-set antenna [eco_antenna_nets $::env(REPORTS_DIR)/5_route_eco_edits_antennas.log]
+# ROUTE_ECO_EDIT_NETS names the kinds of nets that lose their diodes:
+# electrical (over a slew or capacitance limit), antenna (over an antenna
+# rule), or both.
+set electrical {}
+if {"electrical" in $::env(ROUTE_ECO_EDIT_NETS)} {
+  set electrical [eco_electrical_nets]
+}
+set antenna {}
+if {"antenna" in $::env(ROUTE_ECO_EDIT_NETS)} {
+  set antenna [eco_antenna_nets $::env(REPORTS_DIR)/5_route_eco_edits_antennas.log]
+}
 puts "routed ECO edits: [llength $antenna] nets break an antenna rule"
 foreach net $antenna {
   if {[lsearch -exact $electrical $net] < 0} {
@@ -65,6 +74,6 @@ foreach name [lsort -unique [concat $names $::eco_dangling_inputs]] {
   }
 }
 clock_eco_apply $clock_plan
-puts "routed ECO edits: [llength $electrical] signal nets over a slew or capacitance limit at ss lose $diodes diodes"
+puts "routed ECO edits: [llength $electrical] nets ($::env(ROUTE_ECO_EDIT_NETS)) lose $diodes diodes"
 orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_ECO_EDITED)
 eco_write_stripped $electrical $::env(RESULTS_DIR)/[file rootname $::env(ROUTE_ECO_EDITED)].stripped

@@ -111,8 +111,12 @@ buffers the far loads of slow clock leaves. Routed, it took the slew pins
 from 2,783 to 1,438 and the capacitance pins from 72 to 19, but its global
 routing of 1,806 nets left 73 overflow and setup fell to -4.317 ns at ss (a
 55 um net in bank 7 routed to 0.439 pF) and hold to -0.626 ns; the fifth
-pass stopped on RSZ-0074. The pass is off (`RPC_ECO_EDIT_PASS` 0 in
-`flow/rpc.mk`) and `rpc-41` stays the top's last run.
+pass stopped on RSZ-0074. With the antenna nets alone stripped (`rpc-43`,
+by hand), passes 4 and 5 routed clean with setup +0.257 ns at ss and hold
+repaired, but the antenna passes after them stopped on a segmentation
+fault in the router's antenna repair, among nets that include the edited
+clock nets. The pass is off (`RPC_ECO_EDIT_PASS` 0 in `flow/rpc.mk`) and
+`rpc-41` stays the top's last run.
 
 Flat timing on `rpc-41` and `probe-12` passes in every mode at ss and ff
 ([runs/rpc-41_flat_timing.txt](runs/rpc-41_flat_timing.txt)). `make
