@@ -628,8 +628,12 @@ folders, which are then only read, and the top's abstract goes under
 
    make handoff HANDOFF=/tmp/handoff HANDOFF_PROBE=build/probe9 HANDOFF_RPC=build/dalyra_rpc
 
-We ran it that way on ``probe-9`` and ``rpc-19``, which took about 5 minutes.
-None of the files is committed.
+We ran it that way on ``probe-12`` and ``rpc-41``, which took about 9
+minutes on 4 threads; every SDC read back in sta with the same slack at every
+port (314 ports in the partition, 238 at the top). It has not yet run on an
+empty build folder: the release build, which started from one, had not
+reached the top's final stage when this was written. None of the files is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -701,16 +705,18 @@ the register nearest the mean clock arrival at all three corners, so neither
 ``/opt/signoff`` nor the flow is needed to read them. ``make handoff`` reads each one back in sta on the
 netlist and SPEF alone, fails on any warning, and compares the slack at every
 port with the openroad session, and the file that sta writes back with the
-one handed off (``HANDOFF/check``). In ``func`` on ``rpc-19``, ``pix_valid``
-counts 5.4 ns from ``bank_rdata1[105]$_DFF_P_/CLK``, which puts its external
-arrival at 13.21 ns at ss and 8.22 ns at ff in both sessions.
+one handed off (``HANDOFF/check``). In ``func`` on ``rpc-41``, ``pix_valid``
+counts 5.4 ns from ``u_strip_1/edge_above[3]$_DFF_P_/CLK``, the register
+nearest the mean clock arrival (4.538 ns at ss and 1.694 ns at ff in
+``signoff-rpc-11``), which puts its external arrival at 9.938 ns at ss and
+7.094 ns at ff.
 
 Points to note when using the views:
 
 * The netlists keep the antenna diodes, whose pins the SPEF names, and leave
   out the cells without signal pins (taps, fill, decaps), which it does not.
   The flow's ``6_final.v`` leaves out the diodes as well and is not handed
-  off. ``rpc-19`` has no diodes, since its routed repair was skipped.
+  off. ``rpc-41``'s netlist has 5,694 diodes.
 * ``6_final.spef``, the flow's single extraction with the platform's rules, and
   ``6_final.sdc``, the flow's constraints, are not handed off.
 * The top's SDCs name the SRAM by library: the kit's view

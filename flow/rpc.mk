@@ -123,18 +123,21 @@ RPC_RESULTS := $(RPC_BUILD)/results
 # edits moves bank 5's read paths by about 0.2 ns: setup at ss went from
 # -0.315 ns to -0.091 ns after one pass (rpc-39) and to -0.063 ns after two
 # (rpc-40), each time on another read data bit; a third pass takes the
-# second's result as it was routed (rpc-41).
-RPC_ECO_PASSES := 3
-# The pass that also repairs slew and capacitance and makes the clock edits:
-# an edit step in a process of its own (flow/dalyra_rpc/route_eco_edits.tcl
-# and clock_eco.tcl) writes 5_2_route_eco<N>_edited.odb, and the pass
-# repairs it (ROUTE_ECO_EDITS, flow/dalyra_rpc/route_eco.tcl). It is off (0):
-# as the fourth of five passes (rpc-42) it halved the slew and capacitance
-# pins, but routed its 1,806 changed nets with 73 overflow left in global
-# routing, and setup at ss fell to -4.317 ns (a 55 um net in bank 7 routed
-# to 0.44 pF) and hold to -0.626 ns; the fifth pass stopped on RSZ-0074
-# (runs/rpc_closure.rst, "rpc-42").
-RPC_ECO_EDIT_PASS := 0
+# second's result as it was routed (rpc-41). The fourth makes the edits
+# below, and the fifth repairs their timing as routed (rpc-43).
+RPC_ECO_PASSES := 5
+# The pass that also makes the edits: an edit step in a process of its own
+# (flow/dalyra_rpc/route_eco_edits.tcl and clock_eco.tcl) writes
+# 5_2_route_eco<N>_edited.odb, and the pass repairs it (ROUTE_ECO_EDITS,
+# flow/dalyra_rpc/route_eco.tcl). With the slew and capacitance nets among
+# the stripped ones (rpc-42) it halved the slew and capacitance pins, but
+# routed its 1,806 changed nets with 73 overflow left in global routing, and
+# setup at ss fell to -4.317 ns (a 55 um net in bank 7 routed to 0.44 pF)
+# and hold to -0.626 ns; the fifth pass stopped on RSZ-0074
+# (runs/rpc_closure.rst, "rpc-42"). It strips the antenna nets alone
+# (ROUTE_ECO_EDIT_NETS in flow/dalyra_rpc/config.mk) besides the clock edits
+# (rpc-43).
+RPC_ECO_EDIT_PASS := 4
 define rpc_route_record
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_eco.odb,$(RPC_ECO_HOOKS))

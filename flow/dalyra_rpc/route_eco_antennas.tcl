@@ -20,6 +20,41 @@ source $::env(RPC_COMMON_DIR)/grt_macros.tcl
 source $::env(RPC_COMMON_DIR)/route_antennas.tcl
 source $::env(RPC_FLOW_DIR)/route_eco_settings.tcl
 
+# The router's antenna repair names each diode it adds ANTENNA_<count>,
+# from the count of diodes already there. After the ECO's edit step took
+# diodes off (rpc-43: 5,344 left, numbered up to 5,563), that name was
+# taken, the new diode was not made, and the repair stopped on a
+# segmentation fault (RepairAntennas::setDiodeLoc in dbInst::getBBox). The
+# diodes are numbered from 0 again first; where none was taken off, the
+# names stay as they are.
+proc eco_renumber_diodes {} {
+  set diodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] match index]} {
+      lappend diodes [list $index $inst]
+    }
+  }
+  set diodes [lsort -integer -index 0 $diodes]
+  set index 0
+  set renamed 0
+  foreach entry $diodes {
+    if {[lindex $entry 0] != $index} {
+      [lindex $entry 1] rename ANTENNA_renumbered_$index
+      incr renamed
+    }
+    incr index
+  }
+  set index 0
+  foreach entry $diodes {
+    set inst [lindex $entry 1]
+    if {[$inst getName] ne "ANTENNA_$index"} {
+      $inst rename ANTENNA_$index
+    }
+    incr index
+  }
+  puts "routed ECO antenna passes: $renamed of [llength $diodes] diodes renumbered"
+}
+eco_renumber_diodes
 route_repair_antennas
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_route_eco_antennas_left.log

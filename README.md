@@ -47,7 +47,7 @@ ECO's three passes and the final stage with the flow of commit `edd5798`
 (`make rpc-final NUM_CORES=8`; its first two passes are those of `rpc-40`,
 and its third ran by hand with the recipe's arguments before `make` took
 the rest); `signoff-rpc-11` ran on it with commit `c2516df`, whose only
-change after `edd5798` is the pending rows. The top's routed ECO now has an edit pass, which is off (`rpc-42`, below); with it off, its first three passes repeated `rpc-41`'s figures, and `rpc-41`'s databases stand in the build folder. A clean `make signoff` has not yet finished at the top: the release build started on a clean checkout of `ee2bda2` in an empty build folder, passed sign-off for its partition (`probe-13`: setup +2.618 ns, hold +0.101 ns, [runs/probe-13_signoff.txt](runs/probe-13_signoff.txt)) and reached the top's detailed routing before this session ended; the build folder keeps its saved stages.
+change after `edd5798` is the pending rows. The top's routed ECO now has an edit pass, which is off (`rpc-42`, below); with it off, its first three passes repeated `rpc-41`'s figures, and `rpc-41`'s databases stand in the build folder. A clean `make signoff` has not yet finished at the top: the release build started on a clean checkout of `ee2bda2` in an empty build folder, passed sign-off for its partition (`probe-13`: setup +2.618 ns, hold +0.101 ns, [runs/probe-13_signoff.txt](runs/probe-13_signoff.txt)) and had reached the top's detailed routing when this was written; the build folder keeps its saved stages.
 The partition was not rebuilt after its routed repair's scripts were split
 into files and its round's incremental global routing was given
 `-allow_congestion` (commits `bccad7d` to the present); its figures are
