@@ -70,8 +70,18 @@ probe-grt: probe-cts
 	$(PROBE_ORFS) grt
 	@$(call stage_record,$(PROBE_RESULTS)/5_1_grt.odb,$(PROBE_GRT_HOOKS))
 
+# The flow's GDS merge runs at every 'finish' (its check-klayout step is
+# phony), and each merge writes new bytes (KLayout dates the library). The
+# top's sign-off passes its levels check only on the partition GDS that the
+# partition's own sign-off judged, and 'make signoff' reaches this target
+# again from the top's views (signoff-rpc-12 failed levels and LVS so). The
+# stage runs again only where no final GDS is there, or a database of the
+# flow is newer than the final one.
+PROBE_FINAL_CURRENT = test -f $(PROBE_BUILD)/results/6_final.gds && test -f $(PROBE_BUILD)/results/6_final.odb && \
+  test $(PROBE_BUILD)/results/6_final.gds -nt $(PROBE_BUILD)/results/6_final.odb && \
+  test -z "$$(find $(PROBE_BUILD)/results -maxdepth 1 -name '*.odb' -newer $(PROBE_BUILD)/results/6_final.odb)"
 probe-final: probe-grt
-	$(PROBE_ORFS) finish
+	if $(PROBE_FINAL_CURRENT); then echo "probe-final: the final database and GDS are current"; else $(PROBE_ORFS) finish; fi
 
 # ABSTRACT
 # The views come from the routed block, or from its clock tree where the top
