@@ -603,14 +603,14 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - passes 1 to 3 repeat ``rpc-41``'s figures; after pass 4, 1,438 slew and 19 capacitance pins (from 2,783 and 72); a 55 um net routed to 0.439 pF; the edit pass is off and ``rpc-41``'s databases were put back (record)
    * - ``rpc-43``
      - top
-     - ``rpc-41``'s pass 3 result; passes 4 and 5 by hand with the five-pass recipe's arguments, the edit step stripping the 18 antenna nets alone, 8 threads
-     - stopped in the antenna passes (segmentation fault in the antenna repair); not kept
-     - pass 5's extraction: +0.257 at ss
-     -
-     - pass 5's extraction: -0.077, repaired to +0.100 on estimates
+     - ``rpc-41``'s pass 3 result; passes 4 (the edit pass, antenna nets alone) and 5 and the antenna passes by hand with the five-pass recipe's arguments, 8 threads; the final stage by ``make signoff-rpc`` (commit 69f5213)
+     - finished; signoff-rpc-12: SIGNOFF FAIL (levels and LVS, on a partition GDS written anew), open antenna, clocks, electrical; LVS and levels pass on the partition's new sign-off
+     - signoff-rpc-12: +0.152 at ss (core reset)
+     - 0
+     - signoff-rpc-12: met in every mode at every corner, +0.066 at least
      - 49 in pass 4's global routing of 72 nets, 0 in pass 5's
-     - 0 router violations after passes 4 and 5
-     - 7 port registers moved, 15 clock buffers; 18 antenna nets before the antenna passes, among them the edited clock nets (record)
+     - 0 router violations; DRC clean
+     - clock slew 126.0 ps at tt (passes); port skew 0.765 at ss (1 register); 1 antenna net; 2,630 slew and 67 capacitance pins at ss; flat timing passes (setup +0.096 at ss, hold +0.097 at ff); insertion 6.392 at ss; chain flush and floorplan check pass; 43,737 cells
 
 Records
 -------
