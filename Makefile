@@ -13,7 +13,7 @@ all: rpc-place
 
 # STAGE RESTARTS
 # The flow rebuilds a stage when its input database is newer, not when one of
-# our hook scripts changes. Each level's make file therefore keeps, beside a
+# the project's hook scripts changes. Each level's make file therefore keeps, beside a
 # stage's first database, the checksums of that stage's hooks
 # (NAME.odb.hooks), written once the stage is there. A stage whose hooks'
 # content differs from its record is removed, so that the run restarts there.

@@ -143,7 +143,7 @@ Minor findings
        with this in mind.
      - Floorplan check (macro orientation).
    * - M3
-     - A 10% derate understates the SRAM at ss. We plan with 1.1 ns
+     - A 10% derate understates the SRAM at ss. The plan takes 1.1 ns
        clock-to-``dout``.
      - Sign-off timing with the 10% derate; figures marked as estimates.
    * - M4
@@ -193,7 +193,7 @@ This section covers the change to the read path in the specification's
 Pipeline section, which adds a bank-side lane buffer in the centre gap and
 makes an uncontended read exactly six cycles, together with the bank fences
 and the clock plan proposed for the next top layout, which are not yet in the
-specification. We read them against the requirements, the earlier plan, the
+specification. They are read against the requirements, the earlier plan, the
 interface note's Read lanes paragraph and the RTL that the change starts from
 (``dalyra_read_crossbar``, ``dalyra_strip``, ``dalyra_skid_buffer``,
 ``dalyra_bank``, ``dalyra_rpc``, ``dalyra_probe_lane`` and
@@ -334,7 +334,7 @@ its severity.
        bank and a lane alternating between banks l and l + 4, and the monitor
        in every bench run.
 
-We worked these cases through the RTL and the new pipeline and found them
+These cases were traced through the RTL and the new pipeline and found
 correct: back-to-back requests on one lane (one read a cycle, exactly six
 cycles, at most seven reads outstanding against the limit of eight), four
 partitions on one bank, a lane alternating between banks l and l + 4 under

@@ -350,7 +350,7 @@ Memories
   collar. Port 0 serves the writer, the scanner and MBIST, and port 1 the read
   crossbar and MBIST.
 * The kit ships a typical Liberty view only. The flow copies it as the slow
-  and the fast view under library names of their own. We plan with a
+  and the fast view under library names of their own. The plan takes a
   clock-to-``dout`` of 1.1 ns at ss (0.53 ns typical times 2.1), and the flow
   and sign-off derate the macro by 10% each way.
 * The view limits the slew on the address and mask pins to 0.04 ns, which no
@@ -622,13 +622,13 @@ Hand-off views
 ``make handoff`` builds both levels (``make probe-abstract``, ``make
 rpc-final``, ``make rpc-abstract``) and writes each level's views into
 ``build/handoff/<level>``, where ``<level>`` is ``dalyra_probe`` or
-``dalyra_rpc``. To take them from finished layouts instead, we name the build
+``dalyra_rpc``. To take them from finished layouts instead, name the build
 folders, which are then only read, and the top's abstract goes under
 ``HANDOFF/abstract``::
 
    make handoff HANDOFF=/tmp/handoff HANDOFF_PROBE=build/probe9 HANDOFF_RPC=build/dalyra_rpc
 
-We ran it that way on ``probe-12`` and ``rpc-41``, which took about 9
+Run that way on ``probe-12`` and ``rpc-41``, it took about 9
 minutes on 4 threads; every SDC read back in sta with the same slack at every
 port (314 ports in the partition, 238 at the top). It has not yet run on an
 empty build folder: the release build, which started from one, had not

@@ -316,7 +316,7 @@ capture registers. In ``scan_mode`` the collar holds both chip selects high, so
 shifting never writes a bank. No cycle reads one port and writes the other at
 the same address, and an assertion in the bank wrapper checks it.
 
-The kit ships typical timing only. We plan with clock-to-``dout`` at ss of
+The kit ships typical timing only. The plan takes clock-to-``dout`` at ss of
 1.1 ns (0.53 ns typical times 2.1, the ratio of the kit's cells between ss and
 typical). Read data then arrives 7.1 ns after the rising edge and leaves about
 4.5 ns to the capture register, less setup and uncertainty. Every SRAM figure

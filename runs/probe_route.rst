@@ -13,7 +13,7 @@ Clock tree
 The stock tree builder treats the clock gates as macros. It builds them an
 H-tree of their own, builds the registers another, and delays the register
 tree's root with three buffers until the two meet. ``-balance_levels`` changed
-the spread little. We kept it, with timing repaired after the tree against
+the spread little. It was kept, with timing repaired after the tree against
 the SDC read again. Clock arrivals at the slow corner, from sign-off's
 extraction:
 
@@ -34,7 +34,7 @@ Routing
 -------
 
 Global routing with adjustments of 0.6, 0.45, 0.2 and 0.15 on met1 to met4
-had not converged after three rounds of 30 iterations, so we stopped it. With
+had not converged after three rounds of 30 iterations, and was stopped. With
 0.25, 0.25, 0.15 and 0.1 it routed with no overflow (met2 at 74.8%). Antenna
 repair with a margin of 30 took the violations from 402 to 0 in five rounds.
 Detailed routing took 46 minutes on 8 threads and ended clean::

@@ -57,7 +57,7 @@ AXI registers, mean           14.71 ns    6.39 ns
 hold after repair (ss, ff)    -10.98 ns   -1.15 ns    +0.10 ns
 ============================  ==========  ==========  ==========
 
-What we do now (``flow/dalyra_rpc/cts.tcl`` and ``post_cts.tcl``):
+What the flow does now (``flow/dalyra_rpc/cts.tcl`` and ``post_cts.tcl``):
 
 * The AXI generated clock is dropped for the tree builder, and the SDC read
   after the tree creates it again.

@@ -9,7 +9,7 @@ workload run failed there while it passed on the RTL in Verilator::
     unexpected 00160a800100 (line 22, x 168, dir 0, value 1, width, frame 0)
 
 Swapping one module at a time for its Yosys netlist put the fault in
-``dalyra_scanner``. A testbench of our own ran the RTL and the netlist side by
+``dalyra_scanner``. A testbench of the project's own ran the RTL and the netlist side by
 side on random writer activity and stopped at the first difference::
 
     MISMATCH cycle 12281: re 83/83 ra 000000000000010080/000000000000000080
