@@ -12,10 +12,32 @@
 # placement, without an initial placement, so that the repeaters spread to
 # the density target before legalization: on rpc-44's repaired placement the
 # bins of that pile came to 37% to 67%.
+# The cells of the bank fences stay where they are: spread as well, they
+# left the fences no room for the global routing stage's repair (DPL-0017 at
+# u_bank_5/port0_rdata[25], rpc-46). The repair runs again on the spread
+# placement, since the moves lengthen some of its nets: the global routing
+# stage counted 4,504 slew and 463 capacitance pins over their limits before
+# its repair, against 2,639 and 290 without the second placement (rpc-46,
+# rpc-44).
+set spread_held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} continue
+  set region [$group getRegion]
+  if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus FIRM
+  lappend spread_held $inst
+}
+puts "resize spread: [llength $spread_held] cells of the bank fences held"
 global_placement -skip_initial_place \
   -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -min_phi_coef $::env(MIN_PLACE_STEP_COEF) \
   -max_phi_coef $::env(MAX_PLACE_STEP_COEF)
+foreach inst $spread_held {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
+repair_design_helper
