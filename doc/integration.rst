@@ -248,13 +248,17 @@ the sum of the two is within it.
      - 1.0%
      - ``signoff-probe-10``
    * - ``dalyra_rpc``, an estimate
-     - 0.425% on VDD, 0.408% on VSS
+     - 0.434% on VDD, 0.413% on VSS
      - 2.0%
-     - ``signoff-rpc-11``, not signed off, fed at 460 points of each net
+     - ``rpc-45`` (this RTL), routed, before its routed repair; ``signoff
+       run --only power,ir`` with each partition at its own run's power; not
+       signed off, fed at 460 points of each net
 
-Power on the bench's workload (``test=workload``) in ``func`` mode at 12.0 ns.
-The activity comes from a run without cell delays, so glitch power is left
-out.
+Power on the bench's workload (``test=workload``) in ``func`` mode at 12.0 ns,
+at tt. The activity comes from a run without cell delays, so glitch power is
+left out. The top's figures are of ``rpc-45``, the routed top of this RTL
+before its routed repair, from ``signoff run --only power,ir``; the routed
+repair and the ECO add a few hundred cells.
 
 .. list-table::
    :header-rows: 1
@@ -263,26 +267,31 @@ out.
      - power
      - run
    * - each ``dalyra_probe``
-     - 22.967 mW
-     - ``signoff-probe-10``
+     - 23.37 mW
+     - ``signoff-probe-14``
    * - ``dalyra_rpc``, as the sign-off run totals it, an estimate
-     - 237.69 mW
-     - ``signoff-rpc-11``, not signed off
+     - 240.40 mW
+     - ``rpc-45``, not signed off
    * - of which the four partitions, at their own run's figure
-     - 91.87 mW
-     - ``signoff-rpc-11``, not signed off
+     - 93.48 mW
+     - ``rpc-45``, not signed off
    * - of which standard cells, by its instance table
-     - 60.38 mW
-     - ``signoff-rpc-11``, not signed off
+     - 60.77 mW
+     - ``rpc-45``, not signed off
    * - of which the eight banks, by its instance table
-     - 37.44 mW
-     - ``signoff-rpc-11``, not signed off
+     - 38.16 mW
+     - ``rpc-45``, not signed off
+   * - of which the eight banks, by ``power.macro_mw``
+     - 48.00 mW
+     - ``rpc-45``, not signed off
 
 The instance table gives no power to the four partition instances; the run
-counts each with its own sign-off run's 22.97 mW. ``signoff-rpc-3`` (143.29 mW)
-had no partition run in its build folder and counted them with none. What
-the remaining 48 mW of the total covers is not yet known (48.00 mW in
-``signoff-rpc-11``, 48.0 in ``signoff-rpc-4``).
+counts each with its own sign-off run's figure, which it reads from the
+partition's sign-off record for the GDS in the build. Without that record a
+run counts them with none (``signoff-rpc-12``: 145.96 mW). The banks' view
+is typical only, so the sign-off configuration adds 6.0 mW for each bank at
+full access (``power.macro_mw`` in the specification's limits) to what that
+view gives.
 
 Test
 ----

@@ -631,6 +631,46 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 1 after the global routing stage
      - 289 after round 15 (37,194 after round 1)
      - 16,985 cells synthesized; the global routing stage's repair on SPEF read back (1,612 buffers, 1,782 resized), then 2,283 slew and 272 capacitance pins and 51 antenna nets after its antenna passes; its repair on parasitics from global routing, stopped after 50 minutes, and a second repair pass, stopped on DPL-0017, came first (record)
+   * - ``rpc-45``
+     - top
+     - a67a384, ``make signoff-rpc NUM_CORES=8`` at 3e4458d, from ``rpc-44``'s global routing database
+     - routed repair, first antenna pass (stopped to start ``rpc-46``)
+     - -1.668 at the global routing stage on estimates
+     -
+     -
+     - 1 after the global routing stage
+     - 70 router violations after 24 rounds (2 h 35 min), before the routed repair
+     - router stalls by read port 0's region (187 of 253 violations after round 15); power 240.40 mW and IR drop 0.434% (VDD) and 0.413% (VSS) on its routed database, ``signoff run --only power,ir`` (record)
+   * - ``rpc-45a``
+     - top
+     - a67a384, global routing stage from ``rpc-44``'s tree database, adjustments 0.4, 0.35, 0.2, 0.15, 0.1
+     - global routing
+     -
+     -
+     -
+     - 99
+     - not routed
+     - study: no more room for the lower layers by read port 0's region
+   * - ``rpc-45b``
+     - top
+     - as ``rpc-45a``, adjustments 0.4, 0.35, 0.15, 0.1, 0.1
+     - global routing
+     -
+     -
+     -
+     - 88
+     - not routed
+     - study, as ``rpc-45a``
+   * - ``rpc-46``
+     - top
+     - a67a384, ``make signoff-rpc NUM_CORES=12`` at 78ac0af (second global placement after the placement repair), from placement
+     - global routing stage, stopped on DPL-0017 in bank 5's fence
+     - +1.012 placed; -0.559 at the global routing stage before its repair
+     -
+     -
+     -
+     - not routed
+     - 25 um bins at 70% or more of cells: 14 (``rpc-44``: 153); 4,504 slew and 463 capacitance pins before the stage's repair (record)
 
 Records
 -------

@@ -21,10 +21,10 @@ from the top's RTL before commit `a67a384`.
 
 The top's RTL changed at commit `a67a384` (the slot guard, the AXI slave in
 reset and `STATUS.scan_pending`; [design review](doc/design_review.rst),
-faults F1 to F3). Figures from the bench are of this RTL. The top's layout
-figures are of `rpc-43`, laid out from the RTL before that commit, and
-describe no layout of this RTL: its layout, `rpc-44`, had not finished when
-this was written (see Status).
+faults F1 to F3). Figures from the bench are of this RTL, and so are the
+top's power and IR drop, measured on `rpc-45`, its routed layout before the
+routed repair. The top's other layout figures are of `rpc-43`, laid out from
+the RTL before that commit, and describe no layout of this RTL (see Status).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -37,7 +37,7 @@ this was written (see Status).
 | global routing | no overflow | partition: 0; top (`rpc-43`): 0 at the global routing stage, 49 in the routed ECO's edit pass's global routing of 72 nets, which the detailed router absorbs | `probe-14`, `rpc-43` |
 | detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-43`): 0, DRC clean, LVS clean | `signoff-probe-14`, `signoff-rpc-12` and its LVS run again |
 | insertion delay | at most 5.5 ns | missed: flat at ss 6.392 ns at most, 3.922 ns least, 4.837 ns mean (`rpc-43`) | `make insertion-delay` on `rpc-43` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.425% (VDD) and 0.408% (VSS) on `rpc-41`, the last top sign-off that counted the partitions' power | `signoff-probe-14`, `signoff-rpc-11` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.434% (VDD) and 0.413% (VSS) on `rpc-45`, routed before its routed repair, with each partition at its own run's power (top total 240.40 mW) | `signoff-probe-14`; `signoff run --only power,ir` on `rpc-45` at `3e4458d` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 17 of 20, partition 28 of 30 and 18 of 20; the 8 survivors change nothing at the ports, see [Surviving mutants](doc/surviving_mutants.rst) | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
 | utilization | as the floorplan plans it | partition 60.8%, top 48.5% finished (`rpc-43`), both within the floorplan targets | `scripts/check_floorplan.py` on `probe-12` and `rpc-43` |
