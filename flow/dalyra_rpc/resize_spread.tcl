@@ -12,13 +12,15 @@
 # placement, without an initial placement, so that the repeaters spread to
 # the density target before legalization: on rpc-44's repaired placement the
 # bins of that pile came to 37% to 67%.
-# The cells of the bank fences stay where they are: spread as well, they
+# The cells of the bank fences stay where they were: spread as well, they
 # left the fences no room for the global routing stage's repair (DPL-0017 at
 # u_bank_5/port0_rdata[25], rpc-46). The repair runs again on the spread
 # placement, since the moves lengthen some of its nets: the global routing
 # stage counted 4,504 slew and 463 capacitance pins over their limits before
 # its repair, against 2,639 and 290 without the second placement (rpc-46,
 # rpc-44).
+# The fences' cells are put back afterwards rather than held: held, they left
+# their regions no cell to place, and global placement diverged (GPL-0304).
 set spread_held {}
 foreach inst [[ord::get_db_block] getInsts] {
   set group [$inst getGroup]
@@ -26,18 +28,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   set region [$group getRegion]
   if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus FIRM
-  lappend spread_held $inst
+  lappend spread_held [list $inst {*}[$inst getLocation]]
 }
-puts "resize spread: [llength $spread_held] cells of the bank fences held"
 global_placement -skip_initial_place \
   -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -min_phi_coef $::env(MIN_PLACE_STEP_COEF) \
   -max_phi_coef $::env(MAX_PLACE_STEP_COEF)
-foreach inst $spread_held {
-  $inst setPlacementStatus PLACED
+foreach held $spread_held {
+  lassign $held inst x y
+  $inst setLocation $x $y
 }
+puts "resize spread: [llength $spread_held] cells of the bank fences put back"
 estimate_parasitics -placement
 repair_design_helper
