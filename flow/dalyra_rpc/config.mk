@@ -97,9 +97,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export MAX_PLACE_STEP_COEF = 1.03
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
-# The placement repair's buffers are spread by a second global placement
-# (flow/dalyra_rpc/resize_spread.tcl).
-export POST_RESIZE_TCL = $(RPC_FLOW_DIR)/resize_spread.tcl
 export PRE_DETAIL_PLACE_TCL = $(RPC_FLOW_DIR)/detail_place.tcl
 # The stock placement improvement after legalization swaps cells without
 # regard to the fences, which are only a property by then: on rpc-27 it put
