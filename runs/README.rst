@@ -671,6 +671,26 @@ clock tree, hold is not yet repaired and is shown only for reference.
      -
      - not routed
      - 25 um bins at 70% or more of cells: 14 (``rpc-44``: 153); 4,504 slew and 463 capacitance pins before the stage's repair (record)
+   * - ``rpc-47``
+     - top
+     - a67a384, ``make signoff-rpc NUM_CORES=12`` at fad92bf (bank fences' cells held through the second placement), from placement
+     - placement, stopped on GPL-0304 in the second global placement
+     -
+     -
+     -
+     -
+     - not routed
+     - the held fences left their regions nothing to place (record)
+   * - ``rpc-48``
+     - top
+     - a67a384, ``make signoff-rpc NUM_CORES=12`` at bb14663 (bank fences' cells put back after the second placement, placement repair run again), from placement
+     - global routing stage, stopped on DPL-0036 in bank 1
+     - +0.347 placed; -0.489 at the global routing stage before its repair
+     -
+     -
+     -
+     - not routed
+     - 1,686 slew and 310 capacitance pins before the stage's repair (``rpc-44``: 2,639 and 290); the second placement was taken out again at 5f410c4 (record)
 
 Records
 -------
@@ -683,4 +703,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-44``, ``probe-13``, ``probe-14`` and the release build)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-48``, ``probe-13``, ``probe-14`` and the release build)

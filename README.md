@@ -23,8 +23,9 @@ The top's RTL changed at commit `a67a384` (the slot guard, the AXI slave in
 reset and `STATUS.scan_pending`; [design review](doc/design_review.rst),
 faults F1 to F3). Figures from the bench are of this RTL, and so are the
 top's power and IR drop, measured on `rpc-45`, its routed layout before the
-routed repair. The top's other layout figures are of `rpc-43`, laid out from
-the RTL before that commit, and describe no layout of this RTL (see Status).
+routed repair, and the router's count where a row names `rpc-45`. The top's
+other layout figures are of `rpc-43`, laid out from the RTL before that
+commit, and describe no layout of this RTL (see Status).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -35,7 +36,7 @@ the RTL before that commit, and describe no layout of this RTL (see Status).
 | top logic size | about 16,000 cells | 16,890 cells synthesized (16,026 logic cells) in `rpc-43`, 43,737 placed in that finished top with repair buffers, the tree and the diodes | `signoff-rpc-12` |
 | scan chain length | at most 1,400 flops | 4 top chains of 1,117 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,794 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-41` |
 | global routing | no overflow | partition: 0; top (`rpc-43`): 0 at the global routing stage, 49 in the routed ECO's edit pass's global routing of 72 nets, which the detailed router absorbs | `probe-14`, `rpc-43` |
-| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-43`): 0, DRC clean, LVS clean | `signoff-probe-14`, `signoff-rpc-12` and its LVS run again |
+| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-43`): 0, DRC clean, LVS clean; this RTL (`rpc-45`): 70 router violations after detailed routing, before the routed repair | `signoff-probe-14`, `signoff-rpc-12` and its LVS run again, `rpc-45` |
 | insertion delay | at most 5.5 ns | missed: flat at ss 6.392 ns at most, 3.922 ns least, 4.837 ns mean (`rpc-43`) | `make insertion-delay` on `rpc-43` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.434% (VDD) and 0.413% (VSS) on `rpc-45`, routed before its routed repair, with each partition at its own run's power (top total 240.40 mW) | `signoff-probe-14`; `signoff run --only power,ir` on `rpc-45` at `3e4458d` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
@@ -65,17 +66,25 @@ Closed at this commit:
 - The top's RTL faults F1 to F3 of the [design review](doc/design_review.rst),
   each with bench tests that failed before the fix; the top's bench,
   coverage and mutant checks pass (`make bench-rpc` at `a67a384`).
+- The top's power and static IR drop with each partition counted at its own
+  run's power, on the routed top of this RTL (`rpc-45`, before its routed
+  repair; `signoff run --only power,ir` at `3e4458d` with the partition's
+  sign-off record for its GDS): 240.40 mW, and 0.434% on VDD and 0.413% on
+  VSS against the top's 2% share. The sign-off of the finished top measures
+  them again.
 
 Open:
 
-- The top's layout of this RTL. `rpc-44` (`make signoff-rpc NUM_CORES=10`
-  from an empty build folder, with the global routing stage of commit
-  `77d1924`) was stopped in detailed routing, with 289 violations left after
-  15 of 24 rounds; its tree and global routing databases are kept in the
-  build folder, and `make signoff-rpc` takes it up from the last stage whose
-  scripts are unchanged. Its detailed routing converged far more slowly
-  than `rpc-38`'s. The record is in [runs/rpc_closure.rst](runs/rpc_closure.rst),
-  section "rpc-44".
+- The top's layout of this RTL. `rpc-45` (`make signoff-rpc NUM_CORES=8`,
+  taking up `rpc-44`'s global routing database) routed the top to 70
+  violations in 24 rounds of 2 h 35 min, and was stopped in the first
+  antenna pass of its routed repair. Its build folder is kept. Taking it up
+  again from its routed database stopped at once on DRT-1231 (a pin of
+  `u_merger` without an access point); the next run clears that net's
+  wires first, or routes the top again from the global routing database.
+  The routed repair, the ECO and the top's sign-off of this RTL have not
+  run. The record is in [runs/rpc_closure.rst](runs/rpc_closure.rst),
+  section "rpc-45".
 - On `rpc-43` (earlier RTL, `signoff-rpc-12`,
   [runs/rpc-43_signoff.txt](runs/rpc-43_signoff.txt)) these checks were
   open, and each has a row in [signoff/pending](signoff/pending) with its
@@ -88,22 +97,25 @@ Open:
   GDS that the flow had written anew and passed once the partition's sign-off
   judged that GDS (commit `d39bb56` keeps the partition's final stage from
   running again).
-- The top's power and IR drop under the partitions' load have no figure on
-  `rpc-43`: `signoff-rpc-12` had no partition sign-off record for the GDS it
-  read and counted no power in the four partitions. `signoff-rpc-11` on
-  `rpc-41` counted each with its own run's power: 237.69 mW, 0.425% on VDD
-  and 0.408% on VSS.
 - Insertion delay, 6.392 ns at ss against 5.5 (`rpc-43`); three tree
   attempts missed it (`rpc-29`, `rpc-30` and `rpc-30b`, `rpc-29r`). The
   routed trunk ends are slower than the tree stage's estimate, most of all
   where antenna diodes stack on them, and the pad cells balance every group
   to the latest.
-- The integration notes' figures for the top's clocks, power and partition
-  edges are `rpc-41`'s, on the earlier RTL.
+- The integration notes' figures for the top's clocks and partition edges
+  are `rpc-41`'s, on the earlier RTL; their power and IR tables are
+  `rpc-45`'s.
 - A clean `make signoff` at one commit, and with it release 1.0.
 
 Known weaknesses:
 
+- The detailed router spends its last rounds on a few piles of the
+  placement repair's repeaters, the largest by the corner of read port 0's
+  region (226 repeaters in a square of 100 um, `rpc-44`); every antenna and
+  ECO pass routes through them again. Spreading them by a second global
+  placement (`rpc-46` to `rpc-48`) cost 1.0 ns of setup at placement and
+  overfilled a bank fence in the global routing stage's repair, and was
+  taken out again.
 - Slew and capacitance on the routed top come from antenna diodes stacked
   on long repeater nets (100 diodes over 2.9 mm on one net in `rpc-43`) and
   nets across the bank columns whose routes run round the banks.
