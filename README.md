@@ -78,7 +78,9 @@ Open:
 - The top's layout of this RTL. `rpc-45` (`make signoff-rpc NUM_CORES=8`,
   taking up `rpc-44`'s global routing database) routed the top to 70
   violations in 24 rounds of 2 h 35 min, and was stopped in the first
-  antenna pass of its routed repair. Its build folder is kept. Taking it up
+  antenna pass of its routed repair. Its databases are kept in the build
+  folder, which is not committed and which a new machine does not have;
+  `make signoff-rpc` then starts from synthesis. Taking it up
   again from its routed database stopped at once on DRT-1231 (a pin of
   `u_merger` without an access point); the next run clears that net's
   wires first, or routes the top again from the global routing database.
