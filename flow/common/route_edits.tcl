@@ -23,6 +23,6 @@ proc route_repair_eco {} {
   grt_with_open_macros {
     global_route -end_incremental
   }
-  detailed_route {*}$::all_args
+  route_detailed
   route_repair_antennas
 }

@@ -216,7 +216,7 @@ proc route_repair_round {round} {
     grt_with_open_macros {
       global_route -end_incremental {*}$grt_args
     }
-    detailed_route {*}$::all_args
+    route_detailed
   }
 
   return $changed

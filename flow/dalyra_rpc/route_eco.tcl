@@ -75,6 +75,7 @@ set_propagated_clock [all_clocks]
 set ::route_repair_dir $::env(RPC_COMMON_DIR)
 source $::env(RPC_COMMON_DIR)/grt_macros.tcl
 source $::env(RPC_COMMON_DIR)/route_settle.tcl
+source $::env(RPC_COMMON_DIR)/route_antennas.tcl
 
 source $::env(RPC_FLOW_DIR)/route_eco_settings.tcl
 source $::env(RPC_FLOW_DIR)/route_eco_lib.tcl
@@ -182,7 +183,7 @@ foreach net $reported {
   puts "routed ECO: [$net getName] guides by layer: $layers"
 }
 
-detailed_route {*}$::all_args
+route_detailed
 check_antennas
 if {![design_is_routed]} {
   error "routed ECO: the design has unrouted nets"
