@@ -138,6 +138,13 @@ RPC_ECO_PASSES := 5
 # (ROUTE_ECO_EDIT_NETS in flow/dalyra_rpc/config.mk) besides the clock edits
 # (rpc-43).
 RPC_ECO_EDIT_PASS := 4
+# Each pass's database is kept, with the checksums of the
+# ECO's scripts beside it, so that a stopped run takes the passes up from the
+# last one that ended: a pass whose database is newer than its input is not
+# run again (each takes 35 to 55 minutes). The last pass writes
+# 5_2_route_eco.odb.
+RPC_ECO_STEPS := $(foreach pass,$(shell seq 1 $$(($(RPC_ECO_PASSES) - 1))),$(RPC_RESULTS)/5_2_route_eco$(pass).odb) \
+  $(RPC_RESULTS)/5_2_route_eco$(RPC_ECO_EDIT_PASS)_edited.odb
 define rpc_route_record
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_eco.odb,$(RPC_ECO_HOOKS))
@@ -148,6 +155,7 @@ endef
 rpc-route: rpc-grt
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_eco.odb,$(RPC_ECO_HOOKS))
+	@$(foreach db,$(RPC_ECO_STEPS),$(call stage_restart,$(db),$(RPC_ECO_HOOKS));)
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_repaired.odb,$(RPC_REPAIR_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_edits.odb,$(RPC_EDIT_STEP))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_antennas.odb,$(RPC_ANTENNA_STEP))
@@ -167,12 +175,23 @@ rpc-route: rpc-grt
 	    out=$$([ $$pass = $(RPC_ECO_PASSES) ] && echo 5_2_route_eco.odb || echo 5_2_route_eco$$pass.odb); \
 	    edits=; \
 	    if [ $$pass = $(RPC_ECO_EDIT_PASS) ]; then \
-	      $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_eco_edits.tcl) RUN_LOG_NAME_STEM=5_2_route_eco$${pass}_edits \
-	        ROUTE_ECO_IN=$$in ROUTE_ECO_EDITED=5_2_route_eco$${pass}_edited.odb || exit 1; \
-	      in=5_2_route_eco$${pass}_edited.odb; edits=ROUTE_ECO_EDITS=1; \
+	      edited=5_2_route_eco$${pass}_edited.odb; \
+	      if [ -f $(RPC_RESULTS)/$$edited.hooks ] && [ $(RPC_RESULTS)/$$edited -nt $(RPC_RESULTS)/$$in ]; then \
+	        echo "routed ECO: $$edited kept"; \
+	      else \
+	        $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_eco_edits.tcl) RUN_LOG_NAME_STEM=5_2_route_eco$${pass}_edits \
+	          ROUTE_ECO_IN=$$in ROUTE_ECO_EDITED=$$edited || exit 1; \
+	        $(call stage_sums,,$(RPC_ECO_HOOKS)) > $(RPC_RESULTS)/$$edited.hooks; \
+	      fi; \
+	      in=$$edited; edits=ROUTE_ECO_EDITS=1; \
 	    fi; \
-	    $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_eco.tcl) RUN_LOG_NAME_STEM=5_2_route_eco$$pass \
-	      ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$$out ROUTE_ECO_DRC_IN=$$drc ROUTE_ECO_DRC_OUT=5_route_eco$${pass}_drc.rpt $$edits || exit 1; \
+	    if [ $$pass != $(RPC_ECO_PASSES) ] && [ -f $(RPC_RESULTS)/$$out.hooks ] && [ $(RPC_RESULTS)/$$out -nt $(RPC_RESULTS)/$$in ]; then \
+	      echo "routed ECO: $$out kept"; \
+	    else \
+	      $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_eco.tcl) RUN_LOG_NAME_STEM=5_2_route_eco$$pass \
+	        ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$$out ROUTE_ECO_DRC_IN=$$drc ROUTE_ECO_DRC_OUT=5_route_eco$${pass}_drc.rpt $$edits || exit 1; \
+	      [ $$pass = $(RPC_ECO_PASSES) ] || $(call stage_sums,,$(RPC_ECO_HOOKS)) > $(RPC_RESULTS)/$$out.hooks; \
+	    fi; \
 	    in=$$out; drc=5_route_eco$${pass}_drc.rpt; \
 	  done; \
 	fi
