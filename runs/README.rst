@@ -691,6 +691,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      -
      - not routed
      - 1,686 slew and 310 capacitance pins before the stage's repair (``rpc-44``: 2,639 and 290); the second placement was taken out again at 5f410c4 (record)
+   * - ``rpc-49``
+     - top
+     - a67a384, ``make signoff-rpc NUM_CORES=12`` at 9c00880, from ``rpc-45``'s routed database before the routed repair
+     - routed repair, in the repair round's routing (stopped at the end of the session)
+     - -2.493 routed, before the round's repair; -0.565 after it (6 endpoints), both on the round's extraction
+     - -243.3 after the round's repair
+     - +0.100 after the round's repair (axi_clk left to sign-off)
+     - 1 after the global routing stage (``rpc-44``)
+     - 28, 45 and 55 router violations after the three antenna passes, 70 after the edits and their antenna passes
+     - the first antenna pass's routing stopped on DRT-1231 and ran again once the pin's net had no wires (``route_detailed``); 1,113 diodes in the three antenna passes (record)
 
 Records
 -------
@@ -703,4 +713,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-48``, ``probe-13``, ``probe-14`` and the release build)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-49``, ``probe-13``, ``probe-14`` and the release build)

@@ -23,7 +23,7 @@ The top's RTL changed at commit `a67a384` (the slot guard, the AXI slave in
 reset and `STATUS.scan_pending`; [design review](doc/design_review.rst),
 faults F1 to F3). Figures from the bench are of this RTL, and so are the
 top's power and IR drop, measured on `rpc-45`, its routed layout before the
-routed repair, and the router's count where a row names `rpc-45`. The top's
+routed repair, and the router's counts where a row names `rpc-45` or `rpc-49`. The top's
 other layout figures are of `rpc-43`, laid out from the RTL before that
 commit, and describe no layout of this RTL (see Status).
 
@@ -36,7 +36,7 @@ commit, and describe no layout of this RTL (see Status).
 | top logic size | about 16,000 cells | 16,890 cells synthesized (16,026 logic cells) in `rpc-43`, 43,737 placed in that finished top with repair buffers, the tree and the diodes | `signoff-rpc-12` |
 | scan chain length | at most 1,400 flops | 4 top chains of 1,117 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,794 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-41` |
 | global routing | no overflow | partition: 0; top (`rpc-43`): 0 at the global routing stage, 49 in the routed ECO's edit pass's global routing of 72 nets, which the detailed router absorbs | `probe-14`, `rpc-43` |
-| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-43`): 0, DRC clean, LVS clean; this RTL (`rpc-45`): 70 router violations after detailed routing, before the routed repair | `signoff-probe-14`, `signoff-rpc-12` and its LVS run again, `rpc-45` |
+| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-43`): 0, DRC clean, LVS clean; this RTL: 70 router violations after detailed routing (`rpc-45`), 70 after the routed repair's antenna passes and edits (`rpc-49`); its repair round, ECO and sign-off have not run | `signoff-probe-14`, `signoff-rpc-12` and its LVS run again, `rpc-45`, `rpc-49` |
 | insertion delay | at most 5.5 ns | missed: flat at ss 6.392 ns at most, 3.922 ns least, 4.837 ns mean (`rpc-43`) | `make insertion-delay` on `rpc-43` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.434% (VDD) and 0.413% (VSS) on `rpc-45`, routed before its routed repair, with each partition at its own run's power (top total 240.40 mW) | `signoff-probe-14`; `signoff run --only power,ir` on `rpc-45` at `3e4458d` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
@@ -77,16 +77,20 @@ Open:
 
 - The top's layout of this RTL. `rpc-45` (`make signoff-rpc NUM_CORES=8`,
   taking up `rpc-44`'s global routing database) routed the top to 70
-  violations in 24 rounds of 2 h 35 min, and was stopped in the first
-  antenna pass of its routed repair. Its databases are kept in the build
-  folder, which is not committed and which a new machine does not have;
-  `make signoff-rpc` then starts from synthesis. Taking it up
-  again from its routed database stopped at once on DRT-1231 (a pin of
-  `u_merger` without an access point); the next run clears that net's
-  wires first, or routes the top again from the global routing database.
-  The routed repair, the ECO and the top's sign-off of this RTL have not
-  run. The record is in [runs/rpc_closure.rst](runs/rpc_closure.rst),
-  section "rpc-45".
+  violations in 24 rounds of 2 h 35 min. `rpc-49` (`make signoff-rpc
+  NUM_CORES=12` at `9c00880`) took its routed database up: the routed
+  repair's three antenna passes (1,113 diodes) and the top's own edits
+  (39 clock leaves, delay cells on 45 AXI inputs) with their antenna passes
+  ran. Their routings ended with 28 to 70 violations; 27 of the first
+  pass's 28 lay in one pile of repair repeaters by read port 0's region.
+  The repair round was stopped in its routing (setup at ss on its
+  extraction: -2.493 ns before its repair, -0.565 ns after it); the routed
+  ECO, the final stage and the top's sign-off of this RTL have not run.
+  The databases are kept in the build folder, which is not
+  committed and which a new machine does not have: `make signoff-rpc` takes
+  the repair up from the last database saved there, and without them starts
+  from synthesis. The record is in [runs/rpc_closure.rst](runs/rpc_closure.rst),
+  sections "rpc-45" and "rpc-49".
 - On `rpc-43` (earlier RTL, `signoff-rpc-12`,
   [runs/rpc-43_signoff.txt](runs/rpc-43_signoff.txt)) these checks were
   open, and each has a row in [signoff/pending](signoff/pending) with its
@@ -118,6 +122,12 @@ Known weaknesses:
   placement (`rpc-46` to `rpc-48`) cost 1.0 ns of setup at placement and
   overfilled a bank fence in the global routing stage's repair, and was
   taken out again.
+- The router can stop on DRT-1231 (a pin without access point) when it
+  routes a database saved by another process: the new process computes
+  access points that need not meet the saved wires. The flow then takes the
+  wires off the named pin's net and routes once more (`route_detailed` in
+  `flow/common/route_antennas.tcl`); in `rpc-49` this happened once, on
+  a net of 15 pins.
 - Slew and capacitance on the routed top come from antenna diodes stacked
   on long repeater nets (100 diodes over 2.9 mm on one net in `rpc-43`) and
   nets across the bank columns whose routes run round the banks.
