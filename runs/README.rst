@@ -694,7 +694,7 @@ clock tree, hold is not yet repaired and is shown only for reference.
    * - ``rpc-49``
      - top
      - a67a384, ``make signoff-rpc NUM_CORES=12`` at 9c00880, from ``rpc-45``'s routed database before the routed repair
-     - routed repair, in the repair round's routing (stopped after 11 rounds to end the session)
+     - routed repair, in the repair round's routing (stopped after 11 rounds when its machine time ran out)
      - -2.493 routed, before the round's repair; -0.565 after it (6 endpoints), both on the round's extraction
      - -243.3 after the round's repair
      - +0.100 after the round's repair (axi_clk left to sign-off)
