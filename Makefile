@@ -11,15 +11,27 @@ export NUM_CORES
 
 all: rpc-place
 
+# INPUT DATES
+# The flow rebuilds a stage when one of its inputs is newer than its result,
+# and a checkout dates every file anew. Each time this file is read,
+# scripts/input_dates.py gives each tracked file whose content is unchanged
+# since it was first seen here its recorded date back (build/input_dates.txt),
+# so that a build folder kept beside a new checkout is rebuilt only where an
+# input's content changed.
+INPUT_DATES := $(shell $(PYTHON) scripts/input_dates.py build/input_dates.txt || echo failed)
+ifneq ($(INPUT_DATES),)
+$(error scripts/input_dates.py failed, so the flow cannot tell changed inputs by their dates)
+endif
+
 # STAGE RESTARTS
 # The flow rebuilds a stage when its input database is newer, not when one of
 # the project's hook scripts changes. Each level's make file therefore keeps, beside a
 # stage's first database, the checksums of that stage's hooks
 # (NAME.odb.hooks), written once the stage is there. A stage whose hooks'
 # content differs from its record is removed, so that the run restarts there.
-# Content, not dates, decides: a checkout, or an edit taken back, restarts
-# nothing. A stage made before these records existed adopts the current
-# hooks. $(1) is the stage's database, $(2) the hooks.
+# With the input dates above, content, not dates, decides: a checkout, or an
+# edit taken back, restarts nothing. A stage made before these records existed
+# adopts the current hooks. $(1) is the stage's database, $(2) the hooks.
 stage_sums = for hook in $(2); do md5sum < $$hook; done
 stage_restart = if [ -f $(1) ] && [ -f $(1).hooks ] && [ "$$($(stage_sums))" != "$$(cat $(1).hooks)" ]; then \
   echo "hooks of $(notdir $(1)) changed, redoing it"; rm -f $(1) $(1).hooks; fi

@@ -175,7 +175,11 @@ routed top's picture (`make rpc-picture`). The sky130A kit with its SRAM macros 
     make rpc-picture      # runs/dalyra_rpc_final.png from the top's final report
     make sram-model-selftest  # the SRAM model's port-conflict check on a good and a bad run
 
-Results go under `build/`, which may be a link to a cache folder.
+Results go under `build/`, which may be a link to a cache folder. A build
+folder kept beside a new checkout is rebuilt only where an input's content
+changed: each `make` gives unchanged tracked files the dates recorded in
+`build/input_dates.txt` (scripts/input_dates.py), and the levels' make files
+redo a stage whose hook scripts changed.
 
 ## Documents
 
