@@ -114,7 +114,7 @@ RPC_ANTENNA_STEP := flow/common/route_antennas.tcl flow/common/grt_macros.tcl
 RPC_EDIT_STEP := $(RPC_ANTENNA_STEP) flow/common/route_settle.tcl flow/common/route_edits.tcl flow/dalyra_rpc/clock_leaves.tcl flow/dalyra_rpc/axi_input_delay.tcl \
   flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/fence_strays.tcl flow/common/tie_padding.tcl
 RPC_REPAIR_HOOKS := $(RPC_EDIT_STEP) flow/dalyra_rpc/diode_legalize.tcl flow/common/route_repair.tcl flow/common/route_extract.tcl flow/common/detoured_nets.tcl \
-  flow/dalyra_rpc/route_resume.tcl
+  flow/dalyra_rpc/route_resume.tcl flow/common/route_guides.tcl flow/dalyra_rpc/grt_layers.tcl
 RPC_ECO_HOOKS := $(RPC_REPAIR_HOOKS) flow/dalyra_rpc/route_eco.tcl flow/dalyra_rpc/route_eco_lib.tcl flow/dalyra_rpc/route_eco_settings.tcl \
   flow/dalyra_rpc/route_eco_edits.tcl flow/dalyra_rpc/clock_eco.tcl
 RPC_ROUTE_HOOKS := $(RPC_ECO_HOOKS) flow/dalyra_rpc/route_eco_antennas.tcl

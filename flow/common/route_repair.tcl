@@ -24,6 +24,7 @@ source [file join $::route_repair_dir detoured_nets.tcl]
 source [file join $::route_repair_dir route_antennas.tcl]
 source [file join $::route_repair_dir route_settle.tcl]
 source [file join $::route_repair_dir route_edits.tcl]
+source [file join $::route_repair_dir route_guides.tcl]
 
 # The routed database is saved first, so a fault below costs no routing.
 if {![info exists ::route_repair_start]} {
@@ -171,7 +172,13 @@ proc route_repair_round {round} {
     lappend grt_args -congestion_iterations $::env(ROUTE_REPAIR_GRT_ITERATIONS)
   }
   set reroute_all [info exists ::env(ROUTE_REPAIR_REROUTE_ALL)]
-  if {!$reroute_all} {
+  # ROUTE_REPAIR_HIDE_GUIDES (the top): the repair runs with the guides taken
+  # off (flow/common/route_guides.tcl), and the changed nets get theirs from
+  # a global routing of the level after it.
+  set hide [info exists ::env(ROUTE_REPAIR_HIDE_GUIDES)]
+  if {$hide} {
+    set guides [route_guides_hide]
+  } elseif {!$reroute_all} {
     grt_with_open_macros {
       global_route -start_incremental {*}$grt_args
     }
@@ -212,6 +219,10 @@ proc route_repair_round {round} {
   puts "routed repair round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again ([llength $unsettled] of them named by the router's or the antenna check's report)"
   if {$reroute_all} {
     route_repair_reroute_all
+  } elseif {$hide} {
+    route_guides_restore $guides
+    route_guides_route {*}$::env(ROUTE_REPAIR_GLOBAL_ROUTE_ARGS)
+    route_detailed
   } else {
     grt_with_open_macros {
       global_route -end_incremental {*}$grt_args

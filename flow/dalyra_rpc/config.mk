@@ -192,9 +192,6 @@ export ROUTE_REPAIR_ECO_TCL = $(RPC_FLOW_DIR)/clock_leaves.tcl
 export ROUTE_REPAIR_SETUP_ARGS = -skip_buffer_removal
 export ROUTE_REPAIR_HOLD_SKIP_CLOCKS = axi_clk
 export ROUTE_REPAIR_LEGALIZE_TCL = $(RPC_FLOW_DIR)/route_legalize.tcl
-# The round's incremental global routing gets 3 rounds against overflow and
-# leaves the rest to the detailed router (flow/common/route_repair.tcl).
-export ROUTE_REPAIR_GRT_ITERATIONS = 3
 # The round's extraction runs in a process of its own, since the detailed
 # router misread wires after an extraction in its process (DRT-1010).
 export ROUTE_REPAIR_EXTRACT_APART = 1
@@ -204,12 +201,17 @@ export ROUTE_REPAIR_EXTRACT_APART = 1
 # not converge (rpc-31), and with the whole top routed again from a global
 # routing (ROUTE_REPAIR_REROUTE_ALL, rpc-32 and rpc-33) the repaired nets
 # came back over their limits and setup fell to -12.828 ns at ss. For
-# ROUTE_REPAIR_REROUTE_ALL the round would take these settings of the
+# ROUTE_REPAIR_REROUTE_ALL the round would also take these settings of the
 # level's global routing stage:
 #   ROUTE_REPAIR_GRT_TCL = $(RPC_FLOW_DIR)/global_route.tcl
-#   ROUTE_REPAIR_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 #   ROUTE_REPAIR_GRT_ANTENNA_TCL = $(RPC_COMMON_DIR)/antenna.tcl
 export ROUTE_REPAIR_TIMING_ONLY = 1
+# The round repairs with the guides taken off and routes its changed nets
+# globally as the level's global routing stage does, with that stage's
+# layers and arguments (flow/common/route_guides.tcl).
+export ROUTE_REPAIR_HIDE_GUIDES = 1
+export ROUTE_REPAIR_GRT_LAYERS_TCL = $(RPC_FLOW_DIR)/grt_layers.tcl
+export ROUTE_REPAIR_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 # The closing antenna passes after the round stopped on DRT-0352 (rpc-34).
 export ROUTE_REPAIR_SKIP_CLOSING_ANTENNAS = 1
 

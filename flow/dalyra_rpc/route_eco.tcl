@@ -76,6 +76,7 @@ set ::route_repair_dir $::env(RPC_COMMON_DIR)
 source $::env(RPC_COMMON_DIR)/grt_macros.tcl
 source $::env(RPC_COMMON_DIR)/route_settle.tcl
 source $::env(RPC_COMMON_DIR)/route_antennas.tcl
+source $::env(RPC_COMMON_DIR)/route_guides.tcl
 
 source $::env(RPC_FLOW_DIR)/route_eco_settings.tcl
 source $::env(RPC_FLOW_DIR)/route_eco_lib.tcl
@@ -104,13 +105,12 @@ set faulty [eco_faulty_nets $::env(REPORTS_DIR)/$::env(ROUTE_ECO_DRC_IN)]
 set reported $faulty
 set before [route_repair_snapshot]
 # The resizer's buffering reads the global router's routes when the
-# database has guides, and without the router's incremental mode open it
-# stopped on a segmentation fault there (GlobalRouter::getPinGridPositions).
-# The mode is opened for the edits and closed after them; it routes
-# nothing in this process (see the top of this file).
-grt_with_open_macros {
-  global_route -start_incremental
-}
+# database has guides: without the router's incremental mode open it
+# stopped on a segmentation fault there (GlobalRouter::getPinGridPositions),
+# and with it open, on routes read from the saved guides, it could not
+# buffer (RSZ-0075, RSZ-0074; flow/common/route_guides.tcl). The guides
+# are taken off for the edits and the repairs, and put back after them.
+set guides [route_guides_hide]
 set_dont_use $::env(DONT_USE_CELLS)
 if {$::eco_edits} {
   # repair_design works on the stripped nets alone; every other signal net
@@ -159,22 +159,8 @@ if {$::eco_edits} {
 }
 set changed [route_repair_settle $before $faulty]
 puts "routed ECO: [llength $reported] nets from the router's report, $swapped hold cells swapped, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again"
-grt_with_open_macros {
-  global_route -end_incremental
-}
-grt_with_open_macros {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-}
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && [llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-if {$unguided > 0} {
-  error "routed ECO: $unguided nets without wires have no guides after global routing"
-}
+route_guides_restore $guides
+route_guides_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 foreach net $reported {
   set layers {}
   foreach guide [$net getGuides] {

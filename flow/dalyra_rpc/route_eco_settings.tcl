@@ -2,15 +2,7 @@
 # Sourced by flow/dalyra_rpc/route_eco.tcl and route_eco_antennas.tcl after
 # the database is loaded, before any routing command of their process.
 
-# The layer settings of flow/dalyra_rpc/global_route.tcl, set here since
-# that file also legalizes (flow/common/legalize.tcl), which would move
-# routed cells; the clock nets get met3 and met4 (flow/dalyra_rpc/route_eco.tcl).
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.1
-set_global_routing_layer_adjustment met5 0.1
-set_routing_layers -signal met1-met5 -clock met3-met4
+source $::env(RPC_FLOW_DIR)/grt_layers.tcl
 
 # The detailed router's arguments are those of the stock stage
 # (scripts/detail_route.tcl of the flow), with a report of the ECO's own:
