@@ -3,7 +3,8 @@
 # it loads the ECO's database (5_2_route_eco.odb, flow/dalyra_rpc/route_eco.tcl),
 # runs the antenna passes of flow/common/route_antennas.tcl (antenna check,
 # diodes by the global router's repair, detailed routing; at most 3 passes)
-# and writes 5_2_route.odb for the final stage.
+# and writes 5_2_route_eco_antennas.odb for the fix of the router's faults
+# (flow/dalyra_rpc/route_fix.tcl).
 #
 # The routed repair's closing antenna passes are skipped at the top, since
 # after its round they stopped on DRT-0352 (input route guides are
@@ -62,4 +63,4 @@ if {![design_is_routed]} {
   error "routed ECO antenna passes: the design has unrouted nets"
 }
 report_design_area
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_antennas.odb
