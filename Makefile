@@ -45,16 +45,21 @@ test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 # SIGN-OFF GROUPS RUN IN CI
+# A run empties its folder, and the top's levels and LVS checks read the
+# partition's sign-off from build/signoff/dalyra_probe: the partial runs
+# write to folders of their own. A bench run there had left the partition's
+# record PARTIAL, and the top's LVS stopped on it (rpc-53).
+PARTIAL_OUT = build/signoff-partial
 # Mutants joined the bench once every run passed on the RTL, and coverage at
 # the RTL freeze.
 bench-rpc:
-	$(SIGNOFF) run signoff/dalyra_rpc.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/dalyra_rpc.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(PARTIAL_OUT)/dalyra_rpc-bench
 
 bench-probe:
-	$(SIGNOFF) run signoff/dalyra_probe.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/dalyra_probe.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(PARTIAL_OUT)/dalyra_probe-bench
 
 early-probe: probe-place
-	$(SIGNOFF) run signoff/dalyra_probe.toml --early build/dalyra_probe/results/3_place.odb
+	$(SIGNOFF) run signoff/dalyra_probe.toml --early build/dalyra_probe/results/3_place.odb --out $(PARTIAL_OUT)/dalyra_probe-early
 
 # The top's early run reads the partition's views, so the partition goes
 # through its clock tree first, or takes the routed block's views where they
@@ -63,7 +68,7 @@ early-rpc:
 	$(MAKE) --no-print-directory probe-abstract \
 	  PROBE_ABSTRACT_SOURCE=$(if $(wildcard build/dalyra_probe/results/6_final.odb),6_final,4_cts)
 	$(MAKE) --no-print-directory rpc-synth
-	$(SIGNOFF) run signoff/dalyra_rpc.toml --early build/dalyra_rpc/results/1_synth.v
+	$(SIGNOFF) run signoff/dalyra_rpc.toml --early build/dalyra_rpc/results/1_synth.v --out $(PARTIAL_OUT)/dalyra_rpc-early
 
 check-floorplan: probe-place
 	$(PYTHON) scripts/check_floorplan.py --level dalyra_probe
