@@ -97,13 +97,9 @@ reason = "register bits 31:16 ignore writes"
 
 # CROSSINGS
 # In scan mode the reset pins bypass their synchronizers, whose flops are on
-# the chains.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in scan mode each reset pin drives its domain directly and is held high by the tester during shift and capture"
-
+# the chains; the tester holds both pins high through shift and capture, and
+# the shift mode's SDC holds them so (flow/sdc/dalyra_rpc_shift.sdc), so
+# they cross nothing there.
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]
