@@ -701,6 +701,46 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 1 after the global routing stage (``rpc-44``)
      - 28, 45 and 55 router violations after the three antenna passes, 70 after the edits and their antenna passes
      - the first antenna pass's routing stopped on DRT-1231 and ran again once the pin's net had no wires (``route_detailed``); 1,113 diodes in the three antenna passes (record)
+   * - ``rpc-50``
+     - top
+     - a67a384, ``make signoff-rpc NUM_CORES=12`` at b6d65ee, from ``rpc-49``'s database after the edits
+     - routed repair, the round's setup repair: stopped on RSZ-0074 (``net12872``)
+     - -2.493 routed, before the round's repair (64 endpoints)
+     - -251.8 before the round's repair
+     -
+     - 1 after the global routing stage (``rpc-44``)
+     - 70 at its input
+     - in a new checkout it first began to synthesize the partition again (stopped; the partition's files matched a clean build and kept their dates); 83 RSZ-0075 before the stop (record)
+   * - ``rpc-51``
+     - top
+     - a67a384, ``make signoff-rpc NUM_CORES=12`` at 9e6cafc (guides taken off for the repair)
+     - the round's setup repair: segmentation fault in the global router's database callback
+     - -2.493 before the round's repair
+     -
+     -
+     -
+     -
+     - record
+   * - ``rpc-52``
+     - top
+     - a67a384, ``make signoff-rpc NUM_CORES=12`` at 9f6b3aa, from ``rpc-49``'s database after the edits
+     - finished; its sign-off stopped after the timing and electrical checks
+     - -0.007 after the round's repair on estimates; -0.281 on the round's extraction; -0.236 at pass 5's input; sign-off (stopped): -2.138 at ss (7 endpoints, bank 5 read data to strip 0)
+     - sign-off (stopped): -4.542 in all
+     - round: +0.059; pass 5: -0.193 on estimates; sign-off (stopped): -0.061 in func (``scan_in[0]``), -0.294 in shift at ss (AXI write data)
+     - 0 in the round's and passes' global routings of their changed nets
+     - round: 1; ECO passes: 16, 3, 8, 0, 0; ECO antenna passes: 34, all on ``u_bank_3/net19625``
+     - round: 42 buffers, 43 resized, 7 hold resizes, 515 nets routed again; pass 4's edit step: 215 diodes off 21 nets, 4 port registers moved, 31 clock buffers; 4,399 slew and 282 capacitance pins at ss; port skew 0.737 at ss; clock slew 249.4 ps at tt (record)
+   * - ``rpc-53``
+     - top
+     - a67a384, ``make rpc-route NUM_CORES=4`` at 7735a1a on ``rpc-52``'s ECO antenna database, then ``make signoff-rpc NUM_CORES=12`` at 76e3810
+     - finished; signoff-rpc-13: SIGNOFF FAIL (slack, crossings), open antenna, clocks, electrical; 25 checks pass
+     - signoff-rpc-13: -2.138 at ss (7 endpoints)
+     - -4.542 in all
+     - signoff-rpc-13: -0.061 in func at tt (``scan_in[0]``), -0.294 in shift at ss (7 AXI write data inputs)
+     - 0 in the fix's global routing of 3 nets
+     - 0 router violations (18 after the fix's first round); DRC and LVS clean
+     - route fix on 3 nets with the macros as blocks; 241.83 mW, IR drop 0.44% (VDD) and 0.42% (VSS); 16,973 cells synthesized; 1 antenna net (``net14900``, ratio 19,108.8 against 8,974.2); 4,399 slew and 282 capacitance pins at ss; port skew 0.737 at ss; clock slew 249.4 ps at tt (record)
 
 Records
 -------
@@ -713,4 +753,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-49``, ``probe-13``, ``probe-14`` and the release build)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-53``, ``probe-13``, ``probe-14`` and the release build)

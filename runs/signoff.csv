@@ -17,22 +17,22 @@ dalyra_probe,setup_slack_ns,2.61797
 dalyra_probe,synth_cells,18795
 dalyra_probe,timed_endpoints,20854
 dalyra_probe,wire_length_um,1.24261e+06
-dalyra_rpc,bench_cycles,12521
-dalyra_rpc,bench_cycles_per_probe,9.33
+dalyra_rpc,bench_cycles,11525
+dalyra_rpc,bench_cycles_per_probe,8.588
 dalyra_rpc,bench_mbist_cycles,5136
-dalyra_rpc,bench_uncontended_reads,1339
-dalyra_rpc,bench_workload_end_ns,153054
+dalyra_rpc,bench_uncontended_reads,1296
+dalyra_rpc,bench_workload_end_ns,141102
 dalyra_rpc,bench_workload_start_ns,2802
-dalyra_rpc,cell_area_um2,492516
+dalyra_rpc,cell_area_um2,490920
 dalyra_rpc,core_area_um2,9.31547e+06
 dalyra_rpc,die_area_um2,9.45526e+06
-dalyra_rpc,excepted_endpoints,1266
-dalyra_rpc,exceptions,5
-dalyra_rpc,hold_slack_ns,0.066027
+dalyra_rpc,excepted_endpoints,24
+dalyra_rpc,exceptions,6
+dalyra_rpc,hold_slack_ns,-0.293499
 dalyra_rpc,max_delays_ns,12
 dalyra_rpc,period_ns,12
-dalyra_rpc,power_mw,145.961
-dalyra_rpc,setup_slack_ns,0.151754
-dalyra_rpc,synth_cells,16890
-dalyra_rpc,timed_endpoints,34487
-dalyra_rpc,wire_length_um,4.90666e+06
+dalyra_rpc,power_mw,241.833
+dalyra_rpc,setup_slack_ns,-2.13823
+dalyra_rpc,synth_cells,16973
+dalyra_rpc,timed_endpoints,33861
+dalyra_rpc,wire_length_um,5.0831e+06

@@ -10,39 +10,39 @@ over AXI4-Lite. The partition is signed off; the top level is not.
 
 ![Top level, routed](runs/dalyra_rpc_final.png)
 
-The picture is the finished top level of run `rpc-43` (in
-[runs](runs/README.rst)), from the flow's final routing image
-(`make rpc-picture`): the bank column in the middle with the 690 um centre
-gap, the read ports and the scanner in it, the four partitions beside it,
-the east pair mirrored, and met5 across the banks. `rpc-43` was laid out
-from the top's RTL before commit `a67a384`.
+The picture is the finished top level of run `rpc-53` (in
+[runs](runs/README.rst)), laid out from this RTL and not signed off (see
+Status), from the flow's final routing image (`make rpc-picture`): the bank
+column in the middle, two banks wide with the 690 um centre gap between
+them, the read ports and the scanner in the gap, the four partitions beside
+the column, the east pair mirrored, and met5 across the banks.
 
 ## Targets and results
 
 The top's RTL changed at commit `a67a384` (the slot guard, the AXI slave in
 reset and `STATUS.scan_pending`; [design review](doc/design_review.rst),
 faults F1 to F3). Figures from the bench are of this RTL, and so are the
-top's power and IR drop, measured on `rpc-45`, its routed layout before the
-routed repair, and the router's counts where a row names `rpc-45` or `rpc-49`. The top's
-other layout figures are of `rpc-43`, laid out from the RTL before that
-commit, and describe no layout of this RTL (see Status).
+top's layout figures where a row names `rpc-53` or `signoff-rpc-13`. The
+top's flat timing, insertion delay, chain flush and utilization are of
+`rpc-41` and `rpc-43`, laid out from the RTL before that commit, and
+describe no layout of this RTL (see Status).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-43`, earlier RTL): +0.152 ns setup at ss, hold +0.066 ns at least in every mode at every corner; flat (`rpc-43`): +0.096 ns setup at ss, hold +0.083 ns at ff | `signoff-probe-14` (run `probe-14`), `signoff-rpc-12`, flat timing on `rpc-43` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-53`): missed, setup -2.138 ns at ss on 7 endpoints, hold -0.061 ns in func at tt and -0.294 ns in shift at ss; flat (`rpc-43`, earlier RTL): +0.096 ns setup at ss, hold +0.083 ns at ff | `signoff-probe-14`, `signoff-rpc-13`, flat timing on `rpc-43` |
 | throughput | at most 32 cycles a probe | 8.588 cycles a probe | bench `test=workload`, `make bench-rpc` at `a67a384` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist`, `make bench-rpc` at `a67a384` |
 | partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-14` |
-| top logic size | about 16,000 cells | 16,890 cells synthesized (16,026 logic cells) in `rpc-43`, 43,737 placed in that finished top with repair buffers, the tree and the diodes | `signoff-rpc-12` |
+| top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-13` |
 | scan chain length | at most 1,400 flops | 4 top chains of 1,117 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,794 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-41` |
-| global routing | no overflow | partition: 0; top (`rpc-43`): 0 at the global routing stage, 49 in the routed ECO's edit pass's global routing of 72 nets, which the detailed router absorbs | `probe-14`, `rpc-43` |
-| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-43`): 0, DRC clean, LVS clean; this RTL: 70 router violations after detailed routing (`rpc-45`), 70 after the routed repair's antenna passes and edits (`rpc-49`); its repair round, ECO and sign-off have not run | `signoff-probe-14`, `signoff-rpc-12` and its LVS run again, `rpc-45`, `rpc-49` |
-| insertion delay | at most 5.5 ns | missed: flat at ss 6.392 ns at most, 3.922 ns least, 4.837 ns mean (`rpc-43`) | `make insertion-delay` on `rpc-43` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.434% (VDD) and 0.413% (VSS) on `rpc-45`, routed before its routed repair, with each partition at its own run's power (top total 240.40 mW) | `signoff-probe-14`; `signoff run --only power,ir` on `rpc-45` at `3e4458d` |
+| global routing | no overflow | partition: 0; top (`rpc-53`): 1 at the global routing stage (`rpc-44`), 0 in the routed repair's and ECO's global routings of their changed nets | `probe-14`, `rpc-44`, `rpc-52`, `rpc-53` |
+| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-53`): 0 router violations, DRC and LVS clean | `signoff-probe-14`, `signoff-rpc-13` |
+| insertion delay | at most 5.5 ns | missed: flat at ss 6.392 ns at most, 3.922 ns least, 4.837 ns mean (`rpc-43`, earlier RTL); not measured on `rpc-53` | `make insertion-delay` on `rpc-43` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.44% (VDD) and 0.42% (VSS), with each partition at its own run's power (top total 241.83 mW) | `signoff-probe-14`, `signoff-rpc-13` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 17 of 20, partition 28 of 30 and 18 of 20; the 8 survivors change nothing at the ports, see [Surviving mutants](doc/surviving_mutants.rst) | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
 | utilization | as the floorplan plans it | partition 60.8%, top 48.5% finished (`rpc-43`), both within the floorplan targets | `scripts/check_floorplan.py` on `probe-12` and `rpc-43` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: not signed off | `signoff-probe-14`; see Status |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF FAIL (25 passed; slack and crossings failed; antenna, clocks and electrical open) | `signoff-probe-14`, `signoff-rpc-13`; see Status |
 
 Layout records are in [runs](runs/README.rst). `probe-14` is `make
 signoff-probe NUM_CORES=8` in an empty build folder, with its sign-off run
@@ -59,59 +59,59 @@ The partition is signed off at this commit; the top is not.
 
 Closed at this commit:
 
-- The partition: `signoff-probe-14`, SIGNOFF PASS with 28 checks. Its tree
-  has 2.654 ns mean latency at ss (the specification budgets 2.6 ns for this
-  segment), port skew 0.282 ns against 0.3, and 128.5 ps of clock slew at tt
-  against 150.
+- The partition: `signoff-probe-14`, SIGNOFF PASS with 28 checks, run again
+  on the same layout after this commit's flow changes with the same
+  verdict and figures. Its tree has 2.654 ns mean latency at ss (the
+  specification budgets 2.6 ns for this segment), port skew 0.282 ns against
+  0.3, and 128.5 ps of clock slew at tt against 150.
 - The top's RTL faults F1 to F3 of the [design review](doc/design_review.rst),
   each with bench tests that failed before the fix; the top's bench,
-  coverage and mutant checks pass (`make bench-rpc` at `a67a384`).
-- The top's power and static IR drop with each partition counted at its own
-  run's power, on the routed top of this RTL (`rpc-45`, before its routed
-  repair; `signoff run --only power,ir` at `3e4458d` with the partition's
-  sign-off record for its GDS): 240.40 mW, and 0.434% on VDD and 0.413% on
-  VSS against the top's 2% share. The sign-off of the finished top measures
-  them again.
+  coverage and mutant checks pass (`make bench-rpc` at `a67a384`, and in
+  `signoff-rpc-13`).
+- The top of this RTL is laid out to GDS: `rpc-52` (`make signoff-rpc
+  NUM_CORES=12` at `9f6b3aa`) took `rpc-49`'s database through the routed
+  repair's round and the five-pass routed ECO with its antenna passes, and
+  `rpc-53` routed again the one net that the router had left in fault
+  (`flow/dalyra_rpc/route_fix.tcl`, `make rpc-route NUM_CORES=4` at
+  `7735a1a`). Its sign-off, `signoff-rpc-13` (`make signoff-rpc
+  NUM_CORES=12` at `76e3810`,
+  [runs/rpc-53_signoff.txt](runs/rpc-53_signoff.txt)), passes routing,
+  LVS, DRC, levels, power and IR drop (241.83 mW; 0.44% on VDD and 0.42% on
+  VSS against the top's 2% share), equivalence, gate-level simulation,
+  sdc, constrained and exceptions: 25 checks.
 
 Open:
 
-- The top's layout of this RTL. `rpc-45` (`make signoff-rpc NUM_CORES=8`,
-  taking up `rpc-44`'s global routing database) routed the top to 70
-  violations in 24 rounds of 2 h 35 min. `rpc-49` (`make signoff-rpc
-  NUM_CORES=12` at `9c00880`) took its routed database up: the routed
-  repair's three antenna passes (1,113 diodes) and the top's own edits
-  (39 clock leaves, delay cells on 45 AXI inputs) with their antenna passes
-  ran. Their routings ended with 28 to 70 violations; 27 of the first
-  pass's 28 lay in one pile of repair repeaters by read port 0's region.
-  The repair round was stopped in its routing (setup at ss on its
-  extraction: -2.493 ns before its repair, -0.565 ns after it); the routed
-  ECO, the final stage and the top's sign-off of this RTL have not run.
-  The databases are kept in the build folder, which is not
-  committed and which a new machine does not have: `make signoff-rpc` takes
-  the repair up from the last database saved there, and without them starts
-  from synthesis. The record is in [runs/rpc_closure.rst](runs/rpc_closure.rst),
-  sections "rpc-45" and "rpc-49".
-- On `rpc-43` (earlier RTL, `signoff-rpc-12`,
-  [runs/rpc-43_signoff.txt](runs/rpc-43_signoff.txt)) these checks were
-  open, and each has a row in [signoff/pending](signoff/pending) with its
-  figure: antenna (1 net), clocks (port skew 0.765 ns at one register) and
-  electrical (2,630 slew and 67 capacitance pins at ss). Until commit
-  `b1fe2a8` the routed ECO's search for port registers left out the
-  registers that drive `scan_out`, which the func mode times; on `rpc-44`'s
-  clock tree those are 4 of 97. Whether `rpc-43`'s outlier is one of them
-  was not checked. Its levels and LVS checks failed on a partition
-  GDS that the flow had written anew and passed once the partition's sign-off
-  judged that GDS (commit `d39bb56` keeps the partition's final stage from
-  running again).
-- Insertion delay, 6.392 ns at ss against 5.5 (`rpc-43`); three tree
-  attempts missed it (`rpc-29`, `rpc-30` and `rpc-30b`, `rpc-29r`). The
-  routed trunk ends are slower than the tree stage's estimate, most of all
-  where antenna diodes stack on them, and the pad cells balance every group
-  to the latest.
+- `signoff-rpc-13` ends in SIGNOFF FAIL. It fails:
+  - slack: setup at ss -2.138 ns on 7 endpoints, read data from bank 5 to
+    strip 0, whose net crosses bank 5's column twice between two repeaters
+    of the routed ECO (130 um west of the register, then 710 um east); hold
+    -0.061 ns in func at tt from `scan_in[0]` to the first register of its
+    chain; hold in shift -0.294 ns at ss on 7 AXI write data inputs, whose
+    capture registers take the AXI clock 1.66 ns after the mean arrival
+    that the input delays refer to;
+  - crossings: its entry for the reset pins in shift matched nothing once
+    the shift SDC held them high. Commit `8e564af` takes it out, and
+    crossings passes on its own (`--only crossings`); the full sign-off has
+    not run since.
+- Open and listed in [signoff/pending](signoff/pending) with their figures:
+  antenna (1 net), clocks (port skew 0.737 ns at ss, clock slew 249.4 ps
+  at tt on 19 pins) and electrical (4,399 slew and 282 capacitance pins at
+  ss).
+- Insertion delay, 6.392 ns at ss against 5.5 on `rpc-43` (earlier RTL);
+  the flat timing, insertion delay, chain flush and floorplan check of
+  `rpc-53` have not run. The routed trunk ends are slower than the tree
+  stage's estimate, most of all where antenna diodes stack on them, and the
+  pad cells balance every group to the latest.
 - The integration notes' figures for the top's clocks and partition edges
   are `rpc-41`'s, on the earlier RTL; their power and IR tables are
   `rpc-45`'s.
 - A clean `make signoff` at one commit, and with it release 1.0.
+- The databases are kept in the build folder, which is not committed and
+  which a new machine does not have: `make signoff-rpc` takes the flow up
+  from the last database saved there, and without them starts from
+  synthesis. The record is in [runs/rpc_closure.rst](runs/rpc_closure.rst),
+  sections "rpc-49" and "rpc-50 to rpc-52".
 
 Known weaknesses:
 
@@ -136,9 +136,17 @@ Known weaknesses:
   recursed past the 8 MB stack; the routed ECO holds it to chosen nets. With
   parasitics from global routing it routes a net again for every repeater,
   so the global routing stage's repair reads those parasitics back as SPEF.
-- One ECO run stopped with a Tcl error ("missing )") in the incremental
-  global routing's closing call that the next runs of the same step did not
-  repeat; its cause is unknown.
+- In a process that loads the routed top, the resizer cannot buffer on the
+  global router's routes (RSZ-0075, then RSZ-0074 in `rpc-50`), so the
+  routed repair and ECO take the guides off and buffer on Steiner trees
+  (`flow/common/route_guides.tcl`). Their buffers are placed for straight
+  wires, and legalization out of the bank fences can set them far from
+  their nets: `signoff-rpc-13`'s worst setup path is one such. Asking the
+  router for its routes before the guides come off keeps its database
+  callback from a segmentation fault (`rpc-51`); why was not traced.
+- The routed repair and ECO repair hold on the flow's SDC (func with the
+  scan controls free), which does not see the shift mode's AXI input hold
+  paths that `signoff-rpc-13` fails.
 - The rays test's bound on the read port's round robin (48 cycles) is
   reasoned, not proved, and a milder unfairness would pass it.
 - The partition's GDS merge writes new bytes at every run of the flow's
