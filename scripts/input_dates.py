@@ -85,7 +85,9 @@ def sync(root, record_path):
             record[name] = (digest, now)
             recorded += 1
     os.makedirs(os.path.dirname(os.path.abspath(record_path)), exist_ok=True)
-    temporary = record_path + ".new"
+    # A name of this process's own, since makes started side by side each
+    # read the Makefile and write the record.
+    temporary = f"{record_path}.{os.getpid()}.new"
     with open(temporary, "w") as handle:
         for name in sorted(record):
             handle.write(f"{record[name][0]} {record[name][1]} {name}\n")
