@@ -740,7 +740,7 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - signoff-rpc-13: -0.061 in func at tt (``scan_in[0]``), -0.294 in shift at ss (7 AXI write data inputs)
      - 0 in the fix's global routing of 3 nets
      - 0 router violations (18 after the fix's first round); DRC and LVS clean
-     - route fix on 3 nets with the macros as blocks; 241.83 mW, IR drop 0.44% (VDD) and 0.42% (VSS); 16,973 cells synthesized; 1 antenna net (``net14900``, ratio 19,108.8 against 8,974.2); 4,399 slew and 282 capacitance pins at ss; port skew 0.737 at ss; clock slew 249.4 ps at tt (record)
+     - route fix on 3 nets with the macros as blocks; flat timing fails (setup -2.138 at ss, hold -0.313 in shift at ss); insertion 7.326 at ss; chain flush passes; floorplan check fails (1 cell in bank 1's fence); 241.83 mW, IR drop 0.44% (VDD) and 0.42% (VSS); 16,973 cells synthesized; 1 antenna net (``net14900``, ratio 19,108.8 against 8,974.2); 4,399 slew and 282 capacitance pins at ss; port skew 0.737 at ss; clock slew 249.4 ps at tt (record)
 
 Records
 -------

@@ -22,26 +22,24 @@ the column, the east pair mirrored, and met5 across the banks.
 The top's RTL changed at commit `a67a384` (the slot guard, the AXI slave in
 reset and `STATUS.scan_pending`; [design review](doc/design_review.rst),
 faults F1 to F3). Figures from the bench are of this RTL, and so are the
-top's layout figures where a row names `rpc-53` or `signoff-rpc-13`. The
-top's flat timing, insertion delay, chain flush and utilization are of
-`rpc-41` and `rpc-43`, laid out from the RTL before that commit, and
-describe no layout of this RTL (see Status).
+top's layout figures, from `rpc-53` (`signoff-rpc-13` and the project's
+own checks on its final database, at `8e564af`).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-53`): missed, setup -2.138 ns at ss on 7 endpoints, hold -0.061 ns in func at tt and -0.294 ns in shift at ss; flat (`rpc-43`, earlier RTL): +0.096 ns setup at ss, hold +0.083 ns at ff | `signoff-probe-14`, `signoff-rpc-13`, flat timing on `rpc-43` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-53`): missed, setup -2.138 ns at ss on 7 endpoints, hold -0.061 ns in func at tt and -0.294 ns in shift at ss; flat: setup -2.138 ns at ss, hold -0.050 ns in func at ff and -0.313 ns in shift at ss | `signoff-probe-14`, `signoff-rpc-13`, `make flat-timing` on `rpc-53` |
 | throughput | at most 32 cycles a probe | 8.588 cycles a probe | bench `test=workload`, `make bench-rpc` at `a67a384` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist`, `make bench-rpc` at `a67a384` |
 | partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-14` |
 | top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-13` |
-| scan chain length | at most 1,400 flops | 4 top chains of 1,117 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,794 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-41` |
+| scan chain length | at most 1,400 flops | 4 top chains of 1,118 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,795 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-53` |
 | global routing | no overflow | partition: 0; top (`rpc-53`): 1 at the global routing stage (`rpc-44`), 0 in the routed repair's and ECO's global routings of their changed nets | `probe-14`, `rpc-44`, `rpc-52`, `rpc-53` |
 | detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-53`): 0 router violations, DRC and LVS clean | `signoff-probe-14`, `signoff-rpc-13` |
-| insertion delay | at most 5.5 ns | missed: flat at ss 6.392 ns at most, 3.922 ns least, 4.837 ns mean (`rpc-43`, earlier RTL); not measured on `rpc-53` | `make insertion-delay` on `rpc-43` |
+| insertion delay | at most 5.5 ns | missed: flat at ss 7.326 ns at most, 4.115 ns least, 4.833 ns mean | `make insertion-delay` on `rpc-53` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.44% (VDD) and 0.42% (VSS), with each partition at its own run's power (top total 241.83 mW) | `signoff-probe-14`, `signoff-rpc-13` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 17 of 20, partition 28 of 30 and 18 of 20; the 8 survivors change nothing at the ports, see [Surviving mutants](doc/surviving_mutants.rst) | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
-| utilization | as the floorplan plans it | partition 60.8%, top 48.5% finished (`rpc-43`), both within the floorplan targets | `scripts/check_floorplan.py` on `probe-12` and `rpc-43` |
+| utilization | as the floorplan plans it | partition 60.8%, top 48.5%; the top's check fails on 1 cell of other logic in bank 1's fence | `make floorplan-final` on `probe-14` and `rpc-53` |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF FAIL (25 passed; slack and crossings failed; antenna, clocks and electrical open) | `signoff-probe-14`, `signoff-rpc-13`; see Status |
 
 Layout records are in [runs](runs/README.rst). `probe-14` is `make
@@ -98,11 +96,13 @@ Open:
   antenna (1 net), clocks (port skew 0.737 ns at ss, clock slew 249.4 ps
   at tt on 19 pins) and electrical (4,399 slew and 282 capacitance pins at
   ss).
-- Insertion delay, 6.392 ns at ss against 5.5 on `rpc-43` (earlier RTL);
-  the flat timing, insertion delay, chain flush and floorplan check of
-  `rpc-53` have not run. The routed trunk ends are slower than the tree
-  stage's estimate, most of all where antenna diodes stack on them, and the
-  pad cells balance every group to the latest.
+- The project's own checks on `rpc-53`'s final database: flat timing
+  fails as sign-off does (setup -2.138 ns at ss; hold -0.050 ns in func
+  at ff, -0.313 ns in shift at ss); insertion delay 7.326 ns at ss against
+  5.5 (`rpc-43`, earlier RTL: 6.392), where the routed ECO's clock buffers
+  add stages and antenna diodes stack on trunk nets; the floorplan check
+  fails on 1 cell of other logic in bank 1's fence. The chain flush
+  passes.
 - The integration notes' figures for the top's clocks and partition edges
   are `rpc-41`'s, on the earlier RTL; their power and IR tables are
   `rpc-45`'s.
