@@ -22,8 +22,10 @@ the column, the east pair mirrored, and met5 across the banks.
 The top's RTL changed at commit `a67a384` (the slot guard, the AXI slave in
 reset and `STATUS.scan_pending`; [design review](doc/design_review.rst),
 faults F1 to F3). Figures from the bench are of this RTL, and so are the
-top's layout figures, from `rpc-53` (`signoff-rpc-13` and the project's
-own checks on its final database, at `8e564af`).
+top's layout figures, from `rpc-53`: `signoff-rpc-13` at `76e3810`, and
+the project's own checks on its final database at `0b9849e` (the floorplan
+check at `6e1f5b5`; only records and scripts/input_dates.py changed
+between them).
 
 | target | specification | measured | from |
 |---|---|---|---|
