@@ -109,9 +109,12 @@ rpc-grt: rpc-cts
 # as 5_2_route_repaired.odb; the routed ECO (flow/dalyra_rpc/route_eco.tcl,
 # RPC_ECO_PASSES passes) makes 5_2_route_eco.odb from it, its antenna passes
 # (flow/dalyra_rpc/route_eco_antennas.tcl) make 5_2_route_eco_antennas.odb,
-# and the fix of the nets that the router's last report names
-# (flow/dalyra_rpc/route_fix.tcl) makes 5_2_route.odb, which the final stage
-# takes.
+# the fix of the nets that the router's last report names
+# (flow/dalyra_rpc/route_fix.tcl) makes 5_2_route_fixed.odb, and the closing
+# ECO makes 5_2_route.odb from it, which the final stage takes: hold in the
+# shift mode (flow/dalyra_rpc/route_close_hold.tcl, 5_2_route_close_hold.odb),
+# then detoured repeater runs, sizing and hold in func, routed
+# (flow/dalyra_rpc/route_close.tcl).
 RPC_ANTENNA_STEP := flow/common/route_antennas.tcl flow/common/grt_macros.tcl
 RPC_EDIT_STEP := $(RPC_ANTENNA_STEP) flow/common/route_settle.tcl flow/common/route_edits.tcl flow/dalyra_rpc/clock_leaves.tcl flow/dalyra_rpc/axi_input_delay.tcl \
   flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/fence_strays.tcl flow/common/tie_padding.tcl
@@ -120,7 +123,10 @@ RPC_REPAIR_HOOKS := $(RPC_EDIT_STEP) flow/dalyra_rpc/diode_legalize.tcl flow/com
 RPC_ECO_HOOKS := $(RPC_REPAIR_HOOKS) flow/dalyra_rpc/route_eco.tcl flow/dalyra_rpc/route_eco_lib.tcl flow/dalyra_rpc/route_eco_settings.tcl \
   flow/dalyra_rpc/route_eco_edits.tcl flow/dalyra_rpc/clock_eco.tcl
 RPC_ECO_ANTENNA_HOOKS := $(RPC_ECO_HOOKS) flow/dalyra_rpc/route_eco_antennas.tcl
-RPC_ROUTE_HOOKS := $(RPC_ECO_ANTENNA_HOOKS) flow/dalyra_rpc/route_fix.tcl
+RPC_FIX_HOOKS := $(RPC_ECO_ANTENNA_HOOKS) flow/dalyra_rpc/route_fix.tcl
+RPC_CLOSE_HOLD_HOOKS := $(RPC_FIX_HOOKS) flow/dalyra_rpc/route_close_hold.tcl flow/dalyra_rpc/route_close_lib.tcl \
+  flow/sdc/dalyra_rpc_shift.sdc flow/sdc/dalyra_rpc_flow.sdc
+RPC_ROUTE_HOOKS := $(RPC_CLOSE_HOLD_HOOKS) flow/dalyra_rpc/route_close.tcl
 RPC_RESULTS := $(RPC_BUILD)/results
 # Each ECO pass repairs on its input's extraction, and each routing of its
 # edits moves bank 5's read paths by about 0.2 ns: setup at ss went from
@@ -150,6 +156,8 @@ RPC_ECO_STEPS := $(foreach pass,$(shell seq 1 $$(($(RPC_ECO_PASSES) - 1))),$(RPC
   $(RPC_RESULTS)/5_2_route_eco$(RPC_ECO_EDIT_PASS)_edited.odb
 define rpc_route_record
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
+	@$(call stage_record,$(RPC_RESULTS)/5_2_route_close_hold.odb,$(RPC_CLOSE_HOLD_HOOKS))
+	@$(call stage_record,$(RPC_RESULTS)/5_2_route_fixed.odb,$(RPC_FIX_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_eco_antennas.odb,$(RPC_ECO_ANTENNA_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_eco.odb,$(RPC_ECO_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_repaired.odb,$(RPC_REPAIR_HOOKS))
@@ -158,6 +166,8 @@ define rpc_route_record
 endef
 rpc-route: rpc-grt
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
+	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_close_hold.odb,$(RPC_CLOSE_HOLD_HOOKS))
+	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_fixed.odb,$(RPC_FIX_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_eco_antennas.odb,$(RPC_ECO_ANTENNA_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_eco.odb,$(RPC_ECO_HOOKS))
 	@$(foreach db,$(RPC_ECO_STEPS),$(call stage_restart,$(db),$(RPC_ECO_HOOKS));)
@@ -204,8 +214,16 @@ rpc-route: rpc-grt
 	  rm -f $(RPC_RESULTS)/5_2_route.odb; \
 	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_eco_antennas.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_antennas || exit 1; \
 	fi
-	if [ ! -f $(RPC_RESULTS)/5_2_route.odb ] || [ $(RPC_RESULTS)/5_2_route_eco_antennas.odb -nt $(RPC_RESULTS)/5_2_route.odb ]; then \
+	if [ ! -f $(RPC_RESULTS)/5_2_route_fixed.odb ] || [ $(RPC_RESULTS)/5_2_route_eco_antennas.odb -nt $(RPC_RESULTS)/5_2_route_fixed.odb ]; then \
+	  rm -f $(RPC_RESULTS)/5_2_route.odb $(RPC_RESULTS)/5_2_route_close_hold.odb; \
 	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_fix.tcl) RUN_LOG_NAME_STEM=5_2_route_fix || exit 1; \
+	fi
+	if [ ! -f $(RPC_RESULTS)/5_2_route_close_hold.odb ] || [ $(RPC_RESULTS)/5_2_route_fixed.odb -nt $(RPC_RESULTS)/5_2_route_close_hold.odb ]; then \
+	  rm -f $(RPC_RESULTS)/5_2_route.odb; \
+	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_close_hold || exit 1; \
+	fi
+	if [ ! -f $(RPC_RESULTS)/5_2_route.odb ] || [ $(RPC_RESULTS)/5_2_route_close_hold.odb -nt $(RPC_RESULTS)/5_2_route.odb ]; then \
+	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close.tcl) RUN_LOG_NAME_STEM=5_2_route_close || exit 1; \
 	fi
 	$(rpc_route_record)
 

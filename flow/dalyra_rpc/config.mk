@@ -247,6 +247,20 @@ export ROUTE_ECO_CLOCK_SPAN = 100
 export ROUTE_ECO_CLOCK_BUFFER_LARGE = sky130_fd_sc_hd__clkbuf_8
 export ROUTE_ECO_CLOCK_BUFFER_SMALL = sky130_fd_sc_hd__clkbuf_4
 
+# The closing ECO (flow/dalyra_rpc/route_close.tcl): a run of buffers on a
+# setup path whose hops exceed CLOSE_DETOUR_RATIO times the direct way plus
+# CLOSE_DETOUR_SLACK um is taken out, with a CLOSE_REPEATER_CELL every
+# CLOSE_REPEATER_SPACING um of the direct way. Nets without wires are timed
+# with a lumped load of CLOSE_WIRE_CAP pF a micron of their half perimeter
+# (times CLOSE_STEINER_FACTOR for three pins or more); rpc-53's long repeater
+# nets extracted at about 0.31 fF/um at ss.
+export CLOSE_DETOUR_RATIO = 2
+export CLOSE_DETOUR_SLACK = 100
+export CLOSE_REPEATER_CELL = sky130_fd_sc_hd__buf_8
+export CLOSE_REPEATER_SPACING = 600
+export CLOSE_WIRE_CAP = 0.00032
+export CLOSE_STEINER_FACTOR = 1.2
+
 # FINISHING
 export USE_FILL = 0
 export SKIP_REPORT_METRICS = 1

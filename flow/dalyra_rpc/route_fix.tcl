@@ -4,7 +4,8 @@
 # flow/dalyra_rpc/route_eco_antennas.tcl), takes the wires and guides off
 # every signal and clock net that the router's last report of those passes
 # names, routes them globally with the macros as whole blocks, routes them
-# in detail and writes 5_2_route.odb for the final stage. Where the report
+# in detail and writes 5_2_route_fixed.odb for the closing ECO
+# (flow/dalyra_rpc/route_close_hold.tcl and route_close.tcl). Where the report
 # names no net, the database is written as it is.
 #
 # In rpc-52 the antenna passes ended with 34 violations, all on
@@ -54,4 +55,4 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_route_fix_antennas_left.log
 if {![design_is_routed]} {
   error "route fix: the design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_fixed.odb

@@ -1,0 +1,115 @@
+# CLOSING ECO, SECOND STEP: DETOURED REPEATERS, SIZING AND HOLD IN FUNC
+# Loads the first step's database (5_2_route_close_hold.odb,
+# flow/dalyra_rpc/route_close_hold.tcl) and writes 5_2_route.odb for the
+# final stage. The timing is judged on the extraction of the first step's
+# input (eco_extract) for every net that kept its wires, and on a lumped
+# wire load for each net without wires (close_estimated_loads in
+# flow/dalyra_rpc/route_close_lib.tcl).
+#
+# SETUP. In signoff-rpc-13 (rpc-53) setup at ss missed by up to 2.138 ns on
+# 7 endpoints. Five of them start at u_bank_5/port1_rdata[3] and [6]: the
+# routed ECO's fourth pass buffered their nets on Steiner trees with the
+# guides off, and legalization set the repeaters on either side of bank 5's
+# SRAM (wire19105 130 um west of the register, wire19104 on the east side,
+# then back west through two older repeaters), so that the read data
+# crossed the bank twice. Here each run of buffers on a setup path under
+# ROUTE_ECO_SETUP_MARGIN whose hops add up to more than CLOSE_DETOUR_RATIO
+# times the direct way (plus CLOSE_DETOUR_SLACK um) is taken out, and
+# CLOSE_REPEATER_CELL repeaters go on the direct way, one every
+# CLOSE_REPEATER_SPACING um, on the side of the L that keeps out of the
+# blocks. In the study on rpc-53's database this found 3 runs and took
+# setup at ss from -2.117 ns to -0.098 ns. The two endpoints left are
+# repaired by sizing alone (repair_timing without buffering), which changes
+# no net's topology.
+#
+# HOLD. Repaired with the flow's SDC as in the routed ECO, with axi_clk's
+# checks left to sign-off (ROUTE_REPAIR_HOLD_SKIP_CLOCKS).
+#
+# ROUTING. The changed nets lose their wires and are routed globally with
+# the macros as whole blocks, as the fix of the router's faults does
+# (flow/dalyra_rpc/route_fix.tcl): with the macros open, the ECO's guides
+# climbed over the SRAMs' pin rows (rpc-52). Then detailed routing and the
+# antenna passes of flow/common/route_antennas.tcl.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_close_hold.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set ::route_repair_dir $::env(RPC_COMMON_DIR)
+source $::env(RPC_COMMON_DIR)/grt_macros.tcl
+source $::env(RPC_COMMON_DIR)/route_settle.tcl
+source $::env(RPC_COMMON_DIR)/route_antennas.tcl
+source $::env(RPC_COMMON_DIR)/route_guides.tcl
+set ::env(ROUTE_ECO_DRC_OUT) 5_route_close_drc.rpt
+source $::env(RPC_FLOW_DIR)/route_eco_settings.tcl
+source $::env(RPC_FLOW_DIR)/route_eco_lib.tcl
+source $::env(RPC_FLOW_DIR)/route_close_lib.tcl
+set block [ord::get_db_block]
+
+# The first step's extraction (RESULTS_DIR/eco_extract) stands for every net
+# with wires.
+proc close_parasitics {} {
+  set ::eco_estimated [eco_unrouted_nets]
+  file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/eco_extract/*.spef.eco]
+  eco_parasitics
+  close_estimated_loads $::eco_estimated
+}
+close_parasitics
+set skipped [get_clocks $::env(ROUTE_REPAIR_HOLD_SKIP_CLOCKS)]
+set_false_path -hold -to $skipped
+eco_figures "input"
+
+set before [route_repair_snapshot]
+set guides [route_guides_hide]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# DETOURS
+sta::redirect_string_begin
+report_checks -path_delay max -corner slow -slack_max $::env(ROUTE_ECO_SETUP_MARGIN) -group_path_count 200 \
+  -endpoint_path_count 1 -format full
+set report [sta::redirect_string_end]
+set paths [close_report_paths $report]
+set runs [close_detour_runs $paths]
+puts "closing ECO: [llength $paths] setup paths under [expr {$::env(ROUTE_ECO_SETUP_MARGIN)}] ns, [llength $runs] detoured runs"
+set pairs [close_fix_runs $runs]
+close_parasitics
+close_add_repeaters $pairs
+close_parasitics
+eco_figures "detours taken out"
+
+# SIZING AND HOLD
+repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap
+eco_figures "sized"
+repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+eco_figures "hold repaired"
+unset_path_exceptions -hold -to $skipped
+report_checks -path_delay max -corner slow -slack_max 0.0 -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner fast -slack_max 0.0 -group_path_count 20 -endpoint_path_count 1 -format end
+
+if {[info exists ::env(CLOSE_DRY_RUN)]} {
+  puts "closing ECO: dry run, stopped before legalization"
+  return
+}
+set changed [route_repair_settle $before]
+puts "closing ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again"
+route_guides_restore $guides
+
+# ROUTING
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_close.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  error "closing ECO: $unguided nets without wires have no guides after global routing"
+}
+route_detailed
+route_repair_antennas
+check_antennas -report_file $::env(REPORTS_DIR)/5_route_close_antennas_left.log
+if {![design_is_routed]} {
+  error "closing ECO: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -1,0 +1,47 @@
+# CLOSING ECO, FIRST STEP: HOLD IN SHIFT
+# The closing ECO (flow/rpc.mk) edits the routed top after the fix of the
+# router's faults (5_2_route_fixed.odb, flow/dalyra_rpc/route_fix.tcl). This
+# first step, in a process of its own, repairs hold with the shift mode's
+# SDC (flow/sdc/dalyra_rpc_shift.sdc): every other repair of the flow reads
+# the flow's SDC, which times the AXI inputs on axi_clk. In signoff-rpc-13
+# (rpc-53) seven s_axi_wdata inputs into req_wdata missed hold in shift by up
+# to 0.294 ns at ss, and scan_in[0] into u_writer.guard_dealt_line[0] by
+# 0.061 ns at tt in func. In a study on rpc-53's routed database with its
+# extraction, this SDC gave the same paths (-0.292 ns at ss).
+#
+# The database is extracted in a process of its own (flow/common/route_extract.tcl,
+# eco_extract of route_eco_lib.tcl); the SDC is read after the SPEF, since
+# its port delays are taken from the mean clock arrival, which the wires
+# change. The hold cells are legalized (ROUTE_REPAIR_LEGALIZE_TCL), the nets
+# that they touch lose their wires, and the database goes on to
+# flow/dalyra_rpc/route_close.tcl as 5_2_route_close_hold.odb, with its
+# guides, for that step's repairs and routing.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set ::env(ROUTE_ECO_IN) 5_2_route_fixed.odb
+read_db $::env(RESULTS_DIR)/$::env(ROUTE_ECO_IN)
+source $::env(LAYER_PARASITICS_FILE)
+
+set ::route_repair_dir $::env(RPC_COMMON_DIR)
+source $::env(RPC_COMMON_DIR)/grt_macros.tcl
+source $::env(RPC_COMMON_DIR)/route_settle.tcl
+source $::env(RPC_COMMON_DIR)/route_guides.tcl
+source $::env(RPC_FLOW_DIR)/route_eco_lib.tcl
+source $::env(RPC_FLOW_DIR)/route_close_lib.tcl
+
+eco_extract
+eco_parasitics
+set ::clock_tree_built 1
+read_sdc [file normalize $::env(RPC_FLOW_DIR)/../sdc/dalyra_rpc_shift.sdc]
+set_propagated_clock [all_clocks]
+eco_figures "shift, routed input"
+
+set before [route_repair_snapshot]
+set guides [route_guides_hide]
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+eco_figures "shift, hold repaired on estimates"
+set changed [route_repair_settle $before]
+puts "closing ECO, shift hold: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}] cells added, $changed nets to route again"
+route_guides_restore $guides
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_close_hold.odb

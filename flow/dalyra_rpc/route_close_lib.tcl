@@ -1,0 +1,413 @@
+# PROCEDURES OF THE CLOSING ECO
+# Sourced by flow/dalyra_rpc/route_close_hold.tcl and route_close.tcl.
+
+proc close_um {dbu value} {
+  return [expr {$value / double($dbu)}]
+}
+
+# A cell's centre in database units.
+proc close_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc close_distance {a b} {
+  lassign [close_centre $a] ax ay
+  lassign [close_centre $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc close_point_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Where a cell meets its neighbour on a path: the pin of `inst` (its output
+# or its input) on the net that it shares with `other`.
+proc close_pin_point {inst other direction} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {$direction eq "output" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+    foreach peer [$net getITerms] {
+      if {[$peer getInst] eq $other} {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+          return [list $x $y]
+        }
+      }
+    }
+  }
+  return [close_centre $inst]
+}
+
+proc close_is_buffer {master} {
+  return [regexp {__(buf|clkbuf)_\d+$} $master]
+}
+
+proc close_is_diode {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+# An instance by the timer's name; the database escapes brackets.
+proc close_find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+# The cells of a timing report's data paths, in path order, one list a
+# path: each element is an instance whose output pin the path leaves, and
+# the last one is the endpoint's instance. The report is -format full, so
+# the clock network is one line and the data path lists the cells.
+proc close_report_paths {report} {
+  set paths {}
+  set cells {}
+  set end NULL
+  foreach line [split $report "\n"] {
+    if {[string match "Startpoint:*" $line]} {
+      if {[llength $cells] > 0 && $end ne "NULL"} {
+        lappend paths [concat $cells [list $end]]
+      }
+      set cells {}
+      set end NULL
+      continue
+    }
+    if {[string match "*data arrival time*" $line] || [string match "*clock * (rise edge)*" $line]} {
+      if {[llength $cells] > 0 && $end ne "NULL"} {
+        lappend paths [concat $cells [list $end]]
+      }
+      set cells {}
+      set end NULL
+      continue
+    }
+    if {![regexp {\s[\^v]\s+(\S+)/(\w+) \((\S+)\)\s*$} $line match instance pin master]} {
+      continue
+    }
+    set inst [close_find_inst $instance]
+    if {$inst eq "NULL"} {
+      error "closing ECO: no instance $instance, named in a timing report"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "closing ECO: no pin $pin on $instance, named in a timing report"
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend cells $inst
+    } else {
+      set end $inst
+    }
+  }
+  return $paths
+}
+
+# The other loads of a cell's output net: every pin but the driver's and
+# the diodes', and PORT for a port.
+proc close_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal] || [close_is_diode [$load getInst]]} continue
+      lappend loads $load
+    }
+    if {[llength [[$iterm getNet] getBTerms]] > 0} {
+      lappend loads PORT
+    }
+  }
+  return $loads
+}
+
+# DETOURED REPEATER CHAINS
+# A run of buffers on a setup path, each driving the next one alone, whose
+# hops from the cell before the run to the cell after it add up to more than
+# CLOSE_DETOUR_RATIO times the way between those two cells plus
+# CLOSE_DETOUR_SLACK microns. Each run is returned as the cell before it,
+# the cell after it (or the endpoint) and the run's buffers.
+proc close_detour_runs {paths} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set runs {}
+  set seen {}
+  foreach cells $paths {
+    set count [llength $cells]
+    for {set i 1} {$i < $count - 1} {incr i} {
+      if {![close_is_buffer [[[lindex $cells $i] getMaster] getName]]} continue
+      # The run from i on: buffers that each drive the next cell alone.
+      set j $i
+      while {1} {
+        set loads [close_loads [lindex $cells $j]]
+        if {[llength $loads] != 1 || [lindex $loads 0] eq "PORT"
+            || [[lindex $loads 0] getInst] ne [lindex $cells [expr {$j + 1}]]} {
+          break
+        }
+        if {$j + 1 < $count - 1 && [close_is_buffer [[[lindex $cells [expr {$j + 1}]] getMaster] getName]]} {
+          incr j
+        } else {
+          break
+        }
+      }
+      set loads [close_loads [lindex $cells $j]]
+      set single [expr {[llength $loads] == 1 && [lindex $loads 0] ne "PORT"
+        && [[lindex $loads 0] getInst] eq [lindex $cells [expr {$j + 1}]]}]
+      # A last buffer with other loads stays, and the run ends before it.
+      set last [expr {$single ? $j : $j - 1}]
+      set after [lindex $cells [expr {$last + 1}]]
+      if {$last >= $i} {
+        set before [lindex $cells [expr {$i - 1}]]
+        # A block's pins lie far from its centre: the driver's and the
+        # load's pins stand for those two cells.
+        set from [close_pin_point $before [lindex $cells $i] output]
+        set to [close_pin_point $after [lindex $cells $last] input]
+        set hops [close_point_distance $from [close_centre [lindex $cells $i]]]
+        for {set k $i} {$k < $last} {incr k} {
+          set hops [expr {$hops + [close_distance [lindex $cells $k] [lindex $cells [expr {$k + 1}]]]}]
+        }
+        set hops [expr {$hops + [close_point_distance [close_centre [lindex $cells $last]] $to]}]
+        set direct [close_point_distance $from $to]
+        if {$hops > $::env(CLOSE_DETOUR_RATIO) * $direct + $::env(CLOSE_DETOUR_SLACK) * $dbu} {
+          set removed [lrange $cells $i $last]
+          set key [join [lmap inst $removed { $inst getName }]]
+          if {![dict exists $seen $key]} {
+            dict set seen $key 1
+            lappend runs [list $before $after $removed [close_um $dbu $hops] [close_um $dbu $direct]]
+          }
+        }
+      }
+      set i $j
+    }
+  }
+  return $runs
+}
+
+# True if the point lies in a block (an SRAM or a partition).
+proc close_in_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Repeaters on the way from a driver pin to a load pin: one every
+# CLOSE_REPEATER_SPACING microns of their Manhattan distance, evenly along
+# the L of the two corners whose points fall less often in a block. The
+# repeater nearest the load goes in first. Returns the new cells' names.
+proc close_repeat {driver_iterm load_iterm} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$driver_iterm getAvgXY] ok x0 y0
+  if {!$ok} { lassign [close_centre [$driver_iterm getInst]] x0 y0 }
+  lassign [$load_iterm getAvgXY] ok x1 y1
+  if {!$ok} { lassign [close_centre [$load_iterm getInst]] x1 y1 }
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(floor($length / ($::env(CLOSE_REPEATER_SPACING) * double($dbu))))}]
+  if {$count == 0} {
+    return {}
+  }
+  set best {}
+  set best_inside -1
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    set points {}
+    set inside 0
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set d [expr {$length * $k / double($count + 1)}]
+      set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+      if {$d <= $first} {
+        set f [expr {$first > 0 ? $d / double($first) : 0}]
+        set px [expr {$x0 + ($cx - $x0) * $f}]
+        set py [expr {$y0 + ($cy - $y0) * $f}]
+      } else {
+        set rest [expr {abs($x1 - $cx) + abs($y1 - $cy)}]
+        set f [expr {$rest > 0 ? ($d - $first) / double($rest) : 0}]
+        set px [expr {$cx + ($x1 - $cx) * $f}]
+        set py [expr {$cy + ($y1 - $cy) * $f}]
+      }
+      lappend points [list $px $py]
+      incr inside [close_in_block $px $py]
+    }
+    if {$best_inside < 0 || $inside < $best_inside} {
+      set best $points
+      set best_inside $inside
+    }
+  }
+  set made {}
+  set load [get_pins [close_pin_name $load_iterm]]
+  foreach point $best {
+    lassign $point px py
+    set name [format "close_repeater_%d" [incr ::close_repeater_index]]
+    insert_buffer -buffer_cell $::env(CLOSE_REPEATER_CELL) -load_pins $load \
+      -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] -buffer_name $name
+    lappend made $name
+    set load [get_pins $name/A]
+  }
+  return $made
+}
+set ::close_repeater_index 0
+
+proc close_pin_name {iterm} {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+# The input pin of a cell on a net.
+proc close_input_on {inst net} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $net} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc close_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Takes each run out; the cell before it then drives the cell after it.
+# Returns the driver and load pins of each run, for close_add_repeaters.
+# The resizer stops on EST-0104 (inconsistent parasitics state) when it
+# works on nets changed in the database behind it, so the parasitics are
+# read again between the two.
+proc close_fix_runs {runs} {
+  set diodes 0
+  set removed 0
+  set pairs {}
+  foreach run $runs {
+    lassign $run before after cells hops direct
+    set names [lmap inst $cells { $inst getName }]
+    # The net into the run stays; the run's own nets go.
+    set net NULL
+    foreach iterm [[lindex $cells 0] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getInst] eq $before} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "closing ECO: [$before getName] does not drive the run [join $names]"
+    }
+    foreach inst $cells {
+      incr diodes [close_remove_buffer $inst]
+      incr removed
+    }
+    set load [close_input_on $after $net]
+    if {$load eq "NULL"} {
+      error "closing ECO: [$after getName] is not on [$net getName] after the run [join $names]"
+    }
+    puts [format "closing ECO: run %s from %s to %s, %.0f um of hops for %.0f um: removed" \
+      [join $names] [$before getName] [$after getName] $hops $direct]
+    lappend pairs [list $driver $load]
+  }
+  puts "closing ECO: [llength $runs] detoured runs, $removed buffers and $diodes diodes removed"
+  return $pairs
+}
+
+proc close_add_repeaters {pairs} {
+  set added {}
+  foreach pair $pairs {
+    lassign $pair driver load
+    set made [close_repeat $driver $load]
+    puts "closing ECO: [llength $made] repeaters from [close_pin_name $driver] to [close_pin_name $load]: $made"
+    set added [concat $added $made]
+  }
+  puts "closing ECO: [llength $added] repeaters added"
+  return $added
+}
+
+# Takes a single-fanout buffer out: its load moves to the buffer's input
+# net, the diodes of its output net go, and so do the buffer and that net.
+# Returns the number of diodes removed.
+proc close_remove_buffer {inst} {
+  set input NULL
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+    error "closing ECO: [$inst getName] is not a buffer between two signal nets"
+  }
+  set diodes 0
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    if {[close_is_diode $load]} {
+      odb::dbInst_destroy $load
+      incr diodes
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+  return $diodes
+}
+
+# WIRE LOAD OF THE NETS WITHOUT WIRES
+# With the extracted SPEF read after estimate_parasitics -placement, a net
+# that the SPEF does not hold is timed with no wire at all: in a study on
+# rpc-53's routed database the three nets that the detour removal made
+# showed a wire capacitance of 0.000 pF. Each net without wires gets a
+# lumped wire load instead: its pins' half perimeter, times
+# CLOSE_STEINER_FACTOR for three pins or more, times CLOSE_WIRE_CAP (pF a
+# micron; rpc-53's long repeater nets at ss extracted at about 0.31 fF/um).
+proc close_estimated_loads {names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set total 0.0
+  foreach name $names {
+    set net [eco_find_net $name "the nets without wires"]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        lassign [close_centre [$iterm getInst]] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {[llength $xs] > 2} {
+      set length [expr {$length * $::env(CLOSE_STEINER_FACTOR)}]
+    }
+    set cap [expr {$length * $::env(CLOSE_WIRE_CAP)}]
+    set_load $cap [get_nets [string map {\\ {}} [$net getName]]]
+    set total [expr {$total + $cap}]
+  }
+  puts [format "closing ECO: lumped wire loads on %d nets without wires, %.3f pF in all" [llength $names] $total]
+}
