@@ -114,7 +114,8 @@ rpc-grt: rpc-cts
 # ECO makes 5_2_route.odb from it, which the final stage takes: hold in the
 # shift mode (flow/dalyra_rpc/route_close_hold.tcl, 5_2_route_close_hold.odb),
 # then detoured repeater runs, sizing and hold in func, routed
-# (flow/dalyra_rpc/route_close.tcl).
+# (flow/dalyra_rpc/route_close.tcl, 5_2_route_closed.odb), then antenna
+# passes (flow/dalyra_rpc/route_close_antennas.tcl).
 RPC_ANTENNA_STEP := flow/common/route_antennas.tcl flow/common/grt_macros.tcl
 RPC_EDIT_STEP := $(RPC_ANTENNA_STEP) flow/common/route_settle.tcl flow/common/route_edits.tcl flow/dalyra_rpc/clock_leaves.tcl flow/dalyra_rpc/axi_input_delay.tcl \
   flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/fence_strays.tcl flow/common/tie_padding.tcl
@@ -126,7 +127,8 @@ RPC_ECO_ANTENNA_HOOKS := $(RPC_ECO_HOOKS) flow/dalyra_rpc/route_eco_antennas.tcl
 RPC_FIX_HOOKS := $(RPC_ECO_ANTENNA_HOOKS) flow/dalyra_rpc/route_fix.tcl
 RPC_CLOSE_HOLD_HOOKS := $(RPC_FIX_HOOKS) flow/dalyra_rpc/route_close_hold.tcl flow/dalyra_rpc/route_close_lib.tcl \
   flow/sdc/dalyra_rpc_shift.sdc flow/sdc/dalyra_rpc_flow.sdc
-RPC_ROUTE_HOOKS := $(RPC_CLOSE_HOLD_HOOKS) flow/dalyra_rpc/route_close.tcl
+RPC_CLOSE_HOOKS := $(RPC_CLOSE_HOLD_HOOKS) flow/dalyra_rpc/route_close.tcl
+RPC_ROUTE_HOOKS := $(RPC_CLOSE_HOOKS) flow/dalyra_rpc/route_close_antennas.tcl
 RPC_RESULTS := $(RPC_BUILD)/results
 # Each ECO pass repairs on its input's extraction, and each routing of its
 # edits moves bank 5's read paths by about 0.2 ns: setup at ss went from
@@ -156,6 +158,7 @@ RPC_ECO_STEPS := $(foreach pass,$(shell seq 1 $$(($(RPC_ECO_PASSES) - 1))),$(RPC
   $(RPC_RESULTS)/5_2_route_eco$(RPC_ECO_EDIT_PASS)_edited.odb
 define rpc_route_record
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
+	@$(call stage_record,$(RPC_RESULTS)/5_2_route_closed.odb,$(RPC_CLOSE_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_close_hold.odb,$(RPC_CLOSE_HOLD_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_fixed.odb,$(RPC_FIX_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_eco_antennas.odb,$(RPC_ECO_ANTENNA_HOOKS))
@@ -166,6 +169,7 @@ define rpc_route_record
 endef
 rpc-route: rpc-grt
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
+	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_closed.odb,$(RPC_CLOSE_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_close_hold.odb,$(RPC_CLOSE_HOLD_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_fixed.odb,$(RPC_FIX_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_eco_antennas.odb,$(RPC_ECO_ANTENNA_HOOKS))
@@ -222,8 +226,12 @@ rpc-route: rpc-grt
 	  rm -f $(RPC_RESULTS)/5_2_route.odb; \
 	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_close_hold || exit 1; \
 	fi
-	if [ ! -f $(RPC_RESULTS)/5_2_route.odb ] || [ $(RPC_RESULTS)/5_2_route_close_hold.odb -nt $(RPC_RESULTS)/5_2_route.odb ]; then \
+	if [ ! -f $(RPC_RESULTS)/5_2_route_closed.odb ] || [ $(RPC_RESULTS)/5_2_route_close_hold.odb -nt $(RPC_RESULTS)/5_2_route_closed.odb ]; then \
+	  rm -f $(RPC_RESULTS)/5_2_route.odb; \
 	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close.tcl) RUN_LOG_NAME_STEM=5_2_route_close || exit 1; \
+	fi
+	if [ ! -f $(RPC_RESULTS)/5_2_route.odb ] || [ $(RPC_RESULTS)/5_2_route_closed.odb -nt $(RPC_RESULTS)/5_2_route.odb ]; then \
+	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close_antennas.tcl) RUN_LOG_NAME_STEM=5_2_route_close_antennas || exit 1; \
 	fi
 	$(rpc_route_record)
 

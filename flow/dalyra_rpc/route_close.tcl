@@ -1,7 +1,7 @@
 # CLOSING ECO, SECOND STEP: DETOURED REPEATERS, SIZING AND HOLD IN FUNC
 # Loads the first step's database (5_2_route_close_hold.odb,
-# flow/dalyra_rpc/route_close_hold.tcl) and writes 5_2_route.odb for the
-# final stage. The timing is judged on the extraction of the first step's
+# flow/dalyra_rpc/route_close_hold.tcl) and writes 5_2_route_closed.odb for
+# the antenna passes (flow/dalyra_rpc/route_close_antennas.tcl). The timing is judged on the extraction of the first step's
 # input (eco_extract) for every net that kept its wires, and on a lumped
 # wire load for each net without wires (close_estimated_loads in
 # flow/dalyra_rpc/route_close_lib.tcl).
@@ -28,8 +28,10 @@
 # ROUTING. The changed nets lose their wires and are routed globally with
 # the macros as whole blocks, as the fix of the router's faults does
 # (flow/dalyra_rpc/route_fix.tcl): with the macros open, the ECO's guides
-# climbed over the SRAMs' pin rows (rpc-52). Then detailed routing and the
-# antenna passes of flow/common/route_antennas.tcl.
+# climbed over the SRAMs' pin rows (rpc-52). Then detailed routing. The
+# antenna passes run in a process of their own: in this one, after the
+# router's antenna repair, the detailed router stopped on DRT-0352 (input
+# route guides are congested), as in the routed repair (rpc-34).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_close_hold.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -71,6 +73,7 @@ set paths [close_report_paths $report]
 set runs [close_detour_runs $paths]
 puts "closing ECO: [llength $paths] setup paths under [expr {$::env(ROUTE_ECO_SETUP_MARGIN)}] ns, [llength $runs] detoured runs"
 set pairs [close_fix_runs $runs]
+close_fill_diode_names
 close_parasitics
 close_add_repeaters $pairs
 close_parasitics
@@ -107,9 +110,7 @@ if {$unguided > 0} {
   error "closing ECO: $unguided nets without wires have no guides after global routing"
 }
 route_detailed
-route_repair_antennas
-check_antennas -report_file $::env(REPORTS_DIR)/5_route_close_antennas_left.log
 if {![design_is_routed]} {
   error "closing ECO: the design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_closed.odb

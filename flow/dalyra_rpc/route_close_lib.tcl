@@ -352,6 +352,7 @@ proc close_remove_buffer {inst} {
     set load [$iterm getInst]
     if {$load eq $inst} continue
     if {[close_is_diode $load]} {
+      lappend ::close_removed_diodes [$load getName]
       odb::dbInst_destroy $load
       incr diodes
       continue
@@ -410,4 +411,50 @@ proc close_estimated_loads {names} {
     set total [expr {$total + $cap}]
   }
   puts [format "closing ECO: lumped wire loads on %d nets without wires, %.3f pF in all" [llength $names] $total]
+}
+
+# DIODE NAMES
+# The global router's antenna repair names each new diode ANTENNA_<count>
+# from the count of diodes there. With diodes taken out, that name can be
+# held by a diode of higher number, and the repair stopped on a
+# segmentation fault (RepairAntennas::setDiodeLoc; the closing ECO's first
+# run, after 14 diodes went with the detoured runs). Each freed name goes to
+# the diode of highest number, so that the numbers run from 0 without a gap.
+set ::close_removed_diodes {}
+proc close_fill_diode_names {} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach name $::close_removed_diodes {
+    if {[regexp {^ANTENNA_(\d+)$} $name match index] && [$block findInst $name] eq "NULL"} {
+      lappend free $index
+    }
+  }
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] match index]} {
+      lappend taken [list $index $inst]
+    }
+  }
+  set taken [lsort -integer -decreasing -index 0 $taken]
+  set moved 0
+  foreach index [lsort -integer $free] {
+    set top [lindex $taken 0]
+    if {$top eq "" || [lindex $top 0] < $index} break
+    [lindex $top 1] rename ANTENNA_$index
+    set taken [lrange $taken 1 end]
+    incr moved
+  }
+  set highest -1
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] match index]} {
+      incr count
+      set highest [expr {max($highest, $index)}]
+    }
+  }
+  if {$highest >= $count} {
+    error "closing ECO: diode ANTENNA_$highest among $count diodes after renaming"
+  }
+  puts "closing ECO: [llength $free] diode names freed, $moved diodes renamed into them"
+  set ::close_removed_diodes {}
 }
