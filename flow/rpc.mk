@@ -114,7 +114,8 @@ rpc-grt: rpc-cts
 # ECO makes 5_2_route.odb from it, which the final stage takes: hold in the
 # shift mode (flow/dalyra_rpc/route_close_hold.tcl, 5_2_route_close_hold.odb),
 # then detoured repeater runs, sizing and hold in func, routed
-# (flow/dalyra_rpc/route_close.tcl, 5_2_route_closed.odb), then antenna
+# (flow/dalyra_rpc/route_close.tcl, RPC_CLOSE_PASSES passes,
+# 5_2_route_closed<N>.odb), then antenna
 # passes (flow/dalyra_rpc/route_close_antennas.tcl).
 RPC_ANTENNA_STEP := flow/common/route_antennas.tcl flow/common/grt_macros.tcl
 RPC_EDIT_STEP := $(RPC_ANTENNA_STEP) flow/common/route_settle.tcl flow/common/route_edits.tcl flow/dalyra_rpc/clock_leaves.tcl flow/dalyra_rpc/axi_input_delay.tcl \
@@ -129,6 +130,9 @@ RPC_CLOSE_HOLD_HOOKS := $(RPC_FIX_HOOKS) flow/dalyra_rpc/route_close_hold.tcl fl
   flow/sdc/dalyra_rpc_shift.sdc flow/sdc/dalyra_rpc_flow.sdc
 RPC_CLOSE_HOOKS := $(RPC_CLOSE_HOLD_HOOKS) flow/dalyra_rpc/route_close.tcl
 RPC_ROUTE_HOOKS := $(RPC_CLOSE_HOOKS) flow/dalyra_rpc/route_close_antennas.tcl
+# Passes of the closing ECO's second step (flow/dalyra_rpc/route_close.tcl),
+# each on the routed and extracted result of the one before.
+RPC_CLOSE_PASSES := 2
 RPC_RESULTS := $(RPC_BUILD)/results
 # Each ECO pass repairs on its input's extraction, and each routing of its
 # edits moves bank 5's read paths by about 0.2 ns: setup at ss went from
@@ -158,7 +162,6 @@ RPC_ECO_STEPS := $(foreach pass,$(shell seq 1 $$(($(RPC_ECO_PASSES) - 1))),$(RPC
   $(RPC_RESULTS)/5_2_route_eco$(RPC_ECO_EDIT_PASS)_edited.odb
 define rpc_route_record
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
-	@$(call stage_record,$(RPC_RESULTS)/5_2_route_closed.odb,$(RPC_CLOSE_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_close_hold.odb,$(RPC_CLOSE_HOLD_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_fixed.odb,$(RPC_FIX_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_eco_antennas.odb,$(RPC_ECO_ANTENNA_HOOKS))
@@ -169,7 +172,7 @@ define rpc_route_record
 endef
 rpc-route: rpc-grt
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
-	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_closed.odb,$(RPC_CLOSE_HOOKS))
+	@$(foreach pass,$(shell seq 1 $(RPC_CLOSE_PASSES)),$(call stage_restart,$(RPC_RESULTS)/5_2_route_closed$(pass).odb,$(RPC_CLOSE_HOOKS));)
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_close_hold.odb,$(RPC_CLOSE_HOLD_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_fixed.odb,$(RPC_FIX_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_eco_antennas.odb,$(RPC_ECO_ANTENNA_HOOKS))
@@ -226,12 +229,20 @@ rpc-route: rpc-grt
 	  rm -f $(RPC_RESULTS)/5_2_route.odb; \
 	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_close_hold || exit 1; \
 	fi
-	if [ ! -f $(RPC_RESULTS)/5_2_route_closed.odb ] || [ $(RPC_RESULTS)/5_2_route_close_hold.odb -nt $(RPC_RESULTS)/5_2_route_closed.odb ]; then \
-	  rm -f $(RPC_RESULTS)/5_2_route.odb; \
-	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close.tcl) RUN_LOG_NAME_STEM=5_2_route_close || exit 1; \
-	fi
-	if [ ! -f $(RPC_RESULTS)/5_2_route.odb ] || [ $(RPC_RESULTS)/5_2_route_closed.odb -nt $(RPC_RESULTS)/5_2_route.odb ]; then \
-	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close_antennas.tcl) RUN_LOG_NAME_STEM=5_2_route_close_antennas || exit 1; \
+	in=5_2_route_close_hold.odb; \
+	for pass in $$(seq 1 $(RPC_CLOSE_PASSES)); do \
+	  out=5_2_route_closed$$pass.odb; \
+	  if [ ! -f $(RPC_RESULTS)/$$out ] || [ $(RPC_RESULTS)/$$in -nt $(RPC_RESULTS)/$$out ]; then \
+	    rm -f $(RPC_RESULTS)/5_2_route.odb; \
+	    $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close.tcl) RUN_LOG_NAME_STEM=5_2_route_close$$pass \
+	      CLOSE_IN=$$in CLOSE_OUT=$$out || exit 1; \
+	    $(call stage_sums,,$(RPC_CLOSE_HOOKS)) > $(RPC_RESULTS)/$$out.hooks; \
+	  fi; \
+	  in=$$out; \
+	done
+	if [ ! -f $(RPC_RESULTS)/5_2_route.odb ] || [ $(RPC_RESULTS)/5_2_route_closed$(RPC_CLOSE_PASSES).odb -nt $(RPC_RESULTS)/5_2_route.odb ]; then \
+	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close_antennas.tcl) RUN_LOG_NAME_STEM=5_2_route_close_antennas \
+	    CLOSE_IN=5_2_route_closed$(RPC_CLOSE_PASSES).odb || exit 1; \
 	fi
 	$(rpc_route_record)
 

@@ -260,6 +260,12 @@ export CLOSE_REPEATER_CELL = sky130_fd_sc_hd__buf_8
 export CLOSE_REPEATER_SPACING = 600
 export CLOSE_WIRE_CAP = 0.00032
 export CLOSE_STEINER_FACTOR = 1.2
+# Sizing repairs setup to CLOSE_SIZE_MARGIN ns on that timing. A changed
+# net whose guides span more than CLOSE_GUIDE_RATIO times its pins' half
+# perimeter plus CLOSE_GUIDE_SLACK um is routed again with the macros open.
+export CLOSE_SIZE_MARGIN = 0.05
+export CLOSE_GUIDE_RATIO = 2
+export CLOSE_GUIDE_SLACK = 150
 
 # FINISHING
 export USE_FILL = 0

@@ -1,10 +1,12 @@
 # CLOSING ECO, SECOND STEP: DETOURED REPEATERS, SIZING AND HOLD IN FUNC
-# Loads the first step's database (5_2_route_close_hold.odb,
-# flow/dalyra_rpc/route_close_hold.tcl) and writes 5_2_route_closed.odb for
-# the antenna passes (flow/dalyra_rpc/route_close_antennas.tcl). The timing is judged on the extraction of the first step's
-# input (eco_extract) for every net that kept its wires, and on a lumped
-# wire load for each net without wires (close_estimated_loads in
-# flow/dalyra_rpc/route_close_lib.tcl).
+# In CLOSE_PASSES passes of a process each (flow/rpc.mk): a pass loads
+# CLOSE_IN (the first pass the first step's database,
+# 5_2_route_close_hold.odb of flow/dalyra_rpc/route_close_hold.tcl) and
+# writes CLOSE_OUT; the last pass's database goes to the antenna passes
+# (flow/dalyra_rpc/route_close_antennas.tcl). The timing is judged on the
+# extraction of the pass's input (eco_extract, in a process of its own) for
+# every net with wires, and on a lumped wire load for each net without
+# wires (close_estimated_loads in flow/dalyra_rpc/route_close_lib.tcl).
 #
 # SETUP. In signoff-rpc-13 (rpc-53) setup at ss missed by up to 2.138 ns on
 # 7 endpoints. Five of them start at u_bank_5/port1_rdata[3] and [6]: the
@@ -18,9 +20,12 @@
 # CLOSE_REPEATER_CELL repeaters go on the direct way, one every
 # CLOSE_REPEATER_SPACING um, on the side of the L that keeps out of the
 # blocks. In the study on rpc-53's database this found 3 runs and took
-# setup at ss from -2.117 ns to -0.098 ns. The two endpoints left are
-# repaired by sizing alone (repair_timing without buffering), which changes
-# no net's topology.
+# setup at ss from -2.117 ns to -0.098 ns. The endpoints left under
+# CLOSE_SIZE_MARGIN are repaired by sizing alone (repair_timing without
+# buffering), which changes no net's topology. A second pass sees the first
+# pass's nets routed and extracted: in rpc-54 (one pass) the resized
+# wire19108's input net was routed far round (close_guide_detours) and a
+# run that the first pass had left above the margin fell to -0.919 ns.
 #
 # HOLD. Repaired with the flow's SDC as in the routed ECO, with axi_clk's
 # checks left to sign-off (ROUTE_REPAIR_HOLD_SKIP_CLOCKS).
@@ -28,12 +33,15 @@
 # ROUTING. The changed nets lose their wires and are routed globally with
 # the macros as whole blocks, as the fix of the router's faults does
 # (flow/dalyra_rpc/route_fix.tcl): with the macros open, the ECO's guides
-# climbed over the SRAMs' pin rows (rpc-52). Then detailed routing. The
+# climbed over the SRAMs' pin rows (rpc-52). Then detailed routing; the
+# nets whose guides went far round their pins (close_guide_detours) lose
+# their wires and guides, are routed globally with the macros open, and in
+# detail once more. The
 # antenna passes run in a process of their own: in this one, after the
 # router's antenna repair, the detailed router stopped on DRT-0352 (input
 # route guides are congested), as in the routed repair (rpc-34).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_close_hold.odb 5_1_grt.sdc
+load_design $::env(CLOSE_IN) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 set ::route_repair_dir $::env(RPC_COMMON_DIR)
@@ -41,20 +49,22 @@ source $::env(RPC_COMMON_DIR)/grt_macros.tcl
 source $::env(RPC_COMMON_DIR)/route_settle.tcl
 source $::env(RPC_COMMON_DIR)/route_antennas.tcl
 source $::env(RPC_COMMON_DIR)/route_guides.tcl
-set ::env(ROUTE_ECO_DRC_OUT) 5_route_close_drc.rpt
+set ::env(ROUTE_ECO_DRC_OUT) [file rootname $::env(CLOSE_OUT)]_drc.rpt
+set ::env(ROUTE_ECO_IN) $::env(CLOSE_IN)
 source $::env(RPC_FLOW_DIR)/route_eco_settings.tcl
 source $::env(RPC_FLOW_DIR)/route_eco_lib.tcl
 source $::env(RPC_FLOW_DIR)/route_close_lib.tcl
 set block [ord::get_db_block]
 
-# The first step's extraction (RESULTS_DIR/eco_extract) stands for every net
-# with wires.
+# The extraction of the pass's input (RESULTS_DIR/eco_extract) stands for
+# every net with wires.
 proc close_parasitics {} {
   set ::eco_estimated [eco_unrouted_nets]
   file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/eco_extract/*.spef.eco]
   eco_parasitics
   close_estimated_loads $::eco_estimated
 }
+eco_extract
 close_parasitics
 set skipped [get_clocks $::env(ROUTE_REPAIR_HOLD_SKIP_CLOCKS)]
 set_false_path -hold -to $skipped
@@ -80,7 +90,7 @@ close_parasitics
 eco_figures "detours taken out"
 
 # SIZING AND HOLD
-repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+repair_timing -setup -setup_margin $::env(CLOSE_SIZE_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap
 eco_figures "sized"
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
@@ -98,6 +108,12 @@ puts "closing ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] ce
 route_guides_restore $guides
 
 # ROUTING
+set unrouted [eco_unrouted_nets]
+if {[llength $unrouted] == 0} {
+  puts "closing ECO: no net to route again"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(CLOSE_OUT)
+  return
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_close.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set unguided 0
 foreach net [$block getNets] {
@@ -110,7 +126,24 @@ if {$unguided > 0} {
   error "closing ECO: $unguided nets without wires have no guides after global routing"
 }
 route_detailed
+# Nets that the global routing took far round: routed again with the macros
+# open, the rest as routed.
+set detoured [close_guide_detours $unrouted]
+puts "closing ECO: [llength $detoured] of [llength $unrouted] nets routed again globally far round their pins"
+if {[llength $detoured] > 0} {
+  foreach net $detoured {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+  grt_with_open_macros {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_close_open.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
+  close_guide_detours [lmap net $detoured { $net getName }]
+  route_detailed
+}
 if {![design_is_routed]} {
   error "closing ECO: the design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_closed.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(CLOSE_OUT)

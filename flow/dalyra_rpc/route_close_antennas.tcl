@@ -1,6 +1,6 @@
 # CLOSING ECO, THIRD STEP: ANTENNA PASSES
-# Loads the closing ECO's routed database (5_2_route_closed.odb,
-# flow/dalyra_rpc/route_close.tcl), runs the antenna passes of
+# Loads the closing ECO's routed database (5_2_route_closed<N>.odb of its
+# last pass, flow/dalyra_rpc/route_close.tcl), runs the antenna passes of
 # flow/common/route_antennas.tcl (antenna check, diodes by the global
 # router's repair, detailed routing; at most 3 passes) in a process of their
 # own, as the routed ECO does (flow/dalyra_rpc/route_eco_antennas.tcl), and
@@ -8,7 +8,7 @@
 # process the first pass stopped on DRT-0352 (input route guides are
 # congested) after the repair had found 12 antenna violations.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_closed.odb 5_1_grt.sdc
+load_design $::env(CLOSE_IN) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(RPC_COMMON_DIR)/grt_macros.tcl
 source $::env(RPC_COMMON_DIR)/route_antennas.tcl

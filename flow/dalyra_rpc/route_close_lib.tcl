@@ -458,3 +458,65 @@ proc close_fill_diode_names {} {
   puts "closing ECO: [llength $free] diode names freed, $moved diodes renamed into them"
   set ::close_removed_diodes {}
 }
+
+# DETOURED GLOBAL ROUTES
+# The nets whose guides span more than CLOSE_GUIDE_RATIO times the half
+# perimeter of their pins plus CLOSE_GUIDE_SLACK um. In rpc-54 the sizing
+# step resized wire19108 below bank 5's SRAM, and the global routing of its
+# input net with the macros as blocks, short of room in the channel under
+# the SRAM (overflow 1 on met2 to met4), took that 134 um net 530 um south
+# and round: 48.6 fF before, 496 fF after, and setup at ss -0.919 ns.
+proc close_pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [close_centre [$iterm getInst]] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] ok x y
+    if {$ok} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc close_guide_detours {names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set detoured {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]] == 0} continue
+    set x0 {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      }
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set span [expr {$x1 - $x0 + $y1 - $y0}]
+    set pins [close_pin_span $net]
+    if {$span > $::env(CLOSE_GUIDE_RATIO) * $pins + $::env(CLOSE_GUIDE_SLACK) * $dbu} {
+      puts [format "closing ECO: %s guides span %.0f um for %.0f um between its pins" $name \
+        [close_um $dbu $span] [close_um $dbu $pins]]
+      lappend detoured $net
+    }
+  }
+  return $detoured
+}
