@@ -741,6 +741,26 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 0 in the fix's global routing of 3 nets
      - 0 router violations (18 after the fix's first round); DRC and LVS clean
      - route fix on 3 nets with the macros as blocks; flat timing fails (setup -2.138 at ss, hold -0.313 in shift at ss); insertion 7.326 at ss; chain flush passes; floorplan check fails (1 cell in bank 1's fence); 241.83 mW, IR drop 0.44% (VDD) and 0.42% (VSS); 16,973 cells synthesized; 1 antenna net (``net14900``, ratio 19,108.8 against 8,974.2); 4,399 slew and 282 capacitance pins at ss; port skew 0.737 at ss; clock slew 249.4 ps at tt (record)
+   * - ``rpc-54``
+     - top
+     - a67a384, ``make rpc-route NUM_CORES=12`` at 1dc5b1d on ``rpc-53``'s routed database (the fix's result), then ``make signoff-rpc NUM_CORES=12``
+     - finished; signoff-rpc-14: SIGNOFF FAIL (slack), open antenna, clocks, electrical; 26 checks pass
+     - closing ECO: -2.117 at its input, +0.221 after sizing on its timing; signoff-rpc-14: -0.942 at ss (1 endpoint, ``u_bank_5/port1_rdata[2]``, a net routed far round)
+     - -0.942 in all
+     - shift hold step: -0.292 to +0.028 on its timing; signoff-rpc-14: +0.036 (shift at ff)
+     - 1 to 2 on met2 to met4 in the closing ECO's global routing of its changed nets
+     - 0 router violations after the ECO's routing and each antenna pass; DRC and LVS clean
+     - 5 detoured runs out (28 buffers, 14 diodes), 1 repeater, 10 cells sized, 13 hold resizes in shift; 241.69 mW, IR drop 0.44%; 4 antenna nets; 4,402 slew and 282 capacitance pins at ss; port skew 0.737 at ss; clock slew 249.4 ps at tt (record)
+   * - ``rpc-55``
+     - top
+     - a67a384, ``make rpc-route NUM_CORES=8`` at c59d550 from the fix's result, then ``make signoff-rpc NUM_CORES=12``
+     - finished; signoff-rpc-15: SIGNOFF OPEN, 27 checks pass, none fail; open antenna, clocks, electrical
+     - pass 1: +0.125 after sizing on its timing; pass 2: -0.092 at its input, +0.075 after sizing; signoff-rpc-15: +0.087 at ss
+     - 0
+     - signoff-rpc-15: +0.033 (shift at ff); flat +0.026 (shift at ff)
+     - 1 net routed far round in pass 1 (guides over 1,449 um for 362 um), routed again with the macros open
+     - 0 router violations after each pass and antenna pass; DRC and LVS clean
+     - the same 5 runs and repeater; flat timing passes; insertion 7.326 at ss; chain flush passes; floorplan check fails (1 cell in bank 1's fence); 241.70 mW, IR drop 0.44% (VDD) and 0.41% (VSS); 3 antenna nets; 4,433 slew and 281 capacitance pins at ss; port skew 0.737 at ss; clock slew 249.4 ps at tt (record)
 
 Records
 -------
@@ -753,4 +773,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-53``, ``probe-13``, ``probe-14`` and the release build)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-55``, ``probe-13``, ``probe-14`` and the release build)

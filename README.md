@@ -10,7 +10,7 @@ over AXI4-Lite. The partition is signed off; the top level is not.
 
 ![Top level, routed](runs/dalyra_rpc_final.png)
 
-The picture is the finished top level of run `rpc-53` (in
+The picture is the finished top level of run `rpc-55` (in
 [runs](runs/README.rst)), laid out from this RTL and not signed off (see
 Status), from the flow's final routing image (`make rpc-picture`): the bank
 column in the middle, two banks wide with the 690 um centre gap between
@@ -22,27 +22,25 @@ the column, the east pair mirrored, and met5 across the banks.
 The top's RTL changed at commit `a67a384` (the slot guard, the AXI slave in
 reset and `STATUS.scan_pending`; [design review](doc/design_review.rst),
 faults F1 to F3). Figures from the bench are of this RTL, and so are the
-top's layout figures, from `rpc-53`: `signoff-rpc-13` at `76e3810`, and
-the project's own checks on its final database at `0b9849e` (the floorplan
-check at `6e1f5b5`; only records and scripts/input_dates.py changed
-between them).
+top's layout figures, from `rpc-55`: `signoff-rpc-15` and the project's
+own checks on its final database, all at `c59d550`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-53`): missed, setup -2.138 ns at ss on 7 endpoints, hold -0.061 ns in func at tt and -0.294 ns in shift at ss; flat: setup -2.138 ns at ss, hold -0.050 ns in func at ff and -0.313 ns in shift at ss | `signoff-probe-14`, `signoff-rpc-13`, `make flat-timing` on `rpc-53` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-55`): met in every mode and corner, setup +0.087 ns at ss, hold +0.033 ns in shift at ff and +0.099 ns in func at ff; flat: setup +0.087 ns at ss, hold +0.096 ns in func at ff and +0.026 ns in shift at ff | `signoff-probe-14`, `signoff-rpc-15`, `make flat-timing` on `rpc-55` |
 | throughput | at most 32 cycles a probe | 8.588 cycles a probe | bench `test=workload`, `make bench-rpc` at `a67a384` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist`, `make bench-rpc` at `a67a384` |
 | partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-14` |
-| top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-13` |
-| scan chain length | at most 1,400 flops | 4 top chains of 1,118 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,795 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-53` |
-| global routing | no overflow | partition: 0; top (`rpc-53`): 1 at the global routing stage (`rpc-44`), 0 in the routed repair's and ECO's global routings of their changed nets | `probe-14`, `rpc-44`, `rpc-52`, `rpc-53` |
-| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-53`): 0 router violations, DRC and LVS clean | `signoff-probe-14`, `signoff-rpc-13` |
-| insertion delay | at most 5.5 ns | missed: flat at ss 7.326 ns at most, 4.115 ns least, 4.833 ns mean | `make insertion-delay` on `rpc-53` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.44% (VDD) and 0.42% (VSS), with each partition at its own run's power (top total 241.83 mW) | `signoff-probe-14`, `signoff-rpc-13` |
+| top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-15` |
+| scan chain length | at most 1,400 flops | 4 top chains of 1,118 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,795 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-55` |
+| global routing | no overflow | partition: 0; top (`rpc-55`): 1 at the global routing stage (`rpc-44`), 0 in the routed repair's and ECO's global routings of their changed nets; the closing ECO's routing of its changed nets with the macros as blocks left 1 to 2 on met2 to met4 by bank 5 (pass 1, `rpc-54`), and its one net routed far round was routed again with the macros open | `probe-14`, `rpc-44`, `rpc-52`, `rpc-54`, `rpc-55` |
+| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-55`): 0 router violations, DRC and LVS clean | `signoff-probe-14`, `signoff-rpc-15` |
+| insertion delay | at most 5.5 ns | missed: flat at ss 7.326 ns at most, 4.115 ns least, 4.832 ns mean | `make insertion-delay` on `rpc-55` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.44% (VDD) and 0.41% (VSS), with each partition at its own run's power (top total 241.70 mW) | `signoff-probe-14`, `signoff-rpc-15` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 17 of 20, partition 28 of 30 and 18 of 20; the 8 survivors change nothing at the ports, see [Surviving mutants](doc/surviving_mutants.rst) | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
-| utilization | as the floorplan plans it | partition 60.8%, top 48.5%; the top's check fails on 1 cell of other logic in bank 1's fence | `make floorplan-final` on `probe-14` and `rpc-53` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF FAIL (25 passed; slack and crossings failed; antenna, clocks and electrical open) | `signoff-probe-14`, `signoff-rpc-13`; see Status |
+| utilization | as the floorplan plans it | partition 60.8%, top 48.5%; the top's check fails on 1 cell of other logic in bank 1's fence | `make floorplan-final` on `probe-14` and `rpc-55` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (27 passed, none failed; antenna, clocks and electrical open) | `signoff-probe-14`, `signoff-rpc-15`; see Status |
 
 Layout records are in [runs](runs/README.rst). `probe-14` is `make
 signoff-probe NUM_CORES=8` in an empty build folder, with its sign-off run
@@ -67,44 +65,48 @@ Closed at this commit:
 - The top's RTL faults F1 to F3 of the [design review](doc/design_review.rst),
   each with bench tests that failed before the fix; the top's bench,
   coverage and mutant checks pass (`make bench-rpc` at `a67a384`, and in
-  `signoff-rpc-13`).
+  `signoff-rpc-15`).
 - The top of this RTL is laid out to GDS: `rpc-52` (`make signoff-rpc
   NUM_CORES=12` at `9f6b3aa`) took `rpc-49`'s database through the routed
-  repair's round and the five-pass routed ECO with its antenna passes, and
+  repair's round and the five-pass routed ECO with its antenna passes;
   `rpc-53` routed again the one net that the router had left in fault
-  (`flow/dalyra_rpc/route_fix.tcl`, `make rpc-route NUM_CORES=4` at
-  `7735a1a`). Its sign-off, `signoff-rpc-13` (`make signoff-rpc
-  NUM_CORES=12` at `76e3810`,
-  [runs/rpc-53_signoff.txt](runs/rpc-53_signoff.txt)), passes routing,
-  LVS, DRC, levels, power and IR drop (241.83 mW; 0.44% on VDD and 0.42% on
-  VSS against the top's 2% share), equivalence, gate-level simulation,
-  sdc, constrained and exceptions: 25 checks.
+  (`flow/dalyra_rpc/route_fix.tcl`); `rpc-54` and `rpc-55` added the
+  closing ECO (`flow/dalyra_rpc/route_close_hold.tcl`, `route_close.tcl`,
+  `route_close_antennas.tcl`; `make rpc-route`, then `make signoff-rpc
+  NUM_CORES=12`, at `c59d550`). It repairs hold with the shift mode's SDC,
+  takes out the routed ECO's repeater runs that went far round bank 5
+  (28 buffers on 5 runs), sizes, repairs hold in func and routes its
+  changed nets again.
+- Timing of the top: `signoff-rpc-15`
+  ([runs/rpc-55_signoff.txt](runs/rpc-55_signoff.txt)) passes slack in
+  every mode and corner (setup +0.087 ns at ss, hold +0.033 ns in shift at
+  ff), and `make flat-timing` on `rpc-55` passes with the partitions'
+  netlists flat (FLAT TIMING PASS: setup +0.087 ns at ss, hold +0.026 ns in
+  shift at ff).
+- `signoff-rpc-15` also passes routing, LVS, DRC, levels, crossings,
+  power and IR drop (241.70 mW; 0.44% on VDD and 0.41% on VSS against the
+  top's 2% share), equivalence, gate-level simulation, sdc, constrained,
+  exceptions, bench, coverage and mutants: 27 checks, none failed.
 
 Open:
 
-- `signoff-rpc-13` ends in SIGNOFF FAIL. It fails:
-  - slack: setup at ss -2.138 ns on 7 endpoints, read data from bank 5 to
-    strip 0, whose net crosses bank 5's column twice between two repeaters
-    of the routed ECO (130 um west of the register, then 710 um east); hold
-    -0.061 ns in func at tt from `scan_in[0]` to the first register of its
-    chain; hold in shift -0.294 ns at ss on 7 AXI write data inputs, whose
-    capture registers take the AXI clock 1.66 ns after the mean arrival
-    that the input delays refer to;
-  - crossings: its entry for the reset pins in shift matched nothing once
-    the shift SDC held them high. Commit `8e564af` takes it out, and
-    crossings passes on its own (`--only crossings`); the full sign-off has
-    not run since.
-- Open and listed in [signoff/pending](signoff/pending) with their figures:
-  antenna (1 net), clocks (port skew 0.737 ns at ss, clock slew 249.4 ps
-  at tt on 19 pins) and electrical (4,399 slew and 282 capacitance pins at
-  ss).
-- The project's own checks on `rpc-53`'s final database: flat timing
-  fails as sign-off does (setup -2.138 ns at ss; hold -0.050 ns in func
-  at ff, -0.313 ns in shift at ss); insertion delay 7.326 ns at ss against
-  5.5 (`rpc-43`, earlier RTL: 6.392), where the routed ECO's clock buffers
-  add stages and antenna diodes stack on trunk nets; the floorplan check
-  fails on 1 cell of other logic in bank 1's fence. The chain flush
-  passes.
+- `signoff-rpc-15` ends in SIGNOFF OPEN (not signed off): antenna, clocks and
+  electrical are open, each listed in [signoff/pending](signoff/pending)
+  with its figures:
+  - antenna: 3 nets into partition pins on met4 (`signoff-rpc-13`: 1);
+    the router's repair adds no diode to a net that has one;
+  - clocks: port skew 0.737 ns at ss against 0.5 (3 of 100 port
+    registers), clock slew 249.4 ps at tt against 150 on 19 pins behind
+    the routed ECO's clock buffers;
+  - electrical: 4,433 slew and 281 capacitance pins at ss. 256 of the
+    capacitance pins are SRAM data outputs, whose view allows 27.56 fF,
+    with 30 to 490 fF of wire and diodes to their first repeater; the worst
+    slew is on a hold cell's net run 449 fF long to a register 64 um away.
+- The project's own checks on `rpc-55`'s final database: insertion delay
+  7.326 ns at ss against 5.5 (`rpc-43`, earlier RTL: 6.392), where the
+  routed ECO's clock buffers add stages and antenna diodes stack on trunk
+  nets; the floorplan check fails on 1 cell of other logic in bank 1's
+  fence. Flat timing and the chain flush pass.
 - The integration notes' figures for the top's clocks and partition edges
   are `rpc-41`'s, on the earlier RTL; their power and IR tables are
   `rpc-45`'s.
@@ -113,7 +115,7 @@ Open:
   which a new machine does not have: `make signoff-rpc` takes the flow up
   from the last database saved there, and without them starts from
   synthesis. The record is in [runs/rpc_closure.rst](runs/rpc_closure.rst),
-  sections "rpc-49" and "rpc-50 to rpc-52".
+  sections "rpc-49", "rpc-50 to rpc-52" and "rpc-54 and rpc-55".
 
 Known weaknesses:
 
@@ -143,12 +145,25 @@ Known weaknesses:
   routed repair and ECO take the guides off and buffer on Steiner trees
   (`flow/common/route_guides.tcl`). Their buffers are placed for straight
   wires, and legalization out of the bank fences can set them far from
-  their nets: `signoff-rpc-13`'s worst setup path is one such. Asking the
-  router for its routes before the guides come off keeps its database
-  callback from a segmentation fault (`rpc-51`); why was not traced.
-- The routed repair and ECO repair hold on the flow's SDC (func with the
-  scan controls free), which does not see the shift mode's AXI input hold
-  paths that `signoff-rpc-13` fails.
+  their nets: `signoff-rpc-13`'s worst setup paths were such runs, which
+  the closing ECO takes out again. Asking the router for its routes before
+  the guides come off keeps its database callback from a segmentation
+  fault (`rpc-51`); why was not traced.
+- The routed ECO (`flow/dalyra_rpc/route_eco.tcl`) reads the extracted
+  SPEF after the placement estimate, which leaves every net that the SPEF
+  does not hold (the nets that it changes) with no wire load at all; its
+  repairs judged those nets so. The closing ECO gives them a lumped wire
+  load; the routed ECO is unchanged, since a change to it makes its five
+  passes again.
+- The global router, with the macros as blocks and short of room in the
+  channels round the SRAMs, can route a changed net far round (a 134 um
+  net over 530 um in `rpc-54`, 496 fF); the closing ECO routes such nets
+  again with the macros open, and a third or later pass is not tried.
+- Only the closing ECO repairs hold on the shift mode's SDC; the routed
+  repair and ECO repair on the flow's SDC (func with the scan controls
+  free), which times the AXI inputs on `axi_clk`. Its shift hold repair
+  stopped at +0.028 ns on its own timing, short of its 0.1 ns margin
+  (RSZ-0064); sign-off measures +0.026 ns in shift at ff.
 - The rays test's bound on the read port's round robin (48 cycles) is
   reasoned, not proved, and a milder unfairness would pass it.
 - The partition's GDS merge writes new bytes at every run of the flow's
