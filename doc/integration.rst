@@ -9,24 +9,23 @@ processor, one per line-scan camera. Ports, registers and the response to every
 AXI access are in the interface note, and the design and its derivations are in
 the specification.
 
-The partition is signed off, with SIGNOFF PASS from ``signoff-probe-10`` on
-layout ``probe-12``, whose figures equal those of ``probe-11``. The top is not
-signed off. Its latest sign-off run, ``signoff-rpc-11``, judged layout
-``rpc-41`` (``rpc-38``'s routed repair followed by the routed ECO in three
-passes) and ends SIGNOFF OPEN with 27 checks passed, slack, routing, DRC
-and LVS among them, and the antenna, clock and electrical checks open, so
-every top-level figure below describes an unfinished layout. Each figure
+The partition is signed off, with SIGNOFF PASS from ``signoff-probe-14`` on
+layout ``probe-14``. The top is not signed off. Its latest sign-off run,
+``signoff-rpc-15``, judged layout ``rpc-55`` (the routed repair, the
+five-pass routed ECO, the fix of the router's faults and the closing ECO)
+and ends SIGNOFF OPEN with 27 checks passed and none failed, slack, routing,
+DRC and LVS among them, and the antenna, clock and electrical checks open,
+so every top-level figure below describes an unfinished layout. Each figure
 stands in a table next to the run that gave it.
 
-What ``rpc-41`` gives integration: setup met at ss (+0.210 ns, bank 5's
-read data ``port0_rdata[10]``) and hold met in every mode at every corner
-(+0.052 ns at least, ``shift`` at ff, with delay cells on the AXI inputs);
-flat timing passes in every mode, setup +0.210 ns at ss (recovery +0.219 ns,
-``shift`` +0.302 ns) and hold +0.338 ns at ss and +0.080 ns at ff; a latest
-clock sink at 6.295 ns at ss; 2 antenna nets; and 2,895 slew and 73
-capacitance pins over their limits at ss. The MBIST run with its injected
-faults passes on the final netlist of ``rpc-41`` in ``signoff-rpc-11``, as in
-the test section below.
+What ``rpc-55`` gives integration: setup met at ss (+0.087 ns) and hold
+met in every mode at every corner (+0.033 ns at least, ``shift`` at ff,
+with delay cells on the AXI inputs); flat timing passes in every mode,
+setup +0.087 ns at ss (recovery +0.817 ns) and hold +0.096 ns in ``func``
+at ff and +0.026 ns in ``shift`` at ff; a latest clock sink at 7.326 ns at
+ss; 3 antenna nets; and 4,433 slew and 281 capacitance pins over their
+limits at ss. The MBIST run with its injected faults passes on the final
+netlist of ``rpc-55`` in ``signoff-rpc-15``, as in the test section below.
 
 Clocks
 ------
@@ -39,9 +38,9 @@ clock pin to any sink is 5.5 ns at ss. The SDCs of both levels take that pin as
 an ideal source with no source latency, so every latency below counts from it.
 
 Insertion delay of ``core_clk`` in ``func`` mode, with the 5% late derate. The
-top's figures come from ``make insertion-delay`` on ``rpc-41``'s final
-database, with ``probe-12``, and from ``make partition-edges`` on
-``signoff-rpc-11``'s database and extraction (the partitions' pins); they are
+top's figures come from ``make insertion-delay`` on ``rpc-55``'s final
+database, with ``probe-14``, and from ``make partition-edges`` on
+``signoff-rpc-15``'s database and extraction (the partitions' pins); they are
 not signed off.
 
 .. list-table::
@@ -58,47 +57,47 @@ not signed off.
      -
      - reference
    * - ``core_clk`` pin of each ``dalyra_probe``, latest
-     - 2.306 to 2.415 ns (``u_probe_0`` to ``u_probe_2``)
-     - 0.884 to 0.924 ns
+     - 2.274 to 2.403 ns (``u_probe_3`` to ``u_probe_2``)
+     - 0.868 to 0.908 ns
      -
-     - ``rpc-41``
+     - ``rpc-55``
    * - partition's own tree, mean from its pin
-     - 2.657 ns
-     - 0.965 ns
+     - 2.654 ns
+     - 0.964 ns
      - 2.6 ns, planned
-     - ``signoff-probe-10``
+     - ``signoff-probe-14``
    * - all sinks, latest
-     - 6.295 ns
-     - 2.318 ns
+     - 7.326 ns
+     - 2.548 ns
      - 5.5 ns
-     - ``rpc-41``
+     - ``rpc-55``
    * - all sinks, earliest
-     - 3.922 ns
-     - 1.483 ns
+     - 4.115 ns
+     - 1.531 ns
      -
-     - ``rpc-41``
+     - ``rpc-55``
    * - all sinks, mean
-     - 4.872 ns
+     - 4.832 ns
+     - 1.795 ns
+     -
+     - ``rpc-55``
+   * - top registers, mean
+     - 4.854 ns
+     - 1.803 ns
+     -
+     - ``rpc-55``
+   * - partition registers, mean
+     - 4.827 ns
+     - 1.793 ns
+     -
+     - ``rpc-55``
+   * - SRAM clock pins, mean
+     - 4.968 ns
      - 1.806 ns
      -
-     - ``rpc-41``
-   * - top registers, mean
-     - 4.772 ns
-     - 1.775 ns
-     -
-     - ``rpc-41``
-   * - partition registers, mean
-     - 4.898 ns
-     - 1.814 ns
-     -
-     - ``rpc-41``
-   * - SRAM clock pins, mean
-     - 4.704 ns
-     - 1.718 ns
-     -
-     - ``rpc-41``
+     - ``rpc-55``
 
-The top's clock check in ``signoff-rpc-11`` is open on these figures:
+The top's clock check in ``signoff-rpc-15`` is open on these figures:
 
 .. list-table::
    :header-rows: 1
@@ -107,16 +106,16 @@ The top's clock check in ``signoff-rpc-11`` is open on these figures:
      - value
      - limit
    * - spread of the port registers about the mean at ss
-     - 1.089 ns (``u_writer.beat_data[15]`` at 5.627 ns, mean 4.538 ns)
+     - 0.737 ns (``u_writer.guard_dealt_line[0]`` at 5.350 ns, mean 4.613 ns)
      - 0.5 ns
    * - the same at tt
-     - 0.654 ns
+     - 0.436 ns
      - 0.5 ns
    * - clock slew at tt
-     - 276.0 ps (``u_strip_2/dealt_store[6][1]``, 30 of 4,474 pins over)
+     - 249.4 ps (``u_bank_4/read0_sampled``, 19 of 4,475 pins over)
      - 150 ps
    * - spread of the AXI port registers at ss
-     - 0.249 ns
+     - 0.374 ns
      - 0.72 ns
 
 ``axi_clk`` is made inside from ``core_clk`` by a ``sky130_fd_sc_hd__sdlclkp_4``
@@ -246,19 +245,17 @@ the sum of the two is within it.
    * - ``dalyra_probe``
      - 0.0108% on VDD, 0.0096% on VSS
      - 1.0%
-     - ``signoff-probe-10``
+     - ``signoff-probe-14``
    * - ``dalyra_rpc``, an estimate
-     - 0.434% on VDD, 0.413% on VSS
+     - 0.44% on VDD, 0.41% on VSS
      - 2.0%
-     - ``rpc-45`` (this RTL), routed, before its routed repair; ``signoff
-       run --only power,ir`` with each partition at its own run's power; not
-       signed off, fed at 460 points of each net
+     - ``signoff-rpc-15`` on ``rpc-55``, with each partition at its own run's
+       power; not signed off, fed at 460 points of each net
 
 Power on the bench's workload (``test=workload``) in ``func`` mode at 12.0 ns,
 at tt. The activity comes from a run without cell delays, so glitch power is
-left out. The top's figures are of ``rpc-45``, the routed top of this RTL
-before its routed repair, from ``signoff run --only power,ir``; the routed
-repair and the ECO add a few hundred cells.
+left out. The top's figures are of ``rpc-55`` in ``signoff-rpc-15``; the
+split by instance is summed from its instance table.
 
 .. list-table::
    :header-rows: 1
@@ -270,20 +267,20 @@ repair and the ECO add a few hundred cells.
      - 23.37 mW
      - ``signoff-probe-14``
    * - ``dalyra_rpc``, as the sign-off run totals it, an estimate
-     - 240.40 mW
-     - ``rpc-45``, not signed off
+     - 241.70 mW
+     - ``signoff-rpc-15``, not signed off
    * - of which the four partitions, at their own run's figure
      - 93.48 mW
-     - ``rpc-45``, not signed off
+     - ``signoff-rpc-15``, not signed off
    * - of which standard cells, by its instance table
-     - 60.77 mW
-     - ``rpc-45``, not signed off
+     - 62.05 mW
+     - ``signoff-rpc-15``, not signed off
    * - of which the eight banks, by its instance table
-     - 38.16 mW
-     - ``rpc-45``, not signed off
+     - 38.18 mW
+     - ``signoff-rpc-15``, not signed off
    * - of which the eight banks, by ``power.macro_mw``
      - 48.00 mW
-     - ``rpc-45``, not signed off
+     - ``signoff-rpc-15``, not signed off
 
 The instance table gives no power to the four partition instances; the run
 counts each with its own sign-off run's figure, which it reads from the
@@ -307,13 +304,13 @@ instance. The tester's channel depth limits a chain to 1,400 flops.
      - flops a chain
    * - four in the top's own logic
      - 3 to 0
-     - 1,117 to 1,119
+     - 1,118 to 1,119
    * - four in each ``u_probe_p``
      - 4p + 7 to 4p + 4
      - 1,081 to 1,083, 4,330 a partition
 
-The 20 chains hold 21,794 flops. The chain flush (``make scan-shift-rpc``)
-passes on the final netlists of ``rpc-41`` and ``probe-12`` in 1,756
+The 20 chains hold 21,795 flops. The chain flush (``make scan-shift-rpc``)
+passes on the final netlists of ``rpc-55`` and ``probe-14`` in 1,756
 shift cycles. A test runs as follows:
 
 #. Hold ``core_rst_n`` and ``axi_rst_n`` high and ``scan_mode`` at 1 for the
@@ -328,19 +325,19 @@ shift cycles. A test runs as follows:
 
 Note that no timing mode covers capture, since ``shift`` holds ``scan_en`` at 1
 and ``func`` holds ``scan_mode`` at 0. No ATPG patterns exist yet, so the test
-coverage is not measured. Flat timing of ``rpc-41`` in ``shift`` gives
-setup +0.302 ns at ss and +7.745 ns at ff, and hold +0.338 ns at ss and
-+0.080 ns at ff, none of it signed off.
+coverage is not measured. Flat timing of ``rpc-55`` in ``shift`` gives
+setup +19.437 ns at ss and +20.856 ns at ff, and hold +0.256 ns at ss and
++0.026 ns at ff, none of it signed off.
 
 MBIST is started over AXI. Write 0x1 to ``MBIST_CTRL`` and poll
 ``MBIST_STATUS`` until ``running`` is 0. Bank b passed when ``done`` is 1 and
 bit 8 + b (``fail[b]``) is 0. The interface note gives the pass edge by edge
 under MBIST. The bench's figure ``mbist_cycles``, which counts from the start
 to the first poll that sees ``running`` at 0, is 5,136 cycles in
-``signoff-probe-10`` and ``signoff-rpc-11``, against the specification's 6,000.
-In ``signoff-rpc-11`` the bench's MBIST run, with a stuck-at fault in bank 3
+``signoff-probe-14`` and ``signoff-rpc-15``, against the specification's 6,000.
+In ``signoff-rpc-15`` the bench's MBIST run, with a stuck-at fault in bank 3
 and a coupling fault in bank 6, passes on the RTL and on the synthesized and
-final netlists of the top (``rpc-41``). The SRAM model picks its faulty bank
+final netlists of the top (``rpc-55``). The SRAM model picks its faulty bank
 by the instance path, which must contain ``u_bank_B.u_sram``; the flow keeps
 the bank wrapper's hierarchy (``SYNTH_KEEP_MODULES``), so the final netlist
 has ``u_bank_B`` of module ``dalyra_bank`` holding ``u_sram``, and the path
@@ -348,8 +345,8 @@ survives. A netlist that flattened the wrapper would name the macro
 ``u_bank_B/u_sram`` as one escaped name, which the model would not match, and
 the MBIST run would then fail for want of the expected fail bits. MBIST
 paths are timed in the ``mbist`` mode, with the collar select held at 1,
-where flat timing of ``rpc-41`` gives setup +0.210 ns at ss, on bank 5's read
-data as in ``func``.
+where flat timing of ``rpc-55`` gives setup +0.087 ns at ss, as in
+``func``.
 
 Memories
 --------
@@ -369,15 +366,16 @@ Memories
 * ``scan_mode`` holds both chip selects high, so shifting never writes a bank.
   No cycle reads one port and writes the other at one address, which an
   assertion in the bank wrapper checks.
-* ``rpc-41`` has 73 pins over their capacitance limit at ss in
-  ``signoff-rpc-11`` (the SRAM outputs among them: ``u_bank_5/u_sram/dout0[15]``
-  at 137.7 fF against 27.56 fF at tt) and 2,895 pins over the slew limit,
-  the worst antenna diode pins on long repeater nets.
+* ``rpc-55`` has 281 pins over their capacitance limit at ss in
+  ``signoff-rpc-15``, 256 of them SRAM data outputs, whose view allows
+  27.56 fF (worst ``u_bank_5/u_sram/dout1[22]`` at 490.2 fF), and 4,433
+  pins over the slew limit, many of them antenna diode pins on long
+  repeater nets.
 * Bank 5's ``dout0`` pins are on its north edge and its capture registers
-  in the bank's side boxes, so each read runs through a chain of up to 12
-  repeaters; in ``rpc-41`` its ``port0_rdata[10]`` meets setup at ss by
-  0.210 ns, after three ECO passes of which the first two each left one
-  read data bit short.
+  in the bank's side boxes, so each read runs through a chain of
+  repeaters. In ``rpc-53`` five such runs on bank 5's read data went round
+  the SRAM (1,800 to 2,000 um of hops for 240 to 750 um) and missed setup
+  at ss by up to 2.138 ns; the closing ECO of ``rpc-55`` takes them out.
 
 Partition port budgets
 ----------------------
@@ -502,46 +500,46 @@ last layouts measured against them:
      - run
    * - clock latency that the top delivers at each partition's ``core_clk``
        pin, latest
-     - 2.306 ns (``u_probe_0``) to 2.415 ns (``u_probe_2``)
-     - 0.884 to 0.924 ns
-     - ``rpc-41``
+     - 2.274 ns (``u_probe_3``) to 2.403 ns (``u_probe_2``)
+     - 0.868 to 0.908 ns
+     - ``rpc-55``
    * - worst skew across the edge, the capture register's latency less the
        launch register's
-     - -1.011 ns on the resets, -1.308 ns on the data ports
-     - -0.347 ns on the resets, -0.443 ns on the data ports
-     - ``rpc-41``
+     - -0.761 ns on the resets, -0.820 ns on the data ports
+     - -0.281 ns on the resets, -0.266 ns on the data ports
+     - ``rpc-55``
    * - partition side, worst setup slack over all its paths, port paths
        included
-     - +2.626 ns
+     - +2.618 ns
      - not recorded
-     - ``signoff-probe-10``
+     - ``signoff-probe-14``
    * - partition side, worst hold slack over all its paths
      - not recorded
-     - +0.100 ns
-     - ``signoff-probe-10``
+     - +0.101 ns
+     - ``signoff-probe-14``
    * - spread of the partition's port registers about its mean
      - 0.282 ns
      - 0.110 ns
-     - ``signoff-probe-10``
+     - ``signoff-probe-14`` at ss, ``signoff-probe-10`` at ff
    * - top side, worst slack by port group
      - table below
      - table below
-     - ``rpc-41``, not signed off
+     - ``rpc-55``, not signed off
    * - whole path across the edge, flat, worst setup slack over the modes
-     - +0.219 ns
-     - +5.448 ns
-     - ``rpc-41``, not signed off
+     - +0.817 ns
+     - +5.439 ns
+     - ``rpc-55``, not signed off
    * - whole path across the edge, flat, worst hold slack over the modes
-     - +0.770 ns
-     - +0.142 ns
-     - ``rpc-41``, not signed off
+     - +0.854 ns
+     - +0.198 ns
+     - ``rpc-55``, not signed off
 
 The top side of each port group in ``func`` mode, from ``make
-partition-edges`` on ``signoff-rpc-11``'s database and extraction
-(``runs/rpc-41_partition_edges.txt``): the worst slack of the paths that end
+partition-edges`` on ``signoff-rpc-15``'s database and extraction
+(``runs/rpc-55_partition_edges.txt``): the worst slack of the paths that end
 at a partition input pin or start at a partition output pin, all four
 partitions together, against the budgets that the partition's timing views
-carry. The reset has the least to spare, 0.317 ns at ss.
+carry. The reset has the least to spare, 1.024 ns at ss.
 
 .. list-table::
    :header-rows: 1
@@ -554,76 +552,76 @@ carry. The reset has the least to spare, 0.317 ns at ss.
      - hold, ff
    * - lane requests
      - out
-     - +6.105 ns
-     - +0.558 ns
-     - +9.927 ns
-     - +0.101 ns
+     - +5.665 ns
+     - +0.715 ns
+     - +9.790 ns
+     - +0.165 ns
    * - lane request ready
      - in
-     - +7.243 ns
-     - +1.754 ns
-     - +10.218 ns
-     - +0.545 ns
+     - +7.669 ns
+     - +1.925 ns
+     - +10.356 ns
+     - +0.607 ns
    * - lane returns
      - in
-     - +5.161 ns
-     - +1.094 ns
-     - +9.560 ns
-     - +0.274 ns
+     - +6.061 ns
+     - +1.386 ns
+     - +9.773 ns
+     - +0.385 ns
    * - edges
      - in
-     - +7.704 ns
-     - +1.617 ns
-     - +10.403 ns
-     - +0.427 ns
+     - +7.702 ns
+     - +1.632 ns
+     - +10.410 ns
+     - +0.457 ns
    * - edge ready
      - out
-     - +6.931 ns
-     - +2.085 ns
-     - +10.107 ns
-     - +0.582 ns
+     - +6.922 ns
+     - +2.412 ns
+     - +10.120 ns
+     - +0.698 ns
    * - reports
      - out
-     - +7.145 ns
-     - +1.018 ns
-     - +10.275 ns
-     - +0.267 ns
+     - +7.229 ns
+     - +0.968 ns
+     - +10.315 ns
+     - +0.256 ns
    * - report ready
      - in
-     - +8.547 ns
-     - +1.711 ns
-     - +10.693 ns
-     - +0.508 ns
+     - +8.491 ns
+     - +1.720 ns
+     - +10.659 ns
+     - +0.531 ns
    * - rule writes
      - in
-     - +8.369 ns
-     - +1.768 ns
-     - +10.644 ns
-     - +0.523 ns
+     - +8.220 ns
+     - +1.810 ns
+     - +10.582 ns
+     - +0.557 ns
    * - status
      - out
-     - +7.101 ns
-     - +1.382 ns
-     - +10.222 ns
-     - +0.416 ns
+     - +7.157 ns
+     - +1.240 ns
+     - +10.259 ns
+     - +0.359 ns
    * - reset
      - in
-     - +0.317 ns
-     - +3.958 ns
-     - +7.557 ns
-     - +1.380 ns
+     - +1.024 ns
+     - +5.305 ns
+     - +7.732 ns
+     - +1.883 ns
    * - scan data
      - in
-     - +2.890 ns
-     - +1.220 ns
-     - +5.514 ns
-     - +0.366 ns
+     - +2.805 ns
+     - +1.367 ns
+     - +5.486 ns
+     - +0.417 ns
    * - scan data
      - out
-     - +2.746 ns
-     - +1.817 ns
-     - +5.479 ns
-     - +0.571 ns
+     - +2.877 ns
+     - +1.758 ns
+     - +5.513 ns
+     - +0.545 ns
 
 Hand-off views
 --------------
@@ -734,9 +732,9 @@ Points to note when using the views:
   alone, sta warns about the copies and derates the kit's view.
 * The LEFs carry no antenna values. The top's flow adds a gate area of
   0.06 um2 to every input pin of its own copy of the partition's.
-* ``rpc-29``, and with it ``rpc-38`` and ``rpc-41``, was laid out with the
-  views of ``probe-12``, and the macros check of ``signoff-rpc-11`` finds
-  the partition's LEF equal to them.
+* ``rpc-44``, and with it ``rpc-55``, was laid out with the views of
+  ``probe-14``, and the macros check of ``signoff-rpc-15`` finds the
+  partition's LEF equal to them.
 
 Estimates
 ---------

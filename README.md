@@ -107,9 +107,10 @@ Open:
   routed ECO's clock buffers add stages and antenna diodes stack on trunk
   nets; the floorplan check fails on 1 cell of other logic in bank 1's
   fence. Flat timing and the chain flush pass.
-- The integration notes' figures for the top's clocks and partition edges
-  are `rpc-41`'s, on the earlier RTL; their power and IR tables are
-  `rpc-45`'s.
+- The [integration notes](doc/integration.rst) give `rpc-55`'s figures
+  (`signoff-rpc-15`, `make insertion-delay`, `make partition-edges`); the
+  runs of `make handoff` that they describe are of `probe-12` and `rpc-41`,
+  on the earlier RTL, and have not been made again.
 - A clean `make signoff` at one commit, and with it release 1.0.
 - The databases are kept in the build folder, which is not committed and
   which a new machine does not have: `make signoff-rpc` takes the flow up
