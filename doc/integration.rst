@@ -169,8 +169,9 @@ registers. Inputs are driven by ``sky130_fd_sc_hd__buf_4``, and outputs carry
      -
    * - ``core_rst_n``, ``axi_rst_n``
      -
-     - all
-     - at most 12.0 ns from the pin, with no hold check
+     - ``func``, ``mbist``
+     - at most 12.0 ns from the pin, with no hold check; held at 1 by case
+       analysis in ``shift``
      -
 
 Resets

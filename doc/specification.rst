@@ -249,7 +249,8 @@ mode        clocks                         held by case analysis         timed
 ``mbist``   core_clk 12.0, axi_clk 24.0    ``scan_en`` 0, ``scan_mode``  MBIST controller through
                                            0, collar select 1            the collars, AXI status
 ``shift``   core_clk 50.0                  ``scan_en`` 1, ``scan_mode``  scan chains and ports
-                                           1
+                                           1, ``core_rst_n`` 1,
+                                           ``axi_rst_n`` 1
 ==========  =============================  ============================  ==========================
 
 Clock plan
