@@ -190,7 +190,7 @@ routed top's picture (`make rpc-picture`). The sky130A kit with its SRAM macros 
     make probe-place      # partition through detailed placement
     make probe-abstract   # partition views for the top
     make rpc-place        # top level through detailed placement
-    make rpc-route        # top through detailed routing, the routed repair and the routed ECO; resumes from the saved routed databases
+    make rpc-route        # top through detailed routing, the routed repair, the routed ECO and the closing ECO; resumes from the saved routed databases
     make cases            # regenerate tests/cases from the reference model
     make signoff          # both levels to GDS, sign-off and the project's own checks
     make flat-timing      # both levels flat in sta, every mode at ss and ff
