@@ -111,12 +111,14 @@ rpc-grt: rpc-cts
 # (flow/dalyra_rpc/route_eco_antennas.tcl) make 5_2_route_eco_antennas.odb,
 # the fix of the nets that the router's last report names
 # (flow/dalyra_rpc/route_fix.tcl) makes 5_2_route_fixed.odb, and the closing
-# ECO makes 5_2_route.odb from it, which the final stage takes: hold in the
-# shift mode (flow/dalyra_rpc/route_close_hold.tcl, 5_2_route_close_hold.odb),
-# then detoured repeater runs, sizing and hold in func, routed
-# (flow/dalyra_rpc/route_close.tcl, RPC_CLOSE_PASSES passes,
-# 5_2_route_closed<N>.odb), then antenna
-# passes (flow/dalyra_rpc/route_close_antennas.tcl).
+# ECO makes 5_2_route.odb from it, which the final stage takes: passes of
+# detoured repeater runs, slew and capacitance, sizing and hold in func,
+# routed (flow/dalyra_rpc/route_close.tcl, RPC_CLOSE_PASSES passes,
+# 5_2_route_closed<N>.odb; the first also makes the clock edits), with hold
+# in the shift mode after the first (flow/dalyra_rpc/route_close_hold.tcl,
+# 5_2_route_close_hold.odb), then antenna passes in two runs
+# (flow/dalyra_rpc/route_close_antennas.tcl, 5_2_route_close_antennas.odb
+# and 5_2_route.odb).
 RPC_ANTENNA_STEP := flow/common/route_antennas.tcl flow/common/grt_macros.tcl
 RPC_EDIT_STEP := $(RPC_ANTENNA_STEP) flow/common/route_settle.tcl flow/common/route_edits.tcl flow/dalyra_rpc/clock_leaves.tcl flow/dalyra_rpc/axi_input_delay.tcl \
   flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/fence_strays.tcl flow/common/tie_padding.tcl
@@ -126,13 +128,14 @@ RPC_ECO_HOOKS := $(RPC_REPAIR_HOOKS) flow/dalyra_rpc/route_eco.tcl flow/dalyra_r
   flow/dalyra_rpc/route_eco_edits.tcl flow/dalyra_rpc/clock_eco.tcl
 RPC_ECO_ANTENNA_HOOKS := $(RPC_ECO_HOOKS) flow/dalyra_rpc/route_eco_antennas.tcl
 RPC_FIX_HOOKS := $(RPC_ECO_ANTENNA_HOOKS) flow/dalyra_rpc/route_fix.tcl
-RPC_CLOSE_HOLD_HOOKS := $(RPC_FIX_HOOKS) flow/dalyra_rpc/route_close_hold.tcl flow/dalyra_rpc/route_close_lib.tcl \
+RPC_CLOSE_HOOKS := $(RPC_FIX_HOOKS) flow/dalyra_rpc/route_close.tcl flow/dalyra_rpc/route_close_lib.tcl \
   flow/sdc/dalyra_rpc_shift.sdc flow/sdc/dalyra_rpc_flow.sdc
-RPC_CLOSE_HOOKS := $(RPC_CLOSE_HOLD_HOOKS) flow/dalyra_rpc/route_close.tcl
-RPC_ROUTE_HOOKS := $(RPC_CLOSE_HOOKS) flow/dalyra_rpc/route_close_antennas.tcl
-# Passes of the closing ECO's second step (flow/dalyra_rpc/route_close.tcl),
-# each on the routed and extracted result of the one before.
-RPC_CLOSE_PASSES := 2
+RPC_CLOSE_HOLD_HOOKS := $(RPC_CLOSE_HOOKS) flow/dalyra_rpc/route_close_hold.tcl
+RPC_ROUTE_HOOKS := $(RPC_CLOSE_HOLD_HOOKS) flow/dalyra_rpc/route_close_antennas.tcl
+# Passes of the closing ECO (flow/dalyra_rpc/route_close.tcl), each on the
+# routed and extracted result of the one before; the shift mode's hold
+# repair comes between the first and the second.
+RPC_CLOSE_PASSES := 3
 RPC_RESULTS := $(RPC_BUILD)/results
 # Each ECO pass repairs on its input's extraction, and each routing of its
 # edits moves bank 5's read paths by about 0.2 ns: setup at ss went from
@@ -162,6 +165,7 @@ RPC_ECO_STEPS := $(foreach pass,$(shell seq 1 $$(($(RPC_ECO_PASSES) - 1))),$(RPC
   $(RPC_RESULTS)/5_2_route_eco$(RPC_ECO_EDIT_PASS)_edited.odb
 define rpc_route_record
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
+	@$(call stage_record,$(RPC_RESULTS)/5_2_route_close_antennas.odb,$(RPC_ROUTE_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_close_hold.odb,$(RPC_CLOSE_HOLD_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_fixed.odb,$(RPC_FIX_HOOKS))
 	@$(call stage_record,$(RPC_RESULTS)/5_2_route_eco_antennas.odb,$(RPC_ECO_ANTENNA_HOOKS))
@@ -172,8 +176,10 @@ define rpc_route_record
 endef
 rpc-route: rpc-grt
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route.odb,$(RPC_ROUTE_HOOKS))
-	@$(foreach pass,$(shell seq 1 $(RPC_CLOSE_PASSES)),$(call stage_restart,$(RPC_RESULTS)/5_2_route_closed$(pass).odb,$(RPC_CLOSE_HOOKS));)
+	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_close_antennas.odb,$(RPC_ROUTE_HOOKS))
+	@$(foreach pass,$(shell seq 2 $(RPC_CLOSE_PASSES)),$(call stage_restart,$(RPC_RESULTS)/5_2_route_closed$(pass).odb,$(RPC_CLOSE_HOLD_HOOKS));)
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_close_hold.odb,$(RPC_CLOSE_HOLD_HOOKS))
+	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_closed1.odb,$(RPC_CLOSE_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_fixed.odb,$(RPC_FIX_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_eco_antennas.odb,$(RPC_ECO_ANTENNA_HOOKS))
 	@$(call stage_restart,$(RPC_RESULTS)/5_2_route_eco.odb,$(RPC_ECO_HOOKS))
@@ -222,27 +228,35 @@ rpc-route: rpc-grt
 	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_eco_antennas.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_antennas || exit 1; \
 	fi
 	if [ ! -f $(RPC_RESULTS)/5_2_route_fixed.odb ] || [ $(RPC_RESULTS)/5_2_route_eco_antennas.odb -nt $(RPC_RESULTS)/5_2_route_fixed.odb ]; then \
-	  rm -f $(RPC_RESULTS)/5_2_route.odb $(RPC_RESULTS)/5_2_route_close_hold.odb; \
+	  rm -f $(RPC_RESULTS)/5_2_route.odb $(RPC_RESULTS)/5_2_route_closed1.odb; \
 	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_fix.tcl) RUN_LOG_NAME_STEM=5_2_route_fix || exit 1; \
 	fi
-	if [ ! -f $(RPC_RESULTS)/5_2_route_close_hold.odb ] || [ $(RPC_RESULTS)/5_2_route_fixed.odb -nt $(RPC_RESULTS)/5_2_route_close_hold.odb ]; then \
-	  rm -f $(RPC_RESULTS)/5_2_route.odb; \
-	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_close_hold || exit 1; \
-	fi
-	in=5_2_route_close_hold.odb; \
+	in=5_2_route_fixed.odb; \
 	for pass in $$(seq 1 $(RPC_CLOSE_PASSES)); do \
 	  out=5_2_route_closed$$pass.odb; \
 	  if [ ! -f $(RPC_RESULTS)/$$out ] || [ $(RPC_RESULTS)/$$in -nt $(RPC_RESULTS)/$$out ]; then \
 	    rm -f $(RPC_RESULTS)/5_2_route.odb; \
 	    $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close.tcl) RUN_LOG_NAME_STEM=5_2_route_close$$pass \
-	      CLOSE_IN=$$in CLOSE_OUT=$$out || exit 1; \
-	    $(call stage_sums,,$(RPC_CLOSE_HOOKS)) > $(RPC_RESULTS)/$$out.hooks; \
+	      CLOSE_IN=$$in CLOSE_OUT=$$out CLOSE_CLOCK_EDITS=$$([ $$pass = 1 ] && echo 1 || echo 0) || exit 1; \
+	    $(call stage_sums,,$$([ $$pass = 1 ] && echo '$(RPC_CLOSE_HOOKS)' || echo '$(RPC_CLOSE_HOLD_HOOKS)')) > $(RPC_RESULTS)/$$out.hooks; \
 	  fi; \
 	  in=$$out; \
+	  if [ $$pass = 1 ]; then \
+	    if [ ! -f $(RPC_RESULTS)/5_2_route_close_hold.odb ] || [ $(RPC_RESULTS)/$$out -nt $(RPC_RESULTS)/5_2_route_close_hold.odb ]; then \
+	      $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_close_hold \
+	        CLOSE_IN=$$out || exit 1; \
+	      $(call stage_sums,,$(RPC_CLOSE_HOLD_HOOKS)) > $(RPC_RESULTS)/5_2_route_close_hold.odb.hooks; \
+	    fi; \
+	    in=5_2_route_close_hold.odb; \
+	  fi; \
 	done
-	if [ ! -f $(RPC_RESULTS)/5_2_route.odb ] || [ $(RPC_RESULTS)/5_2_route_closed$(RPC_CLOSE_PASSES).odb -nt $(RPC_RESULTS)/5_2_route.odb ]; then \
+	if [ ! -f $(RPC_RESULTS)/5_2_route_close_antennas.odb ] || [ $(RPC_RESULTS)/5_2_route_closed$(RPC_CLOSE_PASSES).odb -nt $(RPC_RESULTS)/5_2_route_close_antennas.odb ]; then \
 	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close_antennas.tcl) RUN_LOG_NAME_STEM=5_2_route_close_antennas \
-	    CLOSE_IN=5_2_route_closed$(RPC_CLOSE_PASSES).odb || exit 1; \
+	    CLOSE_IN=5_2_route_closed$(RPC_CLOSE_PASSES).odb CLOSE_OUT=5_2_route_close_antennas.odb CLOSE_ANTENNA_STRIP=1 || exit 1; \
+	fi
+	if [ ! -f $(RPC_RESULTS)/5_2_route.odb ] || [ $(RPC_RESULTS)/5_2_route_close_antennas.odb -nt $(RPC_RESULTS)/5_2_route.odb ]; then \
+	  $(RPC_ORFS) run RUN_SCRIPT=$(abspath flow/dalyra_rpc/route_close_antennas.tcl) RUN_LOG_NAME_STEM=5_2_route_close_antennas2 \
+	    CLOSE_IN=5_2_route_close_antennas.odb CLOSE_OUT=5_2_route.odb CLOSE_ANTENNA_STRIP=0 || exit 1; \
 	fi
 	$(rpc_route_record)
 

@@ -1,8 +1,11 @@
-# CLOSING ECO, SECOND STEP: DETOURED REPEATERS, SIZING AND HOLD IN FUNC
-# In CLOSE_PASSES passes of a process each (flow/rpc.mk): a pass loads
-# CLOSE_IN (the first pass the first step's database,
-# 5_2_route_close_hold.odb of flow/dalyra_rpc/route_close_hold.tcl) and
-# writes CLOSE_OUT; the last pass's database goes to the antenna passes
+# CLOSING ECO: PASSES OF DETOURED REPEATERS, CLOCKS, SLEW, SIZING AND HOLD
+# In RPC_CLOSE_PASSES passes of a process each (flow/rpc.mk): a pass loads
+# CLOSE_IN and writes CLOSE_OUT. The first pass loads the fix of the
+# router's faults (5_2_route_fixed.odb) and also makes the clock edits
+# (CLOSE_CLOCK_EDITS); the shift mode's hold repair
+# (flow/dalyra_rpc/route_close_hold.tcl, 5_2_route_close_hold.odb) follows
+# it, and the second pass loads that step's database. The last pass's
+# database goes to the antenna passes
 # (flow/dalyra_rpc/route_close_antennas.tcl). The timing is judged on the
 # extraction of the pass's input (eco_extract, in a process of its own) for
 # every net with wires, and on a lumped wire load for each net without
@@ -26,6 +29,24 @@
 # pass's nets routed and extracted: in rpc-54 (one pass) the resized
 # wire19108's input net was routed far round (close_guide_detours) and a
 # run that the first pass had left above the margin fell to -0.919 ns.
+#
+# CLOCKS. The first pass moves the port registers that sign-off found
+# late, gives one behind a clock gate a gate copy of its own, and upsizes
+# the drivers of clock nets over the slew limit (close_clock_edits and
+# close_clock_drivers in flow/dalyra_rpc/route_close_lib.tcl).
+#
+# SLEW AND CAPACITANCE. signoff-rpc-15 (rpc-55) counted 4,433 slew and 281
+# capacitance pins over their limits at ss, on about 1,400 nets: long
+# repeater nets with antenna diodes, nets round the banks, and the SRAMs'
+# data outputs (27.56 fF allowed). The earlier repairs of the routed top
+# repaired setup and hold only. Every pass runs repair_design with a margin
+# of CLOSE_DESIGN_MARGIN percent on the extraction, the nets that it
+# changes estimated from placement. In a study on rpc-55's routed database
+# with sign-off's own extraction it took 13 s, put in 1,742 buffers and
+# resized 1,240 cells, and left 410 slew and 2 capacitance pins on those
+# estimates (141 and 0 once legalized), with setup at ss from +0.069 ns to
+# +0.173 ns. It comes before the sizing and the hold repair, which then
+# see its buffers.
 #
 # HOLD. Repaired with the flow's SDC as in the routed ECO, with axi_clk's
 # checks left to sign-off (ROUTE_REPAIR_HOLD_SKIP_CLOCKS).
@@ -54,6 +75,7 @@ set ::env(ROUTE_ECO_IN) $::env(CLOSE_IN)
 source $::env(RPC_FLOW_DIR)/route_eco_settings.tcl
 source $::env(RPC_FLOW_DIR)/route_eco_lib.tcl
 source $::env(RPC_FLOW_DIR)/route_close_lib.tcl
+source $::env(RPC_FLOW_DIR)/clock_eco.tcl
 set block [ord::get_db_block]
 
 # The extraction of the pass's input (RESULTS_DIR/eco_extract) stands for
@@ -89,6 +111,21 @@ close_add_repeaters $pairs
 close_parasitics
 eco_figures "detours taken out"
 
+# CLOCKS (the first pass)
+set clock_nets {}
+if {[info exists ::env(CLOSE_CLOCK_EDITS)] && $::env(CLOSE_CLOCK_EDITS)} {
+  set clock_nets [close_clock_edits]
+  close_clock_drivers
+  close_parasitics
+  eco_figures "clock edits made"
+}
+
+# SLEW AND CAPACITANCE
+puts "closing ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits"
+repair_design -slew_margin $::env(CLOSE_DESIGN_MARGIN) -cap_margin $::env(CLOSE_DESIGN_MARGIN)
+puts "closing ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits after repair_design"
+eco_figures "slew and capacitance repaired"
+
 # SIZING AND HOLD
 repair_timing -setup -setup_margin $::env(CLOSE_SIZE_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap
@@ -103,7 +140,11 @@ if {[info exists ::env(CLOSE_DRY_RUN)]} {
   puts "closing ECO: dry run, stopped before legalization"
   return
 }
-set changed [route_repair_settle $before]
+set changed [route_repair_settle $before [lmap name $clock_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set net
+}]]
 puts "closing ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets to route again"
 route_guides_restore $guides
 

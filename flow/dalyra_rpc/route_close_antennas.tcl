@@ -1,23 +1,57 @@
-# CLOSING ECO, THIRD STEP: ANTENNA PASSES
-# Loads the closing ECO's routed database (5_2_route_closed<N>.odb of its
-# last pass, flow/dalyra_rpc/route_close.tcl), runs the antenna passes of
-# flow/common/route_antennas.tcl (antenna check, diodes by the global
-# router's repair, detailed routing; at most 3 passes) in a process of their
-# own, as the routed ECO does (flow/dalyra_rpc/route_eco_antennas.tcl), and
-# writes 5_2_route.odb for the final stage. In the closing step's own
-# process the first pass stopped on DRT-0352 (input route guides are
-# congested) after the repair had found 12 antenna violations.
+# CLOSING ECO, LAST STEP: ANTENNA PASSES
+# Loads CLOSE_IN, runs the antenna passes of flow/common/route_antennas.tcl
+# (antenna check, diodes by the global router's repair, detailed routing;
+# at most 3 passes) in a process of its own, as the routed ECO does
+# (flow/dalyra_rpc/route_eco_antennas.tcl), and writes CLOSE_OUT. In the
+# closing passes' own process the first antenna pass stopped on DRT-0352
+# (input route guides are congested) after the repair had found 12 antenna
+# violations.
+#
+# The step runs twice (flow/rpc.mk). The router's repair adds no diode to a
+# net that has one (GRT-0243), and in rpc-55 three nets into partition pins
+# still broke the met4 side area rule after the passes, each with a diode
+# too few. With CLOSE_ANTENNA_STRIP set (the first run), the nets still
+# over a rule after the passes lose their diodes and their wires and are
+# routed again, globally with the macros as blocks and in detail; the
+# second run's passes then give them diodes afresh. The second run writes
+# 5_2_route.odb for the final stage. A global routing and the antenna
+# repair are not run in one process, for DRT-0352 again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLOSE_IN) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(RPC_COMMON_DIR)/grt_macros.tcl
 source $::env(RPC_COMMON_DIR)/route_antennas.tcl
-set ::env(ROUTE_ECO_DRC_OUT) 5_route_close_antennas_drc.rpt
+set ::env(ROUTE_ECO_DRC_OUT) [file rootname $::env(CLOSE_OUT)]_drc.rpt
 source $::env(RPC_FLOW_DIR)/route_eco_settings.tcl
+source $::env(RPC_FLOW_DIR)/route_eco_lib.tcl
+source $::env(RPC_FLOW_DIR)/route_close_lib.tcl
 
 route_repair_antennas
-check_antennas -report_file $::env(REPORTS_DIR)/5_route_close_antennas_left.log
+set report $::env(REPORTS_DIR)/[file rootname $::env(CLOSE_OUT)]_antennas_left.log
+set left [eco_antenna_nets $report]
+puts "closing ECO antenna passes: [llength $left] nets break an antenna rule: [lmap net $left { $net getName }]"
+if {[info exists ::env(CLOSE_ANTENNA_STRIP)] && $::env(CLOSE_ANTENNA_STRIP) && [llength $left] > 0} {
+  set diodes 0
+  foreach net $left {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[close_is_diode $inst]} {
+        lappend ::close_removed_diodes [$inst getName]
+        odb::dbInst_destroy $inst
+        incr diodes
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+  close_fill_diode_names
+  puts "closing ECO antenna passes: $diodes diodes taken off [llength $left] nets, which are routed again"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_close_antennas.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  route_detailed
+}
 if {![design_is_routed]} {
   error "closing ECO antenna passes: the design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(CLOSE_OUT)

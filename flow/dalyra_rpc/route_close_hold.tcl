@@ -1,24 +1,29 @@
-# CLOSING ECO, FIRST STEP: HOLD IN SHIFT
+# CLOSING ECO, SECOND STEP: HOLD IN SHIFT
 # The closing ECO (flow/rpc.mk) edits the routed top after the fix of the
-# router's faults (5_2_route_fixed.odb, flow/dalyra_rpc/route_fix.tcl). This
-# first step, in a process of its own, repairs hold with the shift mode's
-# SDC (flow/sdc/dalyra_rpc_shift.sdc): every other repair of the flow reads
-# the flow's SDC, which times the AXI inputs on axi_clk. In signoff-rpc-13
+# router's faults (5_2_route_fixed.odb, flow/dalyra_rpc/route_fix.tcl). Its
+# first pass (flow/dalyra_rpc/route_close.tcl, 5_2_route_closed1.odb) makes
+# the clock edits and the slew and capacitance repair; this step, in a
+# process of its own, then repairs hold with the shift mode's SDC
+# (flow/sdc/dalyra_rpc_shift.sdc): every other repair of the flow reads the
+# flow's SDC, which times the AXI inputs on axi_clk. In signoff-rpc-13
 # (rpc-53) seven s_axi_wdata inputs into req_wdata missed hold in shift by up
 # to 0.294 ns at ss, and scan_in[0] into u_writer.guard_dealt_line[0] by
 # 0.061 ns at tt in func. In a study on rpc-53's routed database with its
-# extraction, this SDC gave the same paths (-0.292 ns at ss).
+# extraction, this SDC gave the same paths (-0.292 ns at ss). It comes after
+# the slew repair, which speeds up paths, and before the passes that repair
+# setup and hold in func on its result.
 #
-# The database is extracted in a process of its own (flow/common/route_extract.tcl,
-# eco_extract of route_eco_lib.tcl); the SDC is read after the SPEF, since
-# its port delays are taken from the mean clock arrival, which the wires
-# change. The hold cells are legalized (ROUTE_REPAIR_LEGALIZE_TCL), the nets
-# that they touch lose their wires, and the database goes on to
-# flow/dalyra_rpc/route_close.tcl as 5_2_route_close_hold.odb, with its
-# guides, for that step's repairs and routing.
+# The database CLOSE_IN is extracted in a process of its own
+# (flow/common/route_extract.tcl, eco_extract of route_eco_lib.tcl); the SDC
+# is read after the SPEF, since its port delays are taken from the mean
+# clock arrival, which the wires change. The hold cells are legalized
+# (ROUTE_REPAIR_LEGALIZE_TCL), the nets that they touch lose their wires,
+# and the database goes on to the next pass of flow/dalyra_rpc/route_close.tcl
+# as 5_2_route_close_hold.odb, with its guides, for that pass's repairs and
+# routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set ::env(ROUTE_ECO_IN) 5_2_route_fixed.odb
+set ::env(ROUTE_ECO_IN) $::env(CLOSE_IN)
 read_db $::env(RESULTS_DIR)/$::env(ROUTE_ECO_IN)
 source $::env(LAYER_PARASITICS_FILE)
 

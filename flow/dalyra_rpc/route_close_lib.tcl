@@ -1,5 +1,6 @@
 # PROCEDURES OF THE CLOSING ECO
-# Sourced by flow/dalyra_rpc/route_close_hold.tcl and route_close.tcl.
+# Sourced by flow/dalyra_rpc/route_close_hold.tcl, route_close.tcl and
+# route_close_antennas.tcl.
 
 proc close_um {dbu value} {
   return [expr {$value / double($dbu)}]
@@ -519,4 +520,204 @@ proc close_guide_detours {names} {
     }
   }
   return $detoured
+}
+
+# CLOCK EDITS (the first pass, CLOSE_CLOCK_EDITS)
+# signoff-rpc-15 (rpc-55) found three port registers of core_clk clocked
+# more than 0.5 ns from the mean arrival at ss (4.613 ns), and 19 register
+# clock pins over 150 ps of slew at tt:
+# - u_writer.guard_dealt_line[0] (5.350 ns), the first register of a scan
+#   chain: scan_in[0] reaches its scan data pin, whose setup check the func
+#   mode keeps, so it is a port register there. The routed ECO's edit pass
+#   left the scan inputs out of its search (ROUTE_ECO_PORT_SKIP); here
+#   CLOSE_PORT_SKIP names only the resets and the scan controls. A leaf of
+#   region 2 at 4.68 ns runs 17 um from it;
+# - rule_wr_en (5.302 ns), behind clkeco_1, a clock buffer of that edit
+#   pass on a region 2 leaf; another region 2 leaf at 4.95 to 4.96 ns runs
+#   41 um from it;
+# - u_bank_7/port0_rdata[31] (5.157 ns), behind u_bank_7/_292__leaf_1, a
+#   copy of bank 7's read clock gate with nine registers; no other copy of
+#   that gate is earlier.
+# Each port register of ROUTE_ECO_CLOCK more than CLOSE_PORT_SKEW ns from
+# the mean on a free-running net moves to the nearest region tree leaf
+# within CLOSE_PORT_REACH um whose registers all lie within that window
+# (close_port_moves); one behind a clock gate gets a copy of the gate of its
+# own, which drives a single load and so switches earlier. The arrivals and
+# the port registers are those of flow/dalyra_rpc/clock_eco.tcl.
+proc close_port_registers_outside {window} {
+  lassign [clock_eco_arrivals $::env(ROUTE_ECO_CLOCK)] mean arrivals
+  set outside {}
+  foreach name [clock_eco_port_registers $arrivals] {
+    if {abs([dict get $arrivals $name] - $mean) > $window} {
+      lappend outside $name
+    }
+  }
+  return $outside
+}
+
+# A clock net runs free if its name matches ROUTE_ECO_FREE_CLOCK_NETS (the
+# region trees' nets), or if a clock buffer drives it from such a net (the
+# routed ECO's clkeco_<N>).
+proc close_free_clock_net {net} {
+  if {[string match $::env(ROUTE_ECO_FREE_CLOCK_NETS) [$net getName]]} {
+    return 1
+  }
+  set driver [clock_eco_driver $net]
+  if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set input [[$driver getInst] findITerm A]
+  return [expr {[$input getNet] ne "NULL" && [string match $::env(ROUTE_ECO_FREE_CLOCK_NETS) [[$input getNet] getName]]}]
+}
+
+# Port registers on free-running nets outside the window, each with the
+# nearest region tree leaf within `reach` um whose registers all lie within
+# the window: a list of {clock_pin_name new_net}.
+proc close_port_moves {window reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [clock_eco_arrivals $::env(ROUTE_ECO_CLOCK)] mean arrivals
+  set leaves {}
+  dict for {name arrival} $arrivals {
+    set net [[clock_eco_db_iterm $name] getNet]
+    set key [$net getName]
+    set off [expr {abs($arrival - $mean)}]
+    if {![dict exists $leaves $key] || $off > [lindex [dict get $leaves $key] 1]} {
+      dict set leaves $key [list $net $off]
+    }
+  }
+  set moves {}
+  foreach name [close_port_registers_outside $window] {
+    set iterm [clock_eco_db_iterm $name]
+    set arrival [dict get $arrivals $name]
+    if {![close_free_clock_net [$iterm getNet]]} {
+      puts [format "closing ECO: %s at %.3f ns (mean %.3f) is not on a free-running net" $name \
+        [expr {$arrival * 1e9}] [expr {$mean * 1e9}]]
+      continue
+    }
+    set best ""
+    dict for {key entry} $leaves {
+      lassign $entry net off
+      if {$off > $window || $net eq [$iterm getNet] || ![string match $::env(ROUTE_ECO_FREE_CLOCK_NETS) $key]} continue
+      set distance 1e12
+      foreach other [$net getITerms] {
+        set distance [expr {min($distance, [clock_eco_distance $iterm $other])}]
+      }
+      if {$distance <= $reach * $dbu && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $net $off]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "closing ECO: %s at %.3f ns (mean %.3f): no leaf within %.0f um" $name \
+        [expr {$arrival * 1e9}] [expr {$mean * 1e9}] $reach]
+      continue
+    }
+    lassign $best distance net off
+    puts [format "closing ECO: %s at %.3f ns (mean %.3f) to %s, %.1f um away, its registers at most %.3f ns off the mean" \
+      $name [expr {$arrival * 1e9}] [expr {$mean * 1e9}] [$net getName] [expr {double($distance) / $dbu}] [expr {$off * 1e9}]]
+    lappend moves [list $name $net]
+  }
+  return $moves
+}
+
+proc close_clock_edits {} {
+  set block [ord::get_db_block]
+  set saved $::env(ROUTE_ECO_PORT_SKIP)
+  set ::env(ROUTE_ECO_PORT_SKIP) $::env(CLOSE_PORT_SKIP)
+  set window [expr {$::env(CLOSE_PORT_SKEW) * 1e-9}]
+  set moves [close_port_moves $window $::env(CLOSE_PORT_REACH)]
+  set moved [lmap move $moves { lindex $move 0 }]
+  set gated {}
+  foreach name [close_port_registers_outside $window] {
+    if {$name in $moved} continue
+    set iterm [clock_eco_db_iterm $name]
+    set driver [clock_eco_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [string match *dlclkp* [[[$driver getInst] getMaster] getName]]} {
+      lappend gated $iterm
+    }
+  }
+  set ::env(ROUTE_ECO_PORT_SKIP) $saved
+  set touched {}
+  foreach move $moves {
+    lassign $move name net
+    lappend touched [[[clock_eco_db_iterm $name] getNet] getName] [$net getName]
+  }
+  set touched [clock_eco_apply [list $moves {} $touched]]
+  set copies {}
+  foreach iterm $gated {
+    set old [$iterm getNet]
+    set gate [[clock_eco_driver $old] getInst]
+    set index 0
+    while {[$block findInst [$gate getName]_port_[incr index]] ne "NULL"} {}
+    set name [$gate getName]_port_$index
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach pin [$gate getITerms] {
+      set pin_net [$pin getNet]
+      if {$pin_net eq "NULL" || ![$pin isInputSignal]} continue
+      [$copy findITerm [[$pin getMTerm] getName]] connect $pin_net
+      lappend touched [$pin_net getName]
+    }
+    [$copy findITerm GCLK] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    lappend touched [$old getName] [$net getName]
+    lassign [$iterm getAvgXY] found x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set fence [odb::dbStringProperty_find $gate bank_fence]
+    if {$fence ne "NULL"} {
+      odb::dbStringProperty_create $copy bank_fence [$fence getValue]
+    }
+    puts "closing ECO: $name, a copy of [$gate getName], clocks [[$iterm getInst] getName] alone"
+    lappend copies $copy
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[llength $copies] > 0} {
+    clock_eco_legalize $copies
+  }
+  puts "closing ECO: [llength $moves] port registers moved to other leaves, [llength $copies] given a clock gate copy"
+  return [lsort -unique $touched]
+}
+
+# Clock nets with a register clock pin over CLOSE_CLOCK_SLEW ns at ss (the
+# limit is 150 ps at tt; on these nets the ss slew is 1.5 to 1.6 times the
+# tt slew): a clock buffer that drives one goes to sky130_fd_sc_hd__clkbuf_16,
+# a clock gate to sky130_fd_sc_hd__sdlclkp_4. In signoff-rpc-15 the pins
+# over at tt were behind the routed ECO's own clock buffers (clkeco_<N>,
+# clkbuf_4 and clkbuf_8), which the legalization had set far from some of
+# their loads.
+proc close_clock_drivers {} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(CLOSE_CLOCK_SLEW)} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set over [$net getName] $net
+  }
+  set db [ord::get_db]
+  set swapped 0
+  foreach net [dict values $over] {
+    set driver [clock_eco_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $master match size] && $size < 16} {
+      set bigger sky130_fd_sc_hd__clkbuf_16
+    } elseif {[regexp {^sky130_fd_sc_hd__sdlclkp_(\d+)$} $master match size] && $size < 4} {
+      set bigger sky130_fd_sc_hd__sdlclkp_4
+    } else {
+      puts "closing ECO: [$net getName] has a clock pin over $::env(CLOSE_CLOCK_SLEW) ns; its driver [$inst getName] ($master) is kept"
+      continue
+    }
+    puts "closing ECO: [$inst getName] ($master) to $bigger for the slew on [$net getName]"
+    $inst swapMaster [$db findMaster $bigger]
+    incr swapped
+  }
+  puts "closing ECO: [dict size $over] clock nets over $::env(CLOSE_CLOCK_SLEW) ns at ss, $swapped drivers upsized"
 }
