@@ -33,7 +33,9 @@
 # CLOCKS. The first pass moves the port registers that sign-off found
 # late, gives one behind a clock gate a gate copy of its own, and upsizes
 # the drivers of clock nets over the slew limit (close_clock_edits and
-# close_clock_drivers in flow/dalyra_rpc/route_close_lib.tcl).
+# close_clock_drivers in flow/dalyra_rpc/route_close_lib.tcl). It also
+# takes the fence membership off a cell that stands in another bank's fence
+# (close_fence_strays), for the legalization to move it out.
 #
 # SLEW AND CAPACITANCE. signoff-rpc-15 (rpc-55) counted 4,433 slew and 281
 # capacitance pins over their limits at ss, on about 1,400 nets: long
@@ -116,6 +118,7 @@ set clock_nets {}
 if {[info exists ::env(CLOSE_CLOCK_EDITS)] && $::env(CLOSE_CLOCK_EDITS)} {
   set clock_nets [close_clock_edits]
   close_clock_drivers
+  close_fence_strays
   close_parasitics
   eco_figures "clock edits made"
 }

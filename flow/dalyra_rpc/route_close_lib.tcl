@@ -685,6 +685,46 @@ proc close_clock_edits {} {
   return [lsort -unique $touched]
 }
 
+# CELLS IN ANOTHER BANK'S FENCE
+# The routed ECO's clock buffers are legalized without the fences and are
+# members of the bank that holds most of their loads (clock_eco_fence of
+# flow/dalyra_rpc/clock_eco.tcl). In rpc-55, clkeco_19, a member of bank 5,
+# stood in bank 1's fence, the one cell of other logic that the floorplan
+# check found there. A cell whose bank_fence names another bank than the
+# fence box that holds it loses that property here, so that the
+# legalization of the pass (flow/dalyra_rpc/route_legalize.tcl) moves it out
+# of that fence like any other cell of other logic.
+proc close_fence_strays {} {
+  package require json
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $::env(RPC_FLOORPLAN_JSON)]
+  set plan [json::json2dict [read $channel]]
+  close $channel
+  set boxes {}
+  foreach entry [dict get $plan fences] {
+    foreach box [dict get $entry boxes] {
+      lappend boxes [dict get $entry name] [lmap value $box { expr {round($value * $dbu)} }]
+    }
+  }
+  set strays 0
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst bank_fence]
+    if {$property eq "NULL"} continue
+    lassign [close_centre $inst] x y
+    foreach {name box} $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 && $name ne [$property getValue]} {
+        puts "closing ECO: [$inst getName], a member of [$property getValue], stands in the fence $name and leaves [$property getValue]"
+        odb::dbProperty_destroy $property
+        incr strays
+        break
+      }
+    }
+  }
+  puts "closing ECO: $strays cells stand in another bank's fence"
+}
+
 # Clock nets with a register clock pin over CLOSE_CLOCK_SLEW ns at ss (the
 # limit is 150 ps at tt; on these nets the ss slew is 1.5 to 1.6 times the
 # tt slew): a clock buffer that drives one goes to sky130_fd_sc_hd__clkbuf_16,
