@@ -135,7 +135,7 @@ RPC_ROUTE_HOOKS := $(RPC_CLOSE_HOLD_HOOKS) flow/dalyra_rpc/route_close_antennas.
 # Passes of the closing ECO (flow/dalyra_rpc/route_close.tcl), each on the
 # routed and extracted result of the one before; the shift mode's hold
 # repair comes between the first and the second.
-RPC_CLOSE_PASSES := 3
+RPC_CLOSE_PASSES := 2
 RPC_RESULTS := $(RPC_BUILD)/results
 # Each ECO pass repairs on its input's extraction, and each routing of its
 # edits moves bank 5's read paths by about 0.2 ns: setup at ss went from

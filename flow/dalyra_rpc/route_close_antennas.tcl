@@ -13,7 +13,9 @@
 # too few. With CLOSE_ANTENNA_STRIP set (the first run), the nets still
 # over a rule after the passes lose their diodes and their wires and are
 # routed again, globally with the macros as blocks and in detail; the
-# second run's passes then give them diodes afresh. The second run writes
+# second run's passes then give them diodes afresh. The nets that the
+# router's last report of the first run names are routed again with them.
+# The second run writes
 # 5_2_route.odb for the final stage. A global routing and the antenna
 # repair are not run in one process, for DRT-0352 again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -26,11 +28,21 @@ source $::env(RPC_FLOW_DIR)/route_eco_settings.tcl
 source $::env(RPC_FLOW_DIR)/route_eco_lib.tcl
 source $::env(RPC_FLOW_DIR)/route_close_lib.tcl
 
+# The router's report of this run, or of the pass before where this run
+# routes nothing (none where that pass routed nothing either).
+set drc $::env(REPORTS_DIR)/$::env(ROUTE_ECO_DRC_OUT)
+file delete -force $drc
 route_repair_antennas
+if {![file exists $drc]} {
+  set drc $::env(REPORTS_DIR)/[file rootname $::env(CLOSE_IN)]_drc.rpt
+}
 set report $::env(REPORTS_DIR)/[file rootname $::env(CLOSE_OUT)]_antennas_left.log
 set left [eco_antenna_nets $report]
 puts "closing ECO antenna passes: [llength $left] nets break an antenna rule: [lmap net $left { $net getName }]"
-if {[info exists ::env(CLOSE_ANTENNA_STRIP)] && $::env(CLOSE_ANTENNA_STRIP) && [llength $left] > 0} {
+if {[info exists ::env(CLOSE_ANTENNA_STRIP)] && $::env(CLOSE_ANTENNA_STRIP)} {
+  # The nets of the router's last report go again as well.
+  set faulty [expr {[file exists $drc] ? [eco_faulty_nets $drc] : {}}]
+  puts "closing ECO antenna passes: [llength $faulty] nets in the router's last report: [lmap net $faulty { $net getName }]"
   set diodes 0
   foreach net $left {
     foreach iterm [$net getITerms] {
@@ -41,15 +53,23 @@ if {[info exists ::env(CLOSE_ANTENNA_STRIP)] && $::env(CLOSE_ANTENNA_STRIP) && [
         incr diodes
       }
     }
+  }
+  foreach net [concat $left $faulty] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     $net clearGuides
   }
-  close_fill_diode_names
-  puts "closing ECO antenna passes: $diodes diodes taken off [llength $left] nets, which are routed again"
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_close_antennas.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-  route_detailed
+  if {[llength $left] + [llength $faulty] > 0} {
+    close_fill_diode_names
+    puts "closing ECO antenna passes: $diodes diodes taken off [llength $left] nets; these and the report's nets are routed again"
+    # The detailed router's copy of the design still holds the removed
+    # diodes (DRT-0297 on writing the routes back, in a study on rpc-55's
+    # final database); pin_access reads the design afresh.
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_close_antennas.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    route_detailed
+  }
 }
 if {![design_is_routed]} {
   error "closing ECO antenna passes: the design has unrouted nets"

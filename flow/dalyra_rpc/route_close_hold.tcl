@@ -20,7 +20,8 @@
 # (ROUTE_REPAIR_LEGALIZE_TCL), the nets that they touch lose their wires,
 # and the database goes on to the next pass of flow/dalyra_rpc/route_close.tcl
 # as 5_2_route_close_hold.odb, with its guides, for that pass's repairs and
-# routing.
+# routing. The first pass routes about 9,700 nets again (rpc-56), and the
+# nets of its router's last report go with them.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set ::env(ROUTE_ECO_IN) $::env(CLOSE_IN)
@@ -46,7 +47,16 @@ set guides [route_guides_hide]
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
 eco_figures "shift, hold repaired on estimates"
-set changed [route_repair_settle $before]
+# The nets that the router's last report of the pass before names (its
+# violations at the end of the pass's detailed routing) lose their wires and
+# guides as well, for the next pass to route them again, globally with the
+# macros as blocks and in detail, as the fix of the router's faults does.
+set faulty [eco_faulty_nets $::env(REPORTS_DIR)/[file rootname $::env(CLOSE_IN)]_drc.rpt]
+puts "closing ECO, shift hold: [llength $faulty] nets in the router's report of [file rootname $::env(CLOSE_IN)]"
+foreach net $faulty {
+  $net clearGuides
+}
+set changed [route_repair_settle $before $faulty]
 puts "closing ECO, shift hold: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}] cells added, $changed nets to route again"
 route_guides_restore $guides
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_close_hold.odb
