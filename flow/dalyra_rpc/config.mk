@@ -266,14 +266,15 @@ export CLOSE_STEINER_FACTOR = 1.2
 export CLOSE_SIZE_MARGIN = 0.05
 export CLOSE_GUIDE_RATIO = 2
 export CLOSE_GUIDE_SLACK = 150
-# Every pass repairs slew and capacitance with repair_design and a margin of
-# CLOSE_DESIGN_MARGIN percent. The first pass (CLOSE_CLOCK_EDITS) moves each
-# port register of ROUTE_ECO_CLOCK more than CLOSE_PORT_SKEW ns from the
-# mean arrival at ss to a region tree leaf within CLOSE_PORT_REACH um, with
-# ports matching CLOSE_PORT_SKIP left out of the search, and upsizes the
-# driver of each clock net with a register clock pin over CLOSE_CLOCK_SLEW ns
-# at ss.
-export CLOSE_DESIGN_MARGIN = 30
+# With CLOSE_DESIGN_MARGIN set, every pass repairs slew and capacitance
+# with repair_design and that margin in percent; it is left unset, since in
+# rpc-56 (30) the routing of the first pass's 9,700 changed nets did not
+# converge (flow/dalyra_rpc/route_close.tcl). The first pass
+# (CLOSE_CLOCK_EDITS) moves each port register of ROUTE_ECO_CLOCK more than
+# CLOSE_PORT_SKEW ns from the mean arrival at ss to a region tree leaf within
+# CLOSE_PORT_REACH um, with ports matching CLOSE_PORT_SKIP left out of the
+# search, and upsizes the driver of each clock net with a register clock pin
+# over CLOSE_CLOCK_SLEW ns at ss.
 export CLOSE_PORT_SKIP = core_rst_n axi_rst_n scan_en scan_mode
 export CLOSE_PORT_SKEW = 0.48
 export CLOSE_PORT_REACH = 100

@@ -40,15 +40,17 @@
 # SLEW AND CAPACITANCE. signoff-rpc-15 (rpc-55) counted 4,433 slew and 281
 # capacitance pins over their limits at ss, on about 1,400 nets: long
 # repeater nets with antenna diodes, nets round the banks, and the SRAMs'
-# data outputs (27.56 fF allowed). The earlier repairs of the routed top
-# repaired setup and hold only. Every pass runs repair_design with a margin
-# of CLOSE_DESIGN_MARGIN percent on the extraction, the nets that it
-# changes estimated from placement. In a study on rpc-55's routed database
-# with sign-off's own extraction it took 13 s, put in 1,742 buffers and
-# resized 1,240 cells, and left 410 slew and 2 capacitance pins on those
-# estimates (141 and 0 once legalized), with setup at ss from +0.069 ns to
-# +0.173 ns. It comes before the sizing and the hold repair, which then
-# see its buffers.
+# data outputs (27.56 fF allowed). With CLOSE_DESIGN_MARGIN set, every pass
+# runs repair_design with that margin (percent) on the extraction, the nets
+# that it changes estimated from placement, before the sizing and the hold
+# repair. It is not set (flow/dalyra_rpc/config.mk): in rpc-56 (margin 30)
+# the first pass put in 2,485 buffers and resized 2,509 cells in 13 s, and
+# left 276 slew and 1 capacitance pins on its estimates, but 9,700 nets
+# were then routed again; the global routing left 2,186 overflow in the
+# channels of the bank column, 389 nets went far round and were routed
+# again with the macros open, and the detailed router, at 179 violations
+# before that, was at 346 to 673 after 17 further rounds (shorts against
+# bank 4's SRAM) when the run was stopped.
 #
 # HOLD. Repaired with the flow's SDC as in the routed ECO, with axi_clk's
 # checks left to sign-off (ROUTE_REPAIR_HOLD_SKIP_CLOCKS).
@@ -123,11 +125,13 @@ if {[info exists ::env(CLOSE_CLOCK_EDITS)] && $::env(CLOSE_CLOCK_EDITS)} {
   eco_figures "clock edits made"
 }
 
-# SLEW AND CAPACITANCE
+# SLEW AND CAPACITANCE (only with CLOSE_DESIGN_MARGIN set)
 puts "closing ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits"
-repair_design -slew_margin $::env(CLOSE_DESIGN_MARGIN) -cap_margin $::env(CLOSE_DESIGN_MARGIN)
-puts "closing ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits after repair_design"
-eco_figures "slew and capacitance repaired"
+if {[info exists ::env(CLOSE_DESIGN_MARGIN)] && $::env(CLOSE_DESIGN_MARGIN) ne ""} {
+  repair_design -slew_margin $::env(CLOSE_DESIGN_MARGIN) -cap_margin $::env(CLOSE_DESIGN_MARGIN)
+  puts "closing ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over their limits after repair_design"
+  eco_figures "slew and capacitance repaired"
+}
 
 # SIZING AND HOLD
 repair_timing -setup -setup_margin $::env(CLOSE_SIZE_MARGIN) -skip_buffering -skip_gate_cloning \

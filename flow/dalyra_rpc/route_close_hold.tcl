@@ -2,16 +2,17 @@
 # The closing ECO (flow/rpc.mk) edits the routed top after the fix of the
 # router's faults (5_2_route_fixed.odb, flow/dalyra_rpc/route_fix.tcl). Its
 # first pass (flow/dalyra_rpc/route_close.tcl, 5_2_route_closed1.odb) makes
-# the clock edits and the slew and capacitance repair; this step, in a
-# process of its own, then repairs hold with the shift mode's SDC
+# the clock edits; this step, in a process of its own, then repairs hold
+# with the shift mode's SDC
 # (flow/sdc/dalyra_rpc_shift.sdc): every other repair of the flow reads the
 # flow's SDC, which times the AXI inputs on axi_clk. In signoff-rpc-13
 # (rpc-53) seven s_axi_wdata inputs into req_wdata missed hold in shift by up
 # to 0.294 ns at ss, and scan_in[0] into u_writer.guard_dealt_line[0] by
 # 0.061 ns at tt in func. In a study on rpc-53's routed database with its
 # extraction, this SDC gave the same paths (-0.292 ns at ss). It comes after
-# the slew repair, which speeds up paths, and before the passes that repair
-# setup and hold in func on its result.
+# the first pass, whose edits (and slew repair, with CLOSE_DESIGN_MARGIN
+# set) speed up paths, and before the pass that repairs setup and hold in
+# func on its result.
 #
 # The database CLOSE_IN is extracted in a process of its own
 # (flow/common/route_extract.tcl, eco_extract of route_eco_lib.tcl); the SDC
@@ -20,8 +21,7 @@
 # (ROUTE_REPAIR_LEGALIZE_TCL), the nets that they touch lose their wires,
 # and the database goes on to the next pass of flow/dalyra_rpc/route_close.tcl
 # as 5_2_route_close_hold.odb, with its guides, for that pass's repairs and
-# routing. The first pass routes about 9,700 nets again (rpc-56), and the
-# nets of its router's last report go with them.
+# routing. The nets of the first pass's router's last report go with them.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set ::env(ROUTE_ECO_IN) $::env(CLOSE_IN)
