@@ -741,7 +741,7 @@ proc close_clock_drivers {} {
     dict set over [$net getName] $net
   }
   set db [ord::get_db]
-  set swapped 0
+  set swapped {}
   foreach net [dict values $over] {
     set driver [clock_eco_driver $net]
     if {$driver eq "NULL"} continue
@@ -757,7 +757,16 @@ proc close_clock_drivers {} {
     }
     puts "closing ECO: [$inst getName] ($master) to $bigger for the slew on [$net getName]"
     $inst swapMaster [$db findMaster $bigger]
-    incr swapped
+    $inst setPlacementStatus PLACED
+    lappend swapped $inst
   }
-  puts "closing ECO: [dict size $over] clock nets over $::env(CLOSE_CLOCK_SLEW) ns at ss, $swapped drivers upsized"
+  # The routed ECO's clock buffers are held (LOCKED), so the pass's own
+  # legalization would leave the wider cells where they overlap their
+  # neighbours: in rpc-57 the final stage's filler placement stopped on 14
+  # overlaps (DPL-0033). They are legalized here with every other cell held,
+  # as the routed ECO placed them (clock_eco_legalize).
+  if {[llength $swapped] > 0} {
+    clock_eco_legalize $swapped
+  }
+  puts "closing ECO: [dict size $over] clock nets over $::env(CLOSE_CLOCK_SLEW) ns at ss, [llength $swapped] drivers upsized"
 }
