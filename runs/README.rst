@@ -761,6 +761,26 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 1 net routed far round in pass 1 (guides over 1,449 um for 362 um), routed again with the macros open
      - 0 router violations after each pass and antenna pass; DRC and LVS clean
      - the same 5 runs and repeater; flat timing passes; insertion 7.326 at ss; chain flush passes; floorplan check fails (1 cell in bank 1's fence); 241.70 mW, IR drop 0.44% (VDD) and 0.41% (VSS); 3 antenna nets; 4,433 slew and 281 capacitance pins at ss; port skew 0.737 at ss; clock slew 249.4 ps at tt (record)
+   * - ``rpc-56``
+     - top
+     - a67a384, ``make rpc-route NUM_CORES=8`` at 6d4d258 from the fix's result (the closing ECO with ``CLOSE_DESIGN_MARGIN`` 30)
+     - closing ECO, pass 1: stopped by hand in its second detailed routing
+     - +0.056 after sizing on its estimates
+     -
+     - +0.102 in func on its estimates
+     - 2,186 in the global routing of its 9,700 changed nets
+     - 179 after 24 rounds; 346 to 673 after 17 more rounds once 389 nets were routed again with the macros open
+     - ``repair_design``: 2,485 buffers, 2,509 cells resized, 4,387 slew and 281 capacitance pins to 276 and 1 on estimates; clock edits (2 port registers moved, 1 gate copy, 10 clock buffers upsized) (record, ``rpc-56_route.txt``)
+   * - ``rpc-57``
+     - top
+     - a67a384, ``make rpc-route NUM_CORES=12`` at 086847a from the fix's result, then ``make signoff-rpc NUM_CORES=12``
+     - final stage: filler placement stopped on 14 overlaps (DPL-0033) of the upsized clock buffers
+     - pass 1 +0.066, pass 2 -0.003 to +0.089 on its timing
+     -
+     - shift hold -0.292 to +0.101 on estimates (31 hold cells)
+     - 45 in pass 1's global routing of its 44 nets, 0 in its routing of 3 nets with the macros open and in pass 2
+     - 0 router violations after each pass and antenna run
+     - clock edits as ``rpc-56``; 11 antenna nets, 11 diodes, none left by the router's check (record)
 
 Records
 -------
@@ -773,4 +793,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-55``, ``probe-13``, ``probe-14`` and the release build)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-58``, ``probe-13``, ``probe-14`` and the release build)

@@ -136,9 +136,15 @@ Known weaknesses:
 - Slew and capacitance on the routed top come from antenna diodes stacked
   on long repeater nets (100 diodes over 2.9 mm on one net in `rpc-43`) and
   nets across the bank columns whose routes run round the banks.
-- `repair_design` over the whole routed top does not finish (OpenROAD
-  26Q2): a repeater sets off a relevelization of the timing graph that
-  recursed past the 8 MB stack; the routed ECO holds it to chosen nets. With
+- `repair_design` over the whole routed top (OpenROAD 26Q2) did not finish
+  where the same session had taken diodes off (a repeater set off a
+  relevelization of the timing graph that recursed past the 8 MB stack;
+  the routed ECO holds it to chosen nets). On a database loaded with its
+  extraction it finished in 13 s (a study on `rpc-55`'s database), but in
+  `rpc-56` its 2,485 buffers and 2,509 resized cells sent 9,700 nets back
+  to the router, whose global
+  routing overflowed by the banks and whose detailed routing did not
+  converge; the closing ECO leaves it off (`CLOSE_DESIGN_MARGIN`). With
   parasitics from global routing it routes a net again for every repeater,
   so the global routing stage's repair reads those parasitics back as SPEF.
 - In a process that loads the routed top, the resizer cannot buffer on the
