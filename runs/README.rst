@@ -781,6 +781,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 45 in pass 1's global routing of its 44 nets, 0 in its routing of 3 nets with the macros open and in pass 2
      - 0 router violations after each pass and antenna run
      - clock edits as ``rpc-56``; 11 antenna nets, 11 diodes, none left by the router's check (record)
+   * - ``rpc-58``
+     - top
+     - a67a384, ``make rpc-route NUM_CORES=12`` at 3331035 from the fix's result, then ``make signoff-rpc NUM_CORES=12`` at 7d01b0b (records only changed)
+     - finished; signoff-rpc-16: SIGNOFF OPEN, 27 checks pass, none fail; open antenna, clocks, electrical
+     - pass 1 +0.066, pass 2 -0.058 to +0.051 on its timing; signoff-rpc-16: +0.194 at ss
+     - 0
+     - signoff-rpc-16: +0.094 (shift at ff); flat +0.095 (shift at ff)
+     - 49 in pass 1's global routing of its 44 nets, 0 in its routing of 3 nets with the macros open and in pass 2
+     - 0 router violations after each pass and antenna run; DRC and LVS clean
+     - clock edits (2 port registers moved, 1 gate copy, 10 clock buffers upsized and legalized, 1 buffer out of bank 1's fence); 31 shift hold cells; 2 antenna nets stripped and repaired again; flat timing passes; insertion 7.031 at ss; chain flush and floorplan check pass; 241.83 mW, IR drop 0.44% (VDD) and 0.42% (VSS); 2 antenna nets; 4,369 slew and 282 capacitance pins at ss; port skew 0.511 at ss; clock slew 169.9 ps at tt (record)
 
 Records
 -------

@@ -10,7 +10,7 @@ over AXI4-Lite. The partition is signed off; the top level is not.
 
 ![Top level, routed](runs/dalyra_rpc_final.png)
 
-The picture is the finished top level of run `rpc-55` (in
+The picture is the finished top level of run `rpc-58` (in
 [runs](runs/README.rst)), laid out from this RTL and not signed off (see
 Status), from the flow's final routing image (`make rpc-picture`): the bank
 column in the middle, two banks wide with the 690 um centre gap between
@@ -22,25 +22,27 @@ the column, the east pair mirrored, and met5 across the banks.
 The top's RTL changed at commit `a67a384` (the slot guard, the AXI slave in
 reset and `STATUS.scan_pending`; [design review](doc/design_review.rst),
 faults F1 to F3). Figures from the bench are of this RTL, and so are the
-top's layout figures, from `rpc-55`: `signoff-rpc-15` and the project's
-own checks on its final database, all at `c59d550`.
+top's layout figures, from `rpc-58`: `signoff-rpc-16` and the project's
+own checks on its final database: layout at `3331035`, sign-off at
+`7d01b0b` and the checks at `7d01b0b` and `6c9bfb5`, which changed only
+records.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-55`): met in every mode and corner, setup +0.087 ns at ss, hold +0.033 ns in shift at ff and +0.099 ns in func at ff; flat: setup +0.087 ns at ss, hold +0.096 ns in func at ff and +0.026 ns in shift at ff | `signoff-probe-14`, `signoff-rpc-15`, `make flat-timing` on `rpc-55` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-58`): met in every mode and corner, setup +0.194 ns at ss, hold +0.094 ns in shift at ff and +0.100 ns in func at ff; flat: setup +0.194 ns at ss, hold +0.101 ns in func at ff and +0.095 ns in shift at ff | `signoff-probe-14`, `signoff-rpc-16`, `make flat-timing` on `rpc-58` |
 | throughput | at most 32 cycles a probe | 8.588 cycles a probe | bench `test=workload`, `make bench-rpc` at `a67a384` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist`, `make bench-rpc` at `a67a384` |
 | partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-14` |
-| top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-15` |
-| scan chain length | at most 1,400 flops | 4 top chains of 1,118 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,795 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-55` |
-| global routing | no overflow | partition: 0; top (`rpc-55`): 1 at the global routing stage (`rpc-44`), 0 in the routed repair's and ECO's global routings of their changed nets; the closing ECO's routing of its changed nets with the macros as blocks left 1 to 2 on met2 to met4 by bank 5 (pass 1, `rpc-54`), and its one net routed far round was routed again with the macros open | `probe-14`, `rpc-44`, `rpc-52`, `rpc-54`, `rpc-55` |
-| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-55`): 0 router violations, DRC and LVS clean | `signoff-probe-14`, `signoff-rpc-15` |
-| insertion delay | at most 5.5 ns | missed: flat at ss 7.326 ns at most, 4.115 ns least, 4.832 ns mean | `make insertion-delay` on `rpc-55` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.44% (VDD) and 0.41% (VSS), with each partition at its own run's power (top total 241.70 mW) | `signoff-probe-14`, `signoff-rpc-15` |
+| top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-16` |
+| scan chain length | at most 1,400 flops | 4 top chains of 1,118 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,795 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-58` |
+| global routing | no overflow | partition: 0; top (`rpc-58`): 1 at the global routing stage (`rpc-44`), 0 in the routed repair's and ECO's global routings of their changed nets; the closing ECO's first pass left 49 overflow in its global routing of 44 nets with the macros as blocks, and routed the 3 nets that went far round again with the macros open (0 overflow); 0 in its second pass | `probe-14`, `rpc-44`, `rpc-52`, `rpc-58` |
+| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-58`): 0 router violations, DRC and LVS clean | `signoff-probe-14`, `signoff-rpc-16` |
+| insertion delay | at most 5.5 ns | missed: flat at ss 7.031 ns at most, 4.115 ns least, 4.835 ns mean | `make insertion-delay` on `rpc-58` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.44% (VDD) and 0.42% (VSS), with each partition at its own run's power (top total 241.83 mW) | `signoff-probe-14`, `signoff-rpc-16` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 17 of 20, partition 28 of 30 and 18 of 20; the 8 survivors change nothing at the ports, see [Surviving mutants](doc/surviving_mutants.rst) | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
-| utilization | as the floorplan plans it | partition 60.8%, top 48.5%; the top's check fails on 1 cell of other logic in bank 1's fence | `make floorplan-final` on `probe-14` and `rpc-55` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (27 passed, none failed; antenna, clocks and electrical open) | `signoff-probe-14`, `signoff-rpc-15`; see Status |
+| utilization | as the floorplan plans it | partition 60.8%, top 48.5% | `make floorplan-final` on `probe-14` and `rpc-58` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (27 passed, none failed; antenna, clocks and electrical open) | `signoff-probe-14`, `signoff-rpc-16`; see Status |
 
 Layout records are in [runs](runs/README.rst). `probe-14` is `make
 signoff-probe NUM_CORES=8` in an empty build folder, with its sign-off run
@@ -70,53 +72,68 @@ Closed at this commit:
   NUM_CORES=12` at `9f6b3aa`) took `rpc-49`'s database through the routed
   repair's round and the five-pass routed ECO with its antenna passes;
   `rpc-53` routed again the one net that the router had left in fault
-  (`flow/dalyra_rpc/route_fix.tcl`); `rpc-54` and `rpc-55` added the
-  closing ECO (`flow/dalyra_rpc/route_close_hold.tcl`, `route_close.tcl`,
-  `route_close_antennas.tcl`; `make rpc-route`, then `make signoff-rpc
-  NUM_CORES=12`, at `c59d550`). It repairs hold with the shift mode's SDC,
-  takes out the routed ECO's repeater runs that went far round bank 5
-  (28 buffers on 5 runs), sizes, repairs hold in func and routes its
-  changed nets again.
-- Timing of the top: `signoff-rpc-15`
-  ([runs/rpc-55_signoff.txt](runs/rpc-55_signoff.txt)) passes slack in
-  every mode and corner (setup +0.087 ns at ss, hold +0.033 ns in shift at
-  ff), and `make flat-timing` on `rpc-55` passes with the partitions'
-  netlists flat (FLAT TIMING PASS: setup +0.087 ns at ss, hold +0.026 ns in
+  (`flow/dalyra_rpc/route_fix.tcl`); `rpc-58` (`make rpc-route
+  NUM_CORES=12` at `3331035`, then `make signoff-rpc NUM_CORES=12` at
+  `7d01b0b`, which changed only records) took
+  that database through the closing ECO (`flow/dalyra_rpc/route_close.tcl`,
+  `route_close_hold.tcl`, `route_close_antennas.tcl`). Its first pass takes
+  out the routed ECO's repeater runs that went far round bank 5 (28
+  buffers on 5 runs), moves two late port registers to other clock leaves,
+  gives a third a copy of its clock gate, upsizes 10 clock buffers and
+  moves a clock buffer out of bank 1's fence; then hold in the shift
+  mode, a second pass of sizing and hold in func, and two antenna runs,
+  the first of which takes the diodes and wires off the nets still over a
+  rule and routes them again.
+- Timing of the top: `signoff-rpc-16`
+  ([runs/rpc-58_signoff.txt](runs/rpc-58_signoff.txt)) passes slack in
+  every mode and corner (setup +0.194 ns at ss, hold +0.094 ns in shift at
+  ff), and `make flat-timing` on `rpc-58` passes with the partitions'
+  netlists flat (FLAT TIMING PASS: setup +0.194 ns at ss, hold +0.095 ns in
   shift at ff).
-- `signoff-rpc-15` also passes routing, LVS, DRC, levels, crossings,
-  power and IR drop (241.70 mW; 0.44% on VDD and 0.41% on VSS against the
+- `signoff-rpc-16` also passes routing, LVS, DRC, levels, crossings,
+  power and IR drop (241.83 mW; 0.44% on VDD and 0.42% on VSS against the
   top's 2% share), equivalence, gate-level simulation, sdc, constrained,
   exceptions, bench, coverage and mutants: 27 checks, none failed.
+- The floorplan check passes on `rpc-58` (the stray clock buffer is out of
+  bank 1's fence), and so does the chain flush.
 
 Open:
 
-- `signoff-rpc-15` ends in SIGNOFF OPEN (not signed off): antenna, clocks and
+- `signoff-rpc-16` ends in SIGNOFF OPEN (not signed off): antenna, clocks and
   electrical are open, each listed in [signoff/pending](signoff/pending)
   with its figures:
-  - antenna: 3 nets into partition pins on met4 (`signoff-rpc-13`: 1);
-    the router's repair adds no diode to a net that has one;
-  - clocks: port skew 0.737 ns at ss against 0.5 (3 of 100 port
-    registers), clock slew 249.4 ps at tt against 150 on 19 pins behind
-    the routed ECO's clock buffers;
-  - electrical: 4,433 slew and 281 capacitance pins at ss. 256 of the
+  - antenna: 2 nets into partition input pins (`u_probe_3`'s
+    `lane_ret_data[92]` on met3, `u_probe_2`'s `scan_mode` on met4;
+    `signoff-rpc-15`: 3). Taking their diodes off and repairing them afresh
+    did not close them: the run of metal to the pin needs to be shorter;
+  - clocks: port skew 0.511 ns at ss against 0.5 (1 of 100 port registers,
+    `u_bank_7/port0_rdata[31]`, behind its own clock gate copy;
+    `signoff-rpc-15`: 0.737 ns, 3 registers), clock slew 169.9 ps at tt
+    against 150 on 9 pins (`signoff-rpc-15`: 249.4 ps on 19); the 8 nets
+    over 0.2 ns at ss that the closing ECO kept are driven by clock gates
+    at their largest size or by `clkbuf_16`;
+  - electrical: 4,369 slew and 282 capacitance pins at ss. 256 of the
     capacitance pins are SRAM data outputs, whose view allows 27.56 fF,
     with 30 to 490 fF of wire and diodes to their first repeater; the worst
     slew is on a hold cell's net run 449 fF long to a register 64 um away.
-- The project's own checks on `rpc-55`'s final database: insertion delay
-  7.326 ns at ss against 5.5 (`rpc-43`, earlier RTL: 6.392), where the
-  routed ECO's clock buffers add stages and antenna diodes stack on trunk
-  nets; the floorplan check fails on 1 cell of other logic in bank 1's
-  fence. Flat timing and the chain flush pass.
+    `repair_design` on the routed top (`rpc-56`) cleared nearly all of them
+    on its estimates, but the routing of the 9,700 nets that it changed did
+    not converge, and it is left off.
+- The project's own checks on `rpc-58`'s final database: insertion delay
+  7.031 ns at ss against 5.5 (`rpc-55`: 7.326), where the routed ECO's
+  clock buffers add stages and antenna diodes stack on trunk nets.
 - The [integration notes](doc/integration.rst) give `rpc-55`'s figures
-  (`signoff-rpc-15`, `make insertion-delay`, `make partition-edges`); the
-  runs of `make handoff` that they describe are of `probe-12` and `rpc-41`,
-  on the earlier RTL, and have not been made again.
+  (`signoff-rpc-15`, `make insertion-delay`, `make partition-edges`), not
+  `rpc-58`'s; the runs of `make handoff` that they describe are of
+  `probe-12` and `rpc-41`, on the earlier RTL, and have not been made
+  again.
 - A clean `make signoff` at one commit, and with it release 1.0.
 - The databases are kept in the build folder, which is not committed and
   which a new machine does not have: `make signoff-rpc` takes the flow up
   from the last database saved there, and without them starts from
   synthesis. The record is in [runs/rpc_closure.rst](runs/rpc_closure.rst),
-  sections "rpc-49", "rpc-50 to rpc-52" and "rpc-54 and rpc-55".
+  sections "rpc-49", "rpc-50 to rpc-52", "rpc-54 and rpc-55" and "rpc-56
+  and rpc-57".
 
 Known weaknesses:
 
@@ -168,9 +185,12 @@ Known weaknesses:
   again with the macros open, and a third or later pass is not tried.
 - Only the closing ECO repairs hold on the shift mode's SDC; the routed
   repair and ECO repair on the flow's SDC (func with the scan controls
-  free), which times the AXI inputs on `axi_clk`. Its shift hold repair
-  stopped at +0.028 ns on its own timing, short of its 0.1 ns margin
-  (RSZ-0064); sign-off measures +0.026 ns in shift at ff.
+  free), which times the AXI inputs on `axi_clk`. In `rpc-58` it put in 31
+  hold cells (+0.100 ns on its own estimates); sign-off measures +0.094 ns
+  in shift at ff.
+- The router's antenna repair puts diodes on a net into a partition input
+  pin without closing the pin's side area rule (20 to 32 diodes a pass in
+  `rpc-58`'s last antenna run); those nets need a buffer beside the pin.
 - The rays test's bound on the read port's round robin (48 cycles) is
   reasoned, not proved, and a milder unfairness would pass it.
 - The partition's GDS merge writes new bytes at every run of the flow's
