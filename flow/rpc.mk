@@ -37,7 +37,7 @@ RPC_SYNTH_HOOKS := flow/common/synth.tcl
 RPC_FLOORPLAN_HOOKS := $(RPC_BUILD)/floorplan.json \
   $(addprefix flow/dalyra_rpc/,macro_place.tcl io.tcl pdn.tcl power_pins.tcl) \
   flow/common/scan_replace.tcl flow/common/dft_config.tcl
-RPC_PLACE_HOOKS := flow/dalyra_rpc/detail_place.tcl flow/dalyra_rpc/scan_stitch.tcl \
+RPC_PLACE_HOOKS := flow/dalyra_rpc/capture_place.tcl flow/dalyra_rpc/detail_place.tcl flow/dalyra_rpc/scan_stitch.tcl \
   flow/common/scan_stitch.tcl flow/common/tie_padding.tcl flow/dalyra_rpc/fence_strays.tcl
 RPC_CTS_HOOKS := flow/dalyra_rpc/cts.tcl flow/dalyra_rpc/post_cts.tcl flow/common/post_cts.tcl flow/common/legalize.tcl \
   flow/common/clock_gate_clones.tcl

@@ -97,6 +97,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export MAX_PLACE_STEP_COEF = 1.03
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
+# Each SRAM data output's capture register is held beside its pin before
+# global placement (flow/dalyra_rpc/capture_place.tcl). Placed anywhere in
+# its bank's fence, it had stood up to 280 um from its pin behind a chain of
+# repeaters, and 256 data outputs ended over the SRAM's 27.56 fF
+# (signoff-rpc-16).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RPC_FLOW_DIR)/capture_place.tcl
+export RPC_CAPTURE_SRAM = $(SRAM)
 export PRE_DETAIL_PLACE_TCL = $(RPC_FLOW_DIR)/detail_place.tcl
 # The stock placement improvement after legalization swaps cells without
 # regard to the fences, which are only a property by then: on rpc-27 it put
