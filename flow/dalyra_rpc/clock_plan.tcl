@@ -93,6 +93,62 @@ proc along {path distance} {
 # CLOCK GATE COPIES
 # Copies of a bank's capture gates stand in its fence and join it.
 source $::env(RPC_COMMON_DIR)/clock_gate_clones.tcl
+
+# CAPTURE GATE COPIES
+# The capture registers stand along their SRAM's edge, a port's 32 over
+# about 390 um (flow/dalyra_rpc/capture_place.tcl), and a capture gate drives
+# its registers with no tree below it. A gate with all 32 would drive about
+# 125 fF, which takes an sdlclkp_4 to some 0.36 ns of slew at tt against
+# the 0.15 ns allowed, so each capture gate is split into copies of at most
+# RPC_CAPTURE_GATE_GROUP registers.
+proc has_capture_sink {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [odb::dbStringProperty_find [$iterm getInst] capture_pin] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+set capture_copies 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL" || ![has_capture_sink $gated_net]} continue
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [split_sinks $sinks $::env(RPC_CAPTURE_GATE_GROUP)]
+  set index 0
+  foreach group $groups {
+    lassign [sink_centre $group] x y
+    if {$index == 0} {
+      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_capture_$index"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [clock_net "[$gated_net getName]_capture_$index"]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $copy_net
+      }
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+      set fence [odb::dbStringProperty_find $gate bank_fence]
+      if {$fence ne "NULL"} {
+        odb::dbStringProperty_create $copy bank_fence [$fence getValue]
+      }
+      incr capture_copies
+    }
+    incr index
+  }
+}
+puts "capture gate copies added: $capture_copies"
 source $::env(PRE_LEGALIZE_TCL)
 
 # MACRO CLOCK PINS
