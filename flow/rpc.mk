@@ -39,8 +39,8 @@ RPC_FLOORPLAN_HOOKS := $(RPC_BUILD)/floorplan.json \
   flow/common/scan_replace.tcl flow/common/dft_config.tcl
 RPC_PLACE_HOOKS := flow/dalyra_rpc/capture_place.tcl flow/dalyra_rpc/detail_place.tcl flow/dalyra_rpc/scan_stitch.tcl \
   flow/common/scan_stitch.tcl flow/common/tie_padding.tcl flow/dalyra_rpc/fence_strays.tcl
-RPC_CTS_HOOKS := flow/dalyra_rpc/cts.tcl flow/dalyra_rpc/post_cts.tcl flow/common/post_cts.tcl flow/common/legalize.tcl \
-  flow/common/clock_gate_clones.tcl
+RPC_CTS_HOOKS := flow/dalyra_rpc/cts.tcl flow/dalyra_rpc/clock_plan.tcl flow/dalyra_rpc/post_cts.tcl flow/common/post_cts.tcl flow/common/legalize.tcl \
+  flow/common/clock_gate_clones.tcl flow/dalyra_rpc/fence_strays.tcl
 RPC_GRT_HOOKS := flow/dalyra_rpc/global_route.tcl flow/dalyra_rpc/grt_stage.tcl flow/common/grt_macros.tcl \
   flow/common/antenna.tcl flow/common/route_settle.tcl flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/diode_legalize.tcl \
   flow/dalyra_rpc/fence_strays.tcl flow/common/legalize.tcl flow/common/tie_padding.tcl

@@ -94,6 +94,75 @@ proc along {path distance} {
 # Copies of a bank's capture gates stand in its fence and join it.
 source $::env(RPC_COMMON_DIR)/clock_gate_clones.tcl
 
+# CLOCK AREAS
+# The banks leave rows only beside the column (the west and east strips),
+# in the centre gap, and north and south of it. A tree whose sinks lie in
+# two of these areas had its branch buffers placed over a bank, and the
+# legalization set them beside the bank, up to 840 um from their sinks
+# (rpc-59's first tree: clkbuf_4_7__f_clktap_region_7_net_regs at x 886 um
+# for registers at x 1,725 um, 0.25 ns of slew at tt). Each gate and each
+# region tap therefore takes its sinks from one area.
+proc clock_area {iterm} {
+  upvar column_x0 x0 column_y0 y0 column_x1 x1 column_y1 y1
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {$x / double($::dbu)}]
+  set y [expr {$y / double($::dbu)}]
+  if {$y < $y0} {
+    return south
+  } elseif {$y > $y1} {
+    return north
+  } elseif {$x < $x0} {
+    return west
+  } elseif {$x > $x1} {
+    return east
+  }
+  return gap
+}
+set ::clock_areas {west gap east north south}
+
+# A clock gate whose registers lie in more than one area gets a copy for
+# each further area, beside that area's registers. The AXI gate keeps its
+# single instance, on whose output the SDC creates axi_clk.
+set area_copies 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} continue
+  if {$kept_pattern ne "" && [string match $kept_pattern [$gate getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set by_area [dict create]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend by_area [clock_area $iterm] $iterm
+    }
+  }
+  if {[dict size $by_area] < 2} continue
+  set first 1
+  foreach area $::clock_areas {
+    if {![dict exists $by_area $area]} continue
+    set group [dict get $by_area $area]
+    lassign [sink_centre $group] x y
+    if {$first} {
+      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      set first 0
+      continue
+    }
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$area"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [clock_net "[$gated_net getName]_$area"]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr area_copies
+  }
+}
+puts "clock gate copies by area added: $area_copies"
+
 # CAPTURE GATE COPIES
 # The capture registers stand along their SRAM's edge, a port's 32 over
 # about 390 um (flow/dalyra_rpc/capture_place.tcl), and a capture gate drives
@@ -176,9 +245,13 @@ foreach inst [$block getInsts] {
 }
 
 # BANK TAPS
-# Each bank's fence gets one tap for the sinks on its port 0 side and one for
-# those on its dout1 side, the SRAM's clock pins among them. The capture
-# registers' gate copies drive their registers directly.
+# Each bank's fence gets taps for the sinks on its port 0 side and for those
+# on its dout1 side, the SRAM's clock pins among them, at most
+# RPC_BANK_TAP_SINKS sinks a tap: with the capture gate copies spread along
+# the edge, one tap a side drove about 750 um of half perimeter, and the
+# registers at its far ends took 0.16 to 0.25 ns of slew at tt on rpc-59's
+# first tree. The capture registers' gate copies drive their registers
+# directly.
 set targets {}
 foreach entry [dict get $plan fences] {
   set fence [dict get $entry name]
@@ -198,28 +271,35 @@ foreach entry [dict get $plan fences] {
   foreach side {low high} {
     set sinks [dict get $halves $side]
     if {[llength $sinks] == 0} continue
-    set tap [clock_tap clktap_bank_${bank}_$side $sinks]
-    odb::dbStringProperty_create $tap bank_fence $fence
-    lappend targets $tap
+    set part 0
+    foreach group [split_sinks $sinks $::env(RPC_BANK_TAP_SINKS)] {
+      set tap [clock_tap clktap_bank_${bank}_$side[expr {$part ? "_$part" : ""}] $group]
+      odb::dbStringProperty_create $tap bank_fence $fence
+      lappend targets $tap
+      incr part
+    }
   }
 }
 
 # REGION TAPS
-# The rest of the top's sinks are split into compact groups, and the tree
-# builder builds only the trees below these taps.
-set region_sinks {}
+# The rest of the top's sinks are split into compact groups, each within one
+# clock area, and the tree builder builds only the trees below these taps.
+set region_sinks [dict create]
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend region_sinks $iterm
+    dict lappend region_sinks [clock_area $iterm] $iterm
   }
 }
 set region_nets {}
 set index 0
-foreach group [split_sinks $region_sinks $::env(RPC_CLOCK_REGION_SINKS)] {
-  set tap [clock_tap clktap_region_$index $group]
-  lappend targets $tap
-  lappend region_nets [[$tap findITerm X] getNet]
-  incr index
+foreach area $::clock_areas {
+  if {![dict exists $region_sinks $area]} continue
+  foreach group [split_sinks [dict get $region_sinks $area] $::env(RPC_CLOCK_REGION_SINKS)] {
+    set tap [clock_tap clktap_region_$index $group]
+    lappend targets $tap
+    lappend region_nets [[$tap findITerm X] getNet]
+    incr index
+  }
 }
 set tree_nets [lmap net $region_nets { $net getName }]
 foreach gate [$block getInsts] {

@@ -129,6 +129,7 @@ export CLOCK_GATE_MASTER = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_GATE_GROUP = 32
 export CLOCK_GATE_KEEP = u_axi_clock_gate/*
 export RPC_CAPTURE_GATE_GROUP = 8
+export RPC_BANK_TAP_SINKS = 4
 export RPC_CLOCK_REGION_SINKS = 200
 export RPC_CLOCK_SEGMENT = 1200
 export RPC_CLOCK_PAD_CELL = sky130_fd_sc_hd__clkbuf_2
