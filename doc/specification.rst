@@ -294,14 +294,20 @@ runs level through the north region to the corridor nearest its end (the
 west strip, the centre gap or the east strip), down the corridor and level
 again to its end. Clock nets route on met3 to met5, and the estimates
 before routing assume those layers. The top's registers are split into
-regions of at most 200 sinks, each with a tap at its centre, and the tree
-builder builds only the trees below those taps. Each bank has two taps in
-its fence. Clock gates with more than 32 registers are copied, each copy
+regions of at most 200 sinks, each with a tap at its centre and each within
+one of the areas that have rows (the west strip, the centre gap, the east
+strip, north and south of the column), and the tree builder builds only the
+trees below those taps. A clock gate with registers in two areas is copied
+into each. Each side of a bank has taps of at most 4 sinks in its fence. Clock gates with more than 32 registers are copied, each copy
 beside its own group, so that a gated register sits one gate below its tap.
+A capture gate, whose registers stand along 390 um of its SRAM's edge, is
+copied for every 8 registers.
 The AXI clock gate keeps one instance, because ``axi_clk`` is created on its
 output. After the tree every group's mean latency is measured, and a group
-that arrives early gets pad cells at its tap until all groups agree within
-0.15 ns. No delay stands ahead of the whole tree.
+that arrives early gets pad cells at its tap (a partition's ahead of the
+trunk buffer that drives its pin), as many as its lead holds at about
+0.16 ns each, until all groups agree within 0.15 ns or none is early by a
+whole pad. No delay stands ahead of the whole tree.
 
 Memories
 --------
@@ -412,7 +418,10 @@ clock gates) stand in an exclusive region of rows beside the SRAM pins. The
 region is a band of 8 rows along the port 0 edge, a band of 6 rows along the
 ``dout1`` edge, and boxes 25 um wide beside the side-edge pins (``addr0[8:2]``,
 ``csb0``, ``web0`` and ``clk0`` on one side, ``addr1[6:2]`` and ``csb1`` on
-the other). Between the bands the channels have no rows and carry wires only,
+the other). Each capture register stands in the band along its SRAM data
+pin's edge, its D pin within about 12 um of the pin, and is held there from
+before global placement, since the SRAM's view allows its data outputs
+27.56 fF. Between the bands the channels have no rows and carry wires only,
 because cells there were joined by buffers straight over the neighboring bank.
 A buffer that repair or the tree inserts on a bank's own net, inside its
 region, joins the region. Repeaters of other nets stay outside it.

@@ -2,7 +2,12 @@
 # Every group of sinks hangs below one tap or partition pin. A partition's
 # registers lie its view's latency behind the pin. Each group that arrives
 # early is delayed at its tap's input until all means agree within a
-# tolerance, so every sink reaches about the latest group's latency.
+# tolerance, or until no group is early by a whole pad cell's delay, so every
+# sink reaches about the latest group's latency. A group is never given more
+# pads than its lead takes: with one pad each for leads between the 0.15 ns
+# tolerance and the pad's 0.16 ns, the latest of 58 groups rose by 8 ps a
+# round, a different group each time, and never settled (rpc-60's first
+# trees).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
@@ -107,19 +112,39 @@ for {set round 0} {$round < 16} {incr round} {
   }
   set target [tcl::mathfunc::max {*}[dict values $means]]
   set low [tcl::mathfunc::min {*}[dict values $means]]
-  puts [format "balance round %d: groups %d, latest %.3f ns, earliest %.3f ns" $round [dict size $means] $target $low]
+  set latest [lindex [dict keys [dict filter $means value $target]] 0]
+  puts [format "balance round %d: groups %d, latest %.3f ns (%s), earliest %.3f ns" $round [dict size $means] $target $latest $low]
   if {$target - $low < $tolerance} {
     break
   }
 
   # Pad cells ahead of every group that is early by more than the
-  # tolerance, as many as its lead over the latest group takes at the
-  # pad's own delay, less one for the next round to settle.
+  # tolerance, as many whole pad delays as its lead over the latest group
+  # holds.
+  set added 0
   dict for {name mean} $means {
     if {$target - $mean < $tolerance} continue
-    set count [expr {max(1, int(($target - $mean) / $::env(RPC_CLOCK_PAD_DELAY)) - 1)}]
+    set count [expr {int(($target - $mean) / $::env(RPC_CLOCK_PAD_DELAY))}]
+    if {$count == 0} continue
+    incr added $count
     set inst [$block findInst $name]
-    set input [expr {[[$inst getMaster] getName] eq "dalyra_probe" ? [$inst findITerm core_clk] : [$inst findITerm A]}]
+    if {[[$inst getMaster] getName] eq "dalyra_probe"} {
+      # A partition's pads go ahead of the trunk buffer that drives its
+      # clock pin, whose 77 fF a pad cell would drive with some 0.4 ns of
+      # delay and 0.39 ns of slew at tt (rpc-60's first tree).
+      set pin_net [[$inst findITerm core_clk] getNet]
+      set input ""
+      foreach iterm [$pin_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set input [[$iterm getInst] findITerm A]
+        }
+      }
+      if {$input eq "" || $input eq "NULL"} {
+        error "partition $name: no buffer drives its clock pin"
+      }
+    } else {
+      set input [$inst findITerm A]
+    }
     for {set index 0} {$index < $count} {incr index} {
       set net [$input getNet]
       set pad [odb::dbInst_create $block $pad_master clkpad_${pads}]
@@ -138,6 +163,9 @@ for {set round 0} {$round < 16} {incr round} {
       }
       incr pads
     }
+  }
+  if {$added == 0} {
+    break
   }
   global_connect
   estimate_parasitics -placement
