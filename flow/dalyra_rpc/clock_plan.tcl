@@ -163,44 +163,63 @@ foreach gate [$block getInsts] {
 }
 puts "clock gate copies by area added: $area_copies"
 
-# CAPTURE GATE COPIES
-# The capture registers stand along their SRAM's edge, a port's 32 over
-# about 390 um (flow/dalyra_rpc/capture_place.tcl), and a capture gate drives
-# its registers with no tree below it. A gate with all 32 would drive about
-# 125 fF, which takes an sdlclkp_4 to some 0.36 ns of slew at tt against
-# the 0.15 ns allowed, so each capture gate is split into copies of at most
-# RPC_CAPTURE_GATE_GROUP registers.
-proc has_capture_sink {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [odb::dbStringProperty_find [$iterm getInst] capture_pin] ne "NULL"} {
+# SPREAD GATE COPIES
+# A gate whose registers are spread drives them with no tree below it unless
+# its clock comes from a region tap: the capture gates, a port's 32 registers
+# along about 390 um of their SRAM's edge (flow/dalyra_rpc/capture_place.tcl),
+# and the gates below the AXI gate (_4058_: 17 registers over 404 um, 0.40 ns
+# of slew at tt on rpc-60's first tree). An sdlclkp_4 driving 125 fF takes
+# some 0.36 ns at tt against the 0.15 ns allowed, so each gate with a capture
+# register or with registers over more than RPC_GATE_SPAN um of half
+# perimeter is split into copies of at most RPC_GATE_GROUP registers.
+proc has_capture_sink {sinks} {
+  foreach iterm $sinks {
+    if {[odb::dbStringProperty_find [$iterm getInst] capture_pin] ne "NULL"} {
       return 1
     }
   }
   return 0
 }
-set capture_copies 0
+proc sink_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+set spread_copies 0
+set spread_gates 0
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master} continue
+  if {$kept_pattern ne "" && [string match $kept_pattern [$gate getName]]} continue
   set gated_net [[$gate findITerm GCLK] getNet]
-  if {$gated_net eq "NULL" || ![has_capture_sink $gated_net]} continue
+  if {$gated_net eq "NULL"} continue
   set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend sinks $iterm
     }
   }
-  set groups [split_sinks $sinks $::env(RPC_CAPTURE_GATE_GROUP)]
+  if {[llength $sinks] < 2} continue
+  if {![has_capture_sink $sinks] && [sink_span $sinks] <= $::env(RPC_GATE_SPAN)} continue
+  set groups [split_sinks $sinks $::env(RPC_GATE_GROUP)]
+  if {[llength $groups] < 2} continue
+  incr spread_gates
   set index 0
   foreach group $groups {
     lassign [sink_centre $group] x y
     if {$index == 0} {
       $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     } else {
-      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_capture_$index"]
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_part_$index"]
       foreach pin {CLK GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set copy_net [clock_net "[$gated_net getName]_capture_$index"]
+      set copy_net [clock_net "[$gated_net getName]_part_$index"]
       [$copy findITerm GCLK] connect $copy_net
       foreach sink $group {
         $sink disconnect
@@ -212,12 +231,12 @@ foreach gate [$block getInsts] {
       if {$fence ne "NULL"} {
         odb::dbStringProperty_create $copy bank_fence [$fence getValue]
       }
-      incr capture_copies
+      incr spread_copies
     }
     incr index
   }
 }
-puts "capture gate copies added: $capture_copies"
+puts "spread gates split: $spread_gates, copies added: $spread_copies"
 source $::env(PRE_LEGALIZE_TCL)
 
 # MACRO CLOCK PINS
