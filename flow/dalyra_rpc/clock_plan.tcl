@@ -170,8 +170,11 @@ puts "clock gate copies by area added: $area_copies"
 # and the gates below the AXI gate (_4058_: 17 registers over 404 um, 0.40 ns
 # of slew at tt on rpc-60's first tree). An sdlclkp_4 driving 125 fF takes
 # some 0.36 ns at tt against the 0.15 ns allowed, so each gate with a capture
-# register or with registers over more than RPC_GATE_SPAN um of half
-# perimeter is split into copies of at most RPC_GATE_GROUP registers.
+# register, and each gate below another gate with registers over more than
+# RPC_GATE_SPAN um of half perimeter, is split into copies of at most
+# RPC_GATE_GROUP registers within RPC_GATE_SPAN um each. Halved by count
+# alone, _4058_ kept 8 registers over 350 um (0.25 ns at tt). The other
+# gates hang below region taps, and the tree builder builds their trees.
 proc has_capture_sink {sinks} {
   foreach iterm $sinks {
     if {[odb::dbStringProperty_find [$iterm getInst] capture_pin] ne "NULL"} {
@@ -180,6 +183,30 @@ proc has_capture_sink {sinks} {
   }
   return 0
 }
+# Halve along the longer side until each part fits both limits.
+proc split_spread {sinks limit span} {
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && [sink_span $sinks] <= $span)} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach sink $sinks x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $sink]
+  }
+  set sorted [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_spread [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_spread [lrange $sorted $half end] $limit $span]]
+}
+
 proc sink_span {sinks} {
   set xs {}
   set ys {}
@@ -193,6 +220,7 @@ proc sink_span {sinks} {
 }
 set spread_copies 0
 set spread_gates 0
+set root_net [[$block findBTerm core_clk] getNet]
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master} continue
   if {$kept_pattern ne "" && [string match $kept_pattern [$gate getName]]} continue
@@ -205,8 +233,9 @@ foreach gate [$block getInsts] {
     }
   }
   if {[llength $sinks] < 2} continue
-  if {![has_capture_sink $sinks] && [sink_span $sinks] <= $::env(RPC_GATE_SPAN)} continue
-  set groups [split_sinks $sinks $::env(RPC_GATE_GROUP)]
+  if {![has_capture_sink $sinks]
+      && ([[$gate findITerm CLK] getNet] eq $root_net || [sink_span $sinks] <= $::env(RPC_GATE_SPAN))} continue
+  set groups [split_spread $sinks $::env(RPC_GATE_GROUP) $::env(RPC_GATE_SPAN)]
   if {[llength $groups] < 2} continue
   incr spread_gates
   set index 0
