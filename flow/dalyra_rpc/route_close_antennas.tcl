@@ -13,8 +13,10 @@
 # too few. With CLOSE_ANTENNA_STRIP set (the first run), the nets still
 # over a rule after the passes lose their diodes and their wires and are
 # routed again, globally with the macros as blocks and in detail; the
-# second run's passes then give them diodes afresh. The nets that the
-# router's last report of the first run names are routed again with them.
+# second run's passes then give them diodes afresh. A partition input pin
+# still over a rule first gets a buffer beside it (close_pin_buffers in
+# flow/dalyra_rpc/route_close_lib.tcl). The nets that the router's last
+# report of the first run names are routed again with them.
 # The second run writes
 # 5_2_route.odb for the final stage. A global routing and the antenna
 # repair are not run in one process, for DRT-0352 again.
@@ -27,6 +29,7 @@ set ::env(ROUTE_ECO_DRC_OUT) [file rootname $::env(CLOSE_OUT)]_drc.rpt
 source $::env(RPC_FLOW_DIR)/route_eco_settings.tcl
 source $::env(RPC_FLOW_DIR)/route_eco_lib.tcl
 source $::env(RPC_FLOW_DIR)/route_close_lib.tcl
+source $::env(RPC_FLOW_DIR)/clock_eco.tcl
 
 # The router's report of this run, or of the pass before where this run
 # routes nothing (none where that pass routed nothing either).
@@ -54,6 +57,12 @@ if {[info exists ::env(CLOSE_ANTENNA_STRIP)] && $::env(CLOSE_ANTENNA_STRIP)} {
       }
     }
   }
+  # Partition input pins still over a rule get a buffer beside them
+  # (close_pin_buffers); the buffers' nets are routed with the others.
+  set pin_buffers [close_pin_buffers [close_partition_pin_violations $report]]
+  foreach inst $pin_buffers {
+    lappend left [[$inst findITerm X] getNet]
+  }
   foreach net [concat $left $faulty] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -62,7 +71,7 @@ if {[info exists ::env(CLOSE_ANTENNA_STRIP)] && $::env(CLOSE_ANTENNA_STRIP)} {
   }
   if {[llength $left] + [llength $faulty] > 0} {
     close_fill_diode_names
-    puts "closing ECO antenna passes: $diodes diodes taken off [llength $left] nets; these and the report's nets are routed again"
+    puts "closing ECO antenna passes: $diodes diodes taken off [llength $left] nets, [llength $pin_buffers] partition pin buffers put in; these and the report's nets are routed again"
     # The detailed router's copy of the design still holds the removed
     # diodes (DRT-0297 on writing the routes back, in a study on rpc-55's
     # final database); pin_access reads the design afresh.

@@ -770,3 +770,83 @@ proc close_clock_drivers {} {
   }
   puts "closing ECO: [dict size $over] clock nets over $::env(CLOSE_CLOCK_SLEW) ns at ss, [llength $swapped] drivers upsized"
 }
+
+# PARTITION PIN BUFFERS
+# The antenna rule of a partition input pin counts the top's metal that the
+# pin sees on its own layer, and a diode helps only through a lower layer
+# joined to that metal: in rpc-58 the router's repair put 20 to 32 diodes a
+# pass on net14793 and net16685 and left them over their met3 and met4 side
+# area rules at u_probe_3/lane_ret_data[92] and u_probe_2/scan_mode. Each
+# partition input pin that the antenna report names over a rule gets a
+# CLOSE_PIN_BUFFER_CELL beside it, which drives the pin on a net of a few
+# microns; the long run then ends at the buffer's input, which diodes
+# protect. Returns the new buffers, legalized with every other cell held.
+proc close_partition_pin_violations {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set found [dict create]
+  set pin ""
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Net: } $line]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line match name master]} {
+      set pin [expr {$master eq "dalyra_probe" ? $name : ""}]
+    } elseif {$pin ne "" && [string match "*(VIOLATED)*" $line]} {
+      dict set found $pin 1
+    }
+  }
+  close $channel
+  set iterms {}
+  foreach name [dict keys $found] {
+    set slash [string first / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+      error "closing ECO: antenna report pin $name is not in the design"
+    }
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc close_pin_buffers {iterms} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round(5.0 * $dbu)}]
+  set made {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] ok x y
+    # Just outside the partition edge that the pin is on.
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    switch $side {
+      0 { set x [expr {[$box xMin] - $step}] }
+      1 { set x [expr {[$box xMax] + $step}] }
+      2 { set y [expr {[$box yMin] - $step}] }
+      3 { set y [expr {[$box yMax] + $step}] }
+    }
+    set name [format "close_pin_buffer_%d" [incr ::close_pin_buffer_index]]
+    set pin [close_pin_name $iterm]
+    set net [[$iterm getNet] getName]
+    # insert_buffer takes the name as a stem, so the instance that it
+    # returns is the one used.
+    set made_inst [insert_buffer -buffer_cell $::env(CLOSE_PIN_BUFFER_CELL) -load_pins [get_pins $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net]
+    set inst [expr {$made_inst eq "" ? "NULL" : [sta::sta_to_db_inst $made_inst]}]
+    if {$inst eq "NULL"} {
+      error "closing ECO: no buffer was put in before $pin"
+    }
+    $inst setPlacementStatus PLACED
+    puts "closing ECO: [$inst getName] ($::env(CLOSE_PIN_BUFFER_CELL)) drives $pin, on $net before"
+    lappend made $inst
+  }
+  if {[llength $made] > 0} {
+    global_connect
+    clock_eco_legalize $made
+  }
+  return $made
+}
+set ::close_pin_buffer_index 0
