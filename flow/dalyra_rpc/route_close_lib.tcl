@@ -243,8 +243,14 @@ proc close_repeat {driver_iterm load_iterm} {
   foreach point $best {
     lassign $point px py
     set name [format "close_repeater_%d" [incr ::close_repeater_index]]
-    insert_buffer -buffer_cell $::env(CLOSE_REPEATER_CELL) -load_pins $load \
-      -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] -buffer_name $name
+    # insert_buffer takes the name as a stem; the next repeater drives the
+    # input of the instance that it returns.
+    set made_inst [insert_buffer -buffer_cell $::env(CLOSE_REPEATER_CELL) -load_pins $load \
+      -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] -buffer_name $name]
+    if {$made_inst eq ""} {
+      error "closing ECO: no repeater was put in before [close_pin_name $load_iterm]"
+    }
+    set name [[sta::sta_to_db_inst $made_inst] getName]
     lappend made $name
     set load [get_pins $name/A]
   }
