@@ -9,23 +9,24 @@ processor, one per line-scan camera. Ports, registers and the response to every
 AXI access are in the interface note, and the design and its derivations are in
 the specification.
 
-The partition is signed off, with SIGNOFF PASS from ``signoff-probe-14`` on
-layout ``probe-14``. The top is not signed off. Its latest sign-off run,
-``signoff-rpc-15``, judged layout ``rpc-55`` (the routed repair, the
-five-pass routed ECO, the fix of the router's faults and the closing ECO)
-and ends SIGNOFF OPEN with 27 checks passed and none failed, slack, routing,
-DRC and LVS among them, and the antenna, clock and electrical checks open,
-so every top-level figure below describes an unfinished layout. Each figure
-stands in a table next to the run that gave it.
+The partition is signed off, with SIGNOFF PASS from ``signoff-probe-15`` on
+layout ``probe-15`` (the same figures as ``signoff-probe-14``). The top is
+not signed off. Its latest sign-off run, ``signoff-rpc-17``, judged layout
+``rpc-60`` (capture registers at their SRAM pins, the clock tree by areas,
+the routed repair, the five-pass routed ECO and the closing ECO) and ends
+SIGNOFF OPEN with 27 checks passed and none failed, slack, routing, DRC and
+LVS among them, and the antenna, clock and electrical checks open, so every
+top-level figure below describes an unfinished layout. Each figure stands
+in a table next to the run that gave it.
 
-What ``rpc-55`` gives integration: setup met at ss (+0.087 ns) and hold
-met in every mode at every corner (+0.033 ns at least, ``shift`` at ff,
-with delay cells on the AXI inputs); flat timing passes in every mode,
-setup +0.087 ns at ss (recovery +0.817 ns) and hold +0.096 ns in ``func``
-at ff and +0.026 ns in ``shift`` at ff; a latest clock sink at 7.326 ns at
-ss; 3 antenna nets; and 4,433 slew and 281 capacitance pins over their
-limits at ss. The MBIST run with its injected faults passes on the final
-netlist of ``rpc-55`` in ``signoff-rpc-15``, as in the test section below.
+What ``rpc-60`` gives integration: setup met at ss (+0.689 ns) and hold
+met in every mode at every corner (+0.100 ns at least, ``func`` and
+``shift`` at ff, with delay cells on the AXI inputs); flat timing passes in
+every mode, setup +0.689 ns at ss (recovery +0.819 ns) and hold +0.100 ns
+in ``func`` and in ``shift`` at ff; a latest clock sink at 5.883 ns at ss;
+1 antenna net; and 2,434 slew and 6 capacitance pins over their limits at
+ss. The MBIST run with its injected faults passes on the final netlist of
+``rpc-60`` in ``signoff-rpc-17``, as in the test section below.
 
 Clocks
 ------
@@ -38,9 +39,9 @@ clock pin to any sink is 5.5 ns at ss. The SDCs of both levels take that pin as
 an ideal source with no source latency, so every latency below counts from it.
 
 Insertion delay of ``core_clk`` in ``func`` mode, with the 5% late derate. The
-top's figures come from ``make insertion-delay`` on ``rpc-55``'s final
-database, with ``probe-14``, and from ``make partition-edges`` on
-``signoff-rpc-15``'s database and extraction (the partitions' pins); they are
+top's figures come from ``make insertion-delay`` on ``rpc-60``'s final
+database, with ``probe-15``, and from ``make partition-edges`` on
+``signoff-rpc-17``'s database and extraction (the partitions' pins); they are
 not signed off.
 
 .. list-table::
@@ -57,47 +58,48 @@ not signed off.
      -
      - reference
    * - ``core_clk`` pin of each ``dalyra_probe``, latest
-     - 2.274 to 2.403 ns (``u_probe_3`` to ``u_probe_2``)
-     - 0.868 to 0.908 ns
+     - 2.315 to 2.435 ns (``u_probe_0`` to ``u_probe_1``)
+     - 0.875 to 0.930 ns
      -
-     - ``rpc-55``
+     - ``rpc-60``
    * - partition's own tree, mean from its pin
      - 2.654 ns
      - 0.964 ns
      - 2.6 ns, planned
-     - ``signoff-probe-14``
+     - ``signoff-probe-15``
    * - all sinks, latest
-     - 7.326 ns
-     - 2.548 ns
+     - 5.883 ns
+     - 2.158 ns
      - 5.5 ns
-     - ``rpc-55``
+     - ``rpc-60``
    * - all sinks, earliest
-     - 4.115 ns
-     - 1.531 ns
+     - 3.615 ns
+     - 1.363 ns
      -
-     - ``rpc-55``
+     - ``rpc-60``
    * - all sinks, mean
-     - 4.832 ns
-     - 1.795 ns
+     - 4.794 ns
+     - 1.790 ns
      -
-     - ``rpc-55``
+     - ``rpc-60``
    * - top registers, mean
-     - 4.854 ns
-     - 1.803 ns
+     - 4.746 ns
+     - 1.769 ns
      -
-     - ``rpc-55``
+     - ``rpc-60``
    * - partition registers, mean
-     - 4.827 ns
-     - 1.793 ns
+     - 4.807 ns
+     - 1.796 ns
      -
-     - ``rpc-55``
+     - ``rpc-60``
    * - SRAM clock pins, mean
-     - 4.968 ns
-     - 1.806 ns
+     - 4.560 ns
+     - 1.684 ns
      -
-     - ``rpc-55``
+     - ``rpc-60``
 
-The top's clock check in ``signoff-rpc-15`` is open on these figures:
+The top's clock check in ``signoff-rpc-17`` is open on the first of these
+figures:
 
 .. list-table::
    :header-rows: 1
@@ -106,16 +108,17 @@ The top's clock check in ``signoff-rpc-15`` is open on these figures:
      - value
      - limit
    * - spread of the port registers about the mean at ss
-     - 0.737 ns (``u_writer.guard_dealt_line[0]`` at 5.350 ns, mean 4.613 ns)
+     - 1.047 ns (``u_merger/viol_valid`` at 3.461 ns, mean 4.508 ns; 4 of
+       100 port registers over, all the merger's)
      - 0.5 ns
    * - the same at tt
-     - 0.436 ns
+     - 0.567 ns
      - 0.5 ns
    * - clock slew at tt
-     - 249.4 ps (``u_bank_4/read0_sampled``, 19 of 4,475 pins over)
+     - 128.0 ps (``rule_wr_en``, no pin over)
      - 150 ps
    * - spread of the AXI port registers at ss
-     - 0.374 ns
+     - 0.481 ns
      - 0.72 ns
 
 ``axi_clk`` is made inside from ``core_clk`` by a ``sky130_fd_sc_hd__sdlclkp_4``
@@ -246,16 +249,16 @@ the sum of the two is within it.
    * - ``dalyra_probe``
      - 0.0108% on VDD, 0.0096% on VSS
      - 1.0%
-     - ``signoff-probe-14``
+     - ``signoff-probe-15``
    * - ``dalyra_rpc``, an estimate
-     - 0.44% on VDD, 0.41% on VSS
+     - 0.41% on VDD, 0.40% on VSS
      - 2.0%
-     - ``signoff-rpc-15`` on ``rpc-55``, with each partition at its own run's
+     - ``signoff-rpc-17`` on ``rpc-60``, with each partition at its own run's
        power; not signed off, fed at 460 points of each net
 
 Power on the bench's workload (``test=workload``) in ``func`` mode at 12.0 ns,
 at tt. The activity comes from a run without cell delays, so glitch power is
-left out. The top's figures are of ``rpc-55`` in ``signoff-rpc-15``; the
+left out. The top's figures are of ``rpc-60`` in ``signoff-rpc-17``; the
 split by instance is summed from its instance table.
 
 .. list-table::
@@ -266,22 +269,22 @@ split by instance is summed from its instance table.
      - run
    * - each ``dalyra_probe``
      - 23.37 mW
-     - ``signoff-probe-14``
+     - ``signoff-probe-15``
    * - ``dalyra_rpc``, as the sign-off run totals it, an estimate
-     - 241.70 mW
-     - ``signoff-rpc-15``, not signed off
+     - 235.20 mW
+     - ``signoff-rpc-17``, not signed off
    * - of which the four partitions, at their own run's figure
      - 93.48 mW
-     - ``signoff-rpc-15``, not signed off
+     - ``signoff-rpc-17``, not signed off
    * - of which standard cells, by its instance table
-     - 62.05 mW
-     - ``signoff-rpc-15``, not signed off
+     - 56.69 mW
+     - ``signoff-rpc-17``, not signed off
    * - of which the eight banks, by its instance table
-     - 38.18 mW
-     - ``signoff-rpc-15``, not signed off
+     - 37.04 mW
+     - ``signoff-rpc-17``, not signed off
    * - of which the eight banks, by ``power.macro_mw``
      - 48.00 mW
-     - ``signoff-rpc-15``, not signed off
+     - ``signoff-rpc-17``, not signed off
 
 The instance table gives no power to the four partition instances; the run
 counts each with its own sign-off run's figure, which it reads from the
@@ -311,7 +314,7 @@ instance. The tester's channel depth limits a chain to 1,400 flops.
      - 1,081 to 1,083, 4,330 a partition
 
 The 20 chains hold 21,795 flops. The chain flush (``make scan-shift-rpc``)
-passes on the final netlists of ``rpc-55`` and ``probe-14`` in 1,756
+passes on the final netlists of ``rpc-60`` and ``probe-15`` in 1,756
 shift cycles. A test runs as follows:
 
 #. Hold ``core_rst_n`` and ``axi_rst_n`` high and ``scan_mode`` at 1 for the
@@ -326,19 +329,19 @@ shift cycles. A test runs as follows:
 
 Note that no timing mode covers capture, since ``shift`` holds ``scan_en`` at 1
 and ``func`` holds ``scan_mode`` at 0. No ATPG patterns exist yet, so the test
-coverage is not measured. Flat timing of ``rpc-55`` in ``shift`` gives
-setup +19.437 ns at ss and +20.856 ns at ff, and hold +0.256 ns at ss and
-+0.026 ns at ff, none of it signed off.
+coverage is not measured. Flat timing of ``rpc-60`` in ``shift`` gives
+setup +23.277 ns at ss and +23.901 ns at ff, and hold +0.374 ns at ss and
++0.100 ns at ff, none of it signed off.
 
 MBIST is started over AXI. Write 0x1 to ``MBIST_CTRL`` and poll
 ``MBIST_STATUS`` until ``running`` is 0. Bank b passed when ``done`` is 1 and
 bit 8 + b (``fail[b]``) is 0. The interface note gives the pass edge by edge
 under MBIST. The bench's figure ``mbist_cycles``, which counts from the start
 to the first poll that sees ``running`` at 0, is 5,136 cycles in
-``signoff-probe-14`` and ``signoff-rpc-15``, against the specification's 6,000.
-In ``signoff-rpc-15`` the bench's MBIST run, with a stuck-at fault in bank 3
+``signoff-probe-15`` and ``signoff-rpc-17``, against the specification's 6,000.
+In ``signoff-rpc-17`` the bench's MBIST run, with a stuck-at fault in bank 3
 and a coupling fault in bank 6, passes on the RTL and on the synthesized and
-final netlists of the top (``rpc-55``). The SRAM model picks its faulty bank
+final netlists of the top (``rpc-60``). The SRAM model picks its faulty bank
 by the instance path, which must contain ``u_bank_B.u_sram``; the flow keeps
 the bank wrapper's hierarchy (``SYNTH_KEEP_MODULES``), so the final netlist
 has ``u_bank_B`` of module ``dalyra_bank`` holding ``u_sram``, and the path
@@ -346,7 +349,7 @@ survives. A netlist that flattened the wrapper would name the macro
 ``u_bank_B/u_sram`` as one escaped name, which the model would not match, and
 the MBIST run would then fail for want of the expected fail bits. MBIST
 paths are timed in the ``mbist`` mode, with the collar select held at 1,
-where flat timing of ``rpc-55`` gives setup +0.087 ns at ss, as in
+where flat timing of ``rpc-60`` gives setup +0.689 ns at ss, as in
 ``func``.
 
 Memories
@@ -367,16 +370,14 @@ Memories
 * ``scan_mode`` holds both chip selects high, so shifting never writes a bank.
   No cycle reads one port and writes the other at one address, which an
   assertion in the bank wrapper checks.
-* ``rpc-55`` has 281 pins over their capacitance limit at ss in
-  ``signoff-rpc-15``, 256 of them SRAM data outputs, whose view allows
-  27.56 fF (worst ``u_bank_5/u_sram/dout1[22]`` at 490.2 fF), and 4,433
-  pins over the slew limit, many of them antenna diode pins on long
-  repeater nets.
-* Bank 5's ``dout0`` pins are on its north edge and its capture registers
-  in the bank's side boxes, so each read runs through a chain of
-  repeaters. In ``rpc-53`` five such runs on bank 5's read data went round
-  the SRAM (1,800 to 2,000 um of hops for 240 to 750 um) and missed setup
-  at ss by up to 2.138 ns; the closing ECO of ``rpc-55`` takes them out.
+* The view allows each data output 27.56 fF, so every capture register
+  stands beside its data pin (within 12 um of it in ``rpc-60``), and no
+  data output is over its limit in ``signoff-rpc-17``.
+* ``rpc-60`` has 6 pins over their capacitance limit and 2,434 over the
+  slew limit at ss in ``signoff-rpc-17``, the worst on repeater nets into
+  SRAM input pins (``addr1[4]`` of bank 0, ``csb1`` of banks 2 and 5) with
+  33 to 55 antenna diodes each; one of them, ``u_bank_5/net633`` into
+  ``csb1``, is the layout's one antenna net.
 
 Partition port budgets
 ----------------------
@@ -501,46 +502,46 @@ last layouts measured against them:
      - run
    * - clock latency that the top delivers at each partition's ``core_clk``
        pin, latest
-     - 2.274 ns (``u_probe_3``) to 2.403 ns (``u_probe_2``)
-     - 0.868 to 0.908 ns
-     - ``rpc-55``
+     - 2.315 ns (``u_probe_0``) to 2.435 ns (``u_probe_1``)
+     - 0.875 to 0.930 ns
+     - ``rpc-60``
    * - worst skew across the edge, the capture register's latency less the
        launch register's
-     - -0.761 ns on the resets, -0.820 ns on the data ports
-     - -0.281 ns on the resets, -0.266 ns on the data ports
-     - ``rpc-55``
+     - +1.475 ns on the resets, +0.791 ns on the data ports
+     - +0.556 ns on the resets, +0.271 ns on the data ports
+     - ``rpc-60``
    * - partition side, worst setup slack over all its paths, port paths
        included
      - +2.618 ns
      - not recorded
-     - ``signoff-probe-14``
+     - ``signoff-probe-15``
    * - partition side, worst hold slack over all its paths
      - not recorded
      - +0.101 ns
-     - ``signoff-probe-14``
+     - ``signoff-probe-15``
    * - spread of the partition's port registers about its mean
      - 0.282 ns
      - 0.110 ns
-     - ``signoff-probe-14`` at ss, ``signoff-probe-10`` at ff
+     - ``signoff-probe-15`` at ss, ``signoff-probe-10`` at ff
    * - top side, worst slack by port group
      - table below
      - table below
-     - ``rpc-55``, not signed off
+     - ``rpc-60``, not signed off
    * - whole path across the edge, flat, worst setup slack over the modes
-     - +0.817 ns
-     - +5.439 ns
-     - ``rpc-55``, not signed off
+     - +0.819 ns
+     - +5.398 ns
+     - ``rpc-60``, not signed off
    * - whole path across the edge, flat, worst hold slack over the modes
-     - +0.854 ns
-     - +0.198 ns
-     - ``rpc-55``, not signed off
+     - +0.656 ns
+     - +0.127 ns
+     - ``rpc-60``, not signed off
 
 The top side of each port group in ``func`` mode, from ``make
-partition-edges`` on ``signoff-rpc-15``'s database and extraction
-(``runs/rpc-55_partition_edges.txt``): the worst slack of the paths that end
+partition-edges`` on ``signoff-rpc-17``'s database and extraction
+(``runs/rpc-60_partition_edges.txt``): the worst slack of the paths that end
 at a partition input pin or start at a partition output pin, all four
 partitions together, against the budgets that the partition's timing views
-carry. The reset has the least to spare, 1.024 ns at ss.
+carry. The reset has the least to spare, 1.106 ns at ss.
 
 .. list-table::
    :header-rows: 1
@@ -553,76 +554,76 @@ carry. The reset has the least to spare, 1.024 ns at ss.
      - hold, ff
    * - lane requests
      - out
-     - +5.665 ns
-     - +0.715 ns
-     - +9.790 ns
-     - +0.165 ns
+     - +6.116 ns
+     - +0.597 ns
+     - +9.934 ns
+     - +0.124 ns
    * - lane request ready
      - in
-     - +7.669 ns
-     - +1.925 ns
-     - +10.356 ns
-     - +0.607 ns
+     - +7.591 ns
+     - +1.775 ns
+     - +10.298 ns
+     - +0.556 ns
    * - lane returns
      - in
-     - +6.061 ns
-     - +1.386 ns
-     - +9.773 ns
-     - +0.385 ns
+     - +7.987 ns
+     - +1.201 ns
+     - +10.511 ns
+     - +0.313 ns
    * - edges
      - in
-     - +7.702 ns
-     - +1.632 ns
-     - +10.410 ns
-     - +0.457 ns
+     - +7.629 ns
+     - +1.553 ns
+     - +10.367 ns
+     - +0.419 ns
    * - edge ready
      - out
-     - +6.922 ns
-     - +2.412 ns
-     - +10.120 ns
-     - +0.698 ns
+     - +6.978 ns
+     - +2.423 ns
+     - +10.138 ns
+     - +0.697 ns
    * - reports
      - out
-     - +7.229 ns
-     - +0.968 ns
-     - +10.315 ns
-     - +0.256 ns
+     - +7.041 ns
+     - +0.894 ns
+     - +10.239 ns
+     - +0.213 ns
    * - report ready
      - in
-     - +8.491 ns
-     - +1.720 ns
-     - +10.659 ns
-     - +0.531 ns
+     - +8.611 ns
+     - +1.288 ns
+     - +10.697 ns
+     - +0.370 ns
    * - rule writes
      - in
-     - +8.220 ns
-     - +1.810 ns
-     - +10.582 ns
-     - +0.557 ns
+     - +8.330 ns
+     - +1.560 ns
+     - +10.616 ns
+     - +0.460 ns
    * - status
      - out
-     - +7.157 ns
-     - +1.240 ns
-     - +10.259 ns
-     - +0.359 ns
+     - +4.413 ns
+     - +1.336 ns
+     - +9.336 ns
+     - +0.388 ns
    * - reset
      - in
-     - +1.024 ns
-     - +5.305 ns
-     - +7.732 ns
-     - +1.883 ns
+     - +1.106 ns
+     - +3.648 ns
+     - +7.826 ns
+     - +1.283 ns
    * - scan data
      - in
-     - +2.805 ns
-     - +1.367 ns
-     - +5.486 ns
-     - +0.417 ns
+     - +2.892 ns
+     - +1.020 ns
+     - +5.493 ns
+     - +0.285 ns
    * - scan data
      - out
-     - +2.877 ns
-     - +1.758 ns
-     - +5.513 ns
-     - +0.545 ns
+     - +2.666 ns
+     - +1.725 ns
+     - +5.443 ns
+     - +0.526 ns
 
 Hand-off views
 --------------
@@ -733,8 +734,8 @@ Points to note when using the views:
   alone, sta warns about the copies and derates the kit's view.
 * The LEFs carry no antenna values. The top's flow adds a gate area of
   0.06 um2 to every input pin of its own copy of the partition's.
-* ``rpc-44``, and with it ``rpc-55``, was laid out with the views of
-  ``probe-14``, and the macros check of ``signoff-rpc-15`` finds the
+* ``rpc-60`` was laid out with the views of ``probe-15``, which equal
+  ``probe-14``'s, and the macros check of ``signoff-rpc-17`` finds the
   partition's LEF equal to them.
 
 Estimates

@@ -351,6 +351,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 0
      - 0
      - SIGNOFF PASS, 28 checks; power 23.37 mW with the bench of a67a384 (``probe-12``: 22.97 mW), bench and mutant figures of that bench
+   * - ``probe-15``
+     - partition
+     - ``make probe-abstract NUM_CORES=8`` at 58bf659 in an empty build folder on a new machine (RTL and flow as ``probe-14``), its sign-off (signoff-probe-15) at b60299a with 3 threads
+     - GDS, whole sign-off run (``runs/probe-15_signoff.txt``)
+     - +2.618
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks; every figure as ``probe-14``'s (runs/signoff.csv unchanged); 73 minutes from synthesis to the abstract on 8 threads
    * - ``rpc-24``
      - top
      - read crossbar, bank fences of the whole wrapper
@@ -791,6 +801,26 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 49 in pass 1's global routing of its 44 nets, 0 in its routing of 3 nets with the macros open and in pass 2
      - 0 router violations after each pass and antenna run; DRC and LVS clean
      - clock edits (2 port registers moved, 1 gate copy, 10 clock buffers upsized and legalized, 1 buffer out of bank 1's fence); 31 shift hold cells; 2 antenna nets stripped and repaired again; flat timing passes; insertion 7.031 at ss; chain flush and floorplan check pass; 241.83 mW, IR drop 0.44% (VDD) and 0.42% (VSS); 2 antenna nets; 4,369 slew and 282 capacitance pins at ss; port skew 0.511 at ss; clock slew 169.9 ps at tt (record)
+   * - ``rpc-59``
+     - top
+     - a67a384, ``make rpc-grt NUM_CORES=12`` at b60299a in an empty build folder on ``probe-15``'s views (capture registers held at their SRAM pins, capture gates in copies of 8)
+     - detailed routing, stopped in its first round to make the tree again
+     - -0.201 placed (top logic +0.944); -0.595 at the global routing stage's end
+     -
+     - +0.078 placed (ff)
+     - 0
+     - not routed
+     - 512 capture registers within 10.3 um of their pins; 16,279 placement repair buffers; tree 4.460 to 4.607 at ss (36 groups, 254 pads), 201 clock pins over 150 ps at tt on estimates; global routing stage 1,114 slew, 0 capacitance pins, 2 antenna nets (record)
+   * - ``rpc-60``
+     - top
+     - a67a384, from ``rpc-59``'s placement: ``make rpc-grt NUM_CORES=12`` at 9ab6dd2 (clock areas, bank taps of 4, spread gates in copies of 8 within 100 um, the balance's pad rule), then ``make rpc-route NUM_CORES=12``
+     - finished; signoff-rpc-17: SIGNOFF OPEN, 27 checks pass, none fail; open antenna, clocks, electrical
+     - -0.757 at the global routing stage's end; signoff-rpc-17: +0.689 at ss
+     -
+     - signoff-rpc-17: +0.100 (func and shift at ff); flat +0.100
+     - 0
+     - 0 router violations after 17 rounds (20 minutes), after each of 3 antenna passes and every ECO routing; DRC and LVS clean
+     - tree 4.523 to 4.677 at ss (58 groups, 521 pads), no clock pin over 150 ps at tt on estimates (worst 143.5 ps); global routing stage 957 slew, 0 capacitance pins, 0 antenna nets; 165, 19 and 6 antenna nets in the routed repair's passes (320, 120, 50 diodes); 1 clock leaf split; routed ECO and closing ECO moved no port register (the merger's 4 lie 1.05 ns early); 42 shift hold cells; 1 antenna net left at an SRAM pin; flat timing passes; insertion 5.883 at ss; chain flush and floorplan check pass; 235.20 mW, IR drop 0.41% (VDD) and 0.40% (VSS); 2,434 slew and 6 capacitance pins at ss; port skew 1.047 at ss; clock slew 128.0 ps at tt (record, ``runs/rpc-60_signoff.txt``)
 
 Records
 -------
@@ -803,4 +833,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-58``, ``probe-13``, ``probe-14`` and the release build)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-60``, ``probe-13`` to ``probe-15`` and the release build)

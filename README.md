@@ -10,7 +10,7 @@ over AXI4-Lite. The partition is signed off; the top level is not.
 
 ![Top level, routed](runs/dalyra_rpc_final.png)
 
-The picture is the finished top level of run `rpc-58` (in
+The picture is the finished top level of run `rpc-60` (in
 [runs](runs/README.rst)), laid out from this RTL and not signed off (see
 Status), from the flow's final routing image (`make rpc-picture`): the bank
 column in the middle, two banks wide with the 690 um centre gap between
@@ -22,34 +22,36 @@ the column, the east pair mirrored, and met5 across the banks.
 The top's RTL changed at commit `a67a384` (the slot guard, the AXI slave in
 reset and `STATUS.scan_pending`; [design review](doc/design_review.rst),
 faults F1 to F3). Figures from the bench are of this RTL, and so are the
-top's layout figures, from `rpc-58`: `signoff-rpc-16` and the project's
-own checks on its final database: layout at `3331035`, sign-off at
-`7d01b0b` and the checks at `7d01b0b` and `6c9bfb5`, which changed only
-records.
+top's layout figures, from `rpc-60`: `signoff-rpc-17` and the project's
+own checks on its final database. The layout was made with the flow of
+`0349771` (the routing chain started at `9ab6dd2`, and the closing ECO's
+scripts changed at `bdf0e88` and `0349771` before that step ran), and the
+sign-off and checks ran at `0349771`; the commits after it change only
+records and documents. The partition's figures are those of
+`signoff-probe-15`, equal to `signoff-probe-14`'s.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-58`): met in every mode and corner, setup +0.194 ns at ss, hold +0.094 ns in shift at ff and +0.100 ns in func at ff; flat: setup +0.194 ns at ss, hold +0.101 ns in func at ff and +0.095 ns in shift at ff | `signoff-probe-14`, `signoff-rpc-16`, `make flat-timing` on `rpc-58` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-60`): met in every mode and corner, setup +0.689 ns at ss, hold +0.100 ns in func and in shift at ff; flat: setup +0.689 ns at ss, hold +0.100 ns in func and in shift at ff | `signoff-probe-15`, `signoff-rpc-17`, `make flat-timing` on `rpc-60` |
 | throughput | at most 32 cycles a probe | 8.588 cycles a probe | bench `test=workload`, `make bench-rpc` at `a67a384` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist`, `make bench-rpc` at `a67a384` |
-| partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-14` |
-| top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-16` |
-| scan chain length | at most 1,400 flops | 4 top chains of 1,118 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,795 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-58` |
-| global routing | no overflow | partition: 0; top (`rpc-58`): 1 at the global routing stage (`rpc-44`), 0 in the routed repair's and ECO's global routings of their changed nets; the closing ECO's first pass left 49 overflow in its global routing of 44 nets with the macros as blocks, and routed the 3 nets that went far round again with the macros open (0 overflow); 0 in its second pass | `probe-14`, `rpc-44`, `rpc-52`, `rpc-58` |
-| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-58`): 0 router violations, DRC and LVS clean | `signoff-probe-14`, `signoff-rpc-16` |
-| insertion delay | at most 5.5 ns | missed: flat at ss 7.031 ns at most, 4.115 ns least, 4.835 ns mean | `make insertion-delay` on `rpc-58` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.44% (VDD) and 0.42% (VSS), with each partition at its own run's power (top total 241.83 mW) | `signoff-probe-14`, `signoff-rpc-16` |
-| coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 17 of 20, partition 28 of 30 and 18 of 20; the 8 survivors change nothing at the ports, see [Surviving mutants](doc/surviving_mutants.rst) | `make bench-rpc` at `a67a384`, `signoff-probe-14` |
-| utilization | as the floorplan plans it | partition 60.8%, top 48.5% | `make floorplan-final` on `probe-14` and `rpc-58` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (27 passed, none failed; antenna, clocks and electrical open) | `signoff-probe-14`, `signoff-rpc-16`; see Status |
+| partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-15` |
+| top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-17` |
+| scan chain length | at most 1,400 flops | 4 top chains of 1,118 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,795 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-60` |
+| global routing | no overflow | partition: 0; top (`rpc-60`): 0 at the global routing stage, and none of the closing ECO's routed nets went far round | `probe-15`, `rpc-60` |
+| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-60`): 0 router violations after every routing, DRC and LVS clean | `signoff-probe-15`, `signoff-rpc-17` |
+| insertion delay | at most 5.5 ns | missed: flat at ss 5.883 ns at most, 3.615 ns least, 4.794 ns mean; 155 of 21,811 sinks over 5.5 ns, all the top's gated registers (the AXI registers and `u_strip_3`'s dealt store) | `make insertion-delay` on `rpc-60` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.41% (VDD) and 0.40% (VSS), with each partition at its own run's power (top total 235.20 mW) | `signoff-probe-15`, `signoff-rpc-17` |
+| coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-15` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 17 of 20, partition 28 of 30 and 18 of 20; the 8 survivors change nothing at the ports, see [Surviving mutants](doc/surviving_mutants.rst) | `make bench-rpc` at `a67a384`, `signoff-probe-15` |
+| utilization | as the floorplan plans it | partition 60.8%, top 48.3% | `make floorplan-final` on `probe-15` and `rpc-60` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (27 passed, none failed; antenna, clocks and electrical open) | `signoff-probe-15`, `signoff-rpc-17`; see Status |
 
-Layout records are in [runs](runs/README.rst). `probe-14` is `make
-signoff-probe NUM_CORES=8` in an empty build folder, with its sign-off run
-again at commit `b1fe2a8`
-([runs/probe-14_signoff.txt](runs/probe-14_signoff.txt)); its partition RTL
-and flow are those of `probe-12`, and its figures differ from `probe-12`'s
-only where the bench changed (power 23.37 mW, against 22.97). SRAM timing
+Layout records are in [runs](runs/README.rst). `probe-15` is `make
+probe-abstract NUM_CORES=8` in an empty build folder on a new machine, at
+`58bf659` ([runs/probe-15_signoff.txt](runs/probe-15_signoff.txt)); its
+partition RTL and flow are those of `probe-12` and `probe-14`, and every
+figure of its sign-off equals `probe-14`'s. SRAM timing
 rests on the kit's typical-only model, so every figure that involves an
 SRAM is an estimate.
 
@@ -59,100 +61,94 @@ The partition is signed off at this commit; the top is not.
 
 Closed at this commit:
 
-- The partition: `signoff-probe-14`, SIGNOFF PASS with 28 checks, run again
-  on the same layout after this commit's flow changes with the same
-  verdict and figures. Its tree has 2.654 ns mean latency at ss (the
-  specification budgets 2.6 ns for this segment), port skew 0.282 ns against
-  0.3, and 128.5 ps of clock slew at tt against 150.
+- The partition: `signoff-probe-15`, SIGNOFF PASS with 28 checks, on the
+  partition built again in an empty build folder (`probe-15`), with every
+  figure equal to `signoff-probe-14`'s. Its tree has 2.654 ns mean latency
+  at ss (the specification budgets 2.6 ns for this segment), port skew
+  0.282 ns against 0.3, and 128.5 ps of clock slew at tt against 150.
 - The top's RTL faults F1 to F3 of the [design review](doc/design_review.rst),
   each with bench tests that failed before the fix; the top's bench,
   coverage and mutant checks pass (`make bench-rpc` at `a67a384`, and in
-  `signoff-rpc-15`).
-- The top of this RTL is laid out to GDS: `rpc-52` (`make signoff-rpc
-  NUM_CORES=12` at `9f6b3aa`) took `rpc-49`'s database through the routed
-  repair's round and the five-pass routed ECO with its antenna passes;
-  `rpc-53` routed again the one net that the router had left in fault
-  (`flow/dalyra_rpc/route_fix.tcl`); `rpc-58` (`make rpc-route
-  NUM_CORES=12` at `3331035`, then `make signoff-rpc NUM_CORES=12` at
-  `7d01b0b`, which changed only records) took
-  that database through the closing ECO (`flow/dalyra_rpc/route_close.tcl`,
-  `route_close_hold.tcl`, `route_close_antennas.tcl`). Its first pass takes
-  out the routed ECO's repeater runs that went far round bank 5 (28
-  buffers on 5 runs), moves two late port registers to other clock leaves,
-  gives a third a copy of its clock gate, upsizes 10 clock buffers and
-  moves a clock buffer out of bank 1's fence; then hold in the shift
-  mode, a second pass of sizing and hold in func, and two antenna runs,
-  the first of which takes the diodes and wires off the nets still over a
-  rule and routes them again.
-- Timing of the top: `signoff-rpc-16`
-  ([runs/rpc-58_signoff.txt](runs/rpc-58_signoff.txt)) passes slack in
-  every mode and corner (setup +0.194 ns at ss, hold +0.094 ns in shift at
-  ff), and `make flat-timing` on `rpc-58` passes with the partitions'
-  netlists flat (FLAT TIMING PASS: setup +0.194 ns at ss, hold +0.095 ns in
-  shift at ff).
-- `signoff-rpc-16` also passes routing, LVS, DRC, levels, crossings,
-  power and IR drop (241.83 mW; 0.44% on VDD and 0.42% on VSS against the
+  `signoff-rpc-17`).
+- The top of this RTL is laid out to GDS from an empty build folder:
+  `rpc-59` placed it (`make rpc-grt NUM_CORES=12` at `b60299a`) with each
+  of the 512 SRAM capture registers held beside its data pin
+  (`flow/dalyra_rpc/capture_place.tcl`); `rpc-60` (`make rpc-grt` and `make
+  rpc-route`, `NUM_CORES=12`, flow of `0349771`) built the tree again with
+  each region tap and clock gate kept to one area that has rows, bank taps
+  of at most 4 sinks, spread gates split into copies of at most 8 registers
+  within 100 um and a balance that never pads past the latest group
+  (`flow/dalyra_rpc/clock_plan.tcl`, `post_cts.tcl`), then routed it (0
+  violations after 17 rounds in 20 minutes), and took it through the
+  routed repair, the five-pass routed ECO, the route fix and the closing
+  ECO; `make signoff-rpc NUM_CORES=12` at `0349771` made the final stage
+  and the sign-off.
+- Timing of the top: `signoff-rpc-17`
+  ([runs/rpc-60_signoff.txt](runs/rpc-60_signoff.txt)) passes slack in
+  every mode and corner (setup +0.689 ns at ss, hold +0.100 ns in func and
+  in shift at ff), and `make flat-timing` on `rpc-60` passes with the
+  partitions' netlists flat (FLAT TIMING PASS: setup +0.689 ns at ss, hold
+  +0.100 ns in func and in shift at ff).
+- `signoff-rpc-17` also passes routing, LVS, DRC, levels, crossings,
+  power and IR drop (235.20 mW; 0.41% on VDD and 0.40% on VSS against the
   top's 2% share), equivalence, gate-level simulation, sdc, constrained,
-  exceptions, bench, coverage and mutants: 27 checks, none failed.
-- The floorplan check passes on `rpc-58` (the stray clock buffer is out of
-  bank 1's fence), and so does the chain flush.
+  exceptions, bench, coverage and mutants: 27 checks, none failed. Its
+  clock slew passes at tt, and no SRAM data output is over its load limit.
+- The floorplan check and the chain flush pass on `rpc-60`.
 
 Open:
 
-- `signoff-rpc-16` ends in SIGNOFF OPEN (not signed off): antenna, clocks and
+- `signoff-rpc-17` ends in SIGNOFF OPEN (not signed off): antenna, clocks and
   electrical are open, each listed in [signoff/pending](signoff/pending)
   with its figures:
-  - antenna: 2 nets into partition input pins (`u_probe_3`'s
-    `lane_ret_data[92]` on met3, `u_probe_2`'s `scan_mode` on met4;
-    `signoff-rpc-15`: 3). Taking their diodes off and repairing them afresh
-    did not close them: the run of metal to the pin needs to be shorter;
-  - clocks: port skew 0.511 ns at ss against 0.5 (1 of 100 port registers,
-    `u_bank_7/port0_rdata[31]`, behind its own clock gate copy;
-    `signoff-rpc-15`: 0.737 ns, 3 registers), clock slew 169.9 ps at tt
-    against 150 on 9 pins (`signoff-rpc-15`: 249.4 ps on 19); the 8 nets
-    over 0.2 ns at ss that the closing ECO kept are driven by clock gates
-    at their largest size or by `clkbuf_16`;
-  - electrical: 4,369 slew and 282 capacitance pins at ss. 256 of the
-    capacitance pins are SRAM data outputs, whose view allows 27.56 fF,
-    with 30 to 490 fF of wire and diodes to their first repeater; the worst
-    slew is on a hold cell's net run 449 fF long to a register 64 um away.
-    `repair_design` on the routed top (`rpc-56`) cleared nearly all of them
-    on its estimates, but the routing of the 9,700 nets that it changed did
-    not converge, and it is left off.
-- The project's own checks on `rpc-58`'s final database: insertion delay
-  7.031 ns at ss against 5.5 (`rpc-55`: 7.326), where the routed ECO's
-  clock buffers add stages and antenna diodes stack on trunk nets.
-- The [integration notes](doc/integration.rst) give `rpc-55`'s figures
-  (`signoff-rpc-15`, `make insertion-delay`, `make partition-edges`), not
-  `rpc-58`'s; the runs of `make handoff` that they describe are of
-  `probe-12` and `rpc-41`, on the earlier RTL, and have not been made
-  again.
+  - antenna: 1 net, `u_bank_5/net633` on met4 at the SRAM's `csb1` pin
+    (`signoff-rpc-16`: 2 nets into partition pins). Like a partition input
+    pin, an SRAM input pin needs a shorter run of metal; the closing ECO's
+    pin buffer step (`close_pin_buffers` in
+    `flow/dalyra_rpc/route_close_lib.tcl`) covers partition pins only, and
+    `rpc-60` had no partition pin left over a rule;
+  - clocks: port skew 1.047 ns at ss against 0.5 (the merger's 4 port
+    registers at 3.461 ns against a mean of 4.508 ns; `signoff-rpc-16`:
+    0.511 ns, 1 register). The tree balance matches each group's mean, not
+    its registers', and the closing ECO found no later leaf within 100 um;
+  - electrical: 2,434 slew and 6 capacitance pins at ss (`signoff-rpc-16`:
+    4,369 and 282). The worst are repeater nets into SRAM input pins that
+    carry 33 to 55 antenna diodes each; on the routed repair's extraction
+    1,547 of the 2,594 slew pins were diode pins, on 146 of 584 nets.
+    `repair_design` stays off in the closing ECO; on the routed repair's
+    database a study of it put in 804 buffers on 1,142 nets.
+- The project's own checks on `rpc-60`'s final database: insertion delay
+  5.883 ns at ss against 5.5 (`rpc-58`: 7.031), on 155 of the top's gated
+  registers (the AXI registers and `u_strip_3`'s dealt store).
+- The [integration notes](doc/integration.rst) give `rpc-60`'s figures; the
+  runs of `make handoff` that they describe are of `probe-12` and `rpc-41`,
+  on the earlier RTL, and have not been made again.
 - A clean `make signoff` at one commit, and with it release 1.0.
 - The databases are kept in the build folder, which is not committed and
   which a new machine does not have: `make signoff-rpc` takes the flow up
   from the last database saved there, and without them starts from
-  synthesis. The record is in [runs/rpc_closure.rst](runs/rpc_closure.rst),
-  sections "rpc-49", "rpc-50 to rpc-52", "rpc-54 and rpc-55" and "rpc-56
-  and rpc-57".
+  synthesis (about 3 hours for the top from synthesis to sign-off on 12
+  threads in `rpc-60`, after 73 minutes for the partition on 8). The
+  record is in [runs/rpc_closure.rst](runs/rpc_closure.rst), section
+  "probe-15, rpc-59 and rpc-60".
 
 Known weaknesses:
 
-- The detailed router spends its last rounds on a few piles of the
-  placement repair's repeaters, the largest by the corner of read port 0's
-  region (226 repeaters in a square of 100 um, `rpc-44`); every antenna and
-  ECO pass routes through them again. Spreading them by a second global
-  placement (`rpc-46` to `rpc-48`) cost 1.0 ns of setup at placement and
-  overfilled a bank fence in the global routing stage's repair, and was
-  taken out again.
+- The placement repair puts in about 16,000 repeaters (16,279 on 3,589
+  nets in `rpc-59`). In `rpc-44` a pile of 226 of them in a square of
+  100 um by the corner of read port 0's region held the detailed router's
+  last rounds; `rpc-60`'s detailed routing ended at 0 violations in 17
+  rounds, and whether such piles remain was not looked at.
 - The router can stop on DRT-1231 (a pin without access point) when it
   routes a database saved by another process: the new process computes
   access points that need not meet the saved wires. The flow then takes the
   wires off the named pin's net and routes once more (`route_detailed` in
   `flow/common/route_antennas.tcl`); in `rpc-49` this happened once, on
   a net of 15 pins.
-- Slew and capacitance on the routed top come from antenna diodes stacked
-  on long repeater nets (100 diodes over 2.9 mm on one net in `rpc-43`) and
-  nets across the bank columns whose routes run round the banks.
+- Slew and capacitance on the routed top come mostly from antenna diodes
+  stacked on repeater nets: in `rpc-60` the worst carry 33 to 55 diodes on
+  nets into SRAM input pins (`addr1[4]`, `csb1`), where diodes do not close
+  the pin's rule and each antenna pass adds more.
 - `repair_design` over the whole routed top (OpenROAD 26Q2) did not finish
   where the same session had taken diodes off (a repeater set off a
   relevelization of the timing graph that recursed past the 8 MB stack;
@@ -185,12 +181,27 @@ Known weaknesses:
   again with the macros open, and a third or later pass is not tried.
 - Only the closing ECO repairs hold on the shift mode's SDC; the routed
   repair and ECO repair on the flow's SDC (func with the scan controls
-  free), which times the AXI inputs on `axi_clk`. In `rpc-58` it put in 31
-  hold cells (+0.100 ns on its own estimates); sign-off measures +0.094 ns
-  in shift at ff.
-- The router's antenna repair puts diodes on a net into a partition input
-  pin without closing the pin's side area rule (20 to 32 diodes a pass in
-  `rpc-58`'s last antenna run); those nets need a buffer beside the pin.
+  free), which times the AXI inputs on `axi_clk`. In `rpc-60` it put in 42
+  hold cells (-0.077 to +0.100 ns on its own estimates); sign-off measures
+  +0.100 ns in shift at ff.
+- The router's antenna repair puts diodes on a net into a macro input pin
+  without closing the pin's side area rule (20 to 32 diodes a pass into
+  partition pins in `rpc-58`, 3 to 11 into the SRAM's `csb1` in `rpc-60`).
+  The closing ECO puts a buffer beside a partition input pin left over a
+  rule; `rpc-60` had none, so the step has run only on a study database,
+  and SRAM pins are not covered.
+- The tree balance matches each clock group's mean latency. Below a region
+  tap, registers behind a clock gate and its tree arrive later than the
+  group's ungated registers: in `rpc-60` the merger's port registers lie
+  1.047 ns before the port registers' mean, and the AXI registers, two
+  gates deep, reach 5.883 ns, the insertion delay, where the balance had
+  set the latest group's mean to 4.677 ns on estimates.
+- Each capture register takes the widest cell of its footprint
+  (`sdfxtp_4`), 512 in all, so that it can be held through the placement
+  repair's sizing.
+- On the tree's placement estimates the worst clock pin has 143.5 ps of
+  slew at tt against 150 (`rpc-60`); sign-off passes on the routed wires,
+  with little to spare on estimates.
 - The rays test's bound on the read port's round robin (48 cycles) is
   reasoned, not proved, and a milder unfairness would pass it.
 - The partition's GDS merge writes new bytes at every run of the flow's
