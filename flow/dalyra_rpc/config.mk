@@ -289,8 +289,11 @@ export CLOSE_PORT_SKIP = core_rst_n axi_rst_n scan_en scan_mode
 export CLOSE_PORT_SKEW = 0.48
 export CLOSE_PORT_REACH = 100
 export CLOSE_CLOCK_SLEW = 0.2
-# A partition input pin that the closing ECO's first antenna run leaves over
-# a rule gets this buffer beside it (flow/dalyra_rpc/route_close_lib.tcl).
+# An early port register that no leaf within reach can take gets pad cells
+# on its clock pin, to within CLOSE_PORT_PAD_LEAD ns of the mean.
+export CLOSE_PORT_PAD_LEAD = 0.25
+# A macro input pin that the closing ECO's first antenna run leaves over a
+# rule gets this buffer beside it (flow/dalyra_rpc/route_close_lib.tcl).
 export CLOSE_PIN_BUFFER_CELL = sky130_fd_sc_hd__buf_4
 
 # FINISHING

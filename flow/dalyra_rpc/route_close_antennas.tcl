@@ -13,9 +13,9 @@
 # too few. With CLOSE_ANTENNA_STRIP set (the first run), the nets still
 # over a rule after the passes lose their diodes and their wires and are
 # routed again, globally with the macros as blocks and in detail; the
-# second run's passes then give them diodes afresh. A partition input pin
-# still over a rule first gets a buffer beside it (close_pin_buffers in
-# flow/dalyra_rpc/route_close_lib.tcl). The nets that the router's last
+# second run's passes then give them diodes afresh. A macro input pin (a
+# partition's or an SRAM's) still over a rule first gets a buffer beside it
+# (close_pin_buffers in flow/dalyra_rpc/route_close_lib.tcl). The nets that the router's last
 # report of the first run names are routed again with them.
 # The second run writes
 # 5_2_route.odb for the final stage. A global routing and the antenna
@@ -57,9 +57,9 @@ if {[info exists ::env(CLOSE_ANTENNA_STRIP)] && $::env(CLOSE_ANTENNA_STRIP)} {
       }
     }
   }
-  # Partition input pins still over a rule get a buffer beside them
+  # Macro input pins still over a rule get a buffer beside them
   # (close_pin_buffers); the buffers' nets are routed with the others.
-  set pin_buffers [close_pin_buffers [close_partition_pin_violations $report]]
+  set pin_buffers [close_pin_buffers [close_macro_pin_violations $report]]
   foreach inst $pin_buffers {
     lappend left [[$inst findITerm X] getNet]
   }
@@ -71,7 +71,7 @@ if {[info exists ::env(CLOSE_ANTENNA_STRIP)] && $::env(CLOSE_ANTENNA_STRIP)} {
   }
   if {[llength $left] + [llength $faulty] > 0} {
     close_fill_diode_names
-    puts "closing ECO antenna passes: $diodes diodes taken off [llength $left] nets, [llength $pin_buffers] partition pin buffers put in; these and the report's nets are routed again"
+    puts "closing ECO antenna passes: $diodes diodes taken off [llength $left] nets, [llength $pin_buffers] macro pin buffers put in; these and the report's nets are routed again"
     # The detailed router's copy of the design still holds the removed
     # diodes (DRT-0297 on writing the routes back, in a study on rpc-55's
     # final database); pin_access reads the design afresh.

@@ -684,11 +684,92 @@ proc close_clock_edits {} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  if {[llength $copies] > 0} {
-    clock_eco_legalize $copies
+  # Early port registers that neither moved nor got a gate copy get pad
+  # cells on their clock pins (close_port_pads).
+  set ::env(ROUTE_ECO_PORT_SKIP) $::env(CLOSE_PORT_SKIP)
+  set early {}
+  lassign [clock_eco_arrivals $::env(ROUTE_ECO_CLOCK)] mean arrivals
+  foreach name [close_port_registers_outside $window] {
+    if {$name in $moved || [dict get $arrivals $name] > $mean} continue
+    set iterm [clock_eco_db_iterm $name]
+    if {[lsearch -exact $gated $iterm] >= 0} continue
+    lappend early $name
   }
-  puts "closing ECO: [llength $moves] port registers moved to other leaves, [llength $copies] given a clock gate copy"
+  set ::env(ROUTE_ECO_PORT_SKIP) $saved
+  lassign [close_port_pads $early $mean $arrivals] pads pad_nets
+  set touched [concat $touched $pad_nets]
+  foreach name $pad_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[llength $copies] + [llength $pads] > 0} {
+    clock_eco_legalize [concat $copies $pads]
+  }
+  puts "closing ECO: [llength $moves] port registers moved to other leaves, [llength $copies] given a clock gate copy, [llength $early] given [llength $pads] pad cells"
   return [lsort -unique $touched]
+}
+
+# PORT REGISTER PADS
+# The tree balance matches each group's mean latency, not its registers'
+# (flow/dalyra_rpc/post_cts.tcl), and in rpc-60 the merger's four port
+# registers lay 1.047 ns before the port registers' mean at ss with no leaf
+# within reach to move them to. The early port registers on one clock net
+# are taken off it onto a chain of RPC_CLOCK_PAD_CELL pads placed beside
+# them, as many as bring them within CLOSE_PORT_PAD_LEAD ns of the mean at
+# RPC_CLOCK_PAD_DELAY ns a pad. Returns {pads touched_net_names}.
+proc close_port_pads {names mean arrivals} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(RPC_CLOCK_PAD_CELL)]
+  set groups [dict create]
+  foreach name $names {
+    set iterm [clock_eco_db_iterm $name]
+    dict lappend groups [[$iterm getNet] getName] [list $iterm [dict get $arrivals $name]]
+  }
+  set pads {}
+  set touched {}
+  dict for {net_name members} $groups {
+    set earliest [tcl::mathfunc::min {*}[lmap m $members { lindex $m 1 }]]
+    set lead [expr {($mean - $earliest) * 1e9 - $::env(CLOSE_PORT_PAD_LEAD)}]
+    set count [expr {int(ceil($lead / $::env(RPC_CLOCK_PAD_DELAY)))}]
+    if {$count < 1} continue
+    set sum_x 0
+    set sum_y 0
+    foreach m $members {
+      lassign [[lindex $m 0] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set net [$block findNet $net_name]
+    lappend touched $net_name
+    for {set k 0} {$k < $count} {incr k} {
+      set index 0
+      while {[$block findInst close_port_pad_[incr index]] ne "NULL"} {}
+      set pad [odb::dbInst_create $block $master close_port_pad_$index]
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      [$pad findITerm A] connect $net
+      set net [odb::dbNet_create $block close_port_pad_${index}_net]
+      $net setSigType CLOCK
+      [$pad findITerm X] connect $net
+      lappend touched [$net getName]
+      lappend pads $pad
+    }
+    foreach m $members {
+      set iterm [lindex $m 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "closing ECO: %d port registers on %s, the earliest at %.3f ns (mean %.3f), behind %d pad cells" \
+      [llength $members] $net_name [expr {$earliest * 1e9}] [expr {$mean * 1e9}] $count]
+  }
+  if {[llength $pads] > 0} {
+    global_connect
+  }
+  return [list $pads $touched]
 }
 
 # CELLS IN ANOTHER BANK'S FENCE
@@ -777,17 +858,19 @@ proc close_clock_drivers {} {
   puts "closing ECO: [dict size $over] clock nets over $::env(CLOSE_CLOCK_SLEW) ns at ss, [llength $swapped] drivers upsized"
 }
 
-# PARTITION PIN BUFFERS
-# The antenna rule of a partition input pin counts the top's metal that the
-# pin sees on its own layer, and a diode helps only through a lower layer
-# joined to that metal: in rpc-58 the router's repair put 20 to 32 diodes a
-# pass on net14793 and net16685 and left them over their met3 and met4 side
-# area rules at u_probe_3/lane_ret_data[92] and u_probe_2/scan_mode. Each
-# partition input pin that the antenna report names over a rule gets a
-# CLOSE_PIN_BUFFER_CELL beside it, which drives the pin on a net of a few
-# microns; the long run then ends at the buffer's input, which diodes
-# protect. Returns the new buffers, legalized with every other cell held.
-proc close_partition_pin_violations {report} {
+# MACRO PIN BUFFERS
+# The antenna rule of a macro input pin (a partition's or an SRAM's) counts
+# the top's metal that the pin sees on its own layer, and a diode helps only
+# through a lower layer joined to that metal: in rpc-58 the router's repair
+# put 20 to 32 diodes a pass on net14793 and net16685 and left them over
+# their met3 and met4 side area rules at u_probe_3/lane_ret_data[92] and
+# u_probe_2/scan_mode, and in rpc-60 3 to 11 a pass on u_bank_5/net633 at
+# the SRAM's csb1. Each macro input pin that the antenna report names over
+# a rule gets a CLOSE_PIN_BUFFER_CELL beside it, which drives the pin on a
+# net of a few microns; the long run then ends at the buffer's input, which
+# diodes protect. A buffer at an SRAM pin joins that bank's fence. Returns
+# the new buffers, legalized with every other cell held.
+proc close_macro_pin_violations {report} {
   set block [ord::get_db_block]
   set channel [open $report]
   set found [dict create]
@@ -796,7 +879,8 @@ proc close_partition_pin_violations {report} {
     if {[regexp {^Net: } $line]} {
       set pin ""
     } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line match name master]} {
-      set pin [expr {$master eq "dalyra_probe" ? $name : ""}]
+      set lib_master [[ord::get_db] findMaster $master]
+      set pin [expr {$lib_master ne "NULL" && [$lib_master isBlock] ? $name : ""}]
     } elseif {$pin ne "" && [string match "*(VIOLATED)*" $line]} {
       dict set found $pin 1
     }
@@ -804,7 +888,7 @@ proc close_partition_pin_violations {report} {
   close $channel
   set iterms {}
   foreach name [dict keys $found] {
-    set slash [string first / $name]
+    set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
     if {$iterm eq "NULL"} {
@@ -846,6 +930,9 @@ proc close_pin_buffers {iterms} {
       error "closing ECO: no buffer was put in before $pin"
     }
     $inst setPlacementStatus PLACED
+    if {[regexp {^u_bank_(\d+)/} [[$iterm getInst] getName] match bank]} {
+      odb::dbStringProperty_create $inst bank_fence bank_$bank
+    }
     puts "closing ECO: [$inst getName] ($::env(CLOSE_PIN_BUFFER_CELL)) drives $pin, on $net before"
     lappend made $inst
   }
