@@ -11,22 +11,22 @@ the specification.
 
 The partition is signed off, with SIGNOFF PASS from ``signoff-probe-15`` on
 layout ``probe-15`` (the same figures as ``signoff-probe-14``). The top is
-not signed off. Its latest sign-off run, ``signoff-rpc-17``, judged layout
-``rpc-60`` (capture registers at their SRAM pins, the clock tree by areas,
+not signed off. Its latest sign-off run, ``signoff-rpc-19``, judged layout
+``rpc-61`` (capture registers at their SRAM pins, the clock tree by areas,
 the routed repair, the five-pass routed ECO and the closing ECO) and ends
-SIGNOFF OPEN with 27 checks passed and none failed, slack, routing, DRC and
-LVS among them, and the antenna, clock and electrical checks open, so every
-top-level figure below describes an unfinished layout. Each figure stands
+SIGNOFF OPEN with 29 checks passed and none failed, slack, routing, DRC,
+LVS, antenna and clocks among them, and the electrical check open, so
+every top-level figure below describes an unfinished layout. Each figure stands
 in a table next to the run that gave it.
 
-What ``rpc-60`` gives integration: setup met at ss (+0.689 ns) and hold
-met in every mode at every corner (+0.100 ns at least, ``func`` and
-``shift`` at ff, with delay cells on the AXI inputs); flat timing passes in
-every mode, setup +0.689 ns at ss (recovery +0.819 ns) and hold +0.100 ns
-in ``func`` and in ``shift`` at ff; a latest clock sink at 5.883 ns at ss;
-1 antenna net; and 2,434 slew and 6 capacitance pins over their limits at
-ss. The MBIST run with its injected faults passes on the final netlist of
-``rpc-60`` in ``signoff-rpc-17``, as in the test section below.
+What ``rpc-61`` gives integration: setup met at ss (+0.689 ns) and hold
+met in every mode at every corner (+0.100 ns at least, at ff, with delay cells
+on the AXI inputs); flat timing passes in every mode, setup +0.689 ns at ss
+(recovery +0.837 ns) and hold +0.100 ns in ``func`` and in ``shift`` at ff;
+a latest clock sink at 5.883 ns at ss; no antenna net; and 2,407 slew and 6
+capacitance pins over their limits at ss. The MBIST run with its injected
+faults passes on the final netlist of ``rpc-61`` in ``signoff-rpc-19``, as
+in the test section below.
 
 Clocks
 ------
@@ -39,9 +39,9 @@ clock pin to any sink is 5.5 ns at ss. The SDCs of both levels take that pin as
 an ideal source with no source latency, so every latency below counts from it.
 
 Insertion delay of ``core_clk`` in ``func`` mode, with the 5% late derate. The
-top's figures come from ``make insertion-delay`` on ``rpc-60``'s final
+top's figures come from ``make insertion-delay`` on ``rpc-61``'s final
 database, with ``probe-15``, and from ``make partition-edges`` on
-``signoff-rpc-17``'s database and extraction (the partitions' pins); they are
+``signoff-rpc-19``'s database and extraction (the partitions' pins); they are
 not signed off.
 
 .. list-table::
@@ -61,7 +61,7 @@ not signed off.
      - 2.315 to 2.435 ns (``u_probe_0`` to ``u_probe_1``)
      - 0.875 to 0.930 ns
      -
-     - ``rpc-60``
+     - ``rpc-61``
    * - partition's own tree, mean from its pin
      - 2.654 ns
      - 0.964 ns
@@ -71,35 +71,34 @@ not signed off.
      - 5.883 ns
      - 2.158 ns
      - 5.5 ns
-     - ``rpc-60``
+     - ``rpc-61``
    * - all sinks, earliest
      - 3.615 ns
      - 1.363 ns
      -
-     - ``rpc-60``
+     - ``rpc-61``
    * - all sinks, mean
-     - 4.794 ns
+     - 4.795 ns
      - 1.790 ns
      -
-     - ``rpc-60``
+     - ``rpc-61``
    * - top registers, mean
-     - 4.746 ns
+     - 4.747 ns
      - 1.769 ns
      -
-     - ``rpc-60``
+     - ``rpc-61``
    * - partition registers, mean
      - 4.807 ns
      - 1.796 ns
      -
-     - ``rpc-60``
+     - ``rpc-61``
    * - SRAM clock pins, mean
      - 4.560 ns
      - 1.684 ns
      -
-     - ``rpc-60``
+     - ``rpc-61``
 
-The top's clock check in ``signoff-rpc-17`` is open on the first of these
-figures:
+The top's clock check in ``signoff-rpc-19`` passes on these figures:
 
 .. list-table::
    :header-rows: 1
@@ -108,11 +107,10 @@ figures:
      - value
      - limit
    * - spread of the port registers about the mean at ss
-     - 1.047 ns (``u_merger/viol_valid`` at 3.461 ns, mean 4.508 ns; 4 of
-       100 port registers over, all the merger's)
+     - 0.477 ns (``u_writer.guard_dealt_line[2]`` at 4.985 ns, mean 4.509 ns; no port register over)
      - 0.5 ns
    * - the same at tt
-     - 0.567 ns
+     - 0.260 ns
      - 0.5 ns
    * - clock slew at tt
      - 128.0 ps (``rule_wr_en``, no pin over)
@@ -253,12 +251,12 @@ the sum of the two is within it.
    * - ``dalyra_rpc``, an estimate
      - 0.41% on VDD, 0.40% on VSS
      - 2.0%
-     - ``signoff-rpc-17`` on ``rpc-60``, with each partition at its own run's
+     - ``signoff-rpc-19`` on ``rpc-61``, with each partition at its own run's
        power; not signed off, fed at 460 points of each net
 
 Power on the bench's workload (``test=workload``) in ``func`` mode at 12.0 ns,
 at tt. The activity comes from a run without cell delays, so glitch power is
-left out. The top's figures are of ``rpc-60`` in ``signoff-rpc-17``; the
+left out. The top's figures are of ``rpc-61`` in ``signoff-rpc-19``; the
 split by instance is summed from its instance table.
 
 .. list-table::
@@ -271,20 +269,20 @@ split by instance is summed from its instance table.
      - 23.37 mW
      - ``signoff-probe-15``
    * - ``dalyra_rpc``, as the sign-off run totals it, an estimate
-     - 235.20 mW
-     - ``signoff-rpc-17``, not signed off
+     - 235.21 mW
+     - ``signoff-rpc-19``, not signed off
    * - of which the four partitions, at their own run's figure
      - 93.48 mW
-     - ``signoff-rpc-17``, not signed off
+     - ``signoff-rpc-19``, not signed off
    * - of which standard cells, by its instance table
-     - 56.69 mW
-     - ``signoff-rpc-17``, not signed off
+     - 56.70 mW
+     - ``signoff-rpc-19``, not signed off
    * - of which the eight banks, by its instance table
      - 37.04 mW
-     - ``signoff-rpc-17``, not signed off
+     - ``signoff-rpc-19``, not signed off
    * - of which the eight banks, by ``power.macro_mw``
      - 48.00 mW
-     - ``signoff-rpc-17``, not signed off
+     - ``signoff-rpc-19``, not signed off
 
 The instance table gives no power to the four partition instances; the run
 counts each with its own sign-off run's figure, which it reads from the
@@ -314,7 +312,7 @@ instance. The tester's channel depth limits a chain to 1,400 flops.
      - 1,081 to 1,083, 4,330 a partition
 
 The 20 chains hold 21,795 flops. The chain flush (``make scan-shift-rpc``)
-passes on the final netlists of ``rpc-60`` and ``probe-15`` in 1,756
+passes on the final netlists of ``rpc-61`` and ``probe-15`` in 1,756
 shift cycles. A test runs as follows:
 
 #. Hold ``core_rst_n`` and ``axi_rst_n`` high and ``scan_mode`` at 1 for the
@@ -329,8 +327,8 @@ shift cycles. A test runs as follows:
 
 Note that no timing mode covers capture, since ``shift`` holds ``scan_en`` at 1
 and ``func`` holds ``scan_mode`` at 0. No ATPG patterns exist yet, so the test
-coverage is not measured. Flat timing of ``rpc-60`` in ``shift`` gives
-setup +23.277 ns at ss and +23.901 ns at ff, and hold +0.374 ns at ss and
+coverage is not measured. Flat timing of ``rpc-61`` in ``shift`` gives
+setup +23.277 ns at ss and +23.901 ns at ff, and hold +0.375 ns at ss and
 +0.100 ns at ff, none of it signed off.
 
 MBIST is started over AXI. Write 0x1 to ``MBIST_CTRL`` and poll
@@ -338,10 +336,10 @@ MBIST is started over AXI. Write 0x1 to ``MBIST_CTRL`` and poll
 bit 8 + b (``fail[b]``) is 0. The interface note gives the pass edge by edge
 under MBIST. The bench's figure ``mbist_cycles``, which counts from the start
 to the first poll that sees ``running`` at 0, is 5,136 cycles in
-``signoff-probe-15`` and ``signoff-rpc-17``, against the specification's 6,000.
-In ``signoff-rpc-17`` the bench's MBIST run, with a stuck-at fault in bank 3
+``signoff-probe-15`` and ``signoff-rpc-19``, against the specification's 6,000.
+In ``signoff-rpc-19`` the bench's MBIST run, with a stuck-at fault in bank 3
 and a coupling fault in bank 6, passes on the RTL and on the synthesized and
-final netlists of the top (``rpc-60``). The SRAM model picks its faulty bank
+final netlists of the top (``rpc-61``). The SRAM model picks its faulty bank
 by the instance path, which must contain ``u_bank_B.u_sram``; the flow keeps
 the bank wrapper's hierarchy (``SYNTH_KEEP_MODULES``), so the final netlist
 has ``u_bank_B`` of module ``dalyra_bank`` holding ``u_sram``, and the path
@@ -349,7 +347,7 @@ survives. A netlist that flattened the wrapper would name the macro
 ``u_bank_B/u_sram`` as one escaped name, which the model would not match, and
 the MBIST run would then fail for want of the expected fail bits. MBIST
 paths are timed in the ``mbist`` mode, with the collar select held at 1,
-where flat timing of ``rpc-60`` gives setup +0.689 ns at ss, as in
+where flat timing of ``rpc-61`` gives setup +0.689 ns at ss, as in
 ``func``.
 
 Memories
@@ -371,13 +369,13 @@ Memories
   No cycle reads one port and writes the other at one address, which an
   assertion in the bank wrapper checks.
 * The view allows each data output 27.56 fF, so every capture register
-  stands beside its data pin (within 12 um of it in ``rpc-60``), and no
-  data output is over its limit in ``signoff-rpc-17``.
-* ``rpc-60`` has 6 pins over their capacitance limit and 2,434 over the
-  slew limit at ss in ``signoff-rpc-17``, the worst on repeater nets into
-  SRAM input pins (``addr1[4]`` of bank 0, ``csb1`` of banks 2 and 5) with
-  33 to 55 antenna diodes each; one of them, ``u_bank_5/net633`` into
-  ``csb1``, is the layout's one antenna net.
+  stands beside its data pin (within 12 um of it in ``rpc-61``), and no
+  data output is over its limit in ``signoff-rpc-19``.
+* ``rpc-61`` has 6 pins over their capacitance limit and 2,407 over the
+  slew limit at ss in ``signoff-rpc-19``, the worst on repeater nets into
+  SRAM input pins (``addr1[4]`` of bank 0, ``csb1`` of bank 2) with 33 to
+  55 antenna diodes each. Bank 5's ``csb1`` is driven by a buffer beside
+  the pin, which the closing ECO put in for its antenna rule.
 
 Partition port budgets
 ----------------------
@@ -504,12 +502,12 @@ last layouts measured against them:
        pin, latest
      - 2.315 ns (``u_probe_0``) to 2.435 ns (``u_probe_1``)
      - 0.875 to 0.930 ns
-     - ``rpc-60``
+     - ``rpc-61``
    * - worst skew across the edge, the capture register's latency less the
        launch register's
-     - +1.475 ns on the resets, +0.791 ns on the data ports
-     - +0.556 ns on the resets, +0.271 ns on the data ports
-     - ``rpc-60``
+     - +1.486 ns on the resets, +0.791 ns on the data ports
+     - +0.561 ns on the resets, +0.271 ns on the data ports
+     - ``rpc-61``
    * - partition side, worst setup slack over all its paths, port paths
        included
      - +2.618 ns
@@ -526,22 +524,22 @@ last layouts measured against them:
    * - top side, worst slack by port group
      - table below
      - table below
-     - ``rpc-60``, not signed off
+     - ``rpc-61``, not signed off
    * - whole path across the edge, flat, worst setup slack over the modes
-     - +0.819 ns
+     - +0.837 ns
      - +5.398 ns
-     - ``rpc-60``, not signed off
+     - ``rpc-61``, not signed off
    * - whole path across the edge, flat, worst hold slack over the modes
      - +0.656 ns
      - +0.127 ns
-     - ``rpc-60``, not signed off
+     - ``rpc-61``, not signed off
 
 The top side of each port group in ``func`` mode, from ``make
-partition-edges`` on ``signoff-rpc-17``'s database and extraction
-(``runs/rpc-60_partition_edges.txt``): the worst slack of the paths that end
+partition-edges`` on ``signoff-rpc-19``'s database and extraction
+(``runs/rpc-61_partition_edges.txt``): the worst slack of the paths that end
 at a partition input pin or start at a partition output pin, all four
 partitions together, against the budgets that the partition's timing views
-carry. The reset has the least to spare, 1.106 ns at ss.
+carry. The reset has the least to spare, 1.123 ns at ss.
 
 .. list-table::
    :header-rows: 1
@@ -608,15 +606,15 @@ carry. The reset has the least to spare, 1.106 ns at ss.
      - +0.388 ns
    * - reset
      - in
-     - +1.106 ns
-     - +3.648 ns
-     - +7.826 ns
-     - +1.283 ns
+     - +1.123 ns
+     - +3.631 ns
+     - +7.834 ns
+     - +1.276 ns
    * - scan data
      - in
      - +2.892 ns
      - +1.020 ns
-     - +5.493 ns
+     - +5.492 ns
      - +0.285 ns
    * - scan data
      - out
@@ -734,8 +732,8 @@ Points to note when using the views:
   alone, sta warns about the copies and derates the kit's view.
 * The LEFs carry no antenna values. The top's flow adds a gate area of
   0.06 um2 to every input pin of its own copy of the partition's.
-* ``rpc-60`` was laid out with the views of ``probe-15``, which equal
-  ``probe-14``'s, and the macros check of ``signoff-rpc-17`` finds the
+* ``rpc-61`` was laid out with the views of ``probe-15``, which equal
+  ``probe-14``'s, and the macros check of ``signoff-rpc-19`` finds the
   partition's LEF equal to them.
 
 Estimates

@@ -821,6 +821,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 0
      - 0 router violations after 17 rounds (20 minutes), after each of 3 antenna passes and every ECO routing; DRC and LVS clean
      - tree 4.523 to 4.677 at ss (58 groups, 521 pads), no clock pin over 150 ps at tt on estimates (worst 143.5 ps); global routing stage 957 slew, 0 capacitance pins, 0 antenna nets; 165, 19 and 6 antenna nets in the routed repair's passes (320, 120, 50 diodes); 1 clock leaf split; routed ECO and closing ECO moved no port register (the merger's 4 lie 1.05 ns early); 42 shift hold cells; 1 antenna net left at an SRAM pin; flat timing passes; insertion 5.883 at ss; chain flush and floorplan check pass; 235.20 mW, IR drop 0.41% (VDD) and 0.40% (VSS); 2,434 slew and 6 capacitance pins at ss; port skew 1.047 at ss; clock slew 128.0 ps at tt (record, ``runs/rpc-60_signoff.txt``)
+   * - ``rpc-61``
+     - top
+     - a67a384, ``make rpc-route NUM_CORES=12`` at dcab15c from ``rpc-60``'s databases (the closing ECO again, with the macro pin buffer and the port register pads), then ``make signoff-rpc NUM_CORES=12``
+     - finished; signoff-rpc-19: SIGNOFF OPEN, 29 checks pass, none fail; open electrical
+     - closing pass 1 +0.058, pass 2 +0.043 to +0.137 on its timing; signoff-rpc-19: +0.689 at ss
+     - 0
+     - pass 1: -0.031 after the pads, +0.100 after 7 hold cells; signoff-rpc-19: +0.100 (ff); flat +0.100
+     - 0 in the closing ECO's routings (none far round)
+     - 0 router violations after each pass and antenna run; DRC and LVS clean
+     - the merger's 4 port registers behind 5 pad cells; a buffer before ``u_bank_5/u_sram/csb1``, whose net lost its 63 diodes; no antenna net left; flat timing passes; insertion 5.883 at ss; chain flush and floorplan check pass; 235.21 mW, IR drop 0.41% (VDD) and 0.40% (VSS); 2,407 slew and 6 capacitance pins at ss; port skew 0.477 at ss; clock slew 128.0 ps at tt (record, ``runs/rpc-61_signoff.txt``; signoff-rpc-18 at the same commit failed antenna and clocks on their pending rows alone and was stopped)
 
 Records
 -------
@@ -833,4 +843,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-60``, ``probe-13`` to ``probe-15`` and the release build)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-61``, ``probe-13`` to ``probe-15`` and the release build)

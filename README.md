@@ -10,7 +10,7 @@ over AXI4-Lite. The partition is signed off; the top level is not.
 
 ![Top level, routed](runs/dalyra_rpc_final.png)
 
-The picture is the finished top level of run `rpc-60` (in
+The picture is the finished top level of run `rpc-61` (in
 [runs](runs/README.rst)), laid out from this RTL and not signed off (see
 Status), from the flow's final routing image (`make rpc-picture`): the bank
 column in the middle, two banks wide with the 690 um centre gap between
@@ -22,30 +22,33 @@ the column, the east pair mirrored, and met5 across the banks.
 The top's RTL changed at commit `a67a384` (the slot guard, the AXI slave in
 reset and `STATUS.scan_pending`; [design review](doc/design_review.rst),
 faults F1 to F3). Figures from the bench are of this RTL, and so are the
-top's layout figures, from `rpc-60`: `signoff-rpc-17` and the project's
-own checks on its final database. The layout was made with the flow of
-`0349771` (the routing chain started at `9ab6dd2`, and the closing ECO's
-scripts changed at `bdf0e88` and `0349771` before that step ran), and the
-sign-off and checks ran at `0349771`; the commits after it change only
-records and documents. The partition's figures are those of
+top's layout figures, from `rpc-61`: `signoff-rpc-19` and the project's
+own checks on its final database. `rpc-61` is `rpc-60`'s layout (flow of
+`0349771`: the routing chain started at `9ab6dd2`, and the closing ECO's
+scripts changed at `bdf0e88` and `0349771` before that step ran) through
+the closing ECO of `dcab15c` once more; the sign-off and checks ran at
+`dcab15c`, with the antenna and clock rows taken out of
+[signoff/pending](signoff/pending) as the next commit records. The
+commits after `dcab15c` change only records and documents. The
+partition's figures are those of
 `signoff-probe-15`, equal to `signoff-probe-14`'s.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-60`): met in every mode and corner, setup +0.689 ns at ss, hold +0.100 ns in func and in shift at ff; flat: setup +0.689 ns at ss, hold +0.100 ns in func and in shift at ff | `signoff-probe-15`, `signoff-rpc-17`, `make flat-timing` on `rpc-60` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-61`): met in every mode and corner, setup +0.689 ns at ss, hold +0.100 ns at ff; flat: setup +0.689 ns at ss, hold +0.100 ns in func and in shift at ff | `signoff-probe-15`, `signoff-rpc-19`, `make flat-timing` on `rpc-61` |
 | throughput | at most 32 cycles a probe | 8.588 cycles a probe | bench `test=workload`, `make bench-rpc` at `a67a384` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist`, `make bench-rpc` at `a67a384` |
 | partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-15` |
-| top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-17` |
-| scan chain length | at most 1,400 flops | 4 top chains of 1,118 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,795 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-60` |
-| global routing | no overflow | partition: 0; top (`rpc-60`): 0 at the global routing stage, and none of the closing ECO's routed nets went far round | `probe-15`, `rpc-60` |
-| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-60`): 0 router violations after every routing, DRC and LVS clean | `signoff-probe-15`, `signoff-rpc-17` |
-| insertion delay | at most 5.5 ns | missed: flat at ss 5.883 ns at most, 3.615 ns least, 4.794 ns mean; 155 of 21,811 sinks over 5.5 ns, all the top's gated registers (the AXI registers and `u_strip_3`'s dealt store) | `make insertion-delay` on `rpc-60` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.41% (VDD) and 0.40% (VSS), with each partition at its own run's power (top total 235.20 mW) | `signoff-probe-15`, `signoff-rpc-17` |
+| top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-19` |
+| scan chain length | at most 1,400 flops | 4 top chains of 1,118 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,795 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-61` |
+| global routing | no overflow | partition: 0; top (`rpc-61`): 0 at the global routing stage (`rpc-60`), and none of the closing ECO's routed nets went far round | `probe-15`, `rpc-60`, `rpc-61` |
+| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-61`): 0 router violations after every routing, DRC and LVS clean | `signoff-probe-15`, `signoff-rpc-19` |
+| insertion delay | at most 5.5 ns | missed: flat at ss 5.883 ns at most, 3.615 ns least, 4.795 ns mean; 155 of 21,811 sinks over 5.5 ns, all the top's gated registers (the AXI registers and `u_strip_3`'s dealt store) | `make insertion-delay` on `rpc-61` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.41% (VDD) and 0.40% (VSS), with each partition at its own run's power (top total 235.21 mW) | `signoff-probe-15`, `signoff-rpc-19` |
 | coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-15` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 17 of 20, partition 28 of 30 and 18 of 20; the 8 survivors change nothing at the ports, see [Surviving mutants](doc/surviving_mutants.rst) | `make bench-rpc` at `a67a384`, `signoff-probe-15` |
-| utilization | as the floorplan plans it | partition 60.8%, top 48.3% | `make floorplan-final` on `probe-15` and `rpc-60` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (27 passed, none failed; antenna, clocks and electrical open) | `signoff-probe-15`, `signoff-rpc-17`; see Status |
+| utilization | as the floorplan plans it | partition 60.8%, top 48.3% | `make floorplan-final` on `probe-15` and `rpc-61` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (29 passed, none failed; electrical open) | `signoff-probe-15`, `signoff-rpc-19`; see Status |
 
 Layout records are in [runs](runs/README.rst). `probe-15` is `make
 probe-abstract NUM_CORES=8` in an empty build folder on a new machine, at
@@ -69,7 +72,7 @@ Closed at this commit:
 - The top's RTL faults F1 to F3 of the [design review](doc/design_review.rst),
   each with bench tests that failed before the fix; the top's bench,
   coverage and mutant checks pass (`make bench-rpc` at `a67a384`, and in
-  `signoff-rpc-17`).
+  `signoff-rpc-19`).
 - The top of this RTL is laid out to GDS from an empty build folder:
   `rpc-59` placed it (`make rpc-grt NUM_CORES=12` at `b60299a`) with each
   of the 512 SRAM capture registers held beside its data pin
@@ -81,46 +84,43 @@ Closed at this commit:
   (`flow/dalyra_rpc/clock_plan.tcl`, `post_cts.tcl`), then routed it (0
   violations after 17 rounds in 20 minutes), and took it through the
   routed repair, the five-pass routed ECO, the route fix and the closing
-  ECO; `make signoff-rpc NUM_CORES=12` at `0349771` made the final stage
-  and the sign-off.
-- Timing of the top: `signoff-rpc-17`
-  ([runs/rpc-60_signoff.txt](runs/rpc-60_signoff.txt)) passes slack in
-  every mode and corner (setup +0.689 ns at ss, hold +0.100 ns in func and
-  in shift at ff), and `make flat-timing` on `rpc-60` passes with the
-  partitions' netlists flat (FLAT TIMING PASS: setup +0.689 ns at ss, hold
-  +0.100 ns in func and in shift at ff).
-- `signoff-rpc-17` also passes routing, LVS, DRC, levels, crossings,
-  power and IR drop (235.20 mW; 0.41% on VDD and 0.40% on VSS against the
+  ECO; `rpc-61` (`make rpc-route NUM_CORES=12` at `dcab15c`) made the
+  closing ECO again, which now puts a buffer beside each macro input pin
+  still over an antenna rule and pad cells on the clocks of early port
+  registers (`flow/dalyra_rpc/route_close_lib.tcl`), and `make signoff-rpc
+  NUM_CORES=12` at `dcab15c` made the final stage and the sign-off.
+- Timing of the top: `signoff-rpc-19`
+  ([runs/rpc-61_signoff.txt](runs/rpc-61_signoff.txt)) passes slack in
+  every mode and corner (setup +0.689 ns at ss, hold +0.100 ns at ff), and
+  `make flat-timing` on `rpc-61` passes with the partitions' netlists flat
+  (FLAT TIMING PASS: setup +0.689 ns at ss, hold +0.100 ns in func and in
+  shift at ff).
+- Antenna and clocks of the top: `signoff-rpc-19` finds no antenna net
+  (`signoff-rpc-17`: 1, at an SRAM pin) and passes its clock check: port
+  skew 0.477 ns at ss against 0.5 (the merger's port registers behind
+  their pads; `signoff-rpc-17`: 1.047 ns), clock slew 128.0 ps at tt
+  against 150.
+- `signoff-rpc-19` also passes routing, LVS, DRC, levels, crossings,
+  power and IR drop (235.21 mW; 0.41% on VDD and 0.40% on VSS against the
   top's 2% share), equivalence, gate-level simulation, sdc, constrained,
-  exceptions, bench, coverage and mutants: 27 checks, none failed. Its
-  clock slew passes at tt, and no SRAM data output is over its load limit.
-- The floorplan check and the chain flush pass on `rpc-60`.
+  exceptions, bench, coverage and mutants: 29 checks, none failed; no
+  SRAM data output is over its load limit.
+- The floorplan check and the chain flush pass on `rpc-61`.
 
 Open:
 
-- `signoff-rpc-17` ends in SIGNOFF OPEN (not signed off): antenna, clocks and
-  electrical are open, each listed in [signoff/pending](signoff/pending)
-  with its figures:
-  - antenna: 1 net, `u_bank_5/net633` on met4 at the SRAM's `csb1` pin
-    (`signoff-rpc-16`: 2 nets into partition pins). Like a partition input
-    pin, an SRAM input pin needs a shorter run of metal; the closing ECO's
-    pin buffer step (`close_pin_buffers` in
-    `flow/dalyra_rpc/route_close_lib.tcl`) covers partition pins only, and
-    `rpc-60` had no partition pin left over a rule;
-  - clocks: port skew 1.047 ns at ss against 0.5 (the merger's 4 port
-    registers at 3.461 ns against a mean of 4.508 ns; `signoff-rpc-16`:
-    0.511 ns, 1 register). The tree balance matches each group's mean, not
-    its registers', and the closing ECO found no later leaf within 100 um;
-  - electrical: 2,434 slew and 6 capacitance pins at ss (`signoff-rpc-16`:
-    4,369 and 282). The worst are repeater nets into SRAM input pins that
-    carry 33 to 55 antenna diodes each; on the routed repair's extraction
-    1,547 of the 2,594 slew pins were diode pins, on 146 of 584 nets.
-    `repair_design` stays off in the closing ECO; on the routed repair's
-    database a study of it put in 804 buffers on 1,142 nets.
-- The project's own checks on `rpc-60`'s final database: insertion delay
+- `signoff-rpc-19` ends in SIGNOFF OPEN (not signed off): electrical is
+  open, listed in [signoff/pending](signoff/pending) with its figures:
+  2,407 slew and 6 capacitance pins at ss (`signoff-rpc-16`: 4,369 and
+  282). The worst are repeater nets into SRAM input pins that carry 33 to
+  55 antenna diodes each; on `rpc-60`'s routed repair extraction 1,547 of
+  the 2,594 slew pins were diode pins, on 146 of 584 nets. `repair_design`
+  stays off in the closing ECO; on the routed repair's database a study of
+  it put in 804 buffers on 1,142 nets.
+- The project's own checks on `rpc-61`'s final database: insertion delay
   5.883 ns at ss against 5.5 (`rpc-58`: 7.031), on 155 of the top's gated
   registers (the AXI registers and `u_strip_3`'s dealt store).
-- The [integration notes](doc/integration.rst) give `rpc-60`'s figures; the
+- The [integration notes](doc/integration.rst) give `rpc-61`'s figures; the
   runs of `make handoff` that they describe are of `probe-12` and `rpc-41`,
   on the earlier RTL, and have not been made again.
 - A clean `make signoff` at one commit, and with it release 1.0.
@@ -129,8 +129,8 @@ Open:
   from the last database saved there, and without them starts from
   synthesis (about 3 hours for the top from synthesis to sign-off on 12
   threads in `rpc-60`, after 73 minutes for the partition on 8). The
-  record is in [runs/rpc_closure.rst](runs/rpc_closure.rst), section
-  "probe-15, rpc-59 and rpc-60".
+  record is in [runs/rpc_closure.rst](runs/rpc_closure.rst), sections
+  "probe-15, rpc-59 and rpc-60" and "rpc-61".
 
 Known weaknesses:
 
@@ -187,15 +187,18 @@ Known weaknesses:
 - The router's antenna repair puts diodes on a net into a macro input pin
   without closing the pin's side area rule (20 to 32 diodes a pass into
   partition pins in `rpc-58`, 3 to 11 into the SRAM's `csb1` in `rpc-60`).
-  The closing ECO puts a buffer beside a partition input pin left over a
-  rule; `rpc-60` had none, so the step has run only on a study database,
-  and SRAM pins are not covered.
+  The closing ECO puts a buffer beside a macro input pin left over a rule,
+  as it did for bank 5's `csb1` in `rpc-61`; the nets into SRAM pins that
+  end within the rule keep their diode stacks, the worst slew of the
+  layout.
 - The tree balance matches each clock group's mean latency. Below a region
   tap, registers behind a clock gate and its tree arrive later than the
-  group's ungated registers: in `rpc-60` the merger's port registers lie
-  1.047 ns before the port registers' mean, and the AXI registers, two
-  gates deep, reach 5.883 ns, the insertion delay, where the balance had
-  set the latest group's mean to 4.677 ns on estimates.
+  group's ungated registers: in `rpc-60` the merger's port registers lay
+  1.047 ns before the port registers' mean (the closing ECO of `rpc-61`
+  pads them: 0.477 ns of port skew remains, on `u_writer`, against 0.5),
+  and the AXI registers, two gates deep, reach 5.883 ns, the insertion
+  delay, where the balance had set the latest group's mean to 4.677 ns on
+  estimates.
 - Each capture register takes the widest cell of its footprint
   (`sdfxtp_4`), 512 in all, so that it can be held through the placement
   repair's sizing.
