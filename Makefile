@@ -99,7 +99,7 @@ four-state-synth: probe-synth
 	$(MAKE) --no-print-directory four-state four-state-selftest
 
 CHECKS = test-model bench-rpc bench-probe early-probe early-rpc check-floorplan scan-shift-placed \
-  four-state-synth sram-model-selftest
+  four-state-synth sram-model-selftest gds-antenna-selftest
 
 # Each step runs even when an earlier one fails; the last line counts them.
 check:
@@ -138,7 +138,7 @@ floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py --level dalyra_rpc --odb build/dalyra_rpc/results/6_final.odb
 
 SIGNOFF_STEPS = signoff-probe signoff-rpc floorplan-final scan-shift-probe scan-shift-rpc scan-shift-selftest \
-  four-state four-state-selftest flat-timing insertion-delay flat-timing-selftest
+  four-state four-state-selftest flat-timing insertion-delay flat-timing-selftest gds-antenna gds-antenna-selftest
 
 signoff:
 	@passed=0; failed=0; \

@@ -61,3 +61,23 @@ partition-edges:
 	  > $(EDGE_DIR)/$$corner.log 2>&1 || { tail -n 5 $(EDGE_DIR)/$$corner.log; exit 1; }; \
 	  cat $(EDGE_DIR)/$$corner.txt; \
 	done
+
+# ANTENNA RATIOS ON THE GDS
+# check_antennas sees a macro only through its LEF, so each level's final
+# GDS is read flat through every cell, the partitions' and SRAMs' metal and
+# gates included, with the technology LEF's side area rules
+# (scripts/gds_antenna.py). The self-test draws three small layouts that it
+# must judge as expected.
+GDS_ANTENNA_DIR ?= build/gds_antenna
+GDS_ANTENNA_TLEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+.PHONY: gds-antenna gds-antenna-selftest
+gds-antenna:
+	mkdir -p $(GDS_ANTENNA_DIR)
+	status=0; \
+	for level in dalyra_probe dalyra_rpc; do \
+	  $(PYTHON) scripts/gds_antenna.py --gds build/$$level/results/6_final.gds --top $$level \
+	    --tlef $(GDS_ANTENNA_TLEF) --report $(GDS_ANTENNA_DIR)/$$level.txt --threads $(NUM_CORES) || status=1; \
+	done; exit $$status
+
+gds-antenna-selftest:
+	$(PYTHON) scripts/gds_antenna_selftest.py --tlef $(GDS_ANTENNA_TLEF) --dir $(GDS_ANTENNA_DIR)/selftest
