@@ -43,7 +43,7 @@ RPC_CTS_HOOKS := flow/dalyra_rpc/cts.tcl flow/dalyra_rpc/clock_plan.tcl flow/dal
   flow/common/clock_gate_clones.tcl flow/dalyra_rpc/fence_strays.tcl
 RPC_GRT_HOOKS := flow/dalyra_rpc/global_route.tcl flow/dalyra_rpc/grt_stage.tcl flow/common/grt_macros.tcl \
   flow/common/antenna.tcl flow/common/route_settle.tcl flow/dalyra_rpc/route_legalize.tcl flow/dalyra_rpc/diode_legalize.tcl \
-  flow/dalyra_rpc/fence_strays.tcl flow/common/legalize.tcl flow/common/tie_padding.tcl
+  flow/dalyra_rpc/fence_strays.tcl flow/common/legalize.tcl flow/common/tie_padding.tcl flow/dalyra_rpc/block_diodes.tcl
 
 # SYNTHESIS
 rpc-synth: rpc-views
@@ -131,7 +131,7 @@ RPC_FIX_HOOKS := $(RPC_ECO_ANTENNA_HOOKS) flow/dalyra_rpc/route_fix.tcl
 RPC_CLOSE_HOOKS := $(RPC_FIX_HOOKS) flow/dalyra_rpc/route_close.tcl flow/dalyra_rpc/route_close_lib.tcl \
   flow/sdc/dalyra_rpc_shift.sdc flow/sdc/dalyra_rpc_flow.sdc
 RPC_CLOSE_HOLD_HOOKS := $(RPC_CLOSE_HOOKS) flow/dalyra_rpc/route_close_hold.tcl
-RPC_ROUTE_HOOKS := $(RPC_CLOSE_HOLD_HOOKS) flow/dalyra_rpc/route_close_antennas.tcl
+RPC_ROUTE_HOOKS := $(RPC_CLOSE_HOLD_HOOKS) flow/dalyra_rpc/route_close_antennas.tcl flow/dalyra_rpc/block_diodes.tcl
 # Passes of the closing ECO (flow/dalyra_rpc/route_close.tcl), each on the
 # routed and extracted result of the one before; the shift mode's hold
 # repair comes between the first and the second.

@@ -12,6 +12,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+# Diodes beside every gate that a partition drives and beside every
+# partition input pin (flow/dalyra_rpc/block_diodes.tcl), legalized with
+# every other cell held, ahead of the first routing.
+set ::route_repair_dir $::env(RPC_COMMON_DIR)
+source $::env(RPC_COMMON_DIR)/route_settle.tcl
+source $::env(RPC_FLOW_DIR)/block_diodes.tcl
+set before [route_repair_snapshot]
+place_block_diodes [block_diode_sites]
+route_repair_settle $before
+puts "partition edge diodes: [llength [block_diode_sites]] sites left without a diode after legalization"
 pin_access
 # The router writes its final congestion report only where overflow is
 # left. The antenna repair routes its nets again incrementally, and that

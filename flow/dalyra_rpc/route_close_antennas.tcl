@@ -30,6 +30,7 @@ source $::env(RPC_FLOW_DIR)/route_eco_settings.tcl
 source $::env(RPC_FLOW_DIR)/route_eco_lib.tcl
 source $::env(RPC_FLOW_DIR)/route_close_lib.tcl
 source $::env(RPC_FLOW_DIR)/clock_eco.tcl
+source $::env(RPC_FLOW_DIR)/block_diodes.tcl
 
 # The router's report of this run, or of the pass before where this run
 # routes nothing (none where that pass routed nothing either).
@@ -63,6 +64,19 @@ if {[info exists ::env(CLOSE_ANTENNA_STRIP)] && $::env(CLOSE_ANTENNA_STRIP)} {
   foreach inst $pin_buffers {
     lappend left [[$inst findITerm X] getNet]
   }
+  # Gates that the ECOs put on partition nets, and nets stripped above, get
+  # their partition edge diodes (flow/dalyra_rpc/block_diodes.tcl).
+  set edge_diodes [place_block_diodes [block_diode_sites]]
+  if {[llength $edge_diodes] > 0} {
+    global_connect
+    clock_eco_legalize $edge_diodes
+  }
+  foreach inst $edge_diodes {
+    set net [[$inst findITerm DIODE] getNet]
+    if {[lsearch -exact $left $net] < 0} {
+      lappend left $net
+    }
+  }
   foreach net [concat $left $faulty] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -71,7 +85,7 @@ if {[info exists ::env(CLOSE_ANTENNA_STRIP)] && $::env(CLOSE_ANTENNA_STRIP)} {
   }
   if {[llength $left] + [llength $faulty] > 0} {
     close_fill_diode_names
-    puts "closing ECO antenna passes: $diodes diodes taken off [llength $left] nets, [llength $pin_buffers] macro pin buffers put in; these and the report's nets are routed again"
+    puts "closing ECO antenna passes: $diodes diodes taken off, [llength $pin_buffers] macro pin buffers and [llength $edge_diodes] partition edge diodes put in; [llength $left] nets and the report's are routed again"
     # The detailed router's copy of the design still holds the removed
     # diodes (DRT-0297 on writing the routes back, in a study on rpc-55's
     # final database); pin_access reads the design afresh.
@@ -80,6 +94,7 @@ if {[info exists ::env(CLOSE_ANTENNA_STRIP)] && $::env(CLOSE_ANTENNA_STRIP)} {
     route_detailed
   }
 }
+puts "closing ECO antenna passes: [llength [block_diode_sites]] partition edge sites without a diode"
 if {![design_is_routed]} {
   error "closing ECO antenna passes: the design has unrouted nets"
 }
