@@ -23,7 +23,10 @@ What ``rpc-61`` gives integration: setup met at ss (+0.689 ns) and hold
 met in every mode at every corner (+0.100 ns at least, at ff, with delay cells
 on the AXI inputs); flat timing passes in every mode, setup +0.689 ns at ss
 (recovery +0.837 ns) and hold +0.100 ns in ``func`` and in ``shift`` at ff;
-a latest clock sink at 5.883 ns at ss; no antenna net; and 2,407 slew and 6
+a latest clock sink at 5.883 ns at ss; no antenna net to ``check_antennas``,
+but 8 top gates on partition outputs over the met3 side area rule on its GDS
+measured with the partitions' own metal (447 to 1,522 against 400, a
+measurement made outside this project's checks); and 2,407 slew and 6
 capacitance pins over their limits at ss. The MBIST run with its injected
 faults passes on the final netlist of ``rpc-61`` in ``signoff-rpc-19``, as
 in the test section below.
@@ -731,7 +734,14 @@ Points to note when using the views:
   ff copies (the same name with ``_slow`` and ``_fast``). With the kit's view
   alone, sta warns about the copies and derates the kit's view.
 * The LEFs carry no antenna values. The top's flow adds a gate area of
-  0.06 um2 to every input pin of its own copy of the partition's.
+  0.06 um2 to every input pin of its own copy of the partition's (and of
+  the SRAM's). No LEF value shows the partition's own wiring on a net that
+  crosses its edge: on an output, that wiring joins the top's met3 at the
+  pin, and the partition's driver, joined to it only through a higher
+  metal, does not protect the gates that the top hangs on it. A user of the
+  partition puts a diode beside every gate that it drives and beside every
+  input pin, as the top's flow does (``flow/dalyra_rpc/block_diodes.tcl``),
+  and measures the GDS with every cell's metal (``make gds-antenna``).
 * ``rpc-61`` was laid out with the views of ``probe-15``, which equal
   ``probe-14``'s, and the macros check of ``signoff-rpc-19`` finds the
   partition's LEF equal to them.

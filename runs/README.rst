@@ -361,6 +361,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 0
      - 0
      - SIGNOFF PASS, 28 checks; every figure as ``probe-14``'s (runs/signoff.csv unchanged); 73 minutes from synthesis to the abstract on 8 threads
+   * - ``probe-16``
+     - partition
+     - ``make probe-abstract NUM_CORES=8`` at d4ee11a in an empty build folder on a new machine (RTL and flow as ``probe-14``), its sign-off (signoff-probe-16) at d4ee11a with 3 threads
+     - GDS, whole sign-off run (``runs/probe-16_signoff.txt``)
+     - +2.618
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks; every figure as ``probe-15``'s (runs/signoff.csv unchanged); ``make gds-antenna``'s script on its GDS: no net over a rule (280,791 gates, 65 s)
    * - ``rpc-24``
      - top
      - read crossbar, bank fences of the whole wrapper
@@ -831,6 +841,16 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - 0 in the closing ECO's routings (none far round)
      - 0 router violations after each pass and antenna run; DRC and LVS clean
      - the merger's 4 port registers behind 5 pad cells; a buffer before ``u_bank_5/u_sram/csb1``, whose net lost its 63 diodes; no antenna net left; flat timing passes; insertion 5.883 at ss; chain flush and floorplan check pass; 235.21 mW, IR drop 0.41% (VDD) and 0.40% (VSS); 2,407 slew and 6 capacitance pins at ss; port skew 0.477 at ss; clock slew 128.0 ps at tt (record, ``runs/rpc-61_signoff.txt``; signoff-rpc-18 at the same commit failed antenna and clocks on their pending rows alone and was stopped)
+   * - ``rpc-62``
+     - top
+     - a67a384, ``make rpc-grt NUM_CORES=12`` in an empty build folder on ``probe-16``'s views, with the partition edge diodes (``flow/dalyra_rpc/block_diodes.tcl``)
+     - global routing stage ended; detailed routing started, not ended when recorded
+     - -0.565 at the global routing stage's end
+     -
+     -
+     - 0
+     - not routed
+     - 1,220 partition edge diodes ahead of the first routing (208 sites without a diode within 10 um at the stage's end); 906 repair buffers on 1,118 nets; 5,247 diodes in all; 941 slew, 0 capacitance pins, 1 antenna net (``lane_req_ready[0]``, met4) at the global routing stage (record)
 
 Records
 -------

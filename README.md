@@ -29,9 +29,11 @@ scripts changed at `bdf0e88` and `0349771` before that step ran) through
 the closing ECO of `dcab15c` once more; the sign-off and checks ran at
 `dcab15c`, with the antenna and clock rows taken out of
 [signoff/pending](signoff/pending) as the next commit records. The
-commits after `dcab15c` change only records and documents. The
-partition's figures are those of
-`signoff-probe-15`, equal to `signoff-probe-14`'s.
+commits after `dcab15c` add the partition edge diodes to the top's flow
+(`rpc-62`, not yet routed) and the GDS antenna check, and records and
+documents; `rpc-61` was not made with them. The partition's figures are
+those of `signoff-probe-16` (`probe-16`, built again on a new machine),
+equal to `signoff-probe-15`'s and `signoff-probe-14`'s.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -48,7 +50,7 @@ partition's figures are those of
 | coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-15` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 17 of 20, partition 28 of 30 and 18 of 20; the 8 survivors change nothing at the ports, see [Surviving mutants](doc/surviving_mutants.rst) | `make bench-rpc` at `a67a384`, `signoff-probe-15` |
 | utilization | as the floorplan plans it | partition 60.8%, top 48.3% | `make floorplan-final` on `probe-15` and `rpc-61` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (29 passed, none failed; electrical open) | `signoff-probe-15`, `signoff-rpc-19`; see Status |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (29 passed, none failed; electrical open), and 8 nets over the met3 antenna rule on its GDS with the partitions' metal, which sign-off does not see | `signoff-probe-16`, `signoff-rpc-19`; see Status |
 
 Layout records are in [runs](runs/README.rst). `probe-15` is `make
 probe-abstract NUM_CORES=8` in an empty build folder on a new machine, at
@@ -64,9 +66,11 @@ The partition is signed off at this commit; the top is not.
 
 Closed at this commit:
 
-- The partition: `signoff-probe-15`, SIGNOFF PASS with 28 checks, on the
-  partition built again in an empty build folder (`probe-15`), with every
-  figure equal to `signoff-probe-14`'s. Its tree has 2.654 ns mean latency
+- The partition: `signoff-probe-16`, SIGNOFF PASS with 28 checks, on the
+  partition built again in an empty build folder (`probe-16`,
+  [runs/probe-16_signoff.txt](runs/probe-16_signoff.txt)), with every
+  figure equal to `signoff-probe-15`'s and `signoff-probe-14`'s; `make
+  gds-antenna`'s script finds no net over a rule on its GDS. Its tree has 2.654 ns mean latency
   at ss (the specification budgets 2.6 ns for this segment), port skew
   0.282 ns against 0.3, and 128.5 ps of clock slew at tt against 150.
 - The top's RTL faults F1 to F3 of the [design review](doc/design_review.rst),
@@ -95,12 +99,12 @@ Closed at this commit:
   `make flat-timing` on `rpc-61` passes with the partitions' netlists flat
   (FLAT TIMING PASS: setup +0.689 ns at ss, hold +0.100 ns in func and in
   shift at ff).
-- Antenna and clocks of the top: `signoff-rpc-19` finds no antenna net
-  (`signoff-rpc-17`: 1, at an SRAM pin) and passes its clock check: port
-  skew 0.477 ns at ss against 0.5 (the merger's port registers behind
-  their pads; `signoff-rpc-17`: 1.047 ns), clock slew 128.0 ps at tt
-  against 150.
-- `signoff-rpc-19` also passes routing, LVS, DRC, levels, crossings,
+- Clocks of the top: `signoff-rpc-19` passes its clock check: port skew
+  0.477 ns at ss against 0.5 (the merger's port registers behind their
+  pads; `signoff-rpc-17`: 1.047 ns), clock slew 128.0 ps at tt against
+  150. Its antenna check (`check_antennas`) finds no net over a rule, but
+  sees the partitions and SRAMs only through their LEFs; see Open.
+- `signoff-rpc-19` also passes antenna, routing, LVS, DRC, levels, crossings,
   power and IR drop (235.21 mW; 0.41% on VDD and 0.40% on VSS against the
   top's 2% share), equivalence, gate-level simulation, sdc, constrained,
   exceptions, bench, coverage and mutants: 29 checks, none failed; no
@@ -109,6 +113,22 @@ Closed at this commit:
 
 Open:
 
+- Antennas across the partitions' edges. A measurement of `rpc-61`'s GDS
+  made outside this project's checks, with the partitions' own metal and
+  gates, found 8 top gates on partition outputs over the met3 side area
+  rule: 447 to 1,522 against 400 (`wire15816/A`, `rpt_valid[2]` and `[3]`,
+  the four `stat_done` repeaters, `lane_req_word[33]`). The partition's
+  wiring on such a net joins the top's met3 at the pin, where its driver,
+  joined only through a higher metal, does not protect the top's gates;
+  `check_antennas` does not see that wiring. The flow now puts a diode
+  beside every gate that a partition drives and outside every partition
+  input pin (`flow/dalyra_rpc/block_diodes.tcl`), and `make gds-antenna`
+  measures each level's GDS with every cell's metal and gates
+  (`scripts/gds_antenna.py`; it passes on `probe-16`'s partition GDS).
+  `rpc-62`, the top with these diodes, has passed its global routing
+  stage (1,220 partition edge diodes; setup -0.565 ns on estimates, no
+  overflow, 1 antenna net) and has not been routed and measured, so the
+  8 nets stay open.
 - `signoff-rpc-19` ends in SIGNOFF OPEN (not signed off): electrical is
   open, listed in [signoff/pending](signoff/pending) with its figures:
   2,407 slew and 6 capacitance pins at ss (`signoff-rpc-16`: 4,369 and
@@ -130,7 +150,8 @@ Open:
   synthesis (about 3 hours for the top from synthesis to sign-off on 12
   threads in `rpc-60`, after 73 minutes for the partition on 8). The
   record is in [runs/rpc_closure.rst](runs/rpc_closure.rst), sections
-  "probe-15, rpc-59 and rpc-60" and "rpc-61".
+  "probe-15, rpc-59 and rpc-60", "rpc-61" and "Antennas across the
+  partitions' edges, and rpc-62".
 
 Known weaknesses:
 
@@ -219,7 +240,7 @@ bank regions") and at `a67a384` for faults F1 to F3.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and OpenROAD-flow-scripts with yosys, openroad and OpenSTA,
-Verilator, Python 3 and pytest, and ImageMagick's `convert` for the
+Verilator, Python 3 with pytest and KLayout's Python module, and ImageMagick's `convert` for the
 routed top's picture (`make rpc-picture`). The sky130A kit with its SRAM macros comes from
 `$PDK_ROOT`, and the flow from `$FLOW_HOME`.
 
@@ -240,6 +261,8 @@ routed top's picture (`make rpc-picture`). The sky130A kit with its SRAM macros 
     make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make rpc-picture      # runs/dalyra_rpc_final.png from the top's final report
     make sram-model-selftest  # the SRAM model's port-conflict check on a good and a bad run
+    make gds-antenna      # antenna ratios on each level's final GDS, macros' metal and gates included
+    make gds-antenna-selftest  # that check on three drawn layouts, one passing and two failing
 
 Results go under `build/`, which may be a link to a cache folder. A build
 folder kept beside a new checkout is rebuilt only where an input's content
