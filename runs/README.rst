@@ -844,13 +844,13 @@ clock tree, hold is not yet repaired and is shown only for reference.
    * - ``rpc-62``
      - top
      - a67a384, ``make rpc-grt NUM_CORES=12`` in an empty build folder on ``probe-16``'s views, with the partition edge diodes (``flow/dalyra_rpc/block_diodes.tcl``)
-     - global routing stage ended; detailed routing started, not ended when recorded
+     - routed in detail (``5_2_route_unrepaired.odb``); the routed repair and ECOs not run when recorded
      - -0.565 at the global routing stage's end
      -
      -
      - 0
      - not routed
-     - 1,220 partition edge diodes ahead of the first routing (208 sites without a diode within 10 um at the stage's end); 906 repair buffers on 1,118 nets; 5,247 diodes in all; 941 slew, 0 capacitance pins, 1 antenna net (``lane_req_ready[0]``, met4) at the global routing stage (record)
+     - 1,220 partition edge diodes ahead of the first routing (208 sites without a diode within 10 um at the stage's end); 906 repair buffers on 1,118 nets; 5,247 diodes in all; 941 slew, 0 capacitance pins, 1 antenna net (``lane_req_ready[0]``, met4) at the global routing stage; on the detailed routing's GDS (study) ``scripts/gds_antenna.py`` 154 nets over a rule (65 met1, 14 met2, 75 met3) where ``check_antennas`` counted 169, ahead of the routed repair (record)
 
 Records
 -------

@@ -127,8 +127,11 @@ Open:
   (`scripts/gds_antenna.py`; it passes on `probe-16`'s partition GDS).
   `rpc-62`, the top with these diodes, has passed its global routing
   stage (1,220 partition edge diodes; setup -0.565 ns on estimates, no
-  overflow, 1 antenna net) and has not been routed and measured, so the
-  8 nets stay open.
+  overflow, 1 antenna net) and detailed routing; on that routing's GDS,
+  ahead of the routed repair, the GDS check counts 154 nets over a rule
+  on met1 to met3 (`check_antennas`: 169 at the same point), not traced to
+  the partitions' edges. Its routed repair, ECOs and final GDS have not
+  been made, so the 8 nets stay open.
 - `signoff-rpc-19` ends in SIGNOFF OPEN (not signed off): electrical is
   open, listed in [signoff/pending](signoff/pending) with its figures:
   2,407 slew and 6 capacitance pins at ss (`signoff-rpc-16`: 4,369 and
