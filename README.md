@@ -129,9 +129,10 @@ Open:
   stage (1,220 partition edge diodes; setup -0.565 ns on estimates, no
   overflow, 1 antenna net) and detailed routing; on that routing's GDS,
   ahead of the routed repair, the GDS check counts 154 nets over a rule
-  on met1 to met3 (`check_antennas`: 169 at the same point), not traced to
-  the partitions' edges. Its routed repair, ECOs and final GDS have not
-  been made, so the 8 nets stay open.
+  on met1 to met3 (`check_antennas`: 169 at the same point), and in a
+  study none of them crosses a partition's edge. Its routed repair, ECOs
+  and final GDS have not been made, so the 8 nets stay open until `make
+  gds-antenna` passes on a final GDS.
 - `signoff-rpc-19` ends in SIGNOFF OPEN (not signed off): electrical is
   open, listed in [signoff/pending](signoff/pending) with its figures:
   2,407 slew and 6 capacitance pins at ss (`signoff-rpc-16`: 4,369 and
