@@ -850,7 +850,7 @@ clock tree, hold is not yet repaired and is shown only for reference.
      -
      - 0
      - not routed
-     - 1,220 partition edge diodes ahead of the first routing (208 sites without a diode within 10 um at the stage's end); 906 repair buffers on 1,118 nets; 5,247 diodes in all; 941 slew, 0 capacitance pins, 1 antenna net (``lane_req_ready[0]``, met4) at the global routing stage; on the detailed routing's GDS (study) ``scripts/gds_antenna.py`` 154 nets over a rule (65 met1, 14 met2, 75 met3) where ``check_antennas`` counted 169, ahead of the routed repair, none of them across a partition's edge (record)
+     - 1,220 partition edge diodes ahead of the first routing (208 sites without a diode within 10 um at the stage's end); 906 repair buffers on 1,118 nets; 5,247 diodes in all; 941 slew, 0 capacitance pins, 1 antenna net (``lane_req_ready[0]``, met4) at the global routing stage; on the detailed routing's GDS (study) ``scripts/gds_antenna.py`` 154 nets over a rule (65 met1, 14 met2, 75 met3) where ``check_antennas`` counted 169, ahead of the routed repair, none of them across a partition's edge; after the routed repair's antenna passes 3 nets, all on met1, none across a partition's edge (record)
 
 Records
 -------

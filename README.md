@@ -130,8 +130,10 @@ Open:
   overflow, 1 antenna net) and detailed routing; on that routing's GDS,
   ahead of the routed repair, the GDS check counts 154 nets over a rule
   on met1 to met3 (`check_antennas`: 169 at the same point), and in a
-  study none of them crosses a partition's edge. Its routed repair, ECOs
-  and final GDS have not been made, so the 8 nets stay open until `make
+  study none of them crosses a partition's edge. After the routed repair's
+  antenna passes the same measurement finds 3 nets, all on met1 and none
+  across a partition's edge, and none on met3. The ECOs after it and the
+  final GDS have not been made, so the 8 nets stay open until `make
   gds-antenna` passes on a final GDS.
 - `signoff-rpc-19` ends in SIGNOFF OPEN (not signed off): electrical is
   open, listed in [signoff/pending](signoff/pending) with its figures:
