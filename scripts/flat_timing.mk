@@ -66,8 +66,9 @@ partition-edges:
 # check_antennas sees a macro only through its LEF, so each level's final
 # GDS is read flat through every cell, the partitions' and SRAMs' metal and
 # gates included, with the technology LEF's side area rules
-# (scripts/gds_antenna.py). The self-test draws three small layouts that it
-# must judge as expected.
+# (scripts/gds_antenna.py). Where a net breaks a rule, the gates are named
+# from the level's final database (scripts/antenna_names.tcl). The self-test
+# draws four small layouts that it must judge as expected.
 GDS_ANTENNA_DIR ?= build/gds_antenna
 GDS_ANTENNA_TLEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 .PHONY: gds-antenna gds-antenna-selftest
@@ -75,8 +76,16 @@ gds-antenna:
 	mkdir -p $(GDS_ANTENNA_DIR)
 	status=0; \
 	for level in dalyra_probe dalyra_rpc; do \
+	  rm -f $(GDS_ANTENNA_DIR)/$$level.txt $(GDS_ANTENNA_DIR)/$${level}_names.txt; \
 	  $(PYTHON) scripts/gds_antenna.py --gds build/$$level/results/6_final.gds --top $$level \
-	    --tlef $(GDS_ANTENNA_TLEF) --report $(GDS_ANTENNA_DIR)/$$level.txt --threads $(NUM_CORES) || status=1; \
+	    --tlef $(GDS_ANTENNA_TLEF) --report $(GDS_ANTENNA_DIR)/$$level.txt --threads $(NUM_CORES); \
+	  rc=$$?; [ $$rc = 0 ] || status=1; \
+	  if [ $$rc = 1 ]; then \
+	    ANT_ODB=build/$$level/results/6_final.odb ANT_REPORT=$(GDS_ANTENNA_DIR)/$$level.txt \
+	      ANT_OUT=$(GDS_ANTENNA_DIR)/$${level}_names.txt openroad -no_init -no_splash -exit scripts/antenna_names.tcl \
+	      > $(GDS_ANTENNA_DIR)/$${level}_names.log 2>&1 && cat $(GDS_ANTENNA_DIR)/$${level}_names.txt \
+	      || { echo "gds antenna: naming the gates failed, see $(GDS_ANTENNA_DIR)/$${level}_names.log"; tail -n 3 $(GDS_ANTENNA_DIR)/$${level}_names.log; }; \
+	  fi; \
 	done; exit $$status
 
 gds-antenna-selftest:

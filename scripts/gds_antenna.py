@@ -5,7 +5,9 @@ included.
 check_antennas sees a macro only through its LEF, which states no metal, so
 a net that crosses a partition's edge is judged there on the top's wires
 alone. This check reads the final GDS flat through every cell, finds the
-gates (poly over diffusion) and the diffusion that protects them, and for
+gates (poly over diffusion) and the diffusion that protects them (source,
+drain and diode diffusion, and the substrate and well taps, as the kit's
+Magic rules count all diffusion that is not a transistor), and for
 each routing layer joins the layers from poly up to that layer only, as they
 stand when that layer is etched: a driver or diode counts only through the
 metal that joins it then. Each joined net's side area on that layer
@@ -69,6 +71,32 @@ def pwl_lines(points):
     return r0, base, slope
 
 
+def locate(l2n, metal_region, gate, li1, point, dbu):
+    """The gates of the net whose metal holds the point, in the top's
+    coordinates: their count, the first one's centre and the li1 shape
+    nearest to it (a cell's input pin)."""
+    path = []
+    net = l2n.probe_net(metal_region, point, path)
+    if net is None:
+        raise SystemExit(f"gds antenna: no net at ({point.x * dbu:.3f}, {point.y * dbu:.3f})")
+    trans = db.DCplxTrans()
+    for subcircuit in path:
+        trans = trans * subcircuit.trans
+    itrans = db.ICplxTrans(trans, dbu)
+    gates = [g.bbox() for g in l2n.shapes_of_net(net, gate, True, itrans).each()]
+    if not gates:
+        raise SystemExit(f"gds antenna: the net at ({point.x * dbu:.3f}, {point.y * dbu:.3f}) has no gate")
+    first = min(gates, key=lambda b: (b.left, b.bottom))
+    centre = first.center()
+    pins = [p.bbox() for p in l2n.shapes_of_net(net, li1, True, itrans).each()]
+    pin = min(pins, key=lambda b: b.center().distance(centre)) if pins else None
+    um = lambda v: f"{v * dbu:.3f}"
+    text = f"{len(gates)} gate{'s' if len(gates) > 1 else ''}, first at ({um(centre.x)}, {um(centre.y)})"
+    if pin is not None:
+        text += f", li1 ({um(pin.left)} {um(pin.bottom)} {um(pin.right)} {um(pin.top)})"
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -95,7 +123,7 @@ def main():
         l2n = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, top, []))
         l2n.threads = args.threads
         shapes = {}
-        for name in ["diff", "poly", "licon"] + [n for pair in STACK[:level + 1] for n in pair]:
+        for name in ["diff", "tap", "poly", "licon"] + [n for pair in STACK[:level + 1] for n in pair]:
             if name not in shapes:
                 shapes[name] = l2n.make_layer(layout.layer(*LAYERS[name]), name)
         gate = shapes["poly"] & shapes["diff"]
@@ -106,7 +134,7 @@ def main():
                 print(f"gds antenna: no gate (poly over diffusion) in {args.top}")
                 sys.exit(2)
             lines.insert(1, f"{gates} gates")
-        sd = shapes["diff"] - shapes["poly"]
+        sd = (shapes["diff"] + shapes["tap"]) - shapes["poly"]
         l2n.register(sd, "sd")
         l2n.connect(gate)
         l2n.connect(shapes["poly"])
@@ -140,18 +168,20 @@ def main():
         for ratio, diodes in checks:
             texts = db.Texts()
             errors = l2n.antenna_check(gate, 1.0, 0.0, metal_region, 0.0, perimeter_factor, ratio, diodes, texts)
+            texts.flatten()
             for text in texts.each():
                 box = text.bbox()
                 key = (box.left, box.bottom)
                 # A net without diffusion is named by the first check, with
                 # its own limit.
                 if key not in found:
-                    found[key] = (text.string, ratio, isinstance(diodes[0], list))
+                    found[key] = (text.string, ratio, isinstance(diodes[0], list),
+                                  locate(l2n, metal_region, gate, shapes["li1"], box.p1, dbu))
             if errors.count() and not texts.count():
                 raise SystemExit(f"gds antenna: {metal} has violating shapes without values")
-        for (x, y), (label, ratio, joined) in sorted(found.items()):
+        for (x, y), (label, ratio, joined, where) in sorted(found.items()):
             failures.append(metal)
-            lines.append(f"{metal}: at ({x * dbu:.2f}, {y * dbu:.2f}): {label}"
+            lines.append(f"{metal}: at ({x * dbu:.2f}, {y * dbu:.2f}): {where}: {label}"
                          f" (limit {ratio:g}{' + ' + format(slope, 'g') + ' per um2 of joined diffusion' if joined else ', no diffusion joined'})")
         lines.append(f"{metal}: {len(found)} nets over the rule (thickness {thickness}, limits {bare:g} bare,"
                      f" {base:g} + {slope:g}/um2 with diffusion), {time.time() - started:.0f} s")

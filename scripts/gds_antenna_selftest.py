@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Self-test of scripts/gds_antenna.py on three small layouts that it draws:
 a gate on 100 um of met3 with nothing else joined (must fail on met3, at a
-ratio of 1,070), the same with 1 um2 of diffusion joined through met2 (must
-pass), and the same diffusion joined only through met4 (must fail on met3,
-where it does not yet protect the gate, and pass on met4)."""
+ratio of 1,070, with the gate found at its centre), the same with 1 um2 of
+diffusion joined through met2 (must pass), the same with 1 um2 of substrate
+tap in place of the diffusion (must pass), and the diffusion joined only
+through met4 (must fail on met3, where it does not yet protect the gate, and
+pass on met4)."""
 import argparse
 import pathlib
 import re
@@ -13,7 +15,7 @@ import sys
 import klayout.db as db
 
 
-def draw(path, diode):
+def draw(path, diode, diode_layer=(65, 20)):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("TOP")
@@ -38,7 +40,7 @@ def draw(path, diode):
     # 100 um of met3 from the gate's stack.
     box((70, 20), 0.3, 1.5, 100.3, 1.8)
     if diode:
-        box((65, 20), 50, 5, 51, 6)
+        box(diode_layer, 50, 5, 51, 6)
         box((67, 20), 50.3, 1.5, 50.7, 5.9)
         if diode == "met2":
             stack(50.4, 1.6, "met2")
@@ -59,11 +61,12 @@ def main():
     args = parser.parse_args()
     out = pathlib.Path(args.dir)
     out.mkdir(parents=True, exist_ok=True)
-    cases = [("bare", None, 1, {"met3"}), ("diode", "met2", 0, set()), ("late", "met4", 1, {"met3"})]
+    cases = [("bare", None, (65, 20), 1, {"met3"}), ("diode", "met2", (65, 20), 0, set()),
+             ("tap", "met2", (65, 44), 0, set()), ("late", "met4", (65, 20), 1, {"met3"})]
     failed = 0
-    for name, diode, want_rc, want_layers in cases:
+    for name, diode, diode_layer, want_rc, want_layers in cases:
         gds = out / f"{name}.gds"
-        draw(gds, diode)
+        draw(gds, diode, diode_layer)
         report = out / f"{name}.rpt"
         run = subprocess.run([sys.executable, str(pathlib.Path(__file__).with_name("gds_antenna.py")),
                               "--gds", str(gds), "--top", "TOP", "--tlef", args.tlef, "--report", str(report),
@@ -73,6 +76,7 @@ def main():
         ok = run.returncode == want_rc and layers == want_layers
         if name == "bare":
             ok = ok and re.search(r"ratio: 1069\.8", text) is not None
+            ok = ok and "1 gate, first at (0.475, 0.500)" in text
         print(f"gds antenna self-test, {name}: exit {run.returncode}, layers over a rule {sorted(layers)}:"
               f" {'as expected' if ok else 'NOT as expected'}")
         if not ok:
