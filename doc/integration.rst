@@ -9,27 +9,27 @@ processor, one per line-scan camera. Ports, registers and the response to every
 AXI access are in the interface note, and the design and its derivations are in
 the specification.
 
-The partition is signed off, with SIGNOFF PASS from ``signoff-probe-15`` on
-layout ``probe-15`` (the same figures as ``signoff-probe-14``). The top is
-not signed off. Its latest sign-off run, ``signoff-rpc-19``, judged layout
-``rpc-61`` (capture registers at their SRAM pins, the clock tree by areas,
-the routed repair, the five-pass routed ECO and the closing ECO) and ends
-SIGNOFF OPEN with 29 checks passed and none failed, slack, routing, DRC,
-LVS, antenna and clocks among them, and the electrical check open, so
-every top-level figure below describes an unfinished layout. Each figure stands
+The partition is signed off, with SIGNOFF PASS from ``signoff-probe-16`` on
+layout ``probe-16`` (the same figures as ``signoff-probe-15``). The top is
+not signed off. Its latest sign-off run, ``signoff-rpc-20``, judged layout
+``rpc-62`` (capture registers at their SRAM pins, the clock tree by areas,
+diodes at the partitions' edges, the routed repair, the five-pass routed
+ECO and the closing ECO) and ends SIGNOFF OPEN with 29 checks passed and
+none failed, slack, routing, DRC, LVS, antenna and clocks among them, and
+the electrical check open, so every top-level figure below describes an
+unfinished layout. Each figure stands
 in a table next to the run that gave it.
 
-What ``rpc-61`` gives integration: setup met at ss (+0.689 ns) and hold
-met in every mode at every corner (+0.100 ns at least, at ff, with delay cells
-on the AXI inputs); flat timing passes in every mode, setup +0.689 ns at ss
-(recovery +0.837 ns) and hold +0.100 ns in ``func`` and in ``shift`` at ff;
-a latest clock sink at 5.883 ns at ss; no antenna net to ``check_antennas``,
-but 8 top gates on partition outputs over the met3 side area rule on its GDS
-measured with the partitions' own metal (447 to 1,522 against 400, a
-measurement made outside this project's checks); and 2,407 slew and 6
-capacitance pins over their limits at ss. The MBIST run with its injected
-faults passes on the final netlist of ``rpc-61`` in ``signoff-rpc-19``, as
-in the test section below.
+What ``rpc-62`` gives integration: setup met at ss (+0.518 ns) and hold
+met in every mode at every corner (+0.098 ns at least, at ff, with delay cells
+on the AXI inputs); flat timing passes in every mode, setup +0.517 ns at ss
+(recovery +0.829 ns) and hold +0.098 ns in ``func`` and in ``shift`` at ff;
+a latest clock sink at 5.867 ns at ss; no antenna net to ``check_antennas``,
+and none on its GDS measured with the partitions' and SRAMs' own metal and
+gates (``make gds-antenna``); and 2,536 slew and 3 capacitance pins over
+their limits at ss. The MBIST run with its injected faults passes on the
+final netlist of ``rpc-62`` in ``signoff-rpc-20``, as in the test section
+below.
 
 Clocks
 ------
@@ -42,9 +42,9 @@ clock pin to any sink is 5.5 ns at ss. The SDCs of both levels take that pin as
 an ideal source with no source latency, so every latency below counts from it.
 
 Insertion delay of ``core_clk`` in ``func`` mode, with the 5% late derate. The
-top's figures come from ``make insertion-delay`` on ``rpc-61``'s final
-database, with ``probe-15``, and from ``make partition-edges`` on
-``signoff-rpc-19``'s database and extraction (the partitions' pins); they are
+top's figures come from ``make insertion-delay`` on ``rpc-62``'s final
+database, with ``probe-16``, and from ``make partition-edges`` on
+``signoff-rpc-20``'s database and extraction (the partitions' pins); they are
 not signed off.
 
 .. list-table::
@@ -61,47 +61,47 @@ not signed off.
      -
      - reference
    * - ``core_clk`` pin of each ``dalyra_probe``, latest
-     - 2.315 to 2.435 ns (``u_probe_0`` to ``u_probe_1``)
-     - 0.875 to 0.930 ns
+     - 2.310 to 2.403 ns (``u_probe_0`` to ``u_probe_1``)
+     - 0.873 to 0.920 ns
      -
-     - ``rpc-61``
+     - ``rpc-62``
    * - partition's own tree, mean from its pin
      - 2.654 ns
      - 0.964 ns
      - 2.6 ns, planned
-     - ``signoff-probe-15``
+     - ``signoff-probe-16``
    * - all sinks, latest
-     - 5.883 ns
-     - 2.158 ns
+     - 5.867 ns
+     - 2.150 ns
      - 5.5 ns
-     - ``rpc-61``
+     - ``rpc-62``
    * - all sinks, earliest
-     - 3.615 ns
-     - 1.363 ns
+     - 3.617 ns
+     - 1.364 ns
      -
-     - ``rpc-61``
+     - ``rpc-62``
    * - all sinks, mean
-     - 4.795 ns
+     - 4.780 ns
+     - 1.785 ns
+     -
+     - ``rpc-62``
+   * - top registers, mean
+     - 4.739 ns
+     - 1.767 ns
+     -
+     - ``rpc-62``
+   * - partition registers, mean
+     - 4.790 ns
      - 1.790 ns
      -
-     - ``rpc-61``
-   * - top registers, mean
-     - 4.747 ns
-     - 1.769 ns
-     -
-     - ``rpc-61``
-   * - partition registers, mean
-     - 4.807 ns
-     - 1.796 ns
-     -
-     - ``rpc-61``
+     - ``rpc-62``
    * - SRAM clock pins, mean
-     - 4.560 ns
-     - 1.684 ns
+     - 4.574 ns
+     - 1.688 ns
      -
-     - ``rpc-61``
+     - ``rpc-62``
 
-The top's clock check in ``signoff-rpc-19`` passes on these figures:
+The top's clock check in ``signoff-rpc-20`` passes on these figures:
 
 .. list-table::
    :header-rows: 1
@@ -110,16 +110,16 @@ The top's clock check in ``signoff-rpc-19`` passes on these figures:
      - value
      - limit
    * - spread of the port registers about the mean at ss
-     - 0.477 ns (``u_writer.guard_dealt_line[2]`` at 4.985 ns, mean 4.509 ns; no port register over)
+     - 0.421 ns (``u_strip_1/u_report_buffer.spare_data[37]`` at 4.081 ns, mean 4.502 ns; no port register over)
      - 0.5 ns
    * - the same at tt
-     - 0.260 ns
+     - 0.205 ns
      - 0.5 ns
    * - clock slew at tt
-     - 128.0 ps (``rule_wr_en``, no pin over)
+     - 128 ps (``rule_wr_en``, no pin over)
      - 150 ps
    * - spread of the AXI port registers at ss
-     - 0.481 ns
+     - 0.484 ns
      - 0.72 ns
 
 ``axi_clk`` is made inside from ``core_clk`` by a ``sky130_fd_sc_hd__sdlclkp_4``
@@ -250,16 +250,16 @@ the sum of the two is within it.
    * - ``dalyra_probe``
      - 0.0108% on VDD, 0.0096% on VSS
      - 1.0%
-     - ``signoff-probe-15``
+     - ``signoff-probe-16``
    * - ``dalyra_rpc``, an estimate
      - 0.41% on VDD, 0.40% on VSS
      - 2.0%
-     - ``signoff-rpc-19`` on ``rpc-61``, with each partition at its own run's
+     - ``signoff-rpc-20`` on ``rpc-62``, with each partition at its own run's
        power; not signed off, fed at 460 points of each net
 
 Power on the bench's workload (``test=workload``) in ``func`` mode at 12.0 ns,
 at tt. The activity comes from a run without cell delays, so glitch power is
-left out. The top's figures are of ``rpc-61`` in ``signoff-rpc-19``; the
+left out. The top's figures are of ``rpc-62`` in ``signoff-rpc-20``; the
 split by instance is summed from its instance table.
 
 .. list-table::
@@ -270,22 +270,22 @@ split by instance is summed from its instance table.
      - run
    * - each ``dalyra_probe``
      - 23.37 mW
-     - ``signoff-probe-15``
+     - ``signoff-probe-16``
    * - ``dalyra_rpc``, as the sign-off run totals it, an estimate
-     - 235.21 mW
-     - ``signoff-rpc-19``, not signed off
+     - 235.17 mW
+     - ``signoff-rpc-20``, not signed off
    * - of which the four partitions, at their own run's figure
      - 93.48 mW
-     - ``signoff-rpc-19``, not signed off
+     - ``signoff-rpc-20``, not signed off
    * - of which standard cells, by its instance table
-     - 56.70 mW
-     - ``signoff-rpc-19``, not signed off
+     - 56.66 mW
+     - ``signoff-rpc-20``, not signed off
    * - of which the eight banks, by its instance table
      - 37.04 mW
-     - ``signoff-rpc-19``, not signed off
+     - ``signoff-rpc-20``, not signed off
    * - of which the eight banks, by ``power.macro_mw``
      - 48.00 mW
-     - ``signoff-rpc-19``, not signed off
+     - ``signoff-rpc-20``, not signed off
 
 The instance table gives no power to the four partition instances; the run
 counts each with its own sign-off run's figure, which it reads from the
@@ -315,7 +315,7 @@ instance. The tester's channel depth limits a chain to 1,400 flops.
      - 1,081 to 1,083, 4,330 a partition
 
 The 20 chains hold 21,795 flops. The chain flush (``make scan-shift-rpc``)
-passes on the final netlists of ``rpc-61`` and ``probe-15`` in 1,756
+passes on the final netlists of ``rpc-62`` and ``probe-16`` in 1,756
 shift cycles. A test runs as follows:
 
 #. Hold ``core_rst_n`` and ``axi_rst_n`` high and ``scan_mode`` at 1 for the
@@ -330,19 +330,19 @@ shift cycles. A test runs as follows:
 
 Note that no timing mode covers capture, since ``shift`` holds ``scan_en`` at 1
 and ``func`` holds ``scan_mode`` at 0. No ATPG patterns exist yet, so the test
-coverage is not measured. Flat timing of ``rpc-61`` in ``shift`` gives
-setup +23.277 ns at ss and +23.901 ns at ff, and hold +0.375 ns at ss and
-+0.100 ns at ff, none of it signed off.
+coverage is not measured. Flat timing of ``rpc-62`` in ``shift`` gives
+setup +23.259 ns at ss and +23.891 ns at ff, and hold +0.408 ns at ss and
++0.098 ns at ff, none of it signed off.
 
 MBIST is started over AXI. Write 0x1 to ``MBIST_CTRL`` and poll
 ``MBIST_STATUS`` until ``running`` is 0. Bank b passed when ``done`` is 1 and
 bit 8 + b (``fail[b]``) is 0. The interface note gives the pass edge by edge
 under MBIST. The bench's figure ``mbist_cycles``, which counts from the start
 to the first poll that sees ``running`` at 0, is 5,136 cycles in
-``signoff-probe-15`` and ``signoff-rpc-19``, against the specification's 6,000.
-In ``signoff-rpc-19`` the bench's MBIST run, with a stuck-at fault in bank 3
+``signoff-probe-16`` and ``signoff-rpc-20``, against the specification's 6,000.
+In ``signoff-rpc-20`` the bench's MBIST run, with a stuck-at fault in bank 3
 and a coupling fault in bank 6, passes on the RTL and on the synthesized and
-final netlists of the top (``rpc-61``). The SRAM model picks its faulty bank
+final netlists of the top (``rpc-62``). The SRAM model picks its faulty bank
 by the instance path, which must contain ``u_bank_B.u_sram``; the flow keeps
 the bank wrapper's hierarchy (``SYNTH_KEEP_MODULES``), so the final netlist
 has ``u_bank_B`` of module ``dalyra_bank`` holding ``u_sram``, and the path
@@ -350,7 +350,7 @@ survives. A netlist that flattened the wrapper would name the macro
 ``u_bank_B/u_sram`` as one escaped name, which the model would not match, and
 the MBIST run would then fail for want of the expected fail bits. MBIST
 paths are timed in the ``mbist`` mode, with the collar select held at 1,
-where flat timing of ``rpc-61`` gives setup +0.689 ns at ss, as in
+where flat timing of ``rpc-62`` gives setup +0.517 ns at ss, as in
 ``func``.
 
 Memories
@@ -372,13 +372,12 @@ Memories
   No cycle reads one port and writes the other at one address, which an
   assertion in the bank wrapper checks.
 * The view allows each data output 27.56 fF, so every capture register
-  stands beside its data pin (within 12 um of it in ``rpc-61``), and no
-  data output is over its limit in ``signoff-rpc-19``.
-* ``rpc-61`` has 6 pins over their capacitance limit and 2,407 over the
-  slew limit at ss in ``signoff-rpc-19``, the worst on repeater nets into
-  SRAM input pins (``addr1[4]`` of bank 0, ``csb1`` of bank 2) with 33 to
-  55 antenna diodes each. Bank 5's ``csb1`` is driven by a buffer beside
-  the pin, which the closing ECO put in for its antenna rule.
+  stands beside its data pin (within 10.4 um of it at placement in
+  ``rpc-62``), and no data output is over its limit in ``signoff-rpc-20``.
+* ``rpc-62`` has 3 pins over their capacitance limit and 2,536 over the
+  slew limit at ss in ``signoff-rpc-20``, the worst on repeater nets into
+  SRAM input pins (``addr1[2]`` of bank 6, ``csb1`` of bank 4) with 34 to
+  56 antenna diodes each.
 
 Partition port budgets
 ----------------------
@@ -503,46 +502,46 @@ last layouts measured against them:
      - run
    * - clock latency that the top delivers at each partition's ``core_clk``
        pin, latest
-     - 2.315 ns (``u_probe_0``) to 2.435 ns (``u_probe_1``)
-     - 0.875 to 0.930 ns
-     - ``rpc-61``
+     - 2.310 ns (``u_probe_0``) to 2.403 ns (``u_probe_1``)
+     - 0.873 to 0.920 ns
+     - ``rpc-62``
    * - worst skew across the edge, the capture register's latency less the
        launch register's
-     - +1.486 ns on the resets, +0.791 ns on the data ports
-     - +0.561 ns on the resets, +0.271 ns on the data ports
-     - ``rpc-61``
+     - +1.444 ns on the resets, +0.749 ns on the data ports
+     - +0.547 ns on the resets, +0.258 ns on the data ports
+     - ``rpc-62``
    * - partition side, worst setup slack over all its paths, port paths
        included
      - +2.618 ns
      - not recorded
-     - ``signoff-probe-15``
+     - ``signoff-probe-16``
    * - partition side, worst hold slack over all its paths
      - not recorded
      - +0.101 ns
-     - ``signoff-probe-15``
+     - ``signoff-probe-16``
    * - spread of the partition's port registers about its mean
      - 0.282 ns
      - 0.110 ns
-     - ``signoff-probe-15`` at ss, ``signoff-probe-10`` at ff
+     - ``signoff-probe-16`` at ss, ``signoff-probe-10`` at ff
    * - top side, worst slack by port group
      - table below
      - table below
-     - ``rpc-61``, not signed off
+     - ``rpc-62``, not signed off
    * - whole path across the edge, flat, worst setup slack over the modes
-     - +0.837 ns
-     - +5.398 ns
-     - ``rpc-61``, not signed off
+     - +0.829 ns
+     - +5.385 ns
+     - ``rpc-62``, not signed off
    * - whole path across the edge, flat, worst hold slack over the modes
-     - +0.656 ns
-     - +0.127 ns
-     - ``rpc-61``, not signed off
+     - +0.702 ns
+     - +0.159 ns
+     - ``rpc-62``, not signed off
 
 The top side of each port group in ``func`` mode, from ``make
-partition-edges`` on ``signoff-rpc-19``'s database and extraction
-(``runs/rpc-61_partition_edges.txt``): the worst slack of the paths that end
+partition-edges`` on ``signoff-rpc-20``'s database and extraction
+(``runs/rpc-62_partition_edges.txt``): the worst slack of the paths that end
 at a partition input pin or start at a partition output pin, all four
 partitions together, against the budgets that the partition's timing views
-carry. The reset has the least to spare, 1.123 ns at ss.
+carry. The reset has the least to spare, 1.117 ns at ss.
 
 .. list-table::
    :header-rows: 1
@@ -555,76 +554,76 @@ carry. The reset has the least to spare, 1.123 ns at ss.
      - hold, ff
    * - lane requests
      - out
-     - +6.116 ns
-     - +0.597 ns
-     - +9.934 ns
-     - +0.124 ns
+     - +6.151 ns
+     - +0.642 ns
+     - +9.944 ns
+     - +0.144 ns
    * - lane request ready
      - in
-     - +7.591 ns
-     - +1.775 ns
-     - +10.298 ns
-     - +0.556 ns
+     - +7.386 ns
+     - +1.803 ns
+     - +10.169 ns
+     - +0.567 ns
    * - lane returns
      - in
-     - +7.987 ns
-     - +1.201 ns
-     - +10.511 ns
-     - +0.313 ns
+     - +7.959 ns
+     - +1.228 ns
+     - +10.454 ns
+     - +0.331 ns
    * - edges
      - in
-     - +7.629 ns
-     - +1.553 ns
-     - +10.367 ns
-     - +0.419 ns
+     - +7.634 ns
+     - +1.613 ns
+     - +10.371 ns
+     - +0.438 ns
    * - edge ready
      - out
-     - +6.978 ns
-     - +2.423 ns
-     - +10.138 ns
-     - +0.697 ns
+     - +6.961 ns
+     - +2.446 ns
+     - +10.133 ns
+     - +0.705 ns
    * - reports
      - out
-     - +7.041 ns
-     - +0.894 ns
-     - +10.239 ns
-     - +0.213 ns
+     - +7.068 ns
+     - +0.943 ns
+     - +10.248 ns
+     - +0.230 ns
    * - report ready
      - in
-     - +8.611 ns
-     - +1.288 ns
-     - +10.697 ns
-     - +0.370 ns
+     - +8.591 ns
+     - +1.339 ns
+     - +10.691 ns
+     - +0.386 ns
    * - rule writes
      - in
-     - +8.330 ns
-     - +1.560 ns
-     - +10.616 ns
-     - +0.460 ns
+     - +8.398 ns
+     - +1.614 ns
+     - +10.637 ns
+     - +0.478 ns
    * - status
      - out
-     - +4.413 ns
-     - +1.336 ns
-     - +9.336 ns
-     - +0.388 ns
+     - +4.432 ns
+     - +1.341 ns
+     - +9.345 ns
+     - +0.391 ns
    * - reset
      - in
-     - +1.123 ns
-     - +3.631 ns
-     - +7.834 ns
-     - +1.276 ns
+     - +1.117 ns
+     - +3.649 ns
+     - +7.842 ns
+     - +1.279 ns
    * - scan data
      - in
-     - +2.892 ns
-     - +1.020 ns
-     - +5.492 ns
-     - +0.285 ns
+     - +2.841 ns
+     - +1.033 ns
+     - +5.478 ns
+     - +0.288 ns
    * - scan data
      - out
-     - +2.666 ns
-     - +1.725 ns
-     - +5.443 ns
-     - +0.526 ns
+     - +2.639 ns
+     - +1.748 ns
+     - +5.436 ns
+     - +0.534 ns
 
 Hand-off views
 --------------
@@ -742,8 +741,8 @@ Points to note when using the views:
   partition puts a diode beside every gate that it drives and beside every
   input pin, as the top's flow does (``flow/dalyra_rpc/block_diodes.tcl``),
   and measures the GDS with every cell's metal (``make gds-antenna``).
-* ``rpc-61`` was laid out with the views of ``probe-15``, which equal
-  ``probe-14``'s, and the macros check of ``signoff-rpc-19`` finds the
+* ``rpc-62`` was laid out with the views of ``probe-16``, which equal
+  ``probe-15``'s, and the macros check of ``signoff-rpc-20`` finds the
   partition's LEF equal to them.
 
 Estimates

@@ -843,14 +843,14 @@ clock tree, hold is not yet repaired and is shown only for reference.
      - the merger's 4 port registers behind 5 pad cells; a buffer before ``u_bank_5/u_sram/csb1``, whose net lost its 63 diodes; no antenna net left; flat timing passes; insertion 5.883 at ss; chain flush and floorplan check pass; 235.21 mW, IR drop 0.41% (VDD) and 0.40% (VSS); 2,407 slew and 6 capacitance pins at ss; port skew 0.477 at ss; clock slew 128.0 ps at tt (record, ``runs/rpc-61_signoff.txt``; signoff-rpc-18 at the same commit failed antenna and clocks on their pending rows alone and was stopped)
    * - ``rpc-62``
      - top
-     - a67a384, ``make rpc-grt NUM_CORES=12`` in an empty build folder on ``probe-16``'s views, with the partition edge diodes (``flow/dalyra_rpc/block_diodes.tcl``)
-     - routed in detail (``5_2_route_unrepaired.odb``); the routed repair and ECOs not run when recorded
-     - -0.565 at the global routing stage's end
-     -
-     -
+     - a67a384, ``make rpc-grt NUM_CORES=12`` in an empty build folder on ``probe-16``'s views, with the partition edge diodes (``flow/dalyra_rpc/block_diodes.tcl``), then ``make rpc-route NUM_CORES=12`` (stopped after the routed ECO's third pass and resumed) and ``make signoff-rpc NUM_CORES=12`` at 41e0607
+     - finished; signoff-rpc-20: SIGNOFF OPEN, 29 checks pass, none fail; open electrical
+     - -0.565 at the global routing stage's end; signoff-rpc-20: +0.518 at ss
      - 0
-     - not routed
-     - 1,220 partition edge diodes ahead of the first routing (208 sites without a diode within 10 um at the stage's end); 906 repair buffers on 1,118 nets; 5,247 diodes in all; 941 slew, 0 capacitance pins, 1 antenna net (``lane_req_ready[0]``, met4) at the global routing stage; on the detailed routing's GDS (study) ``scripts/gds_antenna.py`` 154 nets over a rule (65 met1, 14 met2, 75 met3) where ``check_antennas`` counted 169, ahead of the routed repair, none of them across a partition's edge; after the routed repair's antenna passes 3 nets, all on met1, none across a partition's edge (record)
+     - signoff-rpc-20: +0.098 (ff); flat +0.098
+     - 0
+     - 0 router violations after each routing; DRC and LVS clean
+     - 1,220 partition edge diodes ahead of the first routing, 209 more in the closing ECO, 181 points without a diode within 10 um at the end; 906 repair buffers on 1,118 nets at the global routing stage; antenna nets (``check_antennas``) 169 after detailed routing, 10 after the routed repair, 0 at the end; ``make gds-antenna`` PASS on the final GDS of both levels (``runs/rpc-62_gds_antenna.txt``); flat timing passes; insertion 5.867 at ss (50 sinks over 5.5); chain flush and floorplan check pass; 235.17 mW, IR drop 0.41% (VDD) and 0.40% (VSS); 2,536 slew and 3 capacitance pins at ss; port skew 0.421 at ss; clock slew 128 ps at tt (record, ``runs/rpc-62_signoff.txt``)
 
 Records
 -------
@@ -863,4 +863,4 @@ Records
 - `Top placement, clock tree and partition trunks <rpc_clock.rst>`_ (``rpc-6`` to ``rpc-9``)
 - `Top routing and first sign-off <rpc_route.rst>`_ (``rpc-9`` to ``rpc-23``)
 - `Top bank fences, read ports and clock plan <rpc_fences.rst>`_ (``probe-10``, ``probe-11``, ``rpc-24`` to ``rpc-27``)
-- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-61``, ``probe-13`` to ``probe-15`` and the release build)
+- `Top closure on the signed-off partition <rpc_closure.rst>`_ (``probe-12``, ``rpc-28`` to ``rpc-62``, ``probe-13`` to ``probe-16`` and the release build)

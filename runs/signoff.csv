@@ -23,16 +23,16 @@ dalyra_rpc,bench_mbist_cycles,5136
 dalyra_rpc,bench_uncontended_reads,1296
 dalyra_rpc,bench_workload_end_ns,141102
 dalyra_rpc,bench_workload_start_ns,2802
-dalyra_rpc,cell_area_um2,474459
+dalyra_rpc,cell_area_um2,477861
 dalyra_rpc,core_area_um2,9.31547e+06
 dalyra_rpc,die_area_um2,9.45526e+06
 dalyra_rpc,excepted_endpoints,24
 dalyra_rpc,exceptions,6
-dalyra_rpc,hold_slack_ns,0.100236
+dalyra_rpc,hold_slack_ns,0.097567
 dalyra_rpc,max_delays_ns,12
 dalyra_rpc,period_ns,12
-dalyra_rpc,power_mw,235.21
-dalyra_rpc,setup_slack_ns,0.688582
+dalyra_rpc,power_mw,235.172
+dalyra_rpc,setup_slack_ns,0.517501
 dalyra_rpc,synth_cells,16973
 dalyra_rpc,timed_endpoints,33900
-dalyra_rpc,wire_length_um,4.55446e+06
+dalyra_rpc,wire_length_um,4.56666e+06

@@ -10,7 +10,7 @@ over AXI4-Lite. The partition is signed off; the top level is not.
 
 ![Top level, routed](runs/dalyra_rpc_final.png)
 
-The picture is the finished top level of run `rpc-61` (in
+The picture is the finished top level of run `rpc-62` (in
 [runs](runs/README.rst)), laid out from this RTL and not signed off (see
 Status), from the flow's final routing image (`make rpc-picture`): the bank
 column in the middle, two banks wide with the 690 um centre gap between
@@ -22,41 +22,39 @@ the column, the east pair mirrored, and met5 across the banks.
 The top's RTL changed at commit `a67a384` (the slot guard, the AXI slave in
 reset and `STATUS.scan_pending`; [design review](doc/design_review.rst),
 faults F1 to F3). Figures from the bench are of this RTL, and so are the
-top's layout figures, from `rpc-61`: `signoff-rpc-19` and the project's
-own checks on its final database. `rpc-61` is `rpc-60`'s layout (flow of
-`0349771`: the routing chain started at `9ab6dd2`, and the closing ECO's
-scripts changed at `bdf0e88` and `0349771` before that step ran) through
-the closing ECO of `dcab15c` once more; the sign-off and checks ran at
-`dcab15c`, with the antenna and clock rows taken out of
-[signoff/pending](signoff/pending) as the next commit records. The
-commits after `dcab15c` add the partition edge diodes to the top's flow
-(`rpc-62`, not yet routed) and the GDS antenna check, and records and
-documents; `rpc-61` was not made with them. The partition's figures are
-those of `signoff-probe-16` (`probe-16`, built again on a new machine),
-equal to `signoff-probe-15`'s and `signoff-probe-14`'s.
+top's layout figures, from `rpc-62`: `signoff-rpc-20` and the project's
+own checks on its final database. `rpc-62` is the top laid out from an
+empty build folder with the flow of `3292288`, which puts diodes at the
+partitions' edges (global routing stage at `3292288`, routing and ECOs
+resumed at `7baebfb`); `make signoff-rpc`, `make gds-antenna` and the
+other checks ran at `41e0607`. The commits after it change records,
+documents and the limits' pending rows, not the flow. The partition's
+figures are those of `signoff-probe-16` (`probe-16`, built again on a new
+machine), equal to `signoff-probe-15`'s and `signoff-probe-14`'s.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-61`): met in every mode and corner, setup +0.689 ns at ss, hold +0.100 ns at ff; flat: setup +0.689 ns at ss, hold +0.100 ns in func and in shift at ff | `signoff-probe-15`, `signoff-rpc-19`, `make flat-timing` on `rpc-61` |
+| clock | 12.0 ns at ss, 1.60 V, 100 C | partition: +2.618 ns setup at ss, +0.101 ns hold; top (`rpc-62`): met in every mode and corner, setup +0.518 ns at ss, hold +0.098 ns at ff; flat: setup +0.517 ns at ss, hold +0.098 ns in func and in shift at ff | `signoff-probe-16`, `signoff-rpc-20`, `make flat-timing` on `rpc-62` |
 | throughput | at most 32 cycles a probe | 8.588 cycles a probe | bench `test=workload`, `make bench-rpc` at `a67a384` |
 | MBIST pass | at most 6,000 cycles | 5,136 cycles | bench `test=mbist`, `make bench-rpc` at `a67a384` |
-| partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-15` |
-| top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-19` |
-| scan chain length | at most 1,400 flops | 4 top chains of 1,118 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,795 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-61` |
-| global routing | no overflow | partition: 0; top (`rpc-61`): 0 at the global routing stage (`rpc-60`), and none of the closing ECO's routed nets went far round | `probe-15`, `rpc-60`, `rpc-61` |
-| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-61`): 0 router violations after every routing, DRC and LVS clean | `signoff-probe-15`, `signoff-rpc-19` |
-| insertion delay | at most 5.5 ns | missed: flat at ss 5.883 ns at most, 3.615 ns least, 4.795 ns mean; 155 of 21,811 sinks over 5.5 ns, all the top's gated registers (the AXI registers and `u_strip_3`'s dealt store) | `make insertion-delay` on `rpc-61` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.41% (VDD) and 0.40% (VSS), with each partition at its own run's power (top total 235.21 mW) | `signoff-probe-15`, `signoff-rpc-19` |
-| coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-15` |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 17 of 20, partition 28 of 30 and 18 of 20; the 8 survivors change nothing at the ports, see [Surviving mutants](doc/surviving_mutants.rst) | `make bench-rpc` at `a67a384`, `signoff-probe-15` |
-| utilization | as the floorplan plans it | partition 60.8%, top 48.3% | `make floorplan-final` on `probe-15` and `rpc-61` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (29 passed, none failed; electrical open), and 8 nets over the met3 antenna rule on its GDS with the partitions' metal, which sign-off does not see | `signoff-probe-16`, `signoff-rpc-19`; see Status |
+| partition size | about 18,000 cells | 18,795 cells synthesized | `signoff-probe-16` |
+| top logic size | about 16,000 cells | 16,973 cells synthesized | `signoff-rpc-20` |
+| scan chain length | at most 1,400 flops | 4 top chains of 1,118 to 1,119 and 4 chains of 1,081 to 1,083 in each partition, 21,795 flops, all flushed on the final netlists | `make scan-shift-rpc` on `rpc-62` |
+| global routing | no overflow | partition: 0; top: 0 at the global routing stage | `probe-16`, `rpc-62` |
+| detailed routing | no violation | partition: 0, DRC and LVS clean; top (`rpc-62`): DRC and LVS clean | `signoff-probe-16`, `signoff-rpc-20` |
+| antennas | the kit's rules | partition and top: `check_antennas` finds no net over a rule; `make gds-antenna` finds none on either level's final GDS with every cell's metal and gates | `signoff-probe-16`, `signoff-rpc-20`, `make gds-antenna` on `probe-16` and `rpc-62` |
+| insertion delay | at most 5.5 ns | missed: flat at ss 5.867 ns at most, 3.617 ns least, 4.780 ns mean; 50 of 21,811 sinks over 5.5 ns, all AXI registers behind the AXI gate | `make insertion-delay` on `rpc-62` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.0108% (VDD) and 0.0096% (VSS); top 0.41% (VDD) and 0.40% (VSS), with each partition at its own run's power (top total 235.17 mW) | `signoff-probe-16`, `signoff-rpc-20` |
+| coverage | 90% of lines and branches | top 100% of lines, 99.4% of branches; partition 100% and 100% | `make bench-rpc` at `a67a384`, `signoff-probe-16` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 17 of 20, partition 28 of 30 and 18 of 20; the 8 survivors change nothing at the ports, see [Surviving mutants](doc/surviving_mutants.rst) | `make bench-rpc` at `a67a384`, `signoff-probe-16` |
+| utilization | as the floorplan plans it | partition 60.8%, top 48.3% | `make floorplan-final` on `probe-16` and `rpc-62` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (29 passed, none failed; electrical open) | `signoff-probe-16`, `signoff-rpc-20`; see Status |
 
-Layout records are in [runs](runs/README.rst). `probe-15` is `make
-probe-abstract NUM_CORES=8` in an empty build folder on a new machine, at
-`58bf659` ([runs/probe-15_signoff.txt](runs/probe-15_signoff.txt)); its
-partition RTL and flow are those of `probe-12` and `probe-14`, and every
-figure of its sign-off equals `probe-14`'s. SRAM timing
+Layout records are in [runs](runs/README.rst). `probe-16` is `make
+probe-abstract NUM_CORES=8` in an empty build folder on a new machine
+([runs/probe-16_signoff.txt](runs/probe-16_signoff.txt)); its partition
+RTL and flow are those of `probe-12` to `probe-15`, and every figure of its
+sign-off equals `probe-15`'s. SRAM timing
 rests on the kit's typical-only model, so every figure that involves an
 SRAM is an estimate.
 
@@ -69,95 +67,84 @@ Closed at this commit:
 - The partition: `signoff-probe-16`, SIGNOFF PASS with 28 checks, on the
   partition built again in an empty build folder (`probe-16`,
   [runs/probe-16_signoff.txt](runs/probe-16_signoff.txt)), with every
-  figure equal to `signoff-probe-15`'s and `signoff-probe-14`'s; `make
-  gds-antenna`'s script finds no net over a rule on its GDS. Its tree has 2.654 ns mean latency
-  at ss (the specification budgets 2.6 ns for this segment), port skew
-  0.282 ns against 0.3, and 128.5 ps of clock slew at tt against 150.
+  figure equal to `signoff-probe-15`'s and `signoff-probe-14`'s. Its tree
+  has 2.654 ns mean latency at ss (the specification budgets 2.6 ns for
+  this segment), port skew 0.282 ns against 0.3, and 128.5 ps of clock
+  slew at tt against 150.
 - The top's RTL faults F1 to F3 of the [design review](doc/design_review.rst),
   each with bench tests that failed before the fix; the top's bench,
   coverage and mutant checks pass (`make bench-rpc` at `a67a384`, and in
-  `signoff-rpc-19`).
-- The top of this RTL is laid out to GDS from an empty build folder:
-  `rpc-59` placed it (`make rpc-grt NUM_CORES=12` at `b60299a`) with each
-  of the 512 SRAM capture registers held beside its data pin
-  (`flow/dalyra_rpc/capture_place.tcl`); `rpc-60` (`make rpc-grt` and `make
-  rpc-route`, `NUM_CORES=12`, flow of `0349771`) built the tree again with
-  each region tap and clock gate kept to one area that has rows, bank taps
-  of at most 4 sinks, spread gates split into copies of at most 8 registers
-  within 100 um and a balance that never pads past the latest group
-  (`flow/dalyra_rpc/clock_plan.tcl`, `post_cts.tcl`), then routed it (0
-  violations after 17 rounds in 20 minutes), and took it through the
+  `signoff-rpc-20`).
+- The top of this RTL is laid out to GDS from an empty build folder
+  (`rpc-62`: `make rpc-grt`, `make rpc-route` and `make signoff-rpc`,
+  `NUM_CORES=12`), with each of the 512 SRAM capture registers held beside
+  its data pin (`flow/dalyra_rpc/capture_place.tcl`), the clock tree built
+  by areas (`flow/dalyra_rpc/clock_plan.tcl`, `post_cts.tcl`), diodes at
+  the partitions' edges (`flow/dalyra_rpc/block_diodes.tcl`), and the
   routed repair, the five-pass routed ECO, the route fix and the closing
-  ECO; `rpc-61` (`make rpc-route NUM_CORES=12` at `dcab15c`) made the
-  closing ECO again, which now puts a buffer beside each macro input pin
-  still over an antenna rule and pad cells on the clocks of early port
-  registers (`flow/dalyra_rpc/route_close_lib.tcl`), and `make signoff-rpc
-  NUM_CORES=12` at `dcab15c` made the final stage and the sign-off.
-- Timing of the top: `signoff-rpc-19`
-  ([runs/rpc-61_signoff.txt](runs/rpc-61_signoff.txt)) passes slack in
-  every mode and corner (setup +0.689 ns at ss, hold +0.100 ns at ff), and
-  `make flat-timing` on `rpc-61` passes with the partitions' netlists flat
-  (FLAT TIMING PASS: setup +0.689 ns at ss, hold +0.100 ns in func and in
+  ECO.
+- Antennas, the partitions' edges included. The partition's LEF shows none
+  of its own wiring, so `check_antennas` cannot judge a net that crosses a
+  partition's edge; on `rpc-61` a measurement with the partitions' own
+  metal found 8 top gates on partition outputs over the met3 side area
+  rule (447 to 1,522 against 400). The top's flow now puts a diode beside
+  every gate that a partition drives and outside every partition input pin
+  (1,220 at the global routing stage and 209 in the closing ECO of
+  `rpc-62`), and `make gds-antenna` (`scripts/gds_antenna.py`) measures
+  each level's final GDS read flat, every cell's metal and gates included,
+  against the technology LEF's side area rules. On `rpc-62` and `probe-16`
+  it finds no net over a rule on li1 or met1 to met5
+  ([runs/rpc-62_gds_antenna.txt](runs/rpc-62_gds_antenna.txt)), and
+  `check_antennas` in `signoff-rpc-20` finds none either.
+- Timing of the top: `signoff-rpc-20`
+  ([runs/rpc-62_signoff.txt](runs/rpc-62_signoff.txt)) passes slack in
+  every mode and corner (setup +0.518 ns at ss, hold +0.098 ns at ff), and
+  `make flat-timing` on `rpc-62` passes with the partitions' netlists flat
+  (FLAT TIMING PASS: setup +0.517 ns at ss, hold +0.098 ns in func and in
   shift at ff).
-- Clocks of the top: `signoff-rpc-19` passes its clock check: port skew
-  0.477 ns at ss against 0.5 (the merger's port registers behind their
-  pads; `signoff-rpc-17`: 1.047 ns), clock slew 128.0 ps at tt against
-  150. Its antenna check (`check_antennas`) finds no net over a rule, but
-  sees the partitions and SRAMs only through their LEFs; see Open.
-- `signoff-rpc-19` also passes antenna, routing, LVS, DRC, levels, crossings,
-  power and IR drop (235.21 mW; 0.41% on VDD and 0.40% on VSS against the
-  top's 2% share), equivalence, gate-level simulation, sdc, constrained,
-  exceptions, bench, coverage and mutants: 29 checks, none failed; no
-  SRAM data output is over its load limit.
-- The floorplan check and the chain flush pass on `rpc-61`.
+- Clocks of the top: `signoff-rpc-20` passes its clock check: port skew
+  0.421 ns at ss against 0.5 (`core_clk`) and 0.484 ns against 0.72
+  (`axi_clk`), clock slew 128 ps at tt against 150.
+- `signoff-rpc-20` also passes antenna, routing, LVS, DRC, levels,
+  crossings, power and IR drop (235.17 mW; 0.41% on VDD and 0.40% on VSS
+  against the top's 2% share), equivalence, gate-level simulation, sdc,
+  constrained, exceptions, bench, coverage and mutants: 29 checks, none
+  failed; no SRAM data output is over its load limit.
+- The floorplan check and the chain flush pass on `rpc-62`; `make
+  partition-edges` on it gives the reset the least to spare at the
+  partitions' edges, 1.117 ns at ss
+  ([runs/rpc-62_partition_edges.txt](runs/rpc-62_partition_edges.txt)).
 
 Open:
 
-- Antennas across the partitions' edges. A measurement of `rpc-61`'s GDS
-  made outside this project's checks, with the partitions' own metal and
-  gates, found 8 top gates on partition outputs over the met3 side area
-  rule: 447 to 1,522 against 400 (`wire15816/A`, `rpt_valid[2]` and `[3]`,
-  the four `stat_done` repeaters, `lane_req_word[33]`). The partition's
-  wiring on such a net joins the top's met3 at the pin, where its driver,
-  joined only through a higher metal, does not protect the top's gates;
-  `check_antennas` does not see that wiring. The flow now puts a diode
-  beside every gate that a partition drives and outside every partition
-  input pin (`flow/dalyra_rpc/block_diodes.tcl`), and `make gds-antenna`
-  measures each level's GDS with every cell's metal and gates
-  (`scripts/gds_antenna.py`; it passes on `probe-16`'s partition GDS).
-  `rpc-62`, the top with these diodes, has passed its global routing
-  stage (1,220 partition edge diodes; setup -0.565 ns on estimates, no
-  overflow, 1 antenna net) and detailed routing; on that routing's GDS,
-  ahead of the routed repair, the GDS check counts 154 nets over a rule
-  on met1 to met3 (`check_antennas`: 169 at the same point), and in a
-  study none of them crosses a partition's edge. After the routed repair's
-  antenna passes the same measurement finds 3 nets, all on met1 and none
-  across a partition's edge, and none on met3. The ECOs after it and the
-  final GDS have not been made, so the 8 nets stay open until `make
-  gds-antenna` passes on a final GDS.
-- `signoff-rpc-19` ends in SIGNOFF OPEN (not signed off): electrical is
+- `signoff-rpc-20` ends in SIGNOFF OPEN (not signed off): electrical is
   open, listed in [signoff/pending](signoff/pending) with its figures:
-  2,407 slew and 6 capacitance pins at ss (`signoff-rpc-16`: 4,369 and
-  282). The worst are repeater nets into SRAM input pins that carry 33 to
-  55 antenna diodes each; on `rpc-60`'s routed repair extraction 1,547 of
-  the 2,594 slew pins were diode pins, on 146 of 584 nets. `repair_design`
-  stays off in the closing ECO; on the routed repair's database a study of
-  it put in 804 buffers on 1,142 nets.
-- The project's own checks on `rpc-61`'s final database: insertion delay
-  5.883 ns at ss against 5.5 (`rpc-58`: 7.031), on 155 of the top's gated
-  registers (the AXI registers and `u_strip_3`'s dealt store).
-- The [integration notes](doc/integration.rst) give `rpc-61`'s figures; the
-  runs of `make handoff` that they describe are of `probe-12` and `rpc-41`,
-  on the earlier RTL, and have not been made again.
+  2,536 slew and 3 capacitance pins at ss (`signoff-rpc-19` on `rpc-61`:
+  2,407 and 6). The worst are repeater nets into SRAM input pins that
+  carry 34 to 56 antenna diodes each (`u_bank_6/net384`, 56 diodes into
+  `addr1[2]`, 3.039 ns of slew against 0.5); on `rpc-60`'s routed repair
+  extraction 1,547 of the 2,594 slew pins were diode pins, on 146 of 584
+  nets. `repair_design` stays off in the closing ECO; on the routed
+  repair's database a study of it put in 804 buffers on 1,142 nets.
+- Insertion delay: 5.867 ns at ss against 5.5 (`make insertion-delay` on
+  `rpc-62`; `rpc-61`: 5.883 ns), on 50 of the AXI registers behind the
+  AXI gate and its copies; listed in [signoff/pending](signoff/pending).
+- At the end of `rpc-62`'s closing ECO, 181 partition edge points have no
+  diode within 10 um, most of them input pins whose diodes the legalizer
+  set further out. The GDS check passes regardless, but a layout change
+  near the edges must be measured again.
+- The [integration notes](doc/integration.rst) give `rpc-62`'s figures;
+  the runs of `make handoff` that they describe are of `probe-12` and
+  `rpc-41`, on the earlier RTL, and have not been made again.
 - A clean `make signoff` at one commit, and with it release 1.0.
 - The databases are kept in the build folder, which is not committed and
   which a new machine does not have: `make signoff-rpc` takes the flow up
   from the last database saved there, and without them starts from
   synthesis (about 3 hours for the top from synthesis to sign-off on 12
-  threads in `rpc-60`, after 73 minutes for the partition on 8). The
-  record is in [runs/rpc_closure.rst](runs/rpc_closure.rst), sections
-  "probe-15, rpc-59 and rpc-60", "rpc-61" and "Antennas across the
-  partitions' edges, and rpc-62".
+  threads, after 73 minutes for the partition on 8). The record is in
+  [runs/rpc_closure.rst](runs/rpc_closure.rst), sections "probe-15, rpc-59
+  and rpc-60", "rpc-61" and "Antennas across the partitions' edges, and
+  rpc-62".
 
 Known weaknesses:
 
@@ -221,11 +208,11 @@ Known weaknesses:
 - The tree balance matches each clock group's mean latency. Below a region
   tap, registers behind a clock gate and its tree arrive later than the
   group's ungated registers: in `rpc-60` the merger's port registers lay
-  1.047 ns before the port registers' mean (the closing ECO of `rpc-61`
-  pads them: 0.477 ns of port skew remains, on `u_writer`, against 0.5),
-  and the AXI registers, two gates deep, reach 5.883 ns, the insertion
-  delay, where the balance had set the latest group's mean to 4.677 ns on
-  estimates.
+  1.047 ns before the port registers' mean, and the AXI registers, two
+  gates deep, reached 5.883 ns, where the balance had set the latest
+  group's mean to 4.677 ns on estimates. The closing ECO pads early port
+  registers (`rpc-62`: 0.421 ns of port skew against 0.5), and the AXI
+  registers set the insertion delay (`rpc-62`: 5.867 ns).
 - Each capture register takes the widest cell of its footprint
   (`sdfxtp_4`), 512 in all, so that it can be held through the placement
   repair's sizing.
@@ -268,7 +255,7 @@ routed top's picture (`make rpc-picture`). The sky130A kit with its SRAM macros 
     make rpc-picture      # runs/dalyra_rpc_final.png from the top's final report
     make sram-model-selftest  # the SRAM model's port-conflict check on a good and a bad run
     make gds-antenna      # antenna ratios on each level's final GDS, macros' metal and gates included
-    make gds-antenna-selftest  # that check on three drawn layouts, one passing and two failing
+    make gds-antenna-selftest  # that check on four drawn layouts, two passing and two failing
 
 Results go under `build/`, which may be a link to a cache folder. A build
 folder kept beside a new checkout is rebuilt only where an input's content
